@@ -12,6 +12,6 @@ help:
 	@echo "make place      synthesis, floorplan and placement of every level"
 	@echo "make signoff    every level to GDS, then signoff and the project's own checks"
 
-include model/model.mk
-include flow/flow.mk
+-include model/model.mk
+-include flow/flow.mk
 -include scripts/checks.mk
