@@ -258,9 +258,13 @@ edge t+8 when the fill pipeline is idle.
 Page invalidate of page P accepted at edge t: in the next cycle a page kill of
 P drops every queued write and fill of P as above, and each bank then walks
 its 64 crosscheck rows, clearing every way whose page is P. ``snoop_ready``
-stays 0 until all four banks have finished, which the forced-miss rule bounds
-at 64 x 16 cycles. A lookup sampled after ``snoop_ready`` rises misses every
-way of P. The inclusion array is not changed.
+stays 0 until all four banks have finished. The wait of an SRAM operation (W1,
+W2 or walk step) is counted from the cycle in which it becomes ready to issue,
+and when several have waited 16 cycles the one that has waited longest goes
+first (W2, then W1, then the walk on a tie). A walk step therefore waits at
+most 18 cycles, and a walk ends within 64 x 18 + 4 cycles of the page kill. A
+lookup sampled after ``snoop_ready`` rises misses every way of P. The
+inclusion array is not changed.
 
 Flush-all (``CTRL.FLUSH``) clears every valid bit and kills every queued
 write, every fill in the fill pipeline and a fill held on the port, in one
@@ -445,7 +449,7 @@ own number):
      - write handshake of each bank
    * - ``bank_wr_set`` ... ``bank_wr_data``
      - out
-     - 355 in all
+     - 353 in all
      - the write, shared by the four banks
    * - ``bank_kill_valid``, ``bank_kill_page``, ``bank_kill_paddr``
      - out
