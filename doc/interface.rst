@@ -112,6 +112,7 @@ There is no handshake. A lookup sampled at edge e returns its result after
 edge e+4, so that the micro-op queue samples it at edge e+5 (5 cycles). Every
 bank has exactly this latency. Slot N carries window N.
 
+* While ``uopN_valid`` is 0 the other outputs of slot N carry no meaning.
 * ``uopN_valid`` is 1 exactly when ``lookupN_valid`` was sampled 1 at edge e
   and the cache was out of reset (edge 6 or later).
 * A hit needs a valid way in the window's bank and set whose linear tag
@@ -303,7 +304,7 @@ with two-flop synchronizers.
    * - 0x008
      - CONFIG
      - RO
-     - 0x00040404 | WQ_DEPTH
+     - 0x00040400 | WQ_DEPTH
      - [3:0] write-queue depth, [11:8] banks, [19:16] ways, [31:24] 0
    * - 0x010
      - LOOKUPS
