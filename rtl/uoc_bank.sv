@@ -336,7 +336,8 @@ module uoc_bank #(
   );
 
   // VALID BITS
-  logic [3:0] read_bits;
+  logic [3:0] lookup_bits;
+  logic [3:0] walk_bits;
   logic [3:0] check_clear;
   logic [3:0] merge_duplicate;
   logic [5:0] a_set;
@@ -344,8 +345,10 @@ module uoc_bank #(
   uoc_bank_valid u_valid (
     .clk             (clk),
     .rst_local_n     (rst_local_n),
-    .read_set        (sram_addr),
-    .read_bits       (read_bits),
+    .lookup_set      (r_set),
+    .lookup_bits     (lookup_bits),
+    .walk_set        (walk_index),
+    .walk_bits       (walk_bits),
     .flush           (flush),
     .inv_valid       (inv_valid),
     .inv_index       (inv_index),
@@ -398,10 +401,10 @@ module uoc_bank #(
   );
 
   always_ff @(posedge a_clock) begin
-    a_set   <= sram_addr;
+    a_set   <= lookup_go ? r_set : walk_index;
     a_key   <= r_key;
     a_page  <= lookup_go ? r_ppage : walk_page;
-    a_valid <= read_bits;
+    a_valid <= lookup_go ? lookup_bits : walk_bits;
   end
 
   // COMPARE

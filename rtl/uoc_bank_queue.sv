@@ -47,7 +47,9 @@ module uoc_bank_queue #(
   logic [DEPTH-1:0] entry_killed;
   logic [DEPTH-1:0] allocate;
   logic [DEPTH-1:0] load;
-  logic [DEPTH-1:0] head;
+  logic [DEPTH-1:0] head;            // registered oldest entry
+  logic [DEPTH-1:0] head_chosen;
+  logic [DEPTH-1:0] remaining;
   logic [PAIRS-1:0] older;           // entry i was written before entry j, one bit per pair i < j
   logic [PAIRS-1:0] older_next;
 
@@ -60,7 +62,9 @@ module uoc_bank_queue #(
   logic [39:0]  entry_ppage  [DEPTH];
   logic [255:0] entry_data   [DEPTH];
 
-  logic accept;
+  logic [5:0] chosen_set;
+  logic [1:0] chosen_way;
+  logic       accept;
   logic incoming_killed;
   logic ready_next;
 
@@ -92,17 +96,38 @@ module uoc_bank_queue #(
   assign incoming_killed = kill_valid & (wr_ppage == kill_paddr[44:5]) & (kill_page | (wr_set[4:0] == kill_paddr[4:0]));
 
   // AGE ORDER
+  // The head is registered and chosen without the kills of the cycle, which
+  // keeps the kill compare off the SRAM pins. A killed head is seen invalid
+  // for one cycle, and the next oldest entry follows.
+  assign remaining = ((entry_valid & ~(head & {DEPTH{pop}})) | load) & {DEPTH{~flush}};
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      head[i] = entry_valid[i];
+      head_chosen[i] = remaining[i];
       for (int j = 0; j < DEPTH; j++) begin
         if (j < i) begin
-          head[i] = head[i] & (~entry_valid[j] | ~older[pair(j, i)]);
+          head_chosen[i] = head_chosen[i] & (~remaining[j] | ~older_next[pair(j, i)]);
         end else if (j > i) begin
-          head[i] = head[i] & (~entry_valid[j] | older[pair(i, j)]);
+          head_chosen[i] = head_chosen[i] & (~remaining[j] | older_next[pair(i, j)]);
         end
       end
     end
+  end
+
+  // The set and way of the head drive the SRAM address and the valid-bit
+  // decode, so they get their own flops instead of the wide head select.
+  always_comb begin
+    chosen_set = '0;
+    chosen_way = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      chosen_set = chosen_set | ({6{head_chosen[i]}} & (load[i] ? wr_set : entry_set[i]));
+      chosen_way = chosen_way | ({2{head_chosen[i]}} & (load[i] ? wr_way : entry_way[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_set <= chosen_set;
+    head_way <= chosen_way;
   end
 
   always_comb begin
@@ -128,16 +153,18 @@ module uoc_bank_queue #(
 
   // Kills are left out of the room count, which keeps the kill compare off
   // the wr_ready flop. A killed entry frees its room one cycle later.
-  assign ready_next = flush | ~&((entry_valid & ~(head & {DEPTH{pop}})) | load);
+  assign ready_next = ~&remaining;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       entry_valid <= '0;
       older       <= '0;
+      head        <= '0;
       wr_ready    <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       older       <= older_next;
+      head        <= head_chosen;
       wr_ready    <= ready_next;
     end
   end
@@ -169,8 +196,6 @@ module uoc_bank_queue #(
 
   // HEAD SELECT
   always_comb begin
-    head_set    = '0;
-    head_way    = '0;
     head_tag    = '0;
     head_offset = '0;
     head_count  = '0;
@@ -178,8 +203,6 @@ module uoc_bank_queue #(
     head_ppage  = '0;
     head_data   = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_set    = head_set    | ({6{head[i]}}   & entry_set[i]);
-      head_way    = head_way    | ({2{head[i]}}   & entry_way[i]);
       head_tag    = head_tag    | ({35{head[i]}}  & entry_tag[i]);
       head_offset = head_offset | ({5{head[i]}}   & entry_offset[i]);
       head_count  = head_count  | ({3{head[i]}}   & entry_count[i]);
@@ -189,7 +212,7 @@ module uoc_bank_queue #(
     end
   end
 
-  assign head_valid  = |entry_valid;
+  assign head_valid  = |(head & entry_valid);
   assign head_killed = |(head & entry_killed);
 
 endmodule

@@ -3,8 +3,10 @@ module uoc_bank_valid (
   input  logic       clk,
   input  logic       rst_local_n,
 
-  input  logic [5:0] read_set,
-  output logic [3:0] read_bits,
+  input  logic [5:0] lookup_set,
+  output logic [3:0] lookup_bits,
+  input  logic [5:0] walk_set,
+  output logic [3:0] walk_bits,
 
   input  logic       flush,
   input  logic       inv_valid,
@@ -35,8 +37,8 @@ module uoc_bank_valid (
   logic [63:0]  check_sets;
   logic [3:0]   fill_clear_ways;
   logic [3:0]   fill_set_ways;
-  logic [3:0]   stored_bits;
-  logic [3:0]   inv_read_clear;
+  logic [3:0]   lookup_inv;
+  logic [3:0]   walk_inv;
 
   // SET DECODE
   always_comb begin
@@ -80,17 +82,17 @@ module uoc_bank_valid (
     end
   end
 
-  // READ PORT
+  // READ PORTS
   // An invalidate or flush sampled at the read edge is applied to the bits
   // read, so that the lookup registered at that edge already misses.
-  assign stored_bits = valid_bits[4*read_set +: 4];
-
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      inv_read_clear[way] = inv_valid & (inv_index == read_set[4:0]) & inv_mask[4*read_set[5]+way];
+      lookup_inv[way] = inv_valid & (inv_index == lookup_set[4:0]) & inv_mask[4*lookup_set[5]+way];
+      walk_inv[way]   = inv_valid & (inv_index == walk_set[4:0]) & inv_mask[4*walk_set[5]+way];
     end
   end
 
-  assign read_bits = stored_bits & ~inv_read_clear & ~{4{flush}};
+  assign lookup_bits = valid_bits[4*lookup_set +: 4] & ~lookup_inv & ~{4{flush}};
+  assign walk_bits   = valid_bits[4*walk_set +: 4] & ~walk_inv & ~{4{flush}};
 
 endmodule
