@@ -347,7 +347,8 @@ with two-flop synchronizers.
      - 0
      - accepted page invalidates
 
-Counters are 32 bits and wrap. Writes to read-only or unmapped offsets are
+The write-queue depth WQ_DEPTH is 8 in this design, so CONFIG reads
+0x00040408. Counters are 32 bits and wrap. Writes to read-only or unmapped offsets are
 ignored; reads of unmapped offsets return 0. All these get OKAY.
 
 An access while ``rst_n`` is asserted, or while the ``clk`` domain is still

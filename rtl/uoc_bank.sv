@@ -1,6 +1,6 @@
 // Micro-op cache bank: 64 sets by four ways, lookup pipeline and write queue.
 module uoc_bank #(
-  parameter int WQ_DEPTH = 4
+  parameter int WQ_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -30,7 +30,7 @@ module uoc_csr (
 );
 
   // Must equal the default WQ_DEPTH of uoc_bank.
-  localparam logic [3:0] WQ_DEPTH = 4'd4;
+  localparam logic [3:0] WQ_DEPTH = 4'd8;
   localparam logic [31:0] CONFIG_VALUE = 32'h0004_0400 | {28'd0, WQ_DEPTH};
 
   // REGISTER OFFSETS
