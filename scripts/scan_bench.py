@@ -132,7 +132,7 @@ def wrappers(kit_sequential, masters):
     return "\n".join(lines)
 
 
-def rename(netlist_text, instances):
+def rename(netlist_text):
     flops = set()
 
     def replace(match):
@@ -144,6 +144,34 @@ def rename(netlist_text, instances):
 
     renamed = re.sub(r"\b([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL)\b", replace, netlist_text)
     return renamed, flops
+
+
+# BLACK BOXES
+# At the top, a partition is a macro whose own chains are checked at its level, so it only needs ports here.
+# Every pin becomes an input: the partition's outputs float, which shift mode never reads into a chain.
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
+MODELLED = ("fakeram7_64x256", "fakeram7_256x32")
+
+
+def black_boxes(netlist_text, instances):
+    defined = set(re.findall(r"^\s*module\s+(\w+)", netlist_text, re.M))
+    pins = {}
+    for master, _name, _pins in instances:
+        if not (CELL.match(master) or master in MODELLED or master in defined):
+            pins.setdefault(master, {})
+    for master, body in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", netlist_text, re.M | re.S):
+        if master not in pins:
+            continue
+        for pin, net in CONNECTION.findall(body):
+            width = net.count(",") + 1 if net.startswith("{") else 1
+            pins[master][pin] = max(width, pins[master].get(pin, 1))
+    lines = []
+    for master, ports in sorted(pins.items()):
+        declarations = [f"input [{width - 1}:0] {pin}" for pin, width in sorted(ports.items())]
+        lines.append(f"module {master} ({', '.join(declarations)});")
+        lines.append("endmodule")
+        lines.append("")
+    return "\n".join(lines), sorted(pins)
 
 
 # BENCH
@@ -290,9 +318,13 @@ def main():
         sys.exit(1)
 
     args.out.mkdir(parents=True, exist_ok=True)
-    renamed, flops = rename(args.netlist.read_text(), instances)
+    renamed, flops = rename(args.netlist.read_text())
     (args.out / "netlist_rvt.v").write_text(renamed)
     (args.out / "flop_wrappers.v").write_text(wrappers(args.kit_sequential, flops))
+    boxes, masters = black_boxes(renamed, instances)
+    (args.out / "black_boxes.v").write_text(boxes)
+    for master in masters:
+        print(f"scan bench: {master} is a black box here")
     (args.out / "scan_shift_tb.sv").write_text(bench(args.top, ports, chains))
 
 
