@@ -67,7 +67,8 @@ read_liberty $libraries/fakeram7_64x256.lib
 read_liberty $libraries/fakeram7_256x32.lib
 
 # NETLISTS AND PARASITICS
-foreach level {uoc_bank uoc_fill klamath_uoc} {
+# The partitions are read after the top, so that their netlists replace any empty module the top may carry.
+foreach level {klamath_uoc uoc_bank uoc_fill} {
   read_verilog [lindex [level_files $source $level $corner] 0]
 }
 if {[catch {link_design $top} message]} {
