@@ -185,16 +185,21 @@ visible to lookups no earlier than edge f+5; when it becomes visible depends
 on the bank's traffic, and the order between a fill and a lookup of the same
 window is free until then.
 
-Rules of the fill interface (kept by the decoders):
+Rules of the fill and coherence interface (kept by the decoders and the
+instruction cache). The coherence models found a stale hit or a lost inclusion
+bit for each rule that was left out.
 
 * A way never holds an instruction that crosses the 64-byte line of its
   window; such an instruction is supplied by the decoders themselves.
-* After a snoop or eviction of a line is presented, no new fill of that line
-  is presented until the snoop or eviction has been accepted. After a page
-  invalidate is presented, no fill of that page is presented until it has
-  been accepted.
-* While an eviction is presented and not yet accepted, no fill with the same
-  ``icidx`` is presented.
+* When a snoop or eviction of a line is presented, the decoders drop every
+  decode of that line still in flight, and present no fill of that line until
+  the snoop or eviction has been accepted. A page invalidate does the same for
+  every line of its page.
+* When the instruction cache replaces the line at an ``icidx``, no fill or
+  snoop with that ``icidx`` is presented until the eviction of the replaced
+  line has been accepted.
+* An eviction of a line is not presented while a snoop of that line waits on
+  the snoop port.
 
 Snoop, page invalidate and eviction
 -----------------------------------
@@ -235,8 +240,10 @@ Snoop, page invalidate and eviction
      - 9
      - its instruction-cache index
 
-Snoops and evictions are handled one at a time. When both are presented in one
-cycle the snoop is accepted first.
+A snoop and an eviction can be accepted at the same edge. The snoop's kill is
+sent first and the eviction's one cycle later, and the two inclusion entries are
+read and cleared one after the other. An eviction can be accepted while a page
+walk is in progress.
 
 Line snoop or eviction of line L at ``icidx`` I, accepted at edge t:
 
