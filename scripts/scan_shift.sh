@@ -64,7 +64,7 @@ kit+=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/empty.v")
 if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb "$work/scan_shift_tb.sv" \
     "$work/flop_wrappers.v" "$work/black_boxes.v" "$work/netlist_rvt.v" "${models[@]}" "${kit[@]}" \
     >"$work/compile.log" 2>&1; then
-  grep -v "sorry: ifnone" "$work/compile.log" | head -20
+  grep -v "sorry:" "$work/compile.log" | head -20
   echo "SCAN FAIL"
   exit 1
 fi

@@ -44,7 +44,7 @@ cells=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_INVBUF_R
 # COMPILE AND RUN
 if ! iverilog -g2012 -o "$work/xprop.vvp" -s klamath_uoc_xprop_tb tb/klamath_uoc_xprop_tb.sv "${rtl[@]}" \
     tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv "${cells[@]}" >"$work/compile.log" 2>&1; then
-  grep -v "sorry: ifnone" "$work/compile.log" | head -20
+  grep -v "sorry:" "$work/compile.log" | head -20
   echo "XPROP FAIL"
   exit 1
 fi
