@@ -1,0 +1,66 @@
+# FLOW OF EVERY LEVEL
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_CORES ?= 4
+FLOW_PARTITIONS := uoc_bank uoc_fill
+FLOW_LEVELS := $(FLOW_PARTITIONS) klamath_uoc
+
+# The platform's list is replaced on the command line because it bars SDF* and ICG*, which scan and the
+# clock-gate wrapper need. Flops without a scan twin are barred instead. DFFASRHQNx1 stays: the reset
+# synchronizer needs its asynchronous reset and is never in a chain.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Extra ORFS variables for a trial run, e.g. FLOW_ARGS="PLACE_DENSITY=0.5"
+FLOW_ARGS ?=
+
+flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS)
+
+flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2))" $(3) \
+	-- $(call flow_orfs,$(1))
+
+# Own variables that each stage's hook scripts read, hashed with the stage's ORFS variables
+FLOW_VARS_synth := FLOW_SCAN_FREE
+FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE PLACE_PORTS_TCL
+FLOW_VARS_place := SCAN_CHAINS SCAN_BUFFER
+FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE
+
+# STAGES
+.PHONY: place
+
+synth-%:
+	$(call flow_stage,$*,synth)
+
+floorplan-%: synth-%
+	$(call flow_stage,$*,floorplan)
+
+place-%: floorplan-%
+	$(call flow_stage,$*,place)
+
+cts-%: place-%
+	$(call flow_stage,$*,cts)
+
+grt-%: cts-%
+	$(call flow_stage,$*,grt)
+
+route-%: grt-%
+	$(call flow_stage,$*,route)
+
+finish-%: route-%
+	$(call flow_stage,$*,finish)
+
+# The top is built on views of the placed partitions until they are routed.
+FLOW_ABSTRACT_SOURCE ?= 3_place
+abstract-%: place-%
+	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE)
+
+synth-klamath_uoc: $(addprefix abstract-,$(FLOW_PARTITIONS))
+
+place: $(addprefix place-,$(FLOW_LEVELS))
+
+# REPORTS
+# Timing at both corners, cell mix and a trial global route of a stage's database.
+report-place-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=3_place REPORT_ROUTE=1 RUN_LOG_NAME_STEM=report_place

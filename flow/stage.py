@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import shlex
+import subprocess
+import sys
+
+import yaml
+
+# stage: (variables.yaml stage, ORFS targets, outputs, outputs of the stage before)
+STAGES = {
+    "synth": ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"],
+              ["1_2_yosys.v", "1_synth.odb", "1_synth.sdc"], []),
+    "floorplan": ("floorplan", ["do-floorplan"],
+                  ["2_floorplan.odb", "2_floorplan.sdc"], ["1_synth.odb", "1_synth.sdc"]),
+    "place": ("place", ["do-place"],
+              ["3_place.odb", "3_place.sdc"], ["2_floorplan.odb", "2_floorplan.sdc"]),
+    "cts": ("cts", ["do-cts"],
+            ["4_cts.odb", "4_cts.sdc"], ["3_place.odb", "3_place.sdc"]),
+    "grt": ("grt", ["do-5_1_grt"],
+            ["5_1_grt.odb"], ["4_cts.odb", "4_cts.sdc"]),
+    "route": ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+              ["5_route.odb", "5_route.sdc"], ["5_1_grt.odb"]),
+    "finish": ("final", ["do-finish"],
+               ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"], ["5_route.odb", "5_route.sdc"]),
+    "abstract": ("generate_abstract", ["CORNERS=slow", "do-generate_abstract", "--",
+                                       "CORNERS=fast", "do-generate_abstract"],
+                 ["LEVEL.lef", "LEVEL_slow.lib", "LEVEL_fast.lib"], ["SOURCE.odb"]),
+}
+
+
+def digest_file(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def stage_variables(flow_home, stage):
+    with open(os.path.join(flow_home, "scripts", "variables.yaml")) as handle:
+        table = yaml.safe_load(handle)
+    names = []
+    for name, entry in table.items():
+        stages = entry.get("stages")
+        if stages is None or "All stages" in stages or stage in stages:
+            names.append(name)
+    return names
+
+
+def variable_values(make, names):
+    # One make run prints every value; print-% writes "NAME: value" lines.
+    result = subprocess.run(make + ["print-" + name for name in names],
+                            capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(": ")
+        if name in names:
+            values[name] = value.strip()
+    return values
+
+
+def tool_versions():
+    versions = []
+    for command in (["openroad", "-version"], ["yosys", "-V"]):
+        result = subprocess.run(command, capture_output=True, text=True)
+        versions.append(result.stdout.strip())
+    return versions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("stage", choices=STAGES)
+    parser.add_argument("--work", required=True, help="WORK_HOME of the level")
+    parser.add_argument("--vars", default="", help="own variables that the stage reads")
+    parser.add_argument("--source", default="6_final", help="database that the abstract is written from")
+    parser.add_argument("--force", action="store_true")
+    if "--" not in sys.argv:
+        sys.exit("usage: stage.py LEVEL STAGE [options] -- ORFS make command")
+    split = sys.argv.index("--")
+    args = parser.parse_args(sys.argv[1:split])
+    make = sys.argv[split + 1:]
+    flow_home = os.environ["FLOW_HOME"]
+    orfs_stage, targets, outputs, upstream = STAGES[args.stage]
+    outputs = [name.replace("LEVEL", args.level) for name in outputs]
+    upstream = [name.replace("SOURCE", args.source) for name in upstream]
+    results = os.path.join(args.work, "results", "asap7", args.level, "base")
+    stamp_path = os.path.join(args.work, "stamps", args.stage + ".json")
+
+    # INPUTS
+    # A stage depends on the values of the variables it reads, the content of every file they name,
+    # the outputs of the stage before it and the tool versions. Dates play no part.
+    names = stage_variables(flow_home, orfs_stage) + args.vars.split()
+    values = variable_values(make, names)
+    inputs = {"command": " ".join(make), "tools": tool_versions()}
+    for name in sorted(values):
+        inputs["var " + name] = values[name]
+        for word in values[name].split():
+            if os.path.isfile(word):
+                inputs["file " + word] = digest_file(word)
+    for name in upstream:
+        path = os.path.join(results, name)
+        if not os.path.isfile(path):
+            sys.exit(f"{args.level} {args.stage}: {path} is missing; run the stage before it")
+        inputs["upstream " + name] = digest_file(path)
+    digest = hashlib.sha256(json.dumps(inputs, sort_keys=True).encode()).hexdigest()
+
+    # COMPARE WITH THE LAST RUN
+    previous = {}
+    if os.path.isfile(stamp_path):
+        with open(stamp_path) as handle:
+            previous = json.load(handle)
+    have_outputs = all(os.path.isfile(os.path.join(results, name)) for name in outputs)
+    if not args.force and have_outputs and previous.get("digest") == digest:
+        print(f"{args.level} {args.stage}: up to date")
+        return
+    earlier = previous.get("inputs", {})
+    changed = sorted(key for key in set(inputs) | set(earlier) if earlier.get(key) != inputs.get(key))
+    reason = "no earlier run" if not previous else "changed: " + ", ".join(changed[:8])
+    print(f"{args.level} {args.stage}: running ({reason})", flush=True)
+
+    # RUN
+    if os.path.isfile(stamp_path):
+        os.remove(stamp_path)
+    for name in outputs:
+        if os.path.isfile(os.path.join(results, name)):
+            os.remove(os.path.join(results, name))
+    # Views are written one corner a session, since several loaded corners mix their clock-to-output.
+    for part in " ".join(targets).split(" -- "):
+        command = make + part.split()
+        print(" ".join(shlex.quote(word) for word in command), flush=True)
+        status = subprocess.run(command).returncode
+        if status != 0:
+            sys.exit(f"{args.level} {args.stage}: failed ({status})")
+    for name in outputs:
+        if not os.path.isfile(os.path.join(results, name)):
+            sys.exit(f"{args.level} {args.stage}: {name} was not written")
+    os.makedirs(os.path.dirname(stamp_path), exist_ok=True)
+    outputs_digest = {name: digest_file(os.path.join(results, name)) for name in outputs}
+    with open(stamp_path, "w") as handle:
+        json.dump({"digest": digest, "inputs": inputs, "outputs": outputs_digest}, handle, indent=1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,14 @@
+# PORTS
+# All ports face the spine on the east edge, over the 80 um nearest the band (north in this frame), on M6
+# above the east SRAM column. Lookups come first from the band, then results, control, clock and scan,
+# and the write port last, since the fill partition sends it from the far end of the spine.
+source $::env(PLACE_PORTS_TCL)
+
+set top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+place_ports east M6 $top [expr {$top - 80.0}] {
+  req_valid req_set* req_tag* req_offset* req_ppage*
+  res_valid res_hit res_forced res_count* res_next* res_data*
+  kill_valid kill_page kill_paddr* flush inv_valid inv_index* inv_mask* walk_done
+  clk rst_n scan_en scan_in* scan_out*
+  wr_valid wr_ready wr_set* wr_way* wr_tag* wr_offset* wr_count* wr_next* wr_ppage* wr_data*
+}
