@@ -152,7 +152,11 @@ module uoc_fill_engine (
     end else begin
       if (snoop_accept) begin
         snoop_busy     <= 1'b1;
-        snoop_stage    <= snoop_page ? WALK_START : READ;
+        if (snoop_page) begin
+          snoop_stage <= WALK_START;
+        end else begin
+          snoop_stage <= READ;
+        end
         snoop_inv_sent <= 1'b0;
       end else if (snoop_done) begin
         snoop_busy <= 1'b0;
