@@ -22,15 +22,19 @@ export FLOW_SCAN_FREE = 1
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Macros are placed by script; the macro placer only checks that they fit with this halo.
+export MACRO_PLACE_HALO = 0 0
 export PLACE_PORTS_TCL = $(FLOW_SCRIPTS)/place_ports.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = 4
+export SCAN_CHAINS = clk 4
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0

@@ -14,7 +14,7 @@ FLOW_ARGS ?=
 
 flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PARTITION_BUILD=$(abspath $(FLOW_BUILD)) \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS)
 
 flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2))" $(3) \
@@ -22,8 +22,8 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 
 # Own variables that each stage's hook scripts read, hashed with the stage's ORFS variables
 FLOW_VARS_synth := FLOW_SCAN_FREE
-FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE PLACE_PORTS_TCL
-FLOW_VARS_place := SCAN_CHAINS SCAN_BUFFER
+FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE SUPPLY_PIN_LAYER PIN_PLACEMENT_TCL PLACE_PORTS_TCL
+FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
 FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE
 
 # STAGES
@@ -64,3 +64,9 @@ place: $(addprefix place-,$(FLOW_LEVELS))
 report-place-%:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	  REPORT_STAGE=3_place REPORT_ROUTE=1 RUN_LOG_NAME_STEM=report_place
+
+# CHECKS
+check-floorplan-%:
+	CHECK_LEVEL=$* CHECK_FLOORPLAN=$(FLOW_BUILD)/$*/results/asap7/$*/base/2_floorplan.odb \
+	  CHECK_PLACED=$(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb \
+	  openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl

@@ -18,8 +18,8 @@ export OUTLINE_SIDE = height 150.12
 export OUTLINE_UTILIZATION = 0.52
 export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
-# Ports are placed after the grid, so that they keep clear of the M6 supply pins.
-export POST_PDN_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+export SUPPLY_PIN_LAYER = M6
+export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

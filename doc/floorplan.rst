@@ -1,0 +1,167 @@
+Klamath-UOC floorplan
+=====================
+
+The floorplan follows the data flow of the plan: lookups enter on the west and
+cross the band to the spine, the four banks face the spine with their port
+windows next to the band, the crossbar and return registers sit in the south
+spine above ``u_fill``, and the fill bus comes in from the strip beside
+``u_bank1``. Every outline below is derived from the synthesized netlist and
+written by the flow's scripts, which find macros by master name and ports by
+bus name.
+
+Sizes
+-----
+
+A partition's outline keeps one side fixed by its SRAMs and takes the other
+from its area: standard cells as synthesized, plus what the scan swap adds,
+plus the macros, over the starting utilization. The numbers are from the
+first synthesis at the bank's write-queue depth of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Cell area with scan (um2)
+     - Macro area (um2)
+     - Utilization
+     - Fixed side
+     - Outline (um)
+   * - ``uoc_bank``
+     - 13,117
+     - 2,438.6
+     - 9,336.6
+     - 52%
+     - height, three SRAMs (140.4) and 36 rows
+     - 150.876 x 150.120
+   * - ``uoc_fill``
+     - 8,258
+     - 1,311.0
+     - 702.2
+     - 54%
+     - height, one SRAM (42.0) and 8 rows
+     - 84.240 x 44.280
+   * - ``klamath_uoc``
+     - see below
+     -
+     -
+     -
+     - 5:4, two bank rows and the band
+     - 390.150 x 312.120
+
+At the default depth of 4 the bank had 10,584 cells and an outline of
+141.966 um; depth 8 came nearest the planned 19,000 cells.
+
+The fill partition is smaller than planned (8,258 cells against 18,000), so it
+is not as wide as the south spine. It stands flush with ``u_bank2`` and leaves
+a 4.2 um plain channel to ``u_bank3``.
+
+Bank
+----
+
+* The six ``fakeram7_64x256`` stand in two columns of three, stacked from the
+  south edge, flush with the west and east edges. The west column is turned
+  MY so that its pins face east. The east column is R0, pins facing west.
+  The logic column between them is 84.4 um wide.
+* The tag and crosscheck arrays take the top row (``u_tag`` west,
+  ``u_xcheck`` east), nearest the port window and the result register. The
+  data ways fill the two rows below (``u_data0`` and ``u_data1``, then
+  ``u_data2`` and ``u_data3``).
+* The 9.7 um above the columns holds 36 rows of cells across the full width.
+* All 784 signal ports lie on the east edge over the 80 um nearest the band,
+  on M6, and cross the east SRAM column on M6. From the band down: lookup,
+  result, kill, flush, invalidate and walk, clock, reset and scan, and the
+  write port, which the fill partition drives from the far end of the spine.
+* The M6 supply straps stand 10.8 um apart (twice the M5 pitch), so the ports
+  keep 1,157 of the window's 1,250 M6 tracks and use 68% of them.
+
+Fill partition
+--------------
+
+* The two ``fakeram7_256x32`` stand at the west (MY) and east (R0) ends,
+  flush with the south edge, pins facing the logic between them.
+* All 933 signal ports lie on the north edge on M5, from west to east:
+  snoops, evictions and control, the bank bus, and the fill port, which comes
+  from the east. Those above the SRAMs turn onto M6 over them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Port window
+   * - ``u_bank0``
+     - 0, 162.000
+     - MX
+     - east edge, next to the band
+   * - ``u_bank1``
+     - 215.274, 162.000
+     - R180
+     - west edge, next to the band
+   * - ``u_bank2``
+     - 0, 0
+     - R0
+     - east edge, next to the band
+   * - ``u_bank3``
+     - 239.274, 0
+     - MY
+     - west edge, next to the band
+   * - ``u_fill``
+     - 150.876, 0
+     - R0
+     - north edge
+
+* The band is 44 rows (11.880 um), the only long plain channel, within the
+  specification's 12 um.
+* The keep-out covers the 24 x 24 um at the northeast corner, with a placement
+  blockage and routing obstructions on M1 to M7.
+* The north spine is 64.4 um wide and the south spine 88.4 um. The strip east
+  of ``u_bank1`` is 24 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Window
+     - Layers
+   * - west
+     - ``lookup0_*`` on M4, ``lookup1_*`` on M6
+     - the band
+     - M4, M6
+   * - south
+     - ``uop0_*``, ``uop1_*``
+     - the south spine, across ``u_fill``
+     - M7
+   * - east
+     - ``fill_data`` on M4, the rest of the fill port on M6
+     - the strip, the 40 um nearest the band
+     - M4, M6
+   * - north
+     - snoops, evictions, clocks, reset, test, AHB-Lite
+     - the north spine
+     - M5
+
+Power
+-----
+
+* Partitions: M1/M2 rails, M5 straps every 5.4 um and M6 straps every
+  10.8 um, with the M6 straps as the only supply pins. The SRAMs' M4 supply
+  bars are tied to the M5 straps above them.
+* Top: M1/M2 rails and M5 straps in its own rows, tied straight up to M7
+  straps every 10.8 um, which run north to south over the whole die and land
+  on the partitions' M6 pins. An M8/M9 mesh every 21.6 um carries the supply,
+  with its pins on M9. The top has no M6 straps, which leaves M6 to the
+  buses in the band.
+
+Checks
+------
+
+``make check-floorplan-LEVEL`` holds the floorplan and placed databases and
+the flow settings to these targets: starting utilization, macro places and
+orientations, channel widths, the keep-out, port sides, windows and layers,
+routing and supply-pin layers, and the scan chains.

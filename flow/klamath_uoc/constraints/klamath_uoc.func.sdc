@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
+
+# MODE
+# The flow leaves scan_en and test_mode free, so that their trees are buffered and shift paths get hold repair.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # Functional mode: scan shift off.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: reset through the synchronizer.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# CLK INTERFACES
+set core [at_mean_arrival clk]
+
+# lookups from the branch predictor
+set_input_delay {*}$core -max 450 [get_ports lookup*]
+set_input_delay {*}$core -min 0 [get_ports lookup*]
+
+# micro-op return to the micro-op queue
+set_output_delay {*}$core -max 500 [get_ports uop*]
+set_output_delay {*}$core -min 0 [get_ports uop*]
+
+# fills from the decoders
+set_input_delay {*}$core -max 625 [get_ports {fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data*}]
+set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data*}]
+set_output_delay {*}$core -max 625 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# snoops and evictions
+set_input_delay {*}$core -max 675 [get_ports {snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx*}]
+set_input_delay {*}$core -min 0 [get_ports {snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx*}]
+set_output_delay {*}$core -max 675 [get_ports {snoop_ready evict_ready}]
+set_output_delay {*}$core -min 0 [get_ports {snoop_ready evict_ready}]
+
+# scan and test, static in functional mode
+set_input_delay {*}$core -max 250 [get_ports {scan_en scan_in* test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in* test_mode}]
+set_output_delay {*}$core -max 250 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# HCLK INTERFACE
+set fabric [at_mean_arrival hclk]
+
+# AHB-Lite, with ahb_hresetn released synchronously to hclk
+set_input_delay {*}$fabric -max 1000 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric -min 0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$fabric -max 1000 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# ASYNCHRONOUS PATHS
+# rst_n asserts asynchronously into the reset synchronizer, which releases it on clk. Bound it to one clk
+# period from the pin, with no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# clk and hclk are asynchronous. Every path between them is part of the register handshake: the request,
+# acknowledge and ready synchronizers' first stages, and the address, write data and read data, which are
+# held while the synchronized handshake qualifies them. Bound each to one clk period, with no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

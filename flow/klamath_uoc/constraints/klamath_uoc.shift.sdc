@@ -1,0 +1,47 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
+
+# MODE
+# Scan shift: every flop takes SI, SRAM chip enables are held off.
+set_case_analysis 1 [get_ports scan_en]
+# Scan shift: rst_n drives the reset tree past the synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BUDGETS
+# Every port gets a fifth of the shift period, on the clock of its interface.
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set core_inputs [get_ports {lookup* fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data* snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx* rst_n scan_en scan_in* test_mode}]
+set core_outputs [get_ports {uop* fill_ready snoop_ready evict_ready scan_out*}]
+set fabric_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$fabric -max 2000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 2000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# ASYNCHRONOUS PATHS
+# The handshake between clk and hclk is bounded as in functional mode; shift chains never cross clocks.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

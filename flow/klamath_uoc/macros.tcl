@@ -1,0 +1,53 @@
+# PARTITION PLACEMENT
+# Bank rows sit at the south and north edges with the band between them. The four banks are one layout,
+# turned so that every port window faces the spine and lies next to the band. The keep-out at the northeast
+# corner pushes u_bank1 west, and u_fill closes the south end of the spine between u_bank2 and u_bank3.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set keepout 24.0
+
+proc partition {block master_name instance_name} {
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq $instance_name} {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        error "$instance_name is a [[$inst getMaster] getName], not a $master_name"
+      }
+      return $inst
+    }
+  }
+  error "no partition $instance_name"
+}
+
+set bank [[partition $block uoc_bank u_bank0] getMaster]
+set bank_width [ord::dbu_to_microns [$bank getWidth]]
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set band [expr {$die_height - 2 * $bank_height}]
+set north [expr {$bank_height + $band}]
+
+set places [list \
+  u_bank0 uoc_bank 0.0 $north MX \
+  u_bank1 uoc_bank [expr {$die_width - $keepout - $bank_width}] $north R180 \
+  u_bank2 uoc_bank 0.0 0.0 R0 \
+  u_bank3 uoc_bank [expr {$die_width - $bank_width}] 0.0 MY \
+  u_fill uoc_fill $bank_width 0.0 R0]
+
+foreach {name master x y orientation} $places {
+  partition $block $master $name
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+puts [format "partitions: bank %.3f x %.3f um, band %.3f um, north spine %.3f um, south spine %.3f um" \
+  $bank_width $bank_height $band [expr {$die_width - $keepout - 2 * $bank_width}] [expr {$die_width - 2 * $bank_width}]]
+
+# KEEP-OUT
+# The core's thermal sensor and process monitor: no cells and no wires through M7.
+set microns [$block getDbUnitsPerMicron]
+set x0 [expr {round(($die_width - $keepout) * $microns)}]
+set y0 [expr {round(($die_height - $keepout) * $microns)}]
+set x1 [$die xMax]
+set y1 [$die yMax]
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+}

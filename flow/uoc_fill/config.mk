@@ -1,0 +1,29 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = uoc_fill
+export LEVEL_SCRIPTS = $(ROOT)/flow/uoc_fill
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/uoc_fill*.sv)) \
+                       $(ROOT)/rtl/uoc_sram_256x32.sv \
+                       $(ROOT)/rtl/uoc_clock_gate.sv
+export SDC_FILE = $(LEVEL_SCRIPTS)/constraints/uoc_fill.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# FLOORPLAN
+# The SRAMs (42 um) and a strip of 8 rows on the north side set the height.
+export OUTLINE_SIDE = height 44.28
+export OUTLINE_UTILIZATION = 0.54
+export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export SUPPLY_PIN_LAYER = M6
+export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
