@@ -9,13 +9,13 @@ FLOW_LEVELS := $(FLOW_PARTITIONS) klamath_uoc
 # synchronizer needs its asynchronous reset and is never in a chain.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Extra ORFS variables for a trial run, e.g. FLOW_ARGS="PLACE_DENSITY=0.5"
+# Extra ORFS variables for a trial run, for every level or for one, e.g. FLOW_ARGS_uoc_fill="PLACE_DENSITY=0.5"
 FLOW_ARGS ?=
 
 flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PARTITION_BUILD=$(abspath $(FLOW_BUILD)) \
-	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS)
+	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS) $(FLOW_ARGS_$(1))
 
 flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2))" $(3) \
 	-- $(call flow_orfs,$(1))
@@ -25,6 +25,7 @@ FLOW_VARS_synth := FLOW_SCAN_FREE
 FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE SUPPLY_PIN_LAYER PIN_PLACEMENT_TCL PLACE_PORTS_TCL
 FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
 FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE
+FLOW_VARS_abstract := RUN_SCRIPT VIEWS_SDC
 
 # STAGES
 .PHONY: place
@@ -53,7 +54,9 @@ finish-%: route-%
 # The top is built on views of the placed partitions until they are routed.
 FLOW_ABSTRACT_SOURCE ?= 3_place
 abstract-%: place-%
-	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE)
+	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEWS_SDC=$(CURDIR)/flow/scripts/views.sdc \
+	  RUN_LOG_NAME_STEM=write_views
 
 synth-klamath_uoc: $(addprefix abstract-,$(FLOW_PARTITIONS))
 

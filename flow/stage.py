@@ -25,9 +25,10 @@ STAGES = {
               ["5_route.odb", "5_route.sdc"], ["5_1_grt.odb"]),
     "finish": ("final", ["do-finish"],
                ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"], ["5_route.odb", "5_route.sdc"]),
-    "abstract": ("generate_abstract", ["CORNERS=slow", "do-generate_abstract", "--",
-                                       "CORNERS=fast", "do-generate_abstract"],
-                 ["LEVEL.lef", "LEVEL_slow.lib", "LEVEL_fast.lib"], ["SOURCE.odb"]),
+    "abstract": ("generate_abstract", ["CORNERS=slow", "run", "--",
+                                       "CORNERS=fast", "run", "--",
+                                       "CORNERS=typical", "run"],
+                 ["LEVEL.lef", "LEVEL_slow.lib", "LEVEL_fast.lib", "LEVEL_typical.lib"], ["SOURCE.odb"]),
 }
 
 

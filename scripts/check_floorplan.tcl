@@ -220,7 +220,7 @@ switch $level {
   klamath_uoc {
     set south_top [um [[[$block findInst u_bank2] getBBox] yMax]]
     set north_bottom [um [[[$block findInst u_bank0] getBBox] yMin]]
-    set bank_width [um [[[$block findInst u_bank2] getBBox] dx]]
+    set bank_width [um [[[$block findInst u_bank2] getBBox] getDX]]
     set sides [list \
       lookup* west $south_top $north_bottom {M4 M6} \
       uop* south $bank_width [expr {$width - $bank_width}] {M7} \

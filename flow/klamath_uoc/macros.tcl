@@ -51,3 +51,21 @@ odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
 }
+
+# Rows stop at the keep-out, and the row below it too, so that no rail ends against its obstructions.
+set row_height [ord::microns_to_dbu 0.27]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $y0 - $row_height || [$box xMax] <= $x0} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  lassign [$row getOrigin] row_x row_y
+  set orientation [$row getOrient]
+  set sites [expr {($x0 - $row_x) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites [$site getWidth]
+  }
+}

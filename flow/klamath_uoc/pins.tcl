@@ -9,7 +9,7 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set bank [[$block findInst u_bank2] getBBox]
 set bank_top [ord::dbu_to_microns [$bank yMax]]
-set bank_width [ord::dbu_to_microns [$bank dx]]
+set bank_width [ord::dbu_to_microns [$bank getDX]]
 set north_row [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
 set north_spine_east [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMin]]
 
