@@ -169,7 +169,8 @@ fifth of the period (2,000 ps) each way, as the specification gives the top.
 Checks
 ------
 
-Sign-off reads the same numbers from ``flow/LEVEL/constraints/LEVEL.budgets.toml``
-as the partition's own port limits, so an early run holds each partition's
-constraints to them. Whether the sums close across the levels is shown only by
-flat timing of the placed or routed levels together.
+The same numbers stand in ``flow/LEVEL/constraints/LEVEL.budgets.toml`` as the
+partition's own port limits, for its sign-off configuration to include beside
+the locked limits, so that an early run holds the constraints to them.
+Whether the sums close across the levels shows only in flat timing of the
+levels together.

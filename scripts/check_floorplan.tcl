@@ -293,7 +293,7 @@ proc loads_of {net} {
 }
 
 proc next_link {net} {
-  # the scan flop whose SI this net reaches, through buffers and inverters
+  # the scan flop whose SI this net reaches, through buffers and inverters, or else a scan_out port
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -313,7 +313,7 @@ proc next_link {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         return [list port $bterm]
       }
     }

@@ -15,6 +15,8 @@ set_case_analysis 1 [get_ports test_mode]
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The partitions' views carry no slew limit on their pins, so the cells' 320 ps holds for every net.
+set_max_transition 320 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
