@@ -49,8 +49,8 @@ at earlier edges are ignored and return nothing. ``fill_ready``,
 first transfer on these ports can happen at edge 7.
 
 Entering reset. ``uop0_valid``, ``uop1_valid`` and every ready output of the
-``clk`` domain are 0 from the third ``clk`` edge after ``rst_n`` falls, and
-stay 0 until they are allowed again as stated above. Reset empties the cache:
+``clk`` domain are cleared by the third ``clk`` edge after ``rst_n`` falls (so
+they are sampled 0 from the fourth edge on), and stay 0 until they are allowed again as stated above. Reset empties the cache:
 every valid bit, every write queue, the fill pipeline and the snoop and
 eviction engine are cleared, the control register returns to its reset value
 and the event counters read 0. The inclusion array is not cleared, because it
@@ -172,7 +172,9 @@ Fill
      - micro-ops, unused slots as the decoders give them
 
 A fill writes one way of the window's bank and set. The way is chosen
-round-robin for each bank and set. When the write completes, any other valid
+round-robin for each bank and set: the pointer of a bank and set advances by
+one for every fill that reaches the third fill stage, killed or not, and the
+valid bits are not consulted. When the write completes, any other valid
 way of the set with the same linear tag and entry offset is invalidated, so
 at most one way of a set can hit a lookup. The inclusion entry of
 ``fill_icidx`` gets the way's bit before the line enters the bank's write
@@ -337,7 +339,7 @@ with two-flop synchronizers.
      - FILLS
      - RO
      - 0
-     - accepted fills
+     - accepted fills, those later killed or dropped included
    * - 0x024
      - SNOOPS
      - RO
