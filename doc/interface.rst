@@ -174,7 +174,7 @@ Fill
 A fill writes one way of the window's bank and set. The way is chosen
 round-robin for each bank and set: the pointer of a bank and set advances by
 one for every fill that reaches the third fill stage, killed or not, and the
-valid bits are not consulted. When the write completes, any other valid
+valid bits are not consulted. Reset sets every pointer to way 0. When the write completes, any other valid
 way of the set with the same linear tag and entry offset is invalidated, so
 at most one way of a set can hit a lookup. The inclusion entry of
 ``fill_icidx`` gets the way's bit before the line enters the bank's write
