@@ -158,6 +158,52 @@ Power
   with its pins on M9. The top has no M6 straps, which leaves M6 to the
   buses in the band.
 
+At placement
+------------
+
+Setup at SS with ideal clocks, after the flow's placement, setup repair and
+detailed placement. Congestion is a trial global route of the placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops, all scan
+     - Utilization
+     - Worst setup slack (ps)
+     - Total negative slack (ps)
+     - Global-route overflow
+   * - ``uoc_bank``
+     - 14,687
+     - 4,009
+     - 52.6%
+     - -24.0
+     - -1,084
+     - none, 22.7% of the resources used
+   * - ``uoc_fill``
+     - 8,838
+     - 2,148
+     - 55.1%
+     - +3.2
+     - 0
+     - none, 23.3% used
+   * - ``klamath_uoc``
+     - 12,414
+     - 1,104, 1,099 scan
+     - 79.0%, partitions included
+     - -43.1
+     - -453
+     - overflow; the trial route was still in its extra iterations
+
+The bank's worst path runs from ``kill_paddr`` through the compare with the
+queue head to the valid bits that W2 would set, so it is bound by the kill
+budget of 500 ps. The top's worst paths run from the fill pins on the east
+edge to ``u_fill`` at the south end of the spine: each is one buffer and
+about 330 um of wire, with 670 ps of slew at the partition pin, because the
+partition views carry no slew limit and repair leaves these nets alone. They
+need repeaters planned in the band.
+
 Checks
 ------
 

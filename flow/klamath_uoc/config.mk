@@ -35,6 +35,7 @@ export SCAN_EXCLUDE = *.first$$_DFF_P_
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export POST_RESIZE_TCL = $(LEVEL_SCRIPTS)/post_resize.tcl
 # Three chains on clk and one on hclk, on scan_in[23:20] and scan_out[23:20]
 export SCAN_CHAINS = clk 3 hclk 1
 export SCAN_FIRST_PORT = 20
