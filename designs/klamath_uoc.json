@@ -81,7 +81,9 @@
   "model": "tb/uoc_model_pkg.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "uoc_bank",
+    "uoc_fill"
   ],
   "platform": "asap7",
   "flow": null,

@@ -38,7 +38,7 @@ module uoc_bank_queue #(
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
 
   function automatic int pair(input int first, input int second);
-    return first * DEPTH + second - (first + 1) * (first + 2) / 2;
+    pair = first * DEPTH + second - (first + 1) * (first + 2) / 2;
   endfunction
 
   logic [DEPTH-1:0] entry_valid;
@@ -133,10 +133,10 @@ module uoc_bank_queue #(
   always_comb begin
     older_next = older;
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j > i && load[i]) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (load[i]) begin
           older_next[pair(i, j)] = 1'b0;
-        end else if (j > i && load[j]) begin
+        end else if (load[j]) begin
           older_next[pair(i, j)] = 1'b1;
         end
       end

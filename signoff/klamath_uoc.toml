@@ -9,6 +9,18 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "uoc_bank"
+lef = "build/flow/uoc_bank/results/asap7/uoc_bank/base/uoc_bank.lef"
+gds = "build/flow/uoc_bank/results/asap7/uoc_bank/base/6_final.gds"
+lib = { slow = "build/flow/uoc_bank/results/asap7/uoc_bank/base/uoc_bank_slow.lib", fast = "build/flow/uoc_bank/results/asap7/uoc_bank/base/uoc_bank_fast.lib", typical = "build/flow/uoc_bank/results/asap7/uoc_bank/base/uoc_bank_typical.lib" }
+
+[[macro]]
+name = "uoc_fill"
+lef = "build/flow/uoc_fill/results/asap7/uoc_fill/base/uoc_fill.lef"
+gds = "build/flow/uoc_fill/results/asap7/uoc_fill/base/6_final.gds"
+lib = { slow = "build/flow/uoc_fill/results/asap7/uoc_fill/base/uoc_fill_slow.lib", fast = "build/flow/uoc_fill/results/asap7/uoc_fill/base/uoc_fill_fast.lib", typical = "build/flow/uoc_fill/results/asap7/uoc_fill/base/uoc_fill_typical.lib" }
+
 [files]
 synth = "build/flow/klamath_uoc/results/asap7/klamath_uoc/base/1_2_yosys.v"
 odb = "build/flow/klamath_uoc/results/asap7/klamath_uoc/base/6_final.odb"

@@ -1,4 +1,4 @@
-include = "signoff/uoc_bank.limits.toml"
+include = ["signoff/uoc_bank.limits.toml", "flow/uoc_bank/constraints/uoc_bank.budgets.toml"]
 design = "designs/uoc_bank.json"
 
 [[macro]]

@@ -1,4 +1,4 @@
-include = "signoff/uoc_fill.limits.toml"
+include = ["signoff/uoc_fill.limits.toml", "flow/uoc_fill/constraints/uoc_fill.budgets.toml"]
 design = "designs/uoc_fill.json"
 
 [[macro]]
