@@ -26,22 +26,33 @@ step() {
   fi
 }
 
+results() {
+  echo "build/flow/$1/results/asap7/$1/base/$2"
+}
+
+# FUNCTION
 for level in uoc_bank uoc_fill klamath_uoc; do
   step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out "build/ci/signoff/$level-function"
+    --only lock,design,bench,mutants --out "build/ci/signoff/$level-function"
 done
 
-step "place-uoc_bank" make place-uoc_bank
+# FLOW THROUGH PLACEMENT
+# The partitions are placed side by side; the top is synthesized on their views.
+step "place-partitions" make -j 2 place-uoc_bank place-uoc_fill
+step "gate-uoc_bank" scripts/place_gate.sh uoc_bank
+step "synth-klamath_uoc" make synth-klamath_uoc
 
+# CONSTRAINTS BEFORE ROUTING
 step "early-uoc_bank" signoff run signoff/uoc_bank.toml -j "$jobs" \
-  --early "$(make -s --no-print-directory placed-db-uoc_bank)" --out build/ci/signoff/uoc_bank-early
-for level in uoc_fill klamath_uoc; do
-  step "early-$level" make "synth-$level"
-  step "early-$level-run" signoff run "signoff/$level.toml" -j "$jobs" \
-    --early "$(make -s --no-print-directory synth-netlist-$level)" --out "build/ci/signoff/$level-early"
-done
+  --early "$(results uoc_bank 3_place.odb)" --out build/ci/signoff/uoc_bank-early
+step "early-uoc_fill" signoff run signoff/uoc_fill.toml -j "$jobs" \
+  --early "$(results uoc_fill 1_2_yosys.v)" --out build/ci/signoff/uoc_fill-early
+step "early-klamath_uoc" signoff run signoff/klamath_uoc.toml -j "$jobs" \
+  --early "$(results klamath_uoc 1_2_yosys.v)" --out build/ci/signoff/klamath_uoc-early
 
-step "floorplan-check" make check-floorplan
+# FLOORPLAN AND SCAN TARGETS
+step "floorplan-uoc_bank" make check-floorplan-uoc_bank
+step "floorplan-uoc_fill" make check-floorplan-uoc_fill
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
