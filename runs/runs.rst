@@ -1,0 +1,67 @@
+Klamath-UOC runs
+================
+
+One row for each run of a level that decided something. Setup is the worst
+slack at SS and hold the worse of SS and FF, both in ps and with ideal clocks
+until the clock tree is built. Overflow is from a trial global route of the
+placed cells. Area is the standard-cell area and the utilization of the
+level's core as OpenROAD reports it. "Not run" means that the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 20261220-bank-depth
+     - ``uoc_bank``, WQ_DEPTH 4
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,584 cells
+   * - 20261220-bank-depth
+     - ``uoc_bank``, WQ_DEPTH 8
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,117 cells, 11,250.8 um2 with the SRAMs
+   * - 20261220-place
+     - ``uoc_bank``
+     - placement
+     - -24.0
+     - -1,084.2
+     - -13.8 (FF)
+     - none
+     - not run
+     - 2,583.8 um2, 52.6%
+   * - 20261220-place
+     - ``uoc_fill``
+     - placement
+     - +3.2
+     - 0
+     - +0.6 (FF)
+     - none
+     - not run
+     - 1,353.2 um2, 55.1%
+   * - 20261220-place
+     - ``klamath_uoc``
+     - placement
+     - -43.1
+     - -452.7
+     - +12.9 (FF)
+     - not finished, still overflowing
+     - not run
+     - 1,874.6 um2, 79.0% with the partitions
