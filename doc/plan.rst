@@ -25,29 +25,40 @@ Levels
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Cells, estimate
+     - Cells at synthesis
+     - Cells placed
      - Macros
    * - top
      - ``klamath_uoc``
      - 1
      - 14,000
+     - 5,276
+     - 12,414
      - none
    * - bank partition
      - ``uoc_bank``
      - ``u_bank0`` to ``u_bank3``
      - 19,000 each
+     - 13,117 each
+     - 14,687 each
      - 6 x ``fakeram7_64x256``
    * - fill partition
      - ``uoc_fill``
      - ``u_fill``
      - 18,000
+     - 8,258
+     - 8,838
      - 2 x ``fakeram7_256x32``
 
-That makes about 108,000 cells and 26 SRAM macros. Each partition is hardened
-once and placed as a macro at the top. The four banks are one layout in four
-orientations, and a bank does not know its own number. Each level has its own
-sign-off configuration, which includes the specification's locked limits for
-that level.
+The synthesis counts are Yosys's and include the SRAMs and, at the top, the
+five partition instances. The placed counts add the buffers and resizing of
+placement. The estimates were high. The placed design has 80,000 cells and
+26 SRAM macros, against the 108,000 cells that we planned. Each partition is
+hardened once and placed as a macro at the top. The four banks are one layout
+in four orientations, and a bank does not know its own number. Each level has
+its own sign-off configuration, which includes the specification's locked
+limits for that level.
 
 Address mapping
 ~~~~~~~~~~~~~~~
@@ -140,8 +151,8 @@ page remap reaches the cache.
 
 The SRAM cycle (edge 3 to 4) carries the read, both compares and the way
 select, so it is the critical edge of the bank. Our allowance for it is below.
-It rests on the SRAM's typical-only view and is an estimate until the bank is
-placed.
+It rests on the SRAM's typical-only view and is an estimate. At placement
+the bank's worst path is the kill, not this cycle.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +187,10 @@ Bank (``uoc_bank``)
 * The write queue holds ``WQ_DEPTH`` entries (planned 4, accepted 2 to 8).
   An entry holds set, way, tag entry, physical page and the 256-bit line.
   ``wr_ready`` is low while the queue is full. The depth moves the bank's
-  area more than anything else.
+  area more than anything else, about 630 cells an entry. We set it to 8,
+  because the first synthesis gave 10,584 bank cells at depth 4 and 13,117
+  at depth 8, which is the nearest to the planned 19,000 (run
+  20261220-bank-depth).
 * The SRAMs have no write mask, so a write takes two SRAM cycles. W1 writes
   the data row, reads the tag and crosscheck rows into a merge register and
   clears the way's valid bit. W2 writes the merged rows at the next free
@@ -220,18 +234,21 @@ protocol, write-back and synchronization scheme do not apply.
   (``icidx[8:0]``, 512 lines in two 256x32 SRAMs). Bits 15:0 hold one bit per
   window half, alias and way. An entry may name more ways than hold its line,
   which costs only extra invalidates, so reset does not clear the array.
-* Snoops and evictions are taken one at a time, the snoop first when both are
-  presented. The cycle after a snoop is accepted, a kill of its line goes to
-  the two banks of the line's half, to F1 to F3 and to a fill held on the fill
-  port. The other two banks cannot hold the line, so every queued write of it
-  in the four banks is cancelled in that cycle. A held fill that was killed is accepted later and dropped. An eviction
-  sends the same kill in its first cycle without a snoop kill. The entry is
-  then read, invalidates go to the two banks that it names, and the entry is
-  cleared.
+* A snoop and an eviction can be accepted at the same edge. The cycle after
+  a snoop is accepted, a kill of its line goes to the two banks of the line's
+  half, to F1 to F3 and to a fill held on the fill port. The other two banks
+  cannot hold the line, so every queued write of it in the four banks is
+  cancelled in that cycle. A held fill that was killed is accepted later and
+  dropped. An eviction sends the same kill in its first cycle without a
+  snoop kill, so after a snoop and an eviction of one edge it follows the
+  snoop's by a cycle. The entry is then read, invalidates go to the two banks
+  that it names, and the entry is cleared.
+* No write is offered to a bank in a cycle in which a kill is sent, so a
+  write never enters a queue at the edge of a kill.
 * From acceptance of a snoop or eviction at ``icidx`` I until entry I is
   cleared, a fill with ``icidx`` I is held before F2. Together with the
-  fill-interface rule below, this keeps a late eviction from clearing the bit
-  of a new line at the same index.
+  replacement rule of the fill interface, this keeps a late eviction from
+  clearing the bit of a new line at the same index.
 * A page invalidate is a snoop with ``snoop_page`` set. The cycle after it is
   accepted, a page kill goes to all four banks and the fill path, and each
   bank then walks its crosscheck array. ``snoop_ready`` stays low until every
@@ -241,11 +258,10 @@ protocol, write-back and synchronization scheme do not apply.
 * Every ready output comes from a register, so no path runs from an input
   port to an output port.
 
-The decoders keep three rules of the fill interface: a way never holds an
-instruction that crosses its window's 64-byte line, no fill of a line is
-presented after its snoop or eviction is presented until that is accepted
-(for a page invalidate, no fill of the page), and no fill with an ``icidx`` is
-presented while an eviction at that ``icidx`` is presented and not accepted.
+The decoders and the instruction cache keep the rules of the interface
+specification's section "Rules of the fill and coherence interface". The
+coherence models found a stale hit or a lost inclusion bit for each rule that
+was left out (see Verification).
 
 Top (``klamath_uoc``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -369,19 +385,14 @@ Floorplan
 Cell area
 ~~~~~~~~~
 
-We size the partitions from an average ASAP7 cell until synthesis gives real
-areas. The kit's rows are 0.270 um high on a 0.054 um site. A typical
-combinational cell is about 6 sites wide (0.324 um, between ``NAND2xp5`` at
-0.216 um and ``AO22x1`` at 0.486 um), and the scan flop ``SDFHx1`` is 25
-sites (1.350 um). A bank has about 2,600 flops (256 valid bits, four queue
-entries of 354 bits, the 416-bit merge register and the R and C registers),
-which is about 14% of its cells.
-
-* Average width: 0.14 x 1.350 + 0.86 x 0.324 = 0.468 um. We round it up to
-  0.50 um for clock gates, hold buffers and upsizing.
-* Average area: 0.50 x 0.270 = 0.135 um2 per cell.
-
-These figures are replaced by the synthesized areas when those land.
+Each partition is sized from its synthesized netlist. Its standard-cell area
+is what Yosys reports at the flow's first synthesis, plus what the swap to
+scan flops adds. The macros are added at their LEF size, and the sum is divided
+by the starting utilization. One side of the outline is fixed by the SRAMs and
+the rows beside them, and the other follows from the area. Before synthesis
+we used an average ASAP7 cell of 0.135 um2 and the cell estimates of the
+levels, which gave a bank of 153 x 150 um and a fill partition of 84 x 69 um.
+The estimates were high, so both partitions came out smaller.
 
 Utilization here is the placed area of cells and macros over the partition's
 core, as OpenROAD reports it. The partitions have no core ring, so their core
@@ -393,98 +404,97 @@ is their outline.
    * - Item
      - Bank
      - Fill partition
-     - Top
-   * - cells
-     - 19,000
-     - 18,000
-     - 14,000
-   * - cell area (um2)
-     - 2,565
-     - 2,430
-     - 1,890
+   * - cells at synthesis
+     - 13,117
+     - 8,258
+   * - cell area with scan (um2)
+     - 2,438.6
+     - 1,311.0
    * - macro area (um2)
      - 9,336.6
      - 702.2
-     - none
    * - starting utilization
      - 52%
      - 54%
-     - not set
    * - outline area needed (um2)
-     - 22,888
-     - 5,800
-     -
-   * - outline (um)
-     - 153 x 150
-     - 84 x 69
-     -
-   * - utilization at that outline
-     - 51.9%
-     - 54.0%
-     -
+     - 22,645
+     - 3,728
+   * - fixed side (um)
+     - height 150.12
+     - height 44.28
+   * - other side (um)
+     - 150.84, snapped to 150.876
+     - 84.19, snapped to 84.240
+   * - utilization after placement
+     - 52.6%
+     - 55.1%
+
+Every outline is snapped to the site grid (0.054 um) and the row height
+(0.270 um). Placement adds buffers and upsizes cells, which took the
+utilization slightly above the starting figure.
 
 Bank outline
 ~~~~~~~~~~~~
 
-The SRAMs stand in two columns of three, with their pins facing a logic
-column between them. The inner column is next to the port edge, and the
-outer column is at the far edge, turned (MY) so that its pins face the logic.
+The SRAMs stand in two columns of three, stacked from the south edge, with
+their pins facing a logic column between them. The column next to the port
+edge is R0, and the one at the far edge is turned (MY) so that its pins face
+the logic.
 
-* Height: three SRAMs of 46.8 um and four gaps of 2.4 um (top, bottom and
-  between macros) give 150.0 um.
-* Width: 22,888 um2 over 150 um is 152.6 um, which we round to 153 um.
-* Logic column: 153 - 2 x 33.25 - 4 x 2.4 = 76.9 um wide. The cells fill
-  about 22% of it, which leaves room for the port routes and the buffering of
-  the 268-bit way select.
+* Height: three SRAMs of 46.8 um (140.4 um) and 36 rows of cells (9.72 um)
+  across the full width on the band side give 150.12 um.
+* Width: 22,645 um2 over 150.12 um is 150.84 um, snapped to 150.876 um.
+* Logic column: 150.876 - 2 x 33.25 = 84.4 um wide.
+* The tag and crosscheck SRAMs take the row nearest the band, next to the
+  port window and the result register, and the data ways the two rows below.
 
 The bank has 784 signal ports. They lie on the edge toward the spine, over the
 80 um nearest the band, and cross the inner SRAM column on M6 (horizontal,
 0.064 um pitch). That edge holds 1,250 M6 tracks. The partition's M6 straps
-(a 0.288 um pair every 4.32 um) take about 17% of them, so the ports use 75%
-of the rest.
+stand 10.8 um apart and leave 1,157 of them, so the ports use 68%.
 
 Fill outline
 ~~~~~~~~~~~~
 
-``u_fill`` is as wide as the south spine (84 um), so 5,800 um2 gives 69 um of
-height. Its two SRAMs stand at its west and east ends with their pins facing
-the logic between them. Its pins face north, toward the top's logic. It has
-about 935 signal ports, which fit on the 84 um north edge on M5 (1,750
-tracks) at about 65% of what the M5 straps leave.
+The inclusion SRAMs (42.0 um) and 8 rows on the north side set the height of
+``u_fill`` at 44.28 um, and 3,728 um2 then gives 84.24 um of width. The two
+SRAMs stand at the west and east ends with their pins facing the logic
+between them. The 933 signal ports lie on the 84.24 um north edge on M5,
+toward the top's logic, and those above the SRAMs turn onto M6 over them.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-* Height: two banks and the band, 150 + 12 + 150 = 312 um.
-* Width: 5:4 with the long side east-west gives 312 x 1.25 = 390 um. The die
-  is 390 x 312 um (121,680 um2).
-* South spine: 390 - 2 x 153 = 84 um between ``u_bank2`` and ``u_bank3``.
+* Height: two banks and the band, 150.12 + 11.88 + 150.12 = 312.12 um. The
+  band is 44 rows.
+* Width: 5:4 with the long side east-west gives 312.12 x 1.25 = 390.15 um.
+  The die is 390.15 x 312.12 um (121,774 um2).
+* South spine: 390.15 - 2 x 150.876 = 88.4 um between ``u_bank2`` and
+  ``u_bank3``.
 * North spine: the 24 x 24 um keep-out at the northeast corner pushes
-  ``u_bank1`` 24 um west, which leaves 60 um between ``u_bank0`` and
+  ``u_bank1`` 24 um west, which leaves 64.4 um between ``u_bank0`` and
   ``u_bank1``.
-* The strip east of ``u_bank1``, below the keep-out, is 24 x 126 um.
-
-Every outline is snapped to the site grid in the flow, which moves an edge by
-less than 0.3 um.
+* The strip east of ``u_bank1``, below the keep-out, is 24 x 126.12 um.
 
 .. code-block:: text
 
         north: snoop, eviction, AHB-Lite, clock, reset, test
-      0               153      213                   366   390
-      +----------------+--------+---------------------+-----+ 312
+      0             150.9     215.3                 366.2  390.2
+      +----------------+--------+---------------------+-----+ 312.1
       |                |        |                     | KO  |
-      |  u_bank0 (MX)  | north  |   u_bank1 (R180)    +-----+ 288
+      |  u_bank0 (MX)  | north  |   u_bank1 (R180)    +-----+ 288.1
       |                | spine  |                     |strip|
       |          ports>|        |<ports               |fill |
-      +----------------+--------+---------------------+-----+ 162
+      +----------------+--------+---------------------+-----+ 162.0
   west|                       band                          |
-      +----------------+-----------+------------------------+ 150
+      +----------------+-----------+------------------------+ 150.1
       |          ports>|  south    |<ports                  |
       |  u_bank2 (R0)  |  spine    |    u_bank3 (MY)        |
-      |                +-----------+                        | 69
-      |                |  u_fill   |                        |
-      +----------------+-----------+------------------------+ 0
-      0               153         237                      390
+      |                +---------+-+                        | 44.3
+      |                | u_fill  | |                        |
+      +----------------+---------+-+------------------------+ 0
+      0             150.9      235.1                       390.2
+                                 239.3
         south: micro-op return
 
 .. list-table::
@@ -496,32 +506,32 @@ less than 0.3 um.
      - Orientation
      - Ports
    * - ``u_bank0``
-     - 0, 162
-     - 153 x 150
+     - 0, 162.0
+     - 150.876 x 150.12
      - MX
-     - east edge, y 162 to 242
+     - east edge, the 80 um nearest the band
    * - ``u_bank1``
-     - 213, 162
-     - 153 x 150
+     - 215.274, 162.0
+     - 150.876 x 150.12
      - R180
-     - west edge, y 162 to 242
+     - west edge, the 80 um nearest the band
    * - ``u_bank2``
      - 0, 0
-     - 153 x 150
+     - 150.876 x 150.12
      - R0
-     - east edge, y 70 to 150
+     - east edge, the 80 um nearest the band
    * - ``u_bank3``
-     - 237, 0
-     - 153 x 150
+     - 239.274, 0
+     - 150.876 x 150.12
      - MY
-     - west edge, y 70 to 150
+     - west edge, the 80 um nearest the band
    * - ``u_fill``
-     - 153, 0
-     - 84 x 69
+     - 150.876, 0
+     - 84.24 x 44.28
      - R0
      - north edge
    * - keep-out
-     - 366, 288
+     - 366.15, 288.12
      - 24 x 24
      -
      - M1 to M7 blocked
@@ -533,36 +543,36 @@ less than 0.3 um.
      - Extent (um)
      - Holds
    * - north spine
-     - x 153 to 213, y 162 to 312
+     - x 150.9 to 215.3, y 162.0 to 312.1
      - P registers, steering, AHB-Lite slave, registers and counters, north
        pins
    * - south spine
-     - x 153 to 237, y 69 to 150
+     - x 150.9 to 239.3, y 44.3 to 150.1
      - crossbar, X registers, return port buffers
    * - band
-     - y 150 to 162, full width
+     - y 150.1 to 162.0, full width
      - lookups from the west, fill bus from the strip, port buffers
    * - strip
-     - x 366 to 390, y 162 to 288
+     - x 366.2 to 390.2, y 162.0 to 288.1
      - fill pins and their buffers
 
 ``u_fill`` sits at the south end of the south spine because the north spine
-cannot hold it next to the north banks' ports. Its west and east edges abut
-the lower 69 um of ``u_bank2`` and ``u_bank3``, where the banks have no ports.
-The return's port buffers stand in the south spine just above ``u_fill`` and
-drive the south pins on M7 across it. A buffer strip below ``u_fill`` would
-have pushed its top edge into the south banks' port window, which starts at
-70 um.
+cannot hold it next to the north banks' ports. It stands flush with
+``u_bank2`` and leaves a 4.2 um plain channel to ``u_bank3``, below the south
+banks' port windows, which start at 70.1 um. The return's port buffers stand
+in the south spine above ``u_fill`` and drive the south pins on M7 across it.
 
-The top's cells (1,890 um2) fill about 8% of the top's own 23,500 um2, so the
-top is limited by wiring, not by area.
+The top's placed cells (1,874.6 um2) fill 7% of the 26,870 um2 that the
+partitions and the keep-out leave, so the top is limited by wiring, not by
+area.
 
 Channels
 ~~~~~~~~
 
-The band is the only plain channel, 12 um wide, which meets the
-specification's limit of 12 um. The spines and the strip hold the top's logic
-and are not plain channels. ``u_fill`` abuts the south banks with no channel.
+The band is the only long plain channel, 11.88 um wide, within the
+specification's limit of 12 um. The channel between ``u_fill`` and
+``u_bank3`` is 4.2 um. The spines and the strip hold the top's logic and are
+not plain channels.
 
 The band carries the lookups west of the spine and the fill bus east of it.
 
@@ -571,22 +581,22 @@ The band carries the lookups west of the spine and the fill bus east of it.
 
    * - Layer
      - Pitch (um)
-     - Tracks in 12 um
+     - Tracks in 11.88 um
    * - M2
      - 0.036
-     - 333, about 290 clear of the rails
+     - 330, about 287 clear of the rails
    * - M4
      - 0.048
-     - 250
+     - 247
    * - M6
      - 0.064
-     - 187
+     - 185
 
 The 178 lookups use 41% of the M4 and M6 tracks. The 364 wires of the fill bus
-use 83% of them, or 50% with M2, over the 129 um from the strip to the spine.
-This is the tightest channel of the die, so the band's rows get no M6 straps
-and are fed by their rails and M5 straps tied up to M7. The top's global route
-judges it.
+use 84% of them, or 51% with M2, over the 129 um from the strip to the spine.
+This is the tightest channel of the die, so the top has no M6 straps. The top's
+global route judges it, and the first trial route at placement did not finish
+(run 20261220-place).
 
 Pins
 ~~~~
@@ -604,26 +614,29 @@ Counted from the port tables of the interface specification.
    * - west
      - lookups, 2 x 89
      - 178
-     - M4, M6
-     - the band's 12 um
+     - M4 (``lookup0_*``), M6 (``lookup1_*``)
+     - the band
    * - south
      - micro-op return, 2 x 268
      - 536
      - M7
-     - the south spine's 84 um, across ``u_fill``
+     - the south spine, across ``u_fill``
    * - east
      - fill
      - 364
-     - M4, M6
+     - M4 (``fill_data``), M6 (the rest)
      - the strip, the 40 um nearest the band
    * - north
      - snoop 58, eviction 57, AHB-Lite 95, clock, reset and test 52
      - 262
-     - M5, M7
-     - the north spine's 60 um
+     - M5
+     - the north spine
 
 That is 1,340 pins in all. Snoops and evictions run down the spine to
-``u_fill``, about 245 um, with repeaters in the top's rows.
+``u_fill``, about 245 um, with repeaters in the top's rows. The fill bus runs
+about 330 um from the strip to ``u_fill``. At placement it has one buffer a
+net, which sets the top's worst slack, so it needs repeaters placed in the
+band.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -636,12 +649,13 @@ Routing layers
 Power
 -----
 
-Each partition has M1/M2 rails and M5/M6 straps, with its supply pins on M6.
-The SRAMs' M4 supply pins are strapped to M5 over the macros. The top has an
-M8/M9 mesh with its supply pins on M9, and M7 straps that land on the
-partitions' M6 pins. The top's own rows (spines, band and strip) get M1/M2
-rails and M5/M6 straps tied up to M7, except the band, which has no M6
-straps.
+Each partition has M1/M2 rails, M5 straps every 5.4 um and M6 straps every
+10.8 um, with the M6 straps as its only supply pins. The SRAMs' M4 supply
+pins are tied to the M5 straps over the macros. The top has an M8/M9 mesh
+every 21.6 um with its supply pins on M9, and M7 straps every 10.8 um that run
+north to south over the die and land on the partitions' M6 pins. The top's
+own rows (spines, band and strip) get M1/M2 rails and M5 straps tied straight
+up to M7. The top has no M6 straps, which leaves M6 to the buses in the band.
 
 The specification allows 3% of static drop per rail. Because the drops of
 the levels add, we share it out as below. The check runs at the typical
@@ -729,17 +743,34 @@ Test
 
 Full scan uses SDFH flops in 24 chains, four in each bank, four in ``u_fill``
 and four at the top, on ``scan_in[23:0]`` and ``scan_out[23:0]``. The chains
-are stitched after placement.
+are stitched by location after global placement.
 
-* A bank chain holds about 650 flops and a fill chain about 400 (estimates).
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops at placement
+     - Chains
+   * - ``uoc_bank``
+     - 4,009
+     - 1,003, 1,002, 1,002, 1,002
+   * - ``uoc_fill``
+     - 2,148
+     - 537 each
+   * - ``klamath_uoc``
+     - 1,099
+     - 348, 348, 347 on ``clk``, 56 on ``hclk``
+
 * The ``hclk`` flops form one of the top's four chains, so no chain crosses
-  between clocks and no lockup latch is needed.
+  between clocks and no lockup latch is needed. The first stages of the
+  synchronizers stay plain flops and are in no chain.
 * ``scan_en`` holds every SRAM chip enable off and forces every clock gate
   open.
 * ``test_mode`` bypasses the reset synchronizer, so that ``rst_n`` drives the
   reset tree straight from the pin.
-* A shift simulation of the final netlist passes a pattern through every
-  chain.
+* A shift simulation passes a pattern through every chain. It passes on the
+  placed bank and fill partition and has not yet run on the top or on a final
+  netlist.
 
 Verification
 ------------
@@ -748,20 +779,13 @@ Verification
   The model gives the outcome of each lookup from the order of fills, kills,
   invalidates and flushes, and names the cases where the interface leaves the
   order free.
-* The coherence protocol is model-checked in Murphi (rumur) before the fill
-  partition's RTL. One model covers the messages between decoders, fill
-  partition and banks, where a message that a state does not expect is an
-  error. The other covers the fill, kill, write-queue and inclusion pipeline
-  cycle by cycle, with all its tables and only the stalls and bypasses stated
-  here. Both check ownership, data, order and deadlock at the smallest size at
-  which requests collide. ``make model`` runs them outside CI. A model that
-  runs past five minutes is cut down, and this note then says what it leaves
-  out.
-  Each counterexample becomes a testbench case.
 * The self-checking top-level testbench is written from the specification by
-  an engineer other than the RTL's author. It has at most twelve runs, all
-  under 40 s together. Its workload run streams windows with concurrent fills
-  and prints ``FIGURE uops_per_cycle`` and ``FIGURE latency_bank0`` to
+  an engineer other than the RTL's author. Its twelve runs are ``workload``,
+  ``reset_core``, ``reset_ahb``, ``registers``, ``fill_line``, ``snoop``,
+  ``page``, ``queue``, ``random`` with seeds 1 and 2, ``cases`` (the case
+  files kept as data) and ``model`` (the counterexamples below). The workload
+  run streams windows with concurrent fills and prints
+  ``FIGURE uops_per_cycle`` and ``FIGURE latency_bank0`` to
   ``latency_bank3``, and its activity gives the power. Each reset is tested
   alone in mid-traffic, with an access in the first cycle after it ends.
 * Sign-off runs the testbench on the RTL, the synthesized netlist and the
@@ -773,3 +797,98 @@ Verification
   floorplan (utilization, keep-out, pin sides, macro orientation, chains,
   routing layers).
 * Each finding of the design review names the test or run that covers it.
+
+Coherence models
+~~~~~~~~~~~~~~~~
+
+The fill and coherence protocol is model-checked in Murphi (rumur) before the
+fill partition's RTL. One model covers the messages between decoders, fill
+partition and bank, where a message that a state does not expect is an error.
+The other covers the fill, kill, write-queue and inclusion pipeline cycle by
+cycle. Both check ownership, data, order and deadlock at the smallest size at
+which requests collide. ``make model`` runs them outside CI on four threads.
+Both pass, in 8 s (``uoc_messages``, 670,092 states) and 46 s
+(``uoc_pipeline``, 998,634 states), and each decision switched off makes its
+model fail. What the models leave out is listed in the coherence models note
+(Coherence models, section "What the models leave out").
+
+Each counterexample is kept as a case file under ``tests/cases/`` and is one
+step of the testbench's ``model`` run. Four of them changed the interface
+specification, whose section "Rules of the fill and coherence interface" now
+holds the rules below. The rest confirm fixes that were already in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - What failed with the decision off
+     - Decision
+   * - ``model_refill_before_eviction``
+     - a fill of the line that replaced an evicted one entered the entry
+       before a waiting snoop cleared it, so its way was named nowhere
+     - interface rule: after a replacement at an ``icidx``, no fill or snoop
+       with that ``icidx`` until the eviction is accepted
+   * - ``model_snoop_before_eviction``
+     - a snoop of the new line cleared an entry that still named the old
+       line's queued way, which then stayed valid after its eviction
+     - the same rule, extended to snoops
+   * - ``model_snoop_after_eviction``
+     - a snoop of a replaced line, accepted after its eviction, cleared the
+       entry of the new line
+     - interface rule: no eviction of a line while a snoop of it waits
+   * - ``model_decode_after_page_invalidate``
+     - a fill decoded before a page invalidate was presented after it and
+       written with the old mapping
+     - interface rule: the decoders drop every decode of the line or page in
+       flight
+   * - ``model_write_in_kill_cycle``
+     - a write handed to a bank at the edge of its page's kill escaped the
+       kill
+     - ``uoc_fill`` offers no write in a kill cycle
+   * - ``model_back_to_back_fills``, ``model_held_fill_page``,
+       ``model_held_fill_message``, ``model_page_invalidate_queued``,
+       ``model_flush_held_fill``, ``model_hold_fill``
+     - the failures of review findings R1, R3, R4 and S2, and of the fill
+       hold of S1
+     - as in the plan
+
+Results so far
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``uoc_bank``
+     - ``uoc_fill``
+     - ``klamath_uoc``
+   * - testbench, twelve runs on the RTL
+     - pass
+     - pass
+     - pass
+   * - throughput and latency
+     - 8.000 micro-ops a cycle, 5 cycles at every bank
+     - the same
+     - the same
+   * - line and branch coverage (at least 90%)
+     - 100%, 100%
+     - 98.3%, 97.4%
+     - 99.5%, 99.0%
+   * - mutants caught (at least 26 of 30, and 14 of the 20 in control logic)
+     - 22, control 19
+     - 24, control 16
+     - 25, control 15
+   * - scan shift on the placed netlist
+     - pass
+     - pass
+     - not run
+   * - four-state reset simulation
+     -
+     -
+     - pass
+
+Every level runs the same top-level testbench, so its figures are the same at
+each level. The mutant counts miss the bar at every level and stand in the
+pending list of the sign-off configuration while the testbench is hardened.
+The testbench has not yet run on a synthesized or final netlist, and
+equivalence, flat timing and the drop analysis have not run.
