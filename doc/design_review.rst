@@ -3,13 +3,17 @@ Klamath-UOC design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan found four more cases,
-which were settled in the interface specification. Each row gives a failing case that was shown, its
-severity, the fix now in the plan or the interface specification, and what
-covers it. Rows R1 to R10 come from the first review and S1 to S4 from the
-second. Rows from L1 on were found later by the project.
+which were settled in the interface specification. Each row gives a failing
+case that was shown, its severity, the fix now in the plan or the interface
+specification, and what covers it. Rows R1 to R10 come from the first review
+and S1 to S4 from the second. L1 and L2 were found later by the project, and
+M1 to M5 are counterexamples of the coherence models that changed the
+specification.
 
-Testbench runs are named as runs of the top-level testbench, with NAME fixed
-when the testbench lands. "Pending" means that nothing covers the row yet.
+A cover named test=NAME is a run of the top-level testbench, which passes at
+every level. The coherence models are the messages model and the pipeline
+model, each of which fails with the named decision switched off. "Pending"
+means that nothing covers the row yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +33,10 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - high
      - F3's entry is forwarded to F2 when ``icidx`` matches. Two inclusion
        accesses that need one SRAM on one edge hold the fill path for a cycle.
-     - Pending. Planned: the top-level testbench, run test=NAME (two and three
-       fills of one line on consecutive cycles, then a snoop, after which every
-       way misses), and the Murphi pipeline model.
+     - test=fill_line (back-to-back fills of one line, then a snoop or
+       eviction), test=cases (``r1_inclusion``), test=model
+       (``model_back_to_back_fills``), and the pipeline model (FORWARD with
+       WRITE_STALL).
    * - R2
      - Sequential windows look up banks {0,1} and {2,3} on alternate cycles,
        so no bank has two adjacent free edges and a write that needs two never
@@ -41,10 +46,8 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - W1 keeps the rows it reads in a merge register and W2 takes the next
        free edge. A write or walk step that has waited 16 cycles takes the next
        edge, and that lookup returns a forced miss.
-     - Pending. Planned: the top-level testbench, run test=NAME (the workload,
-       with concurrent fills all drained and 8 micro-ops a cycle), and run
-       test=NAME (a page invalidate during a one-window loop, within the bound
-       of the interface specification).
+     - test=workload (8.000 micro-ops a cycle with concurrent fills, all
+       drained) and test=page (a walk under a one-window loop).
    * - R3
      - Bank 0's queue is full, so a fill of line L waits on the port. A snoop
        of L is accepted and its kill finds nothing, then the fill is accepted
@@ -54,9 +57,9 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - The kill also marks a fill held on the port, which is accepted and
        dropped. The fill interface forbids a new fill of a line after its
        snoop or eviction is presented.
-     - Pending. Planned: the top-level testbench, run test=NAME (a snoop and an
-       eviction of L with a fill of L held on the port, after which every
-       lookup of L misses).
+     - test=snoop (a fill held on the port when its line is snooped or
+       evicted), test=model (``model_held_fill_page``), and both models
+       (KILL_HELD_FILL).
    * - R4
      - A page invalidate of 0x12345 is accepted while bank 2 holds a queued
        fill of line {0x12345, 0x08}. The walk passes that set first, then the
@@ -64,9 +67,9 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - medium
      - A page invalidate first sends a page kill to F1 to F3, the held fill and
        every bank queue, and then starts the walk.
-     - Pending. Planned: the top-level testbench, run test=NAME (queued fills of
-       the page in every bank at the invalidate, after which no lookup of the
-       page hits).
+     - test=page (writes of the page queued ahead of the walk and full
+       queues in two banks), test=model (``model_page_invalidate_queued``),
+       and the pipeline model (PAGE_KILL).
    * - R5
      - With a synchronizer on ``ahb_hresetn`` the slave is still in reset at
        the first address phase, answers OKAY and loses a write. Lookups in the
@@ -75,9 +78,9 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - ``ahb_hresetn`` is a synchronous reset of the ``hclk`` domain, timed as
        an AHB-Lite input. The interface specification states the edge from
        which lookups are served, and lookups before it are ignored.
-     - Pending. Planned: the top-level testbench, run test=NAME (an AHB-Lite
-       write and read in the first cycle after ``ahb_hresetn`` rises, lookups
-       in the first cycle after ``rst_n`` rises and in the first served one).
+     - test=reset_ahb (a write in the first transfer after ``ahb_hresetn``
+       rises) and test=reset_core (lookups and fills on the ports from the
+       first cycle after release).
    * - R6
      - Window 0x3000 holds six micro-ops in two ways (offsets 0 and 7). The
        return gave only hit and count, so the front end could not find the
@@ -85,8 +88,8 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - high
      - Each way stores the next entry offset (``fill_next``, returned as
        ``uopN_next``). The return has 536 pins.
-     - Pending. Planned: the top-level testbench, run test=NAME (a window in two
-       ways, where a lookup at the returned next offset hits the second way).
+     - test=fill_line (a window in two ways, followed by ``uopN_next``) and
+       test=cases (``r6_two_ways``).
    * - R7
      - An instruction at 0x103D to 0x1041 is cached in window 0x1020, whose
        fill names only line 0x1000. A store to 0x1040 snoops that line and
@@ -94,46 +97,44 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - high
      - A way never holds an instruction that crosses its window's 64-byte
        line, as a rule of the fill interface.
-     - Nothing in the cache can check it, because the cache never sees
-       instruction bytes. The testbench's fill source keeps the rule (pending).
+     - No test can check it, because the cache never sees instruction bytes.
+       The testbench's fill source keeps the rule.
    * - R8
      - The north spine is 60 um wide. The fill partition (about 5,900 um2 at
        54%) would be 60 x 98 um there and leave 52 um of edge for about 780
        bank ports that need about 80 um.
      - high
-     - ``u_fill`` moves to the south end of the 84 um south spine (84 x 69 um),
-       and the return crosses it on M7. Bank ports take the 80 um nearest the
-       band.
-     - Pending. Planned: the top's floorplan and placement run, with the global
-       route's congestion in the spine and band.
+     - ``u_fill`` moves to the south end of the south spine, and the return
+       crosses it on M7. Bank ports take the 80 um nearest the band.
+     - Run 20261220-place and ``make check-floorplan-klamath_uoc``, which
+       pass. The global route's congestion in the spine is pending, because
+       the trial route did not finish.
    * - R9
      - The 364 fill pins on the band's 12 um east edge need 250 M4 and 187 M6
        tracks at 83% use, and the bus then shares the band with the lookups.
      - medium
      - The fill pins sit on the east edge of the strip beside ``u_bank1`` and
        run down into the band. The band holds cells only for port buffers.
-     - Pending. Planned: the CI check of pin sides and the top's global route
-       with no overflow in the band (see L1).
+     - ``make check-floorplan-klamath_uoc`` (1,340 ports on their sides and
+       windows). The global route of the band is pending (see L1).
    * - R10
      - The top's grid was only M7 straps and the M8/M9 mesh, so the P and X
        registers, the crossbar and the AHB-Lite slave had no rails.
      - medium
-     - The top's rows get M1/M2 rails and M5/M6 straps tied to M7, and their
-       drop counts in the top's 2%.
-     - Pending. Planned: CI's flow through placement, which fails on an
-       unconnected supply, and sign-off's grid and drop checks at the top.
+     - The top's rows get M1/M2 rails and M5 straps tied straight up to M7,
+       and their drop counts in the top's 2%.
+     - Run 20261220-place, in which the top's grid is built and placed.
+       Sign-off's grid and drop checks at the top are pending, and CI's
+       placement gate runs on the bank only.
    * - S1
      - Line A at ``icidx`` I is evicted while a fill of line B at I follows.
        B's way bit is written into entry I before the eviction's clear, which
        then removes it, so a later snoop of B leaves B's way valid.
      - high
-     - No fill with an ``icidx`` is presented while an eviction at that
-       ``icidx`` is presented and not accepted (fill-interface rule). From
-       acceptance until entry I is cleared, fills with ``icidx`` I are held
-       before F2.
-     - Pending. Planned: the top-level testbench, run test=NAME (a fill at I in
-       the cycle after an eviction at I is accepted, then a snoop of the new
-       line), and the Murphi pipeline model.
+     - The replacement rule of the fill interface (M1). From acceptance until
+       entry I is cleared, fills with ``icidx`` I are held before F2.
+     - test=snoop (a late eviction at an index refilled by another line),
+       test=model (``model_hold_fill``), and the messages model (HOLD_FILL).
    * - S2
      - A flush-all cleared the valid bits but left queued writes, so a write
        queued before the flush set its way valid afterwards and stale micro-ops
@@ -141,8 +142,9 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - high
      - Flush-all kills every queued write, the one between W1 and W2, every
        fill in the fill pipeline and a held fill, in one cycle.
-     - Pending. Planned: the top-level testbench, run test=NAME (a flush with
-       full queues and a held fill, after which every lookup misses).
+     - test=queue (a flush with a write between W1 and W2 and more queued,
+       and right behind a burst of fills), test=model
+       (``model_flush_held_fill``), and the pipeline model (FLUSH_HELD_FILL).
    * - S3
      - A forced miss looked like an ordinary miss, so the front end decoded
        and refilled the window. Each refill queued another write, which forced
@@ -150,9 +152,8 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - medium
      - A forced miss returns ``conflict`` = 1, which means look up again and do
        not decode or fill.
-     - Pending. Planned: the top-level testbench, run test=NAME (a one-window
-       loop with queued writes, where every forced miss has ``conflict`` set
-       and the FORCED counter matches).
+     - test=queue (a full queue in each bank under a tight loop, every result
+       and the FORCED and CONFLICTS counters checked).
    * - S4
      - After a reset of ``ahb_hresetn`` alone, the ``clk`` side still holds the
        acknowledge of the access cut short by it. The first new access sees
@@ -162,24 +163,70 @@ when the testbench lands. "Pending" means that nothing covers the row yet.
      - A four-phase handshake in which the ``hclk`` side raises a request only
        after it sees the synchronized acknowledge low. The acknowledge
        synchronizer is not reset by ``ahb_hresetn``.
-     - Pending. Planned: the top-level testbench, run test=NAME
-       (``ahb_hresetn`` alone in the middle of an access, then a write and a
-       read in the first cycle after it rises).
+     - test=reset_ahb (``ahb_hresetn`` alone with an access outstanding, then
+       a write in the first transfer after it rises).
    * - L1
      - East of the spine the band carries the 364 wires of the fill bus over
-       129 um. On M4 and M6 (437 tracks) that is 83%, and the top's M6 straps
-       would take another 17% of the M6 tracks.
+       129 um. On M4 and M6 that is 84%, and M6 straps would take another 17%
+       of the M6 tracks.
      - medium
-     - The band's rows get no M6 straps and are fed by their rails and M5
-       straps tied up to M7. With M2 the band has about 727 tracks, so the bus
-       uses about 50%.
-     - Pending. Planned: the top's global route with no overflow in the band.
+     - The top has no M6 straps. Its rows are fed by their rails and M5
+       straps tied up to M7. With M2 the bus uses about 51% of the band.
+     - Pending: the top's global route with no overflow in the band.
    * - L2
-     - The interface specification bounds a page walk at 64 x 16 cycles. A walk
-       step that has waited 16 cycles can lose the next edge to an overdue W2
-       or W1 of a fill of another page, which has priority, so the bound does
-       not hold while the bank also drains writes.
+     - The page-walk bound of 64 x 16 cycles did not hold, because a walk step
+       that has waited 16 cycles can lose the next edge to an overdue W2 or W1
+       of another page.
      - low
-     - None yet. The bound has to count the edge taken and the overdue writes
-       ahead of the walk before a test can check it.
-     - Pending.
+     - The interface specification counts each wait from the cycle in which
+       the operation can issue, lets the longest wait go first, and bounds a
+       walk at 64 x 18 + 4 cycles after the page kill.
+     - Every run of the testbench checks every walk against the bound, with
+       4 cycles of slack that the specification does not give. test=page
+       times walks under a one-window loop and with full queues.
+   * - M1
+     - Line A at 0x05A is replaced by B while a snoop of A waits. A fill of B
+       enters entry 0x05A, then the snoop of A clears it, so B's way is named
+       nowhere.
+     - high
+     - Interface rule: after a replacement at an ``icidx``, no fill or snoop
+       with that ``icidx`` is presented until the eviction of the replaced
+       line is accepted.
+     - test=model (``model_refill_before_eviction``) and the messages model
+       (EVICT_FIRST).
+   * - M2
+     - B at 0x05A is replaced by A while B's write is queued. A snoop of A
+       clears the entry that names B's way, and its kill misses B. B's write
+       lands, and B's eviction then finds an empty entry.
+     - high
+     - M1's rule covers snoops as well as fills.
+     - test=model (``model_snoop_before_eviction``) and the messages model
+       (EVICT_FIRST).
+   * - M3
+     - A snoop of A waits behind a page invalidate. A is replaced by B, its
+       eviction is accepted and B is filled. The snoop of A is then accepted
+       and clears entry 0x05A, which now names B's way.
+     - high
+     - Interface rule: no eviction of a line is presented while a snoop of
+       that line waits on the snoop port.
+     - test=model (``model_snoop_after_eviction``) and the messages model
+       (SNOOP_BEFORE_EVICT).
+   * - M4
+     - A fill of page P decoded before a page invalidate of P is presented
+       after its acceptance and is written with the old mapping.
+     - high
+     - Interface rule: when a snoop, eviction or page invalidate is
+       presented, the decoders drop every decode of that line or page still
+       in flight.
+     - The messages model (DROP_DECODES). test=model
+       (``model_decode_after_page_invalidate``) checks the legal order only,
+       because the testbench keeps the rule.
+   * - M5
+     - F3 hands a fill of page P to a bank at the edge at which the bank
+       compares its queue with the kill of P. The write is not yet queued, so
+       it survives and is written after the walk.
+     - high
+     - ``uoc_fill`` offers no write to a bank in a cycle in which it sends a
+       kill.
+     - test=model (``model_write_in_kill_cycle``) and the pipeline model
+       (GATE_WRITE).
