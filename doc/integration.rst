@@ -2,7 +2,7 @@ Klamath-UOC integration notes
 =============================
 
 Klamath-UOC is the micro-op cache of one core and is delivered as one hard
-block, ``klamath_uoc``, of 390 x 312 um on ASAP7. It contains four
+block, ``klamath_uoc``, of 390.15 x 312.12 um on ASAP7. It contains four
 ``uoc_bank`` partitions and one ``uoc_fill`` partition, which are hardened
 separately and placed as macros inside it. The chip sees only the top's pins.
 The ports, cycle rules and registers are given in the interface specification
@@ -12,10 +12,16 @@ The ports, cycle rules and registers are given in the interface specification
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases and writes it under
-``build/views/NAME/``, where NAME is ``klamath_uoc``, ``uoc_bank`` or
-``uoc_fill``. The chip needs the top's views. The partitions' views are for
-flat timing across the levels.
+``make finish`` takes every level through routing to GDS, and
+``make finish-LEVEL`` one level, where LEVEL is ``klamath_uoc``, ``uoc_bank``
+or ``uoc_fill``. The views of a level are written to
+``build/flow/LEVEL/results/asap7/LEVEL/base/``. The LEF and Liberty views are
+written by ``make abstract-LEVEL`` from the database named by
+``FLOW_ABSTRACT_SOURCE``, which is the placed one (``3_place``) until the
+levels are routed and must be ``6_final`` for hand-off. The SPEF comes from
+the sign-off extraction, in ``build/signoff/LEVEL/parasitics/``. The chip
+needs the top's views. The partitions' views are for flat timing across the
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +30,24 @@ flat timing across the levels.
      - File
      - Contents
    * - GDS
-     - ``NAME.gds``
+     - ``6_final.gds``
      - routed layout, with the partitions' layouts merged into the top's
    * - LEF
-     - ``NAME.lef``
-     - abstract with pins, obstructions through M7 and supply pins
+     - ``LEVEL.lef``
+     - abstract with pins, obstructions and supply pins
    * - Liberty
-     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - timing model of the routed block, written one corner per session
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model of the block, written one corner per session
    * - netlist
-     - ``NAME.v``
+     - ``6_final.v``
      - final netlist with scan stitched
-   * - SPEF
-     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
-     - parasitics from the sign-off extraction
    * - SDC
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - constraints of each mode
+     - ``6_final.sdc``
+     - functional constraints as the flow last read them. Each mode's own
+       are ``flow/LEVEL/constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``.
+   * - SPEF
+     - ``slow.spef``, ``fast.spef``, ``typical.spef``
+     - parasitics of the sign-off extraction, in its parasitics folder
 
 The corners are SS (0.63 V, 100 C), TT and FF. Setup is closed at SS and hold
 at SS and FF, with 5% OCV on cells and nets. The SRAMs have only a typical
@@ -121,22 +128,19 @@ comes from a register, and no path runs from an input port to an output port.
 Rules the decoders and front end must keep
 ------------------------------------------
 
-The block relies on these rules and does not check them.
+The block relies on rules that it does not check. The decoders and the
+instruction cache keep those of the interface specification's section "Rules
+of the fill and coherence interface". They cover instructions that cross a
+line, decodes in flight when a snoop, eviction or page invalidate is
+presented, replacement at an ``icidx`` ahead of its eviction, and evictions
+behind a waiting snoop. The coherence models found a stale hit or a lost
+inclusion bit for each rule that was left out.
 
-* A way never holds an instruction that crosses the 64-byte line of its
-  window. The decoders supply such an instruction themselves.
-* After a snoop or eviction of a line is presented, no new fill of that line
-  is presented until the snoop or eviction has been accepted. After a page
-  invalidate is presented, no fill of that page is presented until it has been
-  accepted.
-* While an eviction is presented and not yet accepted, no fill with the same
-  ``icidx`` is presented.
-* Once ``fill_valid``, ``snoop_valid`` or ``evict_valid`` is 1, the payload
-  and the valid stay unchanged until the transfer.
-* A result with ``conflict`` = 1 is a miss that must not be decoded or filled.
-  The front end looks the window up again.
-* A window that continues in another way is looked up again at the entry
-  offset returned in ``uopN_next``.
+The front end keeps the rules of the section "Lookup and return": a result
+with ``conflict`` = 1 is looked up again and never decoded or filled, and a
+window that continues in another way is looked up again at the offset
+returned in ``uopN_next``. Every valid/ready port holds its payload until the
+transfer, as the section "Conventions" states.
 
 Scan and test
 -------------
@@ -146,8 +150,8 @@ Full scan has 24 chains. Bits ``4b+3`` to ``4b`` of ``scan_in`` and
 the top. The chip's tester drives ``scan_en`` = 1 and ``test_mode`` = 1 during
 shift, with both clocks at 100 MHz. ``test_mode`` bypasses the reset
 synchronizer so that ``rst_n`` drives the reset tree straight from the pin.
-The chain lengths are given in the scan report of each level when the chains
-are stitched.
+The chains are stitched after placement. Their lengths at placement are in the
+plan's section "Test".
 
 The SRAMs have no built-in self-test and are not covered by scan. Their chip
 enables are held off while ``scan_en`` is 1.
@@ -170,5 +174,6 @@ netlist and is not yet measured.
 Status
 ------
 
-The design is not signed off. The README's table of targets against measured
-results shows what has been run.
+The design is not signed off. The levels are placed and are being routed.
+The README's table of targets against measured results shows what has been
+run.
