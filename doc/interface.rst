@@ -263,11 +263,14 @@ Line snoop or eviction of line L at ``icidx`` I, accepted at edge t:
 
 A lookup sampled at edge t+6 or later misses every way of L that was valid or
 queued at edge t. ``snoop_ready`` and ``evict_ready`` rise again no later than
-edge t+8 when the fill pipeline is idle.
+edge t+8 when the fill pipeline is idle. When, in addition, no other snoop,
+eviction or page invalidate is in progress, the ready of the port that took
+the request is sampled 0 at edges t+1 and t+2 and 1 at edge t+3.
 
 Page invalidate of page P accepted at edge t: in the next cycle a page kill of
 P drops every queued write and fill of P as above, and each bank then walks
-its 64 crosscheck rows, clearing every way whose page is P. ``snoop_ready``
+its 64 crosscheck rows, clearing every way whose page is P. Its
+``snoop_icidx`` is ignored, and fills of other pages go on during the walk. ``snoop_ready``
 stays 0 until all four banks have finished. The wait of an SRAM operation (W1,
 W2 or walk step) is counted from the cycle in which it becomes ready to issue,
 and when several have waited 16 cycles the one that has waited longest goes
