@@ -37,6 +37,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 4
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0

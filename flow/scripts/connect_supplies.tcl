@@ -1,0 +1,3 @@
+# Repair buffers added during placement join the supply nets here, since the
+# grid's global connection ran before they existed.
+global_connect
