@@ -1,8 +1,7 @@
 # OUTLINE FROM THE NETLIST
 # One side of the core is fixed by the macros (OUTLINE_SIDE, e.g. "height 150.12"). The other follows from the
 # standard-cell area, counted with the scan flops that the floorplan swaps in, the macro area and the starting
-# utilization (OUTLINE_UTILIZATION), rounded up to whole sites or rows. Core and die are the same, since the
-# partition is placed as a macro.
+# utilization (OUTLINE_UTILIZATION), rounded up to whole sites or rows.
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
@@ -38,8 +37,10 @@ if {$fixed_side eq "height"} {
   set height [expr {ceil($needed / $width / $row_height) * $row_height}]
 }
 
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+# The die has one spare row height above and below the core. With core and die equal, the bottom
+# M1/M2 rail straddled the die edge, got no vias to the M5 straps, and left the first row's VSS open.
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width [expr {$height + 2 * $row_height}]]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $width [expr {$height + $row_height}]]
 puts [format "outline: %.3f x %.3f um, cells %.1f um2 with %.1f um2 of scan, macros %.1f um2, utilization %.1f%%" \
   $width $height $cell_area $scan_area $macro_area \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]
