@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+jobs="${CI_JOBS:-6}"
 log_dir="build/ci"
 mkdir -p "$log_dir"
 passed=0
@@ -30,16 +30,30 @@ results() {
   echo "build/flow/$1/results/asap7/$1/base/$2"
 }
 
+# FLOW THROUGH PLACEMENT, IN THE BACKGROUND
+# The partitions are placed side by side on eight cores while the function checks use the rest.
+mkdir -p "$log_dir"
+start_place=$SECONDS
+make -j 2 place-uoc_bank place-uoc_fill >"$log_dir/place-partitions.log" 2>&1 &
+place_pid=$!
+
 # FUNCTION
 for level in uoc_bank uoc_fill klamath_uoc; do
   step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" \
-    --only lock,design,bench,mutants --out "build/ci/signoff/$level-function"
+    --only lock,design,bench,coverage,mutants --out "build/ci/signoff/$level-function"
 done
 
-# FLOW THROUGH PLACEMENT
-# The partitions are placed side by side; the top is synthesized on their views.
-step "place-partitions" make -j 2 place-uoc_bank place-uoc_fill
+if wait "$place_pid"; then
+  passed=$((passed + 1))
+  echo "PASS place-partitions ($((SECONDS - start_place)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("place-partitions")
+  echo "FAIL place-partitions, last lines of $log_dir/place-partitions.log:"
+  tail -n 25 "$log_dir/place-partitions.log" | sed 's/^/    /'
+fi
 step "gate-uoc_bank" scripts/place_gate.sh uoc_bank
+step "gate-uoc_fill" scripts/place_gate.sh uoc_fill
 step "synth-klamath_uoc" make synth-klamath_uoc
 
 # CONSTRAINTS BEFORE ROUTING
