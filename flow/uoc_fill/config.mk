@@ -24,6 +24,15 @@ export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold inside a partition reads a few ps better than in flat timing with the top. 15 ps sent hold repair
+# past its buffer limit (RSZ-0060) on the scan shift paths.
+export HOLD_SLACK_MARGIN = 6
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
