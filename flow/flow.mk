@@ -24,7 +24,7 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 FLOW_VARS_synth := FLOW_SCAN_FREE
 FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE SUPPLY_PIN_LAYER PIN_PLACEMENT_TCL PLACE_PORTS_TCL
 FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
-FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE
+FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE SRAM_CLOCK_LEVELS
 FLOW_VARS_abstract := RUN_SCRIPT VIEWS_SDC
 
 # STAGES
@@ -51,8 +51,8 @@ route-%: grt-%
 finish-%: route-%
 	$(call flow_stage,$*,finish)
 
-# The top is built on views of the placed partitions until they are routed.
-FLOW_ABSTRACT_SOURCE ?= 3_place
+# The top is built on views of the placed partitions until they are routed, and on the routed ones after.
+FLOW_ABSTRACT_SOURCE ?= $(if $(wildcard $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb),6_final,3_place)
 abstract-%: place-%
 	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEWS_SDC=$(CURDIR)/flow/scripts/views.sdc \
@@ -67,6 +67,14 @@ place: $(addprefix place-,$(FLOW_LEVELS))
 report-place-%:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	  REPORT_STAGE=3_place REPORT_ROUTE=1 RUN_LOG_NAME_STEM=report_place
+
+report-grt-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=report_grt
+
+report-final-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=6_final RUN_LOG_NAME_STEM=report_final
 
 # CHECKS
 check-floorplan-%:

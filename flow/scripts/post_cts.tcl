@@ -1,15 +1,18 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net of its clock whose driver is nearest the pin. Leaves are found through
-# buffers only, so a gated branch is never chosen.
+# Each SRAM clock pin is fed by its own copy of a register-tree buffer, placed at the pin: the buffer that stands
+# SRAM_CLOCK_LEVELS stages above the register leaf nearest the pin, or the tree's root if that comes first.
+# Joined straight to a leaf net, the pin and its wire slowed that leaf by up to 170 ps at FF, and the SRAM then
+# missed hold by 144 ps on every input. Leaves are found through buffers only, so a gated branch is never chosen.
+set sram_clock_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
   set queue [list [$block findNet $root_name]]
-  set best_net NULL
+  set best_buffer NULL
   set best_distance inf
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -33,20 +36,53 @@ foreach entry $::sram_clock_pins {
     if {!$drives_register} {
       continue
     }
-    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_net $net
+      set best_buffer [$driver getInst]
     }
   }
-  if {$best_net eq "NULL"} {
+  if {$best_buffer eq "NULL"} {
     error "post_cts: no register leaf of $root_name found for $inst_name/$pin_name"
   }
-  $iterm connect $best_net
-  puts [format "post_cts: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best_net getName] \
-    [ord::dbu_to_microns $best_distance]]
+
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set upper NULL
+    foreach buffer_pin [$best_buffer getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        set upper [[[$buffer_pin getNet] getFirstOutput] getInst]
+      }
+    }
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+      break
+    }
+    set best_buffer $upper
+  }
+
+  set master [$best_buffer getMaster]
+  set name sram_clock_buffer_$sram_clock_count
+  incr sram_clock_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach buffer_pin [$best_buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} {
+      [$buffer findITerm [[$buffer_pin getMTerm] getName]] connect [$buffer_pin getNet]
+    } elseif {[$buffer_pin isOutputSignal]} {
+      [$buffer findITerm [[$buffer_pin getMTerm] getName]] connect $net
+    }
+  }
+  $iterm connect $net
+  # Placed in the logic column beside the pin; detailed placement makes it legal.
+  set side [expr {[[$block findInst $inst_name] getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {int($pin_x + $side * [$master getWidth] * 2)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %s/%s on %s, a copy of %s, %d stages above the leaf %.1f um away" $inst_name $pin_name \
+    $name [$best_buffer getName] $level [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # PORT BUDGETS ON THE BUILT TREE
 # The budgets count from the mean clock arrival at the registers, which exists only now. The SDC is read again
@@ -61,7 +97,7 @@ foreach corner {slow fast} {
 }
 
 # TIMING REPAIR
-repair_timing_helper -max_buffer_percent 30
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
@@ -73,6 +109,15 @@ if {[sta::worst_slack -corner slow -max] < 0} {
   estimate_parasitics -placement
 }
 check_placement -verbose
+# SRAM clock arrivals against the registers' mean, at each corner
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set pin [get_pins $inst_name/$pin_name]
+  dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+    puts [format "post_cts: %s/%s clock arrival %s %.1f ps, registers' mean %.1f ps" $inst_name $pin_name $corner \
+      [sta::time_sta_ui $seconds] [mean_clock_arrival clk $corner]]
+  }
+}
 
 foreach corner {slow fast} {
   puts [format "post_cts: after repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \

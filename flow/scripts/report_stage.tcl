@@ -1,6 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
-estimate_parasitics -placement
+# Parasitics as the stage has them: extracted once routed, from the guides after global routing.
+set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string match 5_* $::env(REPORT_STAGE)]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # CELLS

@@ -16,7 +16,14 @@ foreach macro [find_macros] {
   set_timing_derate -early 0.90 -cell_delay $sram
   set_timing_derate -late 1.10 -cell_delay $sram
 }
-estimate_parasitics -placement
+# Routed views take the extracted parasitics and the built tree; placed ones an estimate.
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # ABSTRACT

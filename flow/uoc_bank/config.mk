@@ -29,6 +29,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAMs' clock comes from a copy of the root's buffer, which puts it 0 to 20 ps ahead of the registers'
+# mean arrival at SS. A copy of a leaf buffer arrived 50 ps after it at FF, and the SRAMs need 50 ps of hold.
+export SRAM_CLOCK_LEVELS = 2
 # Hold inside a partition reads a few ps better than in flat timing with the top. 15 ps sent hold repair
 # past its buffer limit (RSZ-0060) on the scan shift paths.
 export HOLD_SLACK_MARGIN = 6
