@@ -6,6 +6,12 @@ set core [$block getCoreArea]
 set sram_width 33.25
 set sram_height 46.8
 
+# The SRAM pins are M4 stubs that sit on the M4 tracks only when the macro's y is a whole number of track
+# pitches. The core starts one row above the die, which is off that grid, so y is rounded up to it.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_step [lindex [$track_grid getGridPatternY 0] 2]
+set base_y [ord::dbu_to_microns [expr {int(ceil(double([$core yMin]) / $track_step)) * $track_step}]]
+
 set places {
   tag        west 2
   xcheck     east 2
@@ -32,7 +38,7 @@ foreach {role side row} $places {
   }
   set x [expr {$side eq "west" ? [ord::dbu_to_microns [$core xMin]] \
                                : [ord::dbu_to_microns [$core xMax]] - $sram_width}]
-  set y [expr {[ord::dbu_to_microns [$core yMin]] + $row * $sram_height}]
+  set y [expr {$base_y + $row * $sram_height}]
   # Pins are on the master's west edge, so the west column is mirrored to face east.
   set orientation [expr {$side eq "west" ? "MY" : "R0"}]
   place_macro -macro_name [lindex $matches 0] -location [list $x $y] -orientation $orientation -exact

@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set sram_width 8.36
 
+# The SRAM pins are M4 stubs that sit on the M4 tracks only when the macro's y is a whole number of track
+# pitches. The core starts one row above the die, which is off that grid, so y is rounded up to it.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_step [lindex [$track_grid getGridPatternY 0] 2]
+set base_y [ord::dbu_to_microns [expr {int(ceil(double([$core yMin]) / $track_step)) * $track_step}]]
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -22,7 +28,7 @@ foreach {role side} {incl0 west incl1 east} {
   }
   set x [expr {$side eq "west" ? [ord::dbu_to_microns [$core xMin]] \
                                : [ord::dbu_to_microns [$core xMax]] - $sram_width}]
-  set y [ord::dbu_to_microns [$core yMin]]
+  set y $base_y
   # Pins are on the master's west edge, so the west SRAM is mirrored to face east.
   set orientation [expr {$side eq "west" ? "MY" : "R0"}]
   place_macro -macro_name [lindex $matches 0] -location [list $x $y] -orientation $orientation -exact
