@@ -30,16 +30,36 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
 export SUPPLY_PIN_LAYER = M9
 export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+export FASTROUTE_TCL = $(LEVEL_SCRIPTS)/fastroute.tcl
 # Synchronizer first stages stay plain flops, so that no chain passes through them.
 export SCAN_EXCLUDE = *.first$$_DFF_P_
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export POST_RESIZE_TCL = $(LEVEL_SCRIPTS)/post_resize.tcl
+# Setup repair took out the fill bus repeaters that were redundant on the ideal wire, which left one buffer
+# over 330 um and 670 ps of slew at u_fill's pins. Repair may size and add buffers, not remove them.
+export SKIP_BUFFER_REMOVAL = 1
 # Three chains on clk and one on hclk, on scan_in[23:20] and scan_out[23:20]
 export SCAN_CHAINS = clk 3 hclk 1
 export SCAN_FIRST_PORT = 20
 
+# CLOCK TREE
+# The partitions' clock pins come off the tree builder's macro tree and are fed from copies of register-tree
+# buffers, as the partitions do with their SRAMs. Built as macro sinks on views of placed partitions, whose
+# clock pin is the unbuffered net (337 fF), they were clocked 440 to 1,060 ps after the registers' mean.
+# A view of a placed partition counts its clock from the pin, so each pin gets a copy of the leaf buffer
+# nearest to it.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
+export SRAM_CLOCK_LEVELS = 0
+# Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl
