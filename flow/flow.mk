@@ -25,6 +25,7 @@ FLOW_VARS_synth := FLOW_SCAN_FREE
 FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE SUPPLY_PIN_LAYER PIN_PLACEMENT_TCL PLACE_PORTS_TCL
 FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
 FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE SRAM_CLOCK_LEVELS
+FLOW_VARS_eco := RUN_SCRIPT
 FLOW_VARS_abstract := RUN_SCRIPT VIEWS_SDC
 
 # STAGES
@@ -48,7 +49,10 @@ grt-%: cts-%
 route-%: grt-%
 	$(call flow_stage,$*,route)
 
-finish-%: route-%
+eco-%: route-%
+	$(call flow_stage,$*,eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+finish-%: eco-%
 	$(call flow_stage,$*,finish)
 
 # The top is built on views of the placed partitions until they are routed, and on the routed ones after.

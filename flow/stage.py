@@ -23,7 +23,9 @@ STAGES = {
             ["5_1_grt.odb"], ["4_cts.odb", "4_cts.sdc"]),
     "route": ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
               ["5_route.odb", "5_route.sdc"], ["5_1_grt.odb"]),
-    "finish": ("final", ["do-finish"],
+    # A timing ECO on the routed database, which writes 5_route.odb again from the router's own output.
+    "eco": ("route", ["run"], ["5_route.odb", "5_route.sdc"], ["5_3_fillcell.odb", "5_1_grt.sdc"]),
+    "finish": ("final", ["do-finish", "do-gds"],
                ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"], ["5_route.odb", "5_route.sdc"]),
     "abstract": ("generate_abstract", ["CORNERS=slow", "run", "--",
                                        "CORNERS=fast", "run", "--",

@@ -1,0 +1,54 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# EXTRACTED PARASITICS
+# One extraction, read once for each corner, since a single read leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+foreach corner $::env(CORNERS) {
+  puts [format "eco: before, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+
+# REPAIR BY THRESHOLD VOLTAGE
+# Cells on failing setup paths at SS go from RVT to LVT, and nothing else changes. ASAP7's LVT and RVT cells share their
+# outline and pins, so the routing stays as it is and no detailed route is needed. A rerouting round (incremental
+# global route and detailed_route on this database) started with over 200,000 router markers and was stopped.
+# repair_timing crashed on this database with extracted parasitics (signal 11), so the swap is done here.
+set swapped 0
+for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < 0} {incr round} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_R $master]} {
+        continue
+      }
+      set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
+      if {[llength $faster]} {
+        replace_cell $cell [lindex $faster 0]
+        incr swapped
+      }
+    }
+  }
+}
+foreach corner $::env(CORNERS) {
+  puts [format "eco: after %d swaps, %s setup %.1f ps (tns %.1f), hold %.1f ps" $swapped $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
