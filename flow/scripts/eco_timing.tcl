@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# extract_parasitics drops the router's patches from the database in memory, so this session only decides
+# the swaps. A second session applies them to the routed database as the router wrote it.
+set swap_file $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl
+set swap_list {}
+
 # EXTRACTED PARASITICS
 # One extraction, read once for each corner, since a single read leaves the fast corner's hold a few ps off.
 define_process_corner -ext_model_index 0 X
@@ -37,6 +42,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < 0} {incr
       set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
       if {[llength $faster]} {
         replace_cell $cell [lindex $faster 0]
+        lappend swap_list [list [get_full_name $cell] [get_name [lindex $faster 0]]]
         incr swapped
       }
     }
@@ -50,5 +56,11 @@ foreach corner $::env(CORNERS) {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# APPLY TO THE ROUTED DATABASE
+set handle [open $swap_file w]
+foreach swap $swap_list {
+  puts $handle "swap_master $swap"
+}
+close $handle
+exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* $name]} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match TAPCELL* $name] || [string match FILLER* $name]} {
     continue
   }
   dict incr counts total
