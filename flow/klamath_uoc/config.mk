@@ -3,6 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export DESIGN_NAME = klamath_uoc
 export LEVEL_SCRIPTS = $(ROOT)/flow/klamath_uoc
 PARTITION_VIEWS = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
+PARTITION_FINAL = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb
 
 # SYNTHESIS
 # The partitions come in as views of their own layouts, so only the top's own RTL is read.
@@ -48,11 +49,12 @@ export SCAN_FIRST_PORT = 20
 # The partitions' clock pins come off the tree builder's macro tree and are fed from copies of register-tree
 # buffers, as the partitions do with their SRAMs. Built as macro sinks on views of placed partitions, whose
 # clock pin is the unbuffered net (337 fF), they were clocked 440 to 1,060 ps after the registers' mean.
-# A view of a placed partition counts its clock from the pin, so each pin gets a copy of the leaf buffer
-# nearest to it.
+# A view of a placed partition counts its clock from the pin, so its pin gets a copy of the leaf buffer
+# nearest to it. A routed partition's registers are clocked some 210 ps (uoc_fill) to 330 ps (uoc_bank) after
+# its pin, so its pin gets a copy of the root buffer.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
-export SRAM_CLOCK_LEVELS = 0
+export SRAM_CLOCK_LEVELS = uoc_bank $(if $(wildcard $(call PARTITION_FINAL,uoc_bank)),9,0) uoc_fill $(if $(wildcard $(call PARTITION_FINAL,uoc_fill)),9,0)
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -60,6 +62,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
+# The resizer cannot read CUGR's routes (repair_design stops on unordered_map::at), so the top's timing is
+# repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl

@@ -23,15 +23,29 @@ proc partition {block master_name instance_name} {
 set bank [[partition $block uoc_bank u_bank0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank getWidth]]
 set bank_height [ord::dbu_to_microns [$bank getHeight]]
-set band [expr {$die_height - 2 * $bank_height}]
-set north [expr {$bank_height + $band}]
+
+# TRACK ALIGNMENT
+# Partition pins lie on the partition's own tracks (bank ports on M6 at 0.016 um in a 0.064 um pitch, u_fill's
+# on M5 at 0.012 in 0.048). Off the top's tracks the router found no access point (DRT-0073 on
+# u_fill/bank_flush), so each partition is moved down or east onto them. A flipped bank's pins count from its
+# far edge.
+proc snap_up {value pitch offset} {
+  set units [expr {round($value * 1000)}]
+  set pitch [expr {round($pitch * 1000)}]
+  set offset [expr {round($offset * 1000)}]
+  set step [expr {(($offset - $units) % $pitch + $pitch) % $pitch}]
+  return [expr {($units + $step) / 1000.0}]
+}
+set north [expr {[snap_up [expr {$die_height - 0.064}] 0.064 0.032] - $bank_height}]
+set band [expr {$north - $bank_height}]
+set fill_x [snap_up $bank_width 0.048 0.0]
 
 set places [list \
   u_bank0 uoc_bank 0.0 $north MX \
   u_bank1 uoc_bank [expr {$die_width - $keepout - $bank_width}] $north R180 \
   u_bank2 uoc_bank 0.0 0.0 R0 \
   u_bank3 uoc_bank [expr {$die_width - $bank_width}] 0.0 MY \
-  u_fill uoc_fill $bank_width 0.0 R0]
+  u_fill uoc_fill $fill_x 0.0 R0]
 
 foreach {name master x y orientation} $places {
   partition $block $master $name

@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 
 # PARTITION CLOCK PINS ON THE REGISTER TREE
 # Each partition's clock pin is fed by its own copy of a register-tree buffer, placed at the pin: the buffer
-# that stands SRAM_CLOCK_LEVELS stages above the register leaf nearest the pin, or the tree's root if that comes
-# first. The pre_cts hook of the partitions took the pins off the clock. Leaves are found through buffers only,
+# that stands SRAM_CLOCK_LEVELS stages (for its partition) above the register leaf nearest the pin, or the
+# tree's root if that comes first. The pre_cts hook of the partitions took the pins off the clock. Leaves are found through buffers only,
 # so a gated branch is never chosen.
 set sram_clock_count 0
 foreach entry $::sram_clock_pins {
@@ -48,7 +48,8 @@ foreach entry $::sram_clock_pins {
     error "post_cts: no register leaf of $root_name found for $inst_name/$pin_name"
   }
 
-  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+  set levels [dict get $::env(SRAM_CLOCK_LEVELS) [[[$block findInst $inst_name] getMaster] getName]]
+  for {set level 0} {$level < $levels} {incr level} {
     set upper NULL
     foreach buffer_pin [$best_buffer getITerms] {
       if {[$buffer_pin isInputSignal]} {
