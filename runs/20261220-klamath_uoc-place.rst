@@ -82,3 +82,64 @@ clock net behind the pin (337 fF, and a clock tree path of 1,074 ps):
 The top now takes the partitions' clock pins off the tree, as the partitions
 do with their SRAMs, and feeds each from a copy of the register leaf buffer
 nearest to it.
+
+Pin access
+----------
+
+The first global route of the top stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_fill/bank_flush (uoc_fill).
+
+The partitions then stood off the top's tracks (``u_fill`` at x 150.876 um,
+the north banks at y 162.0), and they are now moved onto them (``u_fill`` at
+150.912, the north banks at 161.976, which leaves the band 11.856 um). The
+error stayed on the same pin after the move, with nothing of the top's within
+1 um of it. It went away with the view of the routed ``uoc_fill``, whose M5
+obstruction ends at the pins' outer edge, where the placed one reached 0.023
+um past it. We have not found why only that pin of 933 was affected.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placed on
+     - Placed setup, SS (ps)
+     - After the tree, SS setup / hold (ps)
+     - FF hold (ps)
+     - Global-route overflow
+   * - placed views, before
+     - -43.1 (TNS -452.7)
+     - not run
+     - not run
+     - 34,130 (FastRoute, return bus)
+   * - placed views, 80 um repeaters held
+     - -122.7
+     - -155.0 / +24.1
+     - -19.2
+     - not run (DRT-0073)
+   * - placed views, 160 um repeaters
+     - -16.2 (TNS -53.7)
+     - -75.3 / +14.8
+     - -39.6
+     - not run (DRT-0073)
+   * - routed ``uoc_fill``, placed ``uoc_bank``
+     - +6.4 (TNS 0)
+     - -9.1 / -74.1
+     - -57.9
+     - 9,250 (CUGR, 3,921 nets)
+
+The last row's global route put the band at 90 to 120% of its M4 and M6
+tracks, at the junction with the spines (x 130 to 155 um) and all along the
+fill bus east of it. Its timing on global-route parasitics was -154.8 ps
+(TNS -4,742.8), with no repair there, since the resizer cannot read CUGR's
+routes. The fill port's input buffers had been placed at x 212.9 um, next to
+``u_fill``'s side of the north spine, so the port nets run 180 um from the
+strip and reach them with 560 to 723 ps of slew.
+
+Not checked: the tree's skew (``u_bank2/clk`` at 683.6 ps against 288.5 ps at
+``u_fill/clk``), and hold after the tree, where repair inserted only 6 of the
+buffers that 938 endpoints needed (RSZ-0064).

@@ -65,3 +65,30 @@ produce the figure.
      - not finished, still overflowing
      - not run
      - 1,874.6 um2, 79.0% with the partitions
+   * - 20261220-klamath_uoc-place
+     - ``klamath_uoc``, placed views, trial global route
+     - placement
+     - -43.1
+     - -452.7
+     - +12.9 (FF)
+     - 34,130 (FastRoute, all on the return bus)
+     - not run
+     - 1,874.6 um2, 79.0% with the partitions
+   * - 20261220-klamath_uoc-place
+     - ``klamath_uoc``, placed views, 160 um fill repeaters
+     - clock tree
+     - -75.3
+     - -184.6
+     - -39.6 (FF)
+     - not run, pin access stopped (DRT-0073)
+     - not run
+     - not recorded
+   * - 20261220-klamath_uoc-place
+     - ``klamath_uoc``, routed ``uoc_fill`` and placed ``uoc_bank`` views
+     - global route
+     - -154.8
+     - -4,742.8
+     - -73.2 (SS)
+     - 9,250 (CUGR, 3,921 nets, in the band)
+     - not run
+     - 95,853 um2, 79% with the partitions

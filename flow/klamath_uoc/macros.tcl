@@ -26,9 +26,8 @@ set bank_height [ord::dbu_to_microns [$bank getHeight]]
 
 # TRACK ALIGNMENT
 # Partition pins lie on the partition's own tracks (bank ports on M6 at 0.016 um in a 0.064 um pitch, u_fill's
-# on M5 at 0.012 in 0.048). Off the top's tracks the router found no access point (DRT-0073 on
-# u_fill/bank_flush), so each partition is moved down or east onto them. A flipped bank's pins count from its
-# far edge.
+# on M5 at 0.012 in 0.048), and the top's router reaches a pin on its own tracks only. Each partition is moved
+# down or east onto them. A flipped bank's pins count from its far edge.
 proc snap_up {value pitch offset} {
   set units [expr {round($value * 1000)}]
   set pitch [expr {round($pitch * 1000)}]

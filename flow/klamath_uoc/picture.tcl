@@ -10,6 +10,7 @@ set view {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
