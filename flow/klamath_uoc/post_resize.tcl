@@ -1,3 +1,21 @@
+# PORT BUFFERS AT THEIR PINS
+# Global placement pulls a port's buffer toward its loads. The fill_data buffers stood 180 um from their pins
+# in the strip, and the port nets reached them with up to 723 ps of slew on global-route parasitics. Each
+# port's own buffer is put back on its pin, and detailed placement takes it to the nearest row.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # LONG WIRES
 # The partitions' views give their pins no slew limit, so repair_design leaves the top's long buses into
 # them with one buffer. They are buffered by length instead, ahead of the common setup repair. 160 um is
