@@ -29,7 +29,7 @@ foreach corner $::env(CORNERS) {
 # repair_timing crashed on this database with extracted parasitics (signal 11), so the swap is done here.
 set swapped 0
 for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < 0} {incr round} {
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 20 -slack_max 0] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
