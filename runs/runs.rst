@@ -92,3 +92,39 @@ produce the figure.
      - 9,250 (CUGR, 3,921 nets, in the band)
      - not run
      - 95,853 um2, 79% with the partitions
+   * - 20261220-partition-cts
+     - ``uoc_bank``
+     - clock tree
+     - +0.4
+     - 0
+     - +5.8 (FF)
+     - not run
+     - not run
+     - 5,153 hold buffers
+   * - 20261220-partition-cts
+     - ``uoc_fill``
+     - clock tree
+     - +0.8
+     - 0
+     - +5.7 (FF)
+     - not run
+     - not run
+     - 1,881 hold buffers
+   * - 20261220-uoc_fill-route
+     - ``uoc_fill``
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +0.5
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 1,587.8 um2, 61.4%
+   * - 20261220-uoc_bank-route
+     - ``uoc_bank``
+     - detailed routing, stopped at iteration 6
+     - +0.7
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 6 router markers
+     - 3,202.4 um2, 55.3%

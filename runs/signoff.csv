@@ -11,8 +11,8 @@ uoc_fill,excepted_endpoints,0
 uoc_fill,exceptions,2
 uoc_fill,hold_slack_ns,0.000662
 uoc_fill,period_ns,1.25
-uoc_fill,power_mw,9.79585
-uoc_fill,setup_slack_ns,-0.005474
+uoc_fill,power_mw,9.796
+uoc_fill,setup_slack_ns,0.000531
 uoc_fill,synth_cells,8256
 uoc_fill,timed_endpoints,9586
 uoc_fill,wire_length_um,66005.6

@@ -11,6 +11,9 @@ set sram_height 46.8
 set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set track_step [lindex [$track_grid getGridPatternY 0] 2]
 set base_y [ord::dbu_to_microns [expr {int(ceil(double([$core yMin]) / $track_step)) * $track_step}]]
+# Stacked SRAMs stand six M4 tracks apart. Abutted, the lowest pin stub of the upper SRAM touched the
+# obstruction of the one below, which the router can't mend (four markers left at every iteration).
+set stack_pitch [expr {$sram_height + [ord::dbu_to_microns [expr {6 * $track_step}]]}]
 
 set places {
   tag        west 2
@@ -38,7 +41,7 @@ foreach {role side row} $places {
   }
   set x [expr {$side eq "west" ? [ord::dbu_to_microns [$core xMin]] \
                                : [ord::dbu_to_microns [$core xMax]] - $sram_width}]
-  set y [expr {$base_y + $row * $sram_height}]
+  set y [expr {$base_y + $row * $stack_pitch}]
   # Pins are on the master's west edge, so the west column is mirrored to face east.
   set orientation [expr {$side eq "west" ? "MY" : "R0"}]
   place_macro -macro_name [lindex $matches 0] -location [list $x $y] -orientation $orientation -exact

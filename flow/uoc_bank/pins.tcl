@@ -5,10 +5,14 @@
 source $::env(PLACE_PORTS_TCL)
 
 set top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
-place_ports east M6 $top [expr {$top - 80.0}] {
+place_ports east M6 $top [expr {$top - 79.0}] {
   req_valid req_set* req_tag* req_offset* req_ppage*
   res_valid res_hit res_forced res_count* res_next* res_data*
   kill_valid kill_page kill_paddr* flush inv_valid inv_index* inv_mask* walk_done
-  clk rst_n scan_en scan_in* scan_out*
+  rst_n scan_en scan_in* scan_out*
   wr_valid wr_ready wr_set* wr_way* wr_tag* wr_offset* wr_count* wr_next* wr_ppage* wr_data*
 }
+
+# The clock's root net gets the tree's double-spacing rule, which its neighbour on the next track broke at the
+# pins. It takes the last micron of the window alone, with free tracks around it.
+place_ports east M6 [expr {$top - 79.5}] [expr {$top - 80.0}] {clk}

@@ -1,0 +1,91 @@
+Routing of uoc_bank
+===================
+
+The bank was built again from the current RTL and outline, with the clock tree
+step described in the run record of the partitions' clock tree and the SRAMs
+on the M4 track grid. Global routing was clean, and we started detailed
+routing as soon as it was. Detailed routing did not converge, and we stopped
+it in its seventh iteration.
+
+Global route
+------------
+
+Global routing had no overflow on any layer, with 24.2% of the resources
+used. The stock step legalizes after its last repair, and on the first
+placement that cost 30 ps on the kill compare (``kill_paddr`` through the
+queue-entry compare to the valid bits). A setup pass after that legalization
+(``POST_GLOBAL_ROUTE_TCL``) now follows it. On this placement it found nothing
+to repair.
+
+.. code-block:: text
+
+   Total          2119491        513274           24.22%             0 /  0 /  0
+   post_grt: before, slow setup 0.7 ps (tns 0.0), fast hold 4.2 ps
+   report: cells 21187, flops 4009 (scan 4009), clock gates 13, buffers 8912
+   report: cell area 3202.4 um2, macro area 9336.6 um2, core 150.9 x 150.1 um, utilization 55.3%
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6971.     iteration 0, 14 min
+   [INFO DRT-0199]   Number of violations = 1062.     iteration 1, 18 min
+   [INFO DRT-0199]   Number of violations = 672.      iteration 2, 11 min
+   [INFO DRT-0199]   Number of violations = 23.       iteration 3, 5 min
+   [INFO DRT-0199]   Number of violations = 6.        iteration 4
+   [INFO DRT-0199]   Number of violations = 6.        iteration 5
+
+Four of the six markers that were left are spacing between the lowest pin stub
+of an SRAM (``rd_out[0]`` on M4) and the obstruction of the SRAM that it was
+stacked on, at each of the four abutments of the two columns. The router can't
+move either shape. The fifth is the clock pin beside ``rst_n`` on M6, where the
+root net's double-spacing rule meets the next port's track. The sixth is a
+signal wire beside a VDD strap on M3.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_data2.u_macro net:data_rdata\[0\]\[0\]
+     bbox = (33.2140, 47.0880) - (33.2500, 47.1360) on Layer M4
+   violation type: Metal Spacing
+     srcs: net:rst_n net:clk
+     bbox = (150.5170, 107.6800) - (150.9300, 107.7120) on Layer M6
+
+Fix
+---
+
+* Stacked SRAMs now stand six M4 tracks (0.288 um) apart.
+* The clock port takes the last micron of the port window alone, so it has
+  free tracks on both sides.
+
+Both change the floorplan, so the bank was started again from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Overflow
+     - Router markers
+   * - first placement, global route
+     - -31.8, -3,212.2
+     - +5.3
+     - 0
+     - not routed
+   * - current placement, global route
+     - +0.7, 0
+     - +4.2
+     - 0
+     - 6 at iteration 5, stopped
+
+Failed or unchecked
+-------------------
+
+* There is no routed bank database, so no GDS, extraction, views of the
+  routed bank, or sign-off of the layout. ``signoff run signoff/uoc_bank.toml``
+  ran on what exists and failed every check that reads the database.
+* Hold at FF after global routing is +4.2 ps, under our 6 ps margin.
+* The bank holds 5,153 hold buffers from the tree step and 979 more from
+  global routing, mostly on scan shift paths and SRAM write data.
