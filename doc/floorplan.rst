@@ -63,6 +63,11 @@ Bank
   south edge, flush with the west and east edges. The west column is turned
   MY so that its pins face east. The east column is R0, pins facing west.
   The logic column between them is 84.4 um wide.
+* Each SRAM's y is a whole number of M4 track pitches (48 nm), since its pin
+  stubs are on M4 and lie between tracks otherwise. The lowest SRAM stands at
+  0.288 um, the first such point above the core's edge, and the SRAMs of a
+  column are 0.288 um apart. Abutted SRAMs left router markers between the
+  upper one's lowest pin and the lower one's obstruction.
 * The tag and crosscheck arrays take the top row (``u_tag`` west,
   ``u_xcheck`` east), nearest the port window and the result register. The
   data ways fill the two rows below (``u_data0`` and ``u_data1``, then
@@ -70,8 +75,10 @@ Bank
 * The 9.7 um above the columns holds 36 rows of cells across the full width.
 * All 784 signal ports lie on the east edge over the 80 um nearest the band,
   on M6, and cross the east SRAM column on M6. From the band down: lookup,
-  result, kill, flush, invalidate and walk, clock, reset and scan, and the
-  write port, which the fill partition drives from the far end of the spine.
+  result, kill, flush, invalidate and walk, reset and scan, and the write
+  port, which the fill partition drives from the far end of the spine. The
+  clock takes the last micron of the window alone, because the tree's
+  double-spacing rule on its root net is broken by a port on the next track.
 * The M6 supply straps stand 10.8 um apart (twice the M5 pitch), so the ports
   keep 1,157 of the window's 1,250 M6 tracks and use 68% of them.
 
