@@ -60,6 +60,17 @@ Fix
   free tracks on both sides.
 
 Both change the floorplan, so the bank was started again from the floorplan.
+On the new floorplan the tree step ended at +1.3 ps of setup at SS and +5.7 ps
+of hold at FF, and global routing was again clean:
+
+.. code-block:: text
+
+   Total          2117913        505380           23.86%             0 /  0 /  0
+   post_grt: before, slow setup 0.0 ps (tns 0.0), fast hold 5.6 ps
+   report: cell area 3167.4 um2, macro area 9336.6 um2, core 150.9 x 150.1 um, utilization 55.2%
+
+Its detailed route was started at once and had not finished when this record
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +85,16 @@ Both change the floorplan, so the bank was started again from the floorplan.
      - +5.3
      - 0
      - not routed
-   * - current placement, global route
+   * - second placement, global route
      - +0.7, 0
      - +4.2
      - 0
      - 6 at iteration 5, stopped
+   * - SRAMs apart, clock pin alone, global route
+     - 0.0, 0
+     - +5.6
+     - 0
+     - not finished
 
 Failed or unchecked
 -------------------
@@ -86,6 +102,9 @@ Failed or unchecked
 * There is no routed bank database, so no GDS, extraction, views of the
   routed bank, or sign-off of the layout. ``signoff run signoff/uoc_bank.toml``
   ran on what exists and failed every check that reads the database.
-* Hold at FF after global routing is +4.2 ps, under our 6 ps margin.
-* The bank holds 5,153 hold buffers from the tree step and 979 more from
-  global routing, mostly on scan shift paths and SRAM write data.
+* Hold at FF after global routing is +5.6 ps, just under our 6 ps margin, and
+  setup at SS has no margin for the extraction.
+* The bank holds over 5,000 hold buffers from the tree step and about 900
+  more from global routing, mostly on scan shift paths and SRAM write data.
+* The bank's views in its results folder are still those of an earlier
+  placement.
