@@ -130,12 +130,12 @@ produce the figure.
      - 3,202.4 um2, 55.3%
    * - 20261220-klamath_uoc-route
      - ``klamath_uoc``, routed ``uoc_fill`` and placed ``uoc_bank`` views
-     - detailed route, stopped in the third pass
+     - detailed route, stopped in the fourth pass
      - -154.8 (global route)
      - -4,742.8
      - -73.2 (SS)
      - 9,250 (CUGR)
-     - 2,141 router violations after the second pass
+     - 893 router violations after the third pass
      - 95,853 um2, 79% with the partitions
    * - 20261220-uoc_bank-route
      - ``uoc_bank``, SRAMs apart, clock pin alone
