@@ -33,14 +33,14 @@ first synthesis at the bank's write-queue depth of 8.
      - 9,336.6
      - 52%
      - height, three SRAMs (140.4) and 36 rows
-     - 150.876 x 150.120
+     - 150.930 x 150.660 die, 150.930 x 150.120 core
    * - ``uoc_fill``
      - 8,258
      - 1,311.0
      - 702.2
      - 54%
      - height, one SRAM (42.0) and 8 rows
-     - 84.240 x 44.280
+     - 84.240 x 44.820 die, 84.240 x 44.280 core
    * - ``klamath_uoc``
      - see below
      -
@@ -102,11 +102,11 @@ Top
      - Orientation
      - Port window
    * - ``u_bank0``
-     - 0, 162.000
+     - 0, 161.976
      - MX
      - east edge, next to the band
    * - ``u_bank1``
-     - 215.274, 162.000
+     - 215.274, 161.976
      - R180
      - west edge, next to the band
    * - ``u_bank2``
@@ -118,12 +118,18 @@ Top
      - MY
      - west edge, next to the band
    * - ``u_fill``
-     - 150.876, 0
+     - 150.912, 0
      - R0
      - north edge
 
-* The band is 44 rows (11.880 um), the only long plain channel, within the
-  specification's 12 um.
+* The partitions sit on the top's routing tracks. In the last top build the
+  band is 11.856 um, the only long plain channel, within the specification's
+  12 um.
+* A partition's die has one spare row height above and below its core, so
+  that the edge rails get their vias. The last top build still used a bank
+  view from before that change (150.12 um high); on the current bank
+  (150.66 um) the north banks move to y 161.46 um and the band becomes
+  10.8 um.
 * The keep-out covers the 24 x 24 um at the northeast corner, with a placement
   blockage and routing obstructions on M1 to M7.
 * The north spine is 64.4 um wide and the south spine 88.4 um. The strip east

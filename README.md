@@ -8,7 +8,7 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ## Targets and results
 
-Measured figures come from commit HEADCOMMIT and the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_fill` is signed off; `uoc_bank` is globally routed and `klamath_uoc` is globally routed on views of the routed `uoc_fill` and the placed `uoc_bank`, so their timing is from global-route parasitics.
+Measured figures come from the runs at commits up to 2d8e192, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_fill` is signed off; `uoc_bank` is globally routed and `klamath_uoc` is globally routed on views of the routed `uoc_fill` and the placed `uoc_bank`, so their timing is from global-route parasitics.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
