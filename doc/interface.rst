@@ -20,8 +20,8 @@ Conventions
 * A window address is ``laddr[47:5]`` and ``laddr[4:0]`` is the entry offset.
   Bank is ``laddr[6:5]``, set is ``laddr[12:7]``, the linear tag is
   ``laddr[47:13]``. The physical line of a window is ``{ppage, laddr[11:6]}``
-  and is written ``paddr[51:6]``. Alias is ``laddr[12]``; window half is
-  ``laddr[5]``.
+  and is written ``paddr[51:6]``. Alias is ``laddr[12]`` and the window half
+  is ``laddr[5]``.
 * Micro-op i of a line is bits ``64*i+63 : 64*i`` of its 256-bit data.
 
 Clocks and resets
@@ -171,14 +171,14 @@ Fill
      - 256
      - micro-ops, unused slots as the decoders give them
 
-A fill writes one way of the window's bank and set. The way is chosen
-round-robin for each bank and set: the pointer of a bank and set advances by
-one for every fill that reaches the third fill stage, killed or not, and the
-valid bits are not consulted. Reset sets every pointer to way 0. When the write completes, any other valid
-way of the set with the same linear tag and entry offset is invalidated, so
-at most one way of a set can hit a lookup. The inclusion entry of
-``fill_icidx`` gets the way's bit before the line enters the bank's write
-queue.
+A fill writes one way of the window's bank and set. The way is chosen round-
+robin for each bank and set: the pointer of a bank and set advances by one for
+every fill that reaches the third fill stage, killed or not, and the valid
+bits are not consulted. Reset sets every pointer to way 0. When the write
+completes, any other valid way of the set with the same linear tag and entry
+offset is invalidated, so at most one way of a set can hit a lookup. The
+inclusion entry of ``fill_icidx`` gets the way's bit before the line enters
+the bank's write queue.
 
 ``fill_ready`` falls when the fill pipeline cannot move, which happens when the
 target bank's write queue is full, when the inclusion array is busy with a
