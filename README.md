@@ -51,6 +51,7 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 - Mutant survivors that no test at the ports catches (the bars are met): the control-register read-data load edge, which the asynchronous crossing hides; extra reads of inclusion SRAM 1, which change nothing that is used; bit 27 of the HITS counter, which no short run reaches; two wait counters that count in another order but reach 16 at the same cycle; a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends; a W1 valid clear and a flush landing on W1 at one set and way, and a lost round-robin reset at one index while a fill moves, which need runs longer than the bench allows.
 - The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, the walk bound is checked with 4 cycles of slack, and the order of outcomes around the edges of a reset is left free.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
+- Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture, and checks each partition's chains at its own level, not through the top's scan ports.
 
 ## Building
