@@ -19,14 +19,18 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-finish: $(addprefix finish-,$(LEVELS))
+# The top is built on the views of the routed partitions, so they finish first.
+finish:
+	$(MAKE) finish-uoc_bank finish-uoc_fill
+	$(MAKE) finish-klamath_uoc
 
 test:
 	scripts/ci_checks.sh
 
 # The partitions are signed off before the top, whose levels check reads their runs.
+# Every run goes ahead after a failure, and the target fails at the end if any did.
 signoff: finish
-	signoff run signoff/uoc_bank.toml
-	signoff run signoff/uoc_fill.toml
-	signoff run signoff/klamath_uoc.toml
-	$(MAKE) check-own
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k check-own || status=1; \
+	exit $$status

@@ -17,7 +17,7 @@ flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PARTITION_BUILD=$(abspath $(FLOW_BUILD)) \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS) $(FLOW_ARGS_$(1))
 
-flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2))" $(3) \
+flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2)) $(FLOW_VARS_$(2)_$(1))" $(3) \
 	-- $(call flow_orfs,$(1))
 
 # Own variables that each stage's hook scripts read, hashed with the stage's ORFS variables
@@ -27,6 +27,8 @@ FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
 FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE SRAM_CLOCK_LEVELS
 FLOW_VARS_eco := RUN_SCRIPT
 FLOW_VARS_abstract := RUN_SCRIPT VIEWS_SDC
+FLOW_VARS_place_klamath_uoc := FREE_SPACE_TCL
+FLOW_VARS_cts_klamath_uoc := FREE_SPACE_TCL
 
 # STAGES
 .PHONY: place

@@ -17,8 +17,8 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-proc near {a b} {
-  return [expr {abs($a - $b) < 0.01}]
+proc near {a b {tolerance 0.01}} {
+  return [expr {abs($a - $b) < $tolerance}]
 }
 
 # TARGETS
@@ -138,8 +138,9 @@ switch $level {
       set inst [$block findInst $name]
       set box [$inst getBBox]
       set east_edge [expr {$row eq "north" ? $width - $keepout : $width}]
-      set x_ok [expr {$side eq "west" ? [near [um [$box xMin]] 0] : [near [um [$box xMax]] $east_edge]}]
-      set y_ok [expr {$row eq "south" ? [near [um [$box yMin]] 0] : [near [um [$box yMax]] $height]}]
+      # A partition stands on the top's tracks of its pin layer, so up to one M6 pitch (0.064 um) inside an edge.
+      set x_ok [expr {$side eq "west" ? [near [um [$box xMin]] 0 0.064] : [near [um [$box xMax]] $east_edge 0.064]}]
+      set y_ok [expr {$row eq "south" ? [near [um [$box yMin]] 0 0.064] : [near [um [$box yMax]] $height 0.064]}]
       result [expr {[$inst getOrient] eq $orientation && $x_ok && $y_ok}] macros/$name \
         "[$inst getOrient] at [um [$box xMin]], [um [$box yMin]]; target $orientation at the $row$side corner"
     }

@@ -36,7 +36,7 @@ check-flat-timing: $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
 check-flat-timing-%:
 	@mkdir -p $(BUILD)/checks/flat/$*
 	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
-	  FLAT_SOURCE=$(CHECK_SIGNOFF) FLAT_CONSTRAINTS=$(CHECK_CONSTRAINTS) FLAT_OUT=$(BUILD)/checks/flat/$* \
+	  FLAT_SIGNOFF=$(CHECK_SIGNOFF) FLAT_FLOW=$(CHECK_FLOW) FLAT_CONSTRAINTS=$(CHECK_CONSTRAINTS) FLAT_OUT=$(BUILD)/checks/flat/$* \
 	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl >$(BUILD)/checks/flat/$*/sta.log 2>&1; \
 	  grep -E "^(flat timing|FLAT)" $(BUILD)/checks/flat/$*/sta.log; \
 	  grep -qx "FLAT PASS" $(BUILD)/checks/flat/$*/sta.log

@@ -16,7 +16,8 @@ proc fail {message} {
 
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
-set source [setting FLAT_SOURCE build/signoff]
+set signoff_source [setting FLAT_SIGNOFF build/signoff]
+set flow_source [setting FLAT_FLOW build/flow]
 set constraints [setting FLAT_CONSTRAINTS flow/klamath_uoc/constraints]
 set out [setting FLAT_OUT build/checks/flat/$mode/$corner]
 set top klamath_uoc
@@ -24,11 +25,11 @@ set blocks {u_bank0 uoc_bank u_bank1 uoc_bank u_bank2 uoc_bank u_bank3 uoc_bank 
 file mkdir $out
 
 # SOURCE FILES
-# Sign-off's own output comes first; a flow folder with 6_final.v and 6_final.spef serves too.
-proc level_files {source level corner} {
-  set signoff_netlist $source/$level/layout/final.v
-  set signoff_spef $source/$level/parasitics/$corner.spef
-  set flow_folder $source/$level/results/asap7/$level/base
+# Sign-off's own netlist and extraction come first, the flow's 6_final.v and 6_final.spef after.
+proc level_files {level corner} {
+  set signoff_netlist $::signoff_source/$level/layout/final.v
+  set signoff_spef $::signoff_source/$level/parasitics/$corner.spef
+  set flow_folder $::flow_source/$level/results/asap7/$level/base
   if {[file exists $signoff_netlist]} {
     return [list $signoff_netlist $signoff_spef]
   }
@@ -36,9 +37,9 @@ proc level_files {source level corner} {
 }
 
 foreach level {uoc_bank uoc_fill klamath_uoc} {
-  set files [level_files $source $level $corner]
+  set files [level_files $level $corner]
   if {![file exists [lindex $files 0]]} {
-    fail "no final netlist of $level under $source ($level/layout/final.v or 6_final.v of the flow)"
+    fail "no final netlist of $level ($signoff_source/$level/layout/final.v or $flow_source/$level/.../6_final.v)"
   }
   if {![file exists [lindex $files 1]]} {
     fail "missing [lindex $files 1]"
@@ -62,14 +63,14 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty $libraries/asap7sc7p5t_[format $group $flavour $corner]
   }
 }
-# The SRAMs have only a typical view, which serves both corners; the SDC derates them.
+# The SRAMs have only a typical view, which serves both corners.
 read_liberty $libraries/fakeram7_64x256.lib
 read_liberty $libraries/fakeram7_256x32.lib
 
 # NETLISTS AND PARASITICS
 # The partitions are read after the top, so that their netlists replace any empty module the top may carry.
 foreach level {klamath_uoc uoc_bank uoc_fill} {
-  read_verilog [lindex [level_files $source $level $corner] 0]
+  read_verilog [lindex [level_files $level $corner] 0]
 }
 if {[catch {link_design $top} message]} {
   fail "link: $message"
@@ -83,9 +84,9 @@ foreach {instance cell} $blocks {
   }
 }
 
-read_spef [lindex [level_files $source $top $corner] 1]
+read_spef [lindex [level_files $top $corner] 1]
 foreach {instance cell} $blocks {
-  read_spef -path $instance [lindex [level_files $source $cell $corner] 1]
+  read_spef -path $instance [lindex [level_files $cell $corner] 1]
 }
 
 # CONSTRAINTS
@@ -99,6 +100,10 @@ if {[catch {read_sdc $sdc} message]} {
   fail "sdc: $message"
 }
 set_propagated_clock [all_clocks]
+# The top's SDC sees the partitions as views and derates no SRAM. Their typical-only model takes 10% here,
+# as in the partitions' own SDCs.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
 
 # REPORTS
 proc report_to {file script} {

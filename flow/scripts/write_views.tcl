@@ -16,10 +16,13 @@ foreach macro [find_macros] {
   set_timing_derate -early 0.90 -cell_delay $sram
   set_timing_derate -late 1.10 -cell_delay $sram
 }
-# Routed views take the extracted parasitics and the built tree; placed ones an estimate.
+# Routed views take the extracted parasitics and the built tree, views after the tree an estimate and the
+# built tree, and placed ones an estimate and an ideal clock.
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
-if {[file exists $spef]} {
+if {![string match 3_* $::env(ABSTRACT_SOURCE)]} {
   set_propagated_clock [all_clocks]
+}
+if {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement

@@ -30,7 +30,7 @@ Measured figures come from the runs at commits up to 2d8e192, named in the last 
 | DRC, LVS, routing | `uoc_fill` | clean | clean | `signoff run signoff/uoc_fill.toml` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL at every level; pass on the `uoc_fill` netlists | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.4% | `signoff run --only coverage`, CI |
-| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 27 (19), fill 29 (20) | `signoff run --only mutants`, CI |
+| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Scan shift through every chain | each level | pass | bank and fill pass on placed netlists; top not yet run | `make check-scan-LEVEL` |
 | Flat timing across the levels | top with partitions | no negative slack | not yet run: needs routed netlists of every level | `make check-flat-timing` |
@@ -48,7 +48,7 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 
 ## Known weaknesses
 
-- Mutant survivors that no test at the ports catches (the bars are met): the control-register read-data load edge, which the asynchronous crossing hides; extra reads of inclusion SRAM 1, which change nothing that is used; bit 27 of the HITS counter, which no short run reaches; two wait counters that count in another order but reach 16 at the same cycle; a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends; a W1 valid clear and a flush landing on W1 at one set and way, and a lost round-robin reset at one index while a fill moves, which need runs longer than the bench allows.
+- Mutant survivors that no test at the ports can catch (the bars are met). Equivalent in the design: two wait counters that count in another order but reach 16 at the same cycle (bank and top draws), and a lost round-robin reset at one index, since the fill partition is held in reset for two edges. Invisible at the ports: the control-register read-data sampling instant within one access, extra reads of inclusion SRAM 1, return data that loads while `uopN_valid` is 0, and a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends. Out of reach: bit 27 of the read-only HITS counter, 67 million cycles away.
 - The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, the walk bound is checked with 4 cycles of slack, and the order of outcomes around the edges of a reset is left free.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
