@@ -87,3 +87,10 @@ check-floorplan-%:
 	CHECK_LEVEL=$* CHECK_FLOORPLAN=$(FLOW_BUILD)/$*/results/asap7/$*/base/2_floorplan.odb \
 	  CHECK_PLACED=$(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb \
 	  openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+# PICTURES
+# doc/img/LEVEL.png is written here from the level's final database, or from PICTURE_STAGE.
+PICTURE_STAGE ?= 6_final
+picture-%:
+	PICTURE_ODB=$(FLOW_BUILD)/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb PICTURE_PNG=doc/img/$*.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/picture.tcl

@@ -69,8 +69,28 @@ of hold at FF, and global routing was again clean:
    post_grt: before, slow setup 0.0 ps (tns 0.0), fast hold 5.6 ps
    report: cell area 3167.4 um2, macro area 9336.6 um2, core 150.9 x 150.1 um, utilization 55.2%
 
-Its detailed route was started at once and had not finished when this record
-was written.
+Its detailed route, run again from that global route on four threads, was
+clean after five iterations and 45 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7004.     iteration 0, 14 min
+   [INFO DRT-0199]   Number of violations = 915.      iteration 1, 17 min
+   [INFO DRT-0199]   Number of violations = 727.      iteration 2, 9 min
+   [INFO DRT-0199]   Number of violations = 17.       iteration 3, 4 min
+   [INFO DRT-0199]   Number of violations = 4.        iteration 4
+   [INFO DRT-0199]   Number of violations = 0.        iteration 5
+
+Extraction of the routed bank read 24 ps worse at SS than global routing had
+estimated, on the kill compare again. The timing ECO stage swapped seven cells
+on those paths from RVT to LVT, which needs no new routing:
+
+.. code-block:: text
+
+   eco: before, slow setup -24.0 ps (tns -1137.2), hold 18.9 ps
+   eco: before, fast setup 323.0 ps (tns 0.0), hold 2.6 ps
+   eco: after 7 swaps, slow setup 2.2 ps (tns 0.0), hold 18.9 ps
+   eco: after 7 swaps, fast setup 323.0 ps (tns 0.0), hold 2.6 ps
 
 .. list-table::
    :header-rows: 1
@@ -94,17 +114,22 @@ was written.
      - 0.0, 0
      - +5.6
      - 0
-     - not finished
+     - 0 at iteration 5
+   * - the same, routed and extracted, before the ECO
+     - -24.0, -1,137.2
+     - +2.6
+     - 0
+     - 0
+   * - after seven Vt swaps
+     - +2.2, 0
+     - +2.6
+     - 0
+     - 0
 
 Failed or unchecked
 -------------------
 
-* There is no routed bank database, so no GDS, extraction, views of the
-  routed bank, or sign-off of the layout. ``signoff run signoff/uoc_bank.toml``
-  ran on what exists and failed every check that reads the database.
-* Hold at FF after global routing is +5.6 ps, just under our 6 ps margin, and
-  setup at SS has no margin for the extraction.
+* Hold at FF on the extracted layout is +2.6 ps, under the 6 ps margin that
+  the flow aims for, so flat timing may show a few ps less.
 * The bank holds over 5,000 hold buffers from the tree step and about 900
   more from global routing, mostly on scan shift paths and SRAM write data.
-* The bank's views in its results folder are still those of an earlier
-  placement.

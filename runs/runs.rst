@@ -139,10 +139,19 @@ produce the figure.
      - 95,853 um2, 79% with the partitions
    * - 20261220-uoc_bank-route
      - ``uoc_bank``, SRAMs apart, clock pin alone
-     - global route, detailed routing not finished
+     - global route
      - 0.0
      - 0
      - +5.6 (FF)
      - 0
      - not run
+     - 3,167.4 um2, 55.2%
+   * - 20261220-uoc_bank-route
+     - ``uoc_bank``, the same
+     - GDS after seven Vt swaps, sign-off run
+     - +2.0
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router violations, sign-off DRC clean
      - 3,167.4 um2, 55.2%

@@ -1,6 +1,8 @@
-# Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/klamath_uoc/picture.tcl
-# with PICTURE_ODB naming the database and PICTURE_PNG the image.
+# PICTURE_ODB names the database and PICTURE_PNG the image; make picture-LEVEL sets both.
 read_db $::env(PICTURE_ODB)
+# About 1,000 pixels across, whatever the level's size
+set die [[ord::get_db_block] getDieArea]
+set ::picture_resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
 
 # Partitions, cells and signal wires. The supply mesh on M7 to M9 would hide everything below it.
 set view {
@@ -14,6 +16,6 @@ set view {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 0.6 $::env(PICTURE_PNG)
+  save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
 }
 gui::show $view false
