@@ -54,7 +54,7 @@ At the default depth of 4 the bank had 10,584 cells and an outline of
 
 The fill partition is smaller than planned (8,258 cells against 18,000), so it
 is not as wide as the south spine. It stands flush with ``u_bank2`` and leaves
-a 4.2 um plain channel to ``u_bank3``.
+a 4.0 um plain channel to ``u_bank3``.
 
 Bank
 ----
@@ -102,11 +102,11 @@ Top
      - Orientation
      - Port window
    * - ``u_bank0``
-     - 0, 161.976
+     - 0, 161.436
      - MX
      - east edge, next to the band
    * - ``u_bank1``
-     - 215.274, 161.976
+     - 215.220, 161.436
      - R180
      - west edge, next to the band
    * - ``u_bank2``
@@ -114,25 +114,28 @@ Top
      - R0
      - east edge, next to the band
    * - ``u_bank3``
-     - 239.274, 0
+     - 239.220, 0
      - MY
      - west edge, next to the band
    * - ``u_fill``
-     - 150.912, 0
+     - 150.960, 0
      - R0
      - north edge
 
-* The partitions sit on the top's routing tracks. In the last top build the
-  band is 11.856 um, the only long plain channel, within the specification's
-  12 um.
+* The partitions sit on the top's routing tracks of their pin layers, so the
+  north banks stand 0.024 um below the die's edge. The band is 10.776 um, the
+  only long plain channel, within the specification's 12 um.
 * A partition's die has one spare row height above and below its core, so
-  that the edge rails get their vias. The last top build still used a bank
-  view from before that change (150.12 um high); on the current bank
-  (150.66 um) the north banks move to y 161.46 um and the band becomes
-  10.8 um.
+  that the edge rails get their vias.
+* The band's rows are cut away except for 10 um at its west end, which holds
+  the lookups' port buffers and their first repeaters, the crossing of the
+  spines and its east end under the strip. Repeaters and port buffers that
+  land over a partition or in the band are moved into the free areas before
+  each legalization, a repeater to the free point that is nearest to both its
+  driver and its loads.
 * The keep-out covers the 24 x 24 um at the northeast corner, with a placement
   blockage and routing obstructions on M1 to M7.
-* The north spine is 64.4 um wide and the south spine 88.4 um. The strip east
+* The north spine is 64.3 um wide and the south spine 88.3 um. The strip east
   of ``u_bank1`` is 24 um wide.
 
 .. list-table::

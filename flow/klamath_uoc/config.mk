@@ -3,7 +3,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export DESIGN_NAME = klamath_uoc
 export LEVEL_SCRIPTS = $(ROOT)/flow/klamath_uoc
 PARTITION_VIEWS = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
-PARTITION_FINAL = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb
 
 # SYNTHESIS
 # The partitions come in as views of their own layouts, so only the top's own RTL is read.
@@ -31,13 +30,19 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
 export SUPPLY_PIN_LAYER = M9
 export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+# Rows kept at the band's west end for the lookups' 178 port buffers and their repeaters. 4 um left 106 of
+# them unplaced (DPL-0036).
+export BAND_PORT_BUFFERS = 10.0
 export FASTROUTE_TCL = $(LEVEL_SCRIPTS)/fastroute.tcl
 # Synchronizer first stages stay plain flops, so that no chain passes through them.
 export SCAN_EXCLUDE = *.first$$_DFF_P_
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+# The top's 1,900 um2 of cells at 0.50 stood in one block at the spines' crossing, where the lookups and the
+# port windows of u_bank0 and u_bank2 meet, and global routing overflowed there on M2 to M4.
+export PLACE_DENSITY = 0.30
 export POST_RESIZE_TCL = $(LEVEL_SCRIPTS)/post_resize.tcl
+export FREE_SPACE_TCL = $(LEVEL_SCRIPTS)/free_space.tcl
 # Setup repair took out the fill bus repeaters that were redundant on the ideal wire, which left one buffer
 # over 330 um and 670 ps of slew at u_fill's pins. Repair may size and add buffers, not remove them.
 export SKIP_BUFFER_REMOVAL = 1
@@ -46,15 +51,11 @@ export SCAN_CHAINS = clk 3 hclk 1
 export SCAN_FIRST_PORT = 20
 
 # CLOCK TREE
-# The partitions' clock pins come off the tree builder's macro tree and are fed from copies of register-tree
-# buffers, as the partitions do with their SRAMs. Built as macro sinks on views of placed partitions, whose
-# clock pin is the unbuffered net (337 fF), they were clocked 440 to 1,060 ps after the registers' mean.
-# A view of a placed partition counts its clock from the pin, so its pin gets a copy of the leaf buffer
-# nearest to it. A routed partition's registers are clocked some 210 ps (uoc_fill) to 330 ps (uoc_bank) after
-# its pin, so its pin gets a copy of the root buffer.
+# The partitions' clock pins come off the tree builder's macro tree and get a trunk of their own, balanced to
+# the latency that each partition's view gives (POST_CTS_TCL). As macro sinks on views of placed partitions,
+# they were clocked 440 to 1,060 ps after the registers' mean.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
-export SRAM_CLOCK_LEVELS = uoc_bank $(if $(wildcard $(call PARTITION_FINAL,uoc_bank)),9,0) uoc_fill $(if $(wildcard $(call PARTITION_FINAL,uoc_fill)),9,0)
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 

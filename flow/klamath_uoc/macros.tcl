@@ -82,3 +82,55 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites [$site getWidth]
   }
 }
+
+# BAND
+# The band holds only the port buffers of the lookups and their first repeaters at its west end, and the spine crossing and the strip's
+# foot stay open. Left open, the placer filled it with lookup logic and repeaters, whose pins took the M2 to M4
+# tracks that the lookup and fill buses need, and global routing overflowed there. Its rows are cut rather
+# than blocked, since the tap cells would stand on blocked rows.
+set port_buffer_width [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)]
+set band_y0 [ord::microns_to_dbu $bank_height]
+set band_y1 [ord::microns_to_dbu $north]
+set blocked [list [list $port_buffer_width [ord::microns_to_dbu $bank_width]] \
+  [list [ord::microns_to_dbu [expr {$die_width - $bank_width}]] [ord::microns_to_dbu [expr {$die_width - $keepout}]]]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set row_y [$box yMin]
+  set orientation [$row getOrient]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach cut $blocked {
+    lassign $cut cut_x0 cut_x1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$cut_x1 <= $x0 || $cut_x0 >= $x1} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut_x0 > $x0} {
+        lappend kept [list $x0 $cut_x0]
+      }
+      if {$cut_x1 < $x1} {
+        lappend kept [list $cut_x1 $x1]
+      }
+    }
+    set pieces $kept
+  }
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    set start [expr {$x0 + ($site_width - ($x0 - [$box xMin]) % $site_width) % $site_width}]
+    set sites [expr {($x1 - $start) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $start $row_y $orientation HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}

@@ -1,95 +1,136 @@
 set block [ord::get_db_block]
-
-# PARTITION CLOCK PINS ON THE REGISTER TREE
-# Each partition's clock pin is fed by its own copy of a register-tree buffer, placed at the pin: the buffer
-# that stands SRAM_CLOCK_LEVELS stages (for its partition) above the register leaf nearest the pin, or the
-# tree's root if that comes first. The pre_cts hook of the partitions took the pins off the clock. Leaves are found through buffers only,
-# so a gated branch is never chosen.
-set sram_clock_count 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-
-  set queue [list [$block findNet $root_name]]
-  set best_buffer NULL
-  set best_distance inf
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_register 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set master [[$load getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
-        set drives_register 1
-      }
-    }
-    if {!$drives_register} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_buffer [$driver getInst]
-    }
-  }
-  if {$best_buffer eq "NULL"} {
-    error "post_cts: no register leaf of $root_name found for $inst_name/$pin_name"
-  }
-
-  set levels [dict get $::env(SRAM_CLOCK_LEVELS) [[[$block findInst $inst_name] getMaster] getName]]
-  for {set level 0} {$level < $levels} {incr level} {
-    set upper NULL
-    foreach buffer_pin [$best_buffer getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        set upper [[[$buffer_pin getNet] getFirstOutput] getInst]
-      }
-    }
-    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
-      break
-    }
-    set best_buffer $upper
-  }
-
-  set master [$best_buffer getMaster]
-  set name sram_clock_buffer_$sram_clock_count
-  incr sram_clock_count
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach buffer_pin [$best_buffer getITerms] {
-    if {[$buffer_pin isInputSignal]} {
-      [$buffer findITerm [[$buffer_pin getMTerm] getName]] connect [$buffer_pin getNet]
-    } elseif {[$buffer_pin isOutputSignal]} {
-      [$buffer findITerm [[$buffer_pin getMTerm] getName]] connect $net
-    }
-  }
-  $iterm connect $net
-  # Placed at the pin; detailed placement moves it out of the partition to the nearest row.
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s/%s on %s, a copy of %s, %d stages above the leaf %.1f um away" $inst_name $pin_name \
-    $name [$best_buffer getName] $level [ord::dbu_to_microns $best_distance]]
-}
-global_connect
+source $::env(FREE_SPACE_TCL)
 
 # PORT BUDGETS ON THE BUILT TREE
 # The budgets count from the mean clock arrival at the registers, which exists only now. The SDC is read again
 # so that each port delay takes a reference pin, which removes the false hold misses at the port registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# PARTITION CLOCK PINS
+# A partition's registers are clocked through its own tree, so its pin is fed early by the view's latency. The
+# pins are taken off the tree builder's macro tree (pre_cts hook) and fed by a short tree of their own: a root
+# buffer at the clock port, a hub where the spines cross the band, and a leaf buffer at each pin. Each
+# partition's registers are then at its pin's arrival plus the view's mean latency. Delay buffers in front of
+# the leaves bring every partition to the latest one, and delay buffers at the root of the top's own tree
+# bring the top's registers there too. With one buffer every 40 um and no delay at the top's root, the pins
+# arrived 375 to 500 ps after the port, 110 to 230 ps late against the top's registers.
+proc view_latency {master pin_name} {
+  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[file tail $path] ne "${master}_slow.lib"} {
+      continue
+    }
+    set text [read [set handle [open $path]]]
+    close $handle
+    set text [string range $text [string first "pin(\"$pin_name\")" $text] end]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $type]
+      if {![regexp $pattern $text match value]} {
+        error "post_cts: no $type on $master/$pin_name in $path"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  error "post_cts: no slow view of $master in ADDITIONAL_SLOW_LIBS"
+}
+
+proc place_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    error "post_cts: $pin has no arrival of clk at slow"
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+# Buffers in front of the input of a buffer until its output's arrival reaches a target
+proc delay_to {block buffer target x y prefix} {
+  set output [$buffer getName]/Y
+  set added 0
+  while {[pin_arrival $output] < $target - 10.0 && $added < 16} {
+    set input [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    set net [place_buffer $block BUFx4_ASAP7_75t_R ${prefix}_$added $input $x $y]
+    [$buffer findITerm A] connect $net
+    set buffer [$block findInst ${prefix}_$added]
+    incr added
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+set root_name [lindex $::sram_clock_pins 0 2]
+set port_net [$block findNet $root_name]
+set port_box [[lindex [[$block findBTerm $root_name] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - [ord::microns_to_dbu 2.0]}]
+set south_west [[$block findInst u_bank2] getBBox]
+set south_east [[$block findInst u_bank3] getBBox]
+set north_west [[$block findInst u_bank0] getBBox]
+
+# The top's own tree hangs from the port through a buffer of its own, in front of which delay is added later.
+set top_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend top_loads $iterm
+}
+set top_net [place_buffer $block BUFx24_ASAP7_75t_L top_clock_root $port_net $port_x $port_y]
+foreach iterm $top_loads {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+
+set root_net [place_buffer $block BUFx24_ASAP7_75t_L partition_clock_root $port_net $port_x $port_y]
+set hub_net [place_buffer $block BUFx24_ASAP7_75t_L partition_clock_hub $root_net \
+  [expr {([$south_west xMax] + [$south_east xMin]) / 2}] [expr {([$south_west yMax] + [$north_west yMin]) / 2}]]
+set leaves {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $iterm connect [place_buffer $block BUFx12f_ASAP7_75t_L ${inst_name}_clock_leaf $hub_net $pin_x $pin_y]
+  set latency [view_latency [[[$block findInst $inst_name] getMaster] getName] $pin_name]
+  lappend leaves [list $inst_name $pin_name $latency $pin_x $pin_y]
+}
+
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set latest 0.0
+foreach leaf $leaves {
+  lassign $leaf inst_name pin_name latency
+  set latest [expr {max($latest, [pin_arrival $inst_name/$pin_name] + $latency)}]
+}
+foreach leaf $leaves {
+  lassign $leaf inst_name pin_name latency pin_x pin_y
+  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] [expr {$latest - $latency}] \
+    $pin_x $pin_y ${inst_name}_clock_delay]
+  puts [format "post_cts: %s/%s at %.1f ps with %d delay buffers, registers at %.1f ps (view %.1f)" $inst_name \
+    $pin_name [pin_arrival $inst_name/$pin_name] $added [expr {[pin_arrival $inst_name/$pin_name] + $latency}] $latency]
+}
+
+# The top's registers are delayed by the difference between their mean and the partitions' latest.
+set before [mean_clock_arrival clk slow]
+set root_arrival [pin_arrival top_clock_root/Y]
+set added [delay_to $block [$block findInst top_clock_root] [expr {$root_arrival + $latest - $before}] \
+  $port_x $port_y top_clock_delay]
+puts [format "post_cts: top registers' mean %.1f ps with %d delay buffers at the root, %.1f ps before" \
+  [mean_clock_arrival clk slow] $added $before]
+report_checks -path_delay max -to [get_pins u_bank2/req_valid] -format full_clock_expanded -digits 1
+global_connect
+estimate_parasitics -placement
+
 foreach corner {slow fast} {
   puts [format "post_cts: before repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
@@ -98,6 +139,7 @@ foreach corner {slow fast} {
 
 # TIMING REPAIR
 repair_timing_helper -max_buffer_percent 50
+move_into_free_space
 detailed_placement
 
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
@@ -105,6 +147,7 @@ detailed_placement
 estimate_parasitics -placement
 if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing_helper -setup
+  move_into_free_space
   detailed_placement
   estimate_parasitics -placement
 }
@@ -113,6 +156,7 @@ check_placement -verbose
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   set pin [get_pins $inst_name/$pin_name]
+  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals clk]} {
     puts "post_cts: $inst_name/$pin_name has no arrival of clk"

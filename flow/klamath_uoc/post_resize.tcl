@@ -23,7 +23,12 @@ foreach bterm [$block getBTerms] {
 # fill bus took seven buffers and missed setup by 123 ps.
 estimate_parasitics -placement
 repair_design -max_wire_length 160
+source $::env(FREE_SPACE_TCL)
+move_into_free_space
 estimate_parasitics -placement
 report_checks -through [get_pins u_fill/fill_ppage*] -path_delay max -fields {slew cap} -digits 1
 
 source $::env(FLOW_SCRIPTS)/post_resize.tcl
+
+# The common setup repair adds repeaters on the same long nets.
+move_into_free_space

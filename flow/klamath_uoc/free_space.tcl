@@ -1,0 +1,148 @@
+# FREE SPACE
+# The top's rows lie in the spines, the strip, the band's crossing and its two ends. Repeaters that
+# repair_design puts on a bus's Steiner midpoint, and port buffers put on pins over u_fill, land over a
+# partition or in the band, further than the detailed placer reaches (DPL-0036 on 325 repeaters). Each such
+# cell is moved into a free area first. A buffer goes to the free point nearest the midpoint between its
+# driver and its loads that is nearest to both, so that a repeater of the fill bus stands where the band
+# meets the spines and not at one end of a 240 um wire. Other cells go to the nearest free point.
+proc free_areas {block} {
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+    set box [[$block findInst $name] getBBox]
+    set $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set die [$block getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+  set keepout [ord::microns_to_dbu 24.0]
+  set port_buffers [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)]
+  lassign $u_bank0 - north_y bank_x -
+  lassign $u_bank1 north_east_x - north_east_x1 -
+  lassign $u_bank2 - - - south_y
+  lassign $u_bank3 south_east_x
+  lassign $u_fill - - fill_x1 fill_y1
+  return [list \
+    [list $bank_x $north_y $north_east_x $height] \
+    [list $bank_x $south_y $south_east_x $north_y] \
+    [list $bank_x $fill_y1 $south_east_x $south_y] \
+    [list $fill_x1 0 $south_east_x $fill_y1] \
+    [list $north_east_x1 $north_y $width [expr {$height - $keepout}]] \
+    [list $north_east_x1 $south_y $width $north_y] \
+    [list 0 $south_y $port_buffers $north_y]]
+}
+
+proc nearest_point {areas x y} {
+  set best {}
+  set best_distance inf
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    set near_x [expr {min(max($x, $x0), $x1)}]
+    set near_y [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $near_x $near_y $distance]
+    }
+  }
+  return $best
+}
+
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$term getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Driver and mean load location of a buffer, or nothing for another cell
+proc buffer_ends {inst} {
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      if {$input ne "NULL"} {
+        return {}
+      }
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return {}
+  }
+  set driver {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [term_location $iterm]
+    }
+  }
+  foreach bterm [$input getBTerms] {
+    set driver [term_location $bterm]
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [term_location $iterm]
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    lappend loads [term_location $bterm]
+  }
+  if {![llength $driver] || ![llength $loads]} {
+    return {}
+  }
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    set load_x [expr {$load_x + [lindex $load 0]}]
+    set load_y [expr {$load_y + [lindex $load 1]}]
+  }
+  return [list {*}$driver [expr {$load_x / [llength $loads]}] [expr {$load_y / [llength $loads]}]]
+}
+
+proc move_into_free_space {} {
+  set block [ord::get_db_block]
+  set areas [free_areas $block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type in {BLOCK CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lindex [nearest_point $areas $x $y] 2] == 0} {
+      continue
+    }
+    set ends [buffer_ends $inst]
+    if {[llength $ends]} {
+      lassign $ends driver_x driver_y load_x load_y
+      set middle_x [expr {($driver_x + $load_x) / 2}]
+      set middle_y [expr {($driver_y + $load_y) / 2}]
+      set best {}
+      set best_reach inf
+      foreach area $areas {
+        lassign [nearest_point [list $area] $middle_x $middle_y] near_x near_y
+        set reach [expr {max(abs($near_x - $driver_x) + abs($near_y - $driver_y),
+                             abs($near_x - $load_x) + abs($near_y - $load_y))}]
+        if {$reach < $best_reach} {
+          set best_reach $reach
+          set best [list $near_x $near_y]
+        }
+      }
+    } else {
+      set best [nearest_point $areas $x $y]
+    }
+    lassign $best near_x near_y
+    $inst setLocation [expr {int($near_x - [$box getDX] / 2)}] [expr {int($near_y - [$box getDY] / 2)}]
+    incr moved
+  }
+  puts "free space: moved $moved cells off the partitions and the band"
+}
