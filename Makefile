@@ -5,7 +5,7 @@ export BUILD
 
 LEVELS := uoc_bank uoc_fill klamath_uoc
 
-.PHONY: all help test signoff signoff-levels
+.PHONY: all help test signoff
 all: help
 
 help:
@@ -27,10 +27,16 @@ finish:
 test:
 	scripts/ci_checks.sh
 
-# The partitions are signed off before the top, whose levels check reads their runs.
-# Every run goes ahead after a failure, and the target fails at the end if any did.
+# The partitions are signed off side by side, then the top, whose levels check reads their runs. Every run
+# goes ahead after a failure, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 4
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
 signoff: finish
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k -j 2 signoff-uoc_bank signoff-uoc_fill || status=1; \
+	$(MAKE) signoff-klamath_uoc || status=1; \
 	$(MAKE) -k check-own || status=1; \
 	exit $$status

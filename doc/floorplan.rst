@@ -133,6 +133,11 @@ Top
   land over a partition or in the band are moved into the free areas before
   each legalization, a repeater to the free point that is nearest to both its
   driver and its loads.
+* The partitions' clock pins hang on a tree of their own, a root buffer at
+  the clock port, a hub where the spines cross the band and a leaf at each
+  pin. Delay buffers in front of the leaves and at the root of the top's own
+  tree put every level's registers at the same mean arrival at SS, within
+  35 ps in the last build.
 * The keep-out covers the 24 x 24 um at the northeast corner, with a placement
   blockage and routing obstructions on M1 to M7.
 * The north spine is 64.3 um wide and the south spine 88.3 um. The strip east

@@ -13,3 +13,33 @@ if {[info commands ::fastroute_global_route] eq ""} {
     ::fastroute_global_route -use_cugr {*}$args
   }
 }
+
+# PARTITION EDGES
+# A partition's view obstructs its core, so the spare row between its core and the die's edge looks free on
+# M1 to M6. The strips along the die's edges, 1.2 um deep, and the 0.03 um gap between u_bank2 and u_fill are
+# obstructed, so that the detailed router stays out of them. CUGR's guides do not change with them, and the
+# return nets' guides across u_fill are drawn again before detailed routing.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set strip [ord::microns_to_dbu 1.2]
+set edge_boxes {}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMin] - [$die yMin] < $strip} {
+    lappend edge_boxes [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]]
+  }
+  if {[$die yMax] - [$box yMax] < $strip} {
+    lappend edge_boxes [list [$box xMin] [expr {[$box yMax] - $strip}] [$box xMax] [$die yMax]]
+  }
+}
+set fill [[$block findInst u_fill] getBBox]
+set south_west [[$block findInst u_bank2] getBBox]
+lappend edge_boxes [list [expr {[$south_west xMax] - $strip}] [$fill yMin] [expr {[$fill xMin] + $strip}] \
+  [expr {[$fill yMax] - $strip}]]
+foreach box $edge_boxes {
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+  }
+}
+puts "pre_global_route: [llength $edge_boxes] partition edge strips obstructed on M1 to M6"

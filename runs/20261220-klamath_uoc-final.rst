@@ -1,0 +1,125 @@
+Top rebuilt on the routed partitions
+====================================
+
+We rebuilt ``klamath_uoc`` from synthesis on the views of the routed and
+signed-off ``uoc_fill`` and ``uoc_bank``. The bank's outline is now 150.66 um
+high with its spare rows, so the north banks moved to y 161.436 um and the band
+narrowed to 10.776 um. Three things were changed and judged at placement, after
+the tree and at global route: the band, the partition clocks and the placement
+of repeaters.
+
+Band
+----
+
+The plan allows only port buffers in the band. A placement blockage over it
+stopped the stock flow twice. Repeaters that ``repair_design`` put on the
+Steiner midpoints of the fill bus landed over the banks or in the band, out of
+the detailed placer's reach, and the tap cells stood on blocked rows:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 325 instances:
+   [WARNING DPL-0004] Placed in rows check failed (143).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The band's rows are now cut instead, except at its west end, at the spines'
+crossing and at its east end under the strip. Every cell that stands over a
+partition or in the band is moved into the free areas before each
+legalization. A west end of 4 um left 106 of the lookups' port buffers and
+their first repeaters unplaced, and 10 um holds them.
+
+Global-route overflow
+---------------------
+
+CUGR's overflow stayed high after the band was cut. We counted global-route
+guides per 2 um bin and layer in the database to find where. At a placement
+density of 0.50 the hot bins were at the west edge of the spines' crossing
+(x 154 to 160 um, y 144 to 168 um, M2 to M4), where the top's 1,900 um2 of
+cells stood in one block between the lookups and the port windows of
+``u_bank0`` and ``u_bank2``. At 0.30 that spot cleared and a new one appeared
+above ``u_fill``'s northeast corner (x 230 to 234 um, y 46 to 52 um), where
+fill-bus repeaters had been moved to the nearest free point, at the far end of
+a 240 um wire. A repeater now goes to the free point nearest both its driver
+and its loads, which puts those at the spines' crossing.
+
+.. code-block:: text
+
+   Total wire overflow:   7374
+   Bottleneck:            (3, 642, 273)
+
+The bottleneck is on M4 at x 366 um, y 156 um, where the fill bus turns from
+the strip into the band.
+
+Partition clocks
+----------------
+
+A partition's registers are clocked at its pin's arrival plus the latency that
+its view gives (mean of ``min_clock_tree_path`` and ``max_clock_tree_path``:
+234.6 ps for the bank and 162.4 ps for the fill partition at SS). We tried
+several trees for the five pins, judged on placement parasitics with the clock
+wire estimate on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree from the clock port
+     - Pin arrival at SS (ps)
+   * - root, trunk and leaf buffers, one of each
+     - 375 to 401
+   * - a buffer every 40 um
+     - 468 to 502
+   * - one root, a leaf at each pin (star)
+     - 268 to 514
+   * - root and hub (BUFx24, LVT), a BUFx12f leaf at each pin
+     - 226 to 261
+
+The last one is built. Delay buffers in front of the leaves bring every
+partition to the latest one, and three delay buffers at the root of the top's
+own tree bring the top's registers there too:
+
+.. code-block:: text
+
+   post_cts: u_fill/clk at 330.7 ps with 2 delay buffers, registers at 493.1 ps (view 162.4)
+   post_cts: u_bank3/clk at 236.5 ps with 0 delay buffers, registers at 471.1 ps (view 234.6)
+   post_cts: u_bank2/clk at 239.7 ps with 0 delay buffers, registers at 474.4 ps (view 234.6)
+   post_cts: u_bank1/clk at 270.5 ps with 1 delay buffers, registers at 505.2 ps (view 234.6)
+   post_cts: u_bank0/clk at 270.7 ps with 1 delay buffers, registers at 505.4 ps (view 234.6)
+   post_cts: top registers' mean 486.5 ps with 3 delay buffers at the root, 394.9 ps before
+
+At FF the partitions' registers are about 30 ps after the top's, since the
+balance is made at SS.
+
+Timing after the tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - SS setup after repair (ps)
+     - SS / FF hold after repair (ps)
+     - CUGR overflow
+   * - last build, placed bank view
+     - -9.1, then -154.8 at global route
+     - -74.1 / -57.9
+     - 9,250
+   * - band cut, density 0.50, one buffer each for root, trunk and leaf
+     - stopped in repair (EST-0104, parasitics not estimated again after global_connect)
+     - not run
+     - not run
+   * - band cut, density 0.50, 40 um clock chains
+     - -131.0
+     - +14.7 / +10.8
+     - 8,241
+   * - density 0.30, root-hub-leaf partition clocks
+     - -124.9
+     - +37.5 / +15.0
+     - 8,384
+   * - repeaters between driver and loads
+     - -72.4
+     - +31.6 / +11.0
+     - 7,374
+
+The worst paths end at ``u_fill/fill_ppage``: from the strip, through the band
+and down the south spine, about 280 um with repeaters at the band's east end
+and at the spines' crossing only.
