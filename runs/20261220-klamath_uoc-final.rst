@@ -123,3 +123,35 @@ Timing after the tree
 The worst paths end at ``u_fill/fill_ppage``: from the strip, through the band
 and down the south spine, about 280 um with repeaters at the band's east end
 and at the spines' crossing only.
+
+Detailed route
+--------------
+
+The first detailed route on this global route fell from 5,473 violations to
+349 by its 15th iteration and then barely moved. Nearly all of them lay at the
+south edge under ``u_fill``, between the return nets and ``u_fill``'s
+obstruction:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_fill net:uop0_data[138]
+     bbox = (176.0640, 0.2350) - (176.0880, 0.2470) on Layer M5
+
+The return nets' guides showed why. CUGR brings each one down M7 across
+``u_fill`` in its output buffer's column and jogs to the pin's column on M4 in
+its lowest row of cells (y 0 to 0.57 um), which the view leaves partly free,
+since the partition's spare row lies outside its obstruction:
+
+.. code-block:: text
+
+   M7 169.86 0.0 170.43 47.31
+   M4 164.73 0.0 170.43 0.57
+   bterm 164.928 0.0
+
+Obstructing the edge strips, first 0.3 um and then 1.2 um deep, left CUGR's
+guides unchanged, and the second route stalled at 412 violations, now shorts
+on M6 with ``u_fill`` and VSS. The return nets' guides below the output
+buffers are now drawn again before detailed routing: down M7 in the pin's own
+column, with the jog on M2 to M6 in the rows between ``u_fill`` and the
+buffer. The strips stay obstructed so that the router keeps out of them.

@@ -2,47 +2,49 @@
 
 Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built on ASAP7 at 800 MHz. It holds 4,096 decoded micro-ops in four banks, looks up two 32-byte fetch windows every cycle and returns up to eight micro-ops a cycle, while a fill-and-coherence partition writes decoded lines and removes stale ones. The top, `klamath_uoc`, contains four `uoc_bank` partitions with six `fakeram7_64x256` each and one `uoc_fill` partition with two `fakeram7_256x32`.
 
-![Placed top level of Klamath-UOC](doc/img/klamath_uoc.png)
+![Routed uoc_bank partition](doc/img/uoc_bank.png)
 
-*The placed top level.*
+*The routed and signed-off `uoc_bank` (run 20261220-uoc_bank-route): six SRAMs in two columns, ports on the east edge. `doc/img/uoc_fill.png` shows `uoc_fill`, and `doc/img/klamath_uoc.png` the globally routed top of run 20261220-klamath_uoc-final.*
 
 ## Targets and results
 
-Measured figures come from the runs at commits up to 2d8e192, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_fill` is signed off; `uoc_bank` is globally routed and `klamath_uoc` is globally routed on views of the routed `uoc_fill` and the placed `uoc_bank`, so their timing is from global-route parasitics.
+Measured figures come from the runs at commits up to 5636cf7, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and globally routed, and its detailed routing has not yet converged, so its figures are from placement parasitics after the clock tree.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/uoc_fill.toml`, run 20261220-uoc_fill-route |
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | FAIL, no routed database yet (listed in `signoff/pending`) | run 20261220-uoc_bank-route |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL: no final database (detailed routing stopped at 893 router violations); a run without the function group leaves every other miss open in `signoff/pending` | run 20261220-klamath_uoc-route |
-| Core clock `clk`, setup at SS | `uoc_fill`, `uoc_bank`, top | 1.25 ns, no negative slack | +0.5 ps (routed, extracted), 0.0 ps (global route), -154.8 ps (global route) | runs 20261220-uoc_fill-route, -uoc_bank-route, -klamath_uoc-route |
-| Hold at FF | `uoc_fill`, `uoc_bank`, top | no negative slack | +0.7 ps, +5.6 ps, -73.2 ps (SS) | same runs |
-| Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run --early`, CI |
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank`, run 20261220-uoc_bank-route |
+| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_fill`, run 20261220-uoc_fill-route |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | not run on a final layout; every open item is a row of `signoff/pending` | run 20261220-klamath_uoc-final |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +0.5 ps (sign-off, extracted), -72.4 ps (after the tree, placement parasitics) | runs 20261220-uoc_bank-route, -uoc_fill-route, -klamath_uoc-final |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +0.7 ps, +11.0 ps | same runs |
+| Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | 23.5 ps, 16.1 ps | sign-off `clocks` check |
+| Partition clocks against the top's registers | top | balanced | partitions' registers 471 to 505 ps, top's mean 487 ps at SS | run 20261220-klamath_uoc-final |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | bench, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8.000 | bench, workload run |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
-| Plain channels between partitions | top | at most 12 um | band 11.86 um, beside `u_fill` 4.12 um | `make check-floorplan-klamath_uoc` |
+| Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 4.02 um | `make check-floorplan-klamath_uoc`, 29 of 29 |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
-| SLVT cells | each level | at most 25% | 0% | `make check-vt-LEVEL` |
-| Static IR drop | `uoc_fill`, `uoc_bank`, top | 1.0%, 1.0%, 2.0% | 0.63%, not yet run, not yet run | `signoff run signoff/uoc_fill.toml` |
-| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; met only where top setup is met | `signoff run --early`, CI |
-| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,117, 8,256, 5,276 | flow synthesis, run 20261220-bank-depth |
-| DRC, LVS, routing | `uoc_fill` | clean | clean | `signoff run signoff/uoc_fill.toml` |
-| Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL at every level; pass on the `uoc_fill` netlists | `signoff run signoff/LEVEL.toml` |
+| SLVT cells | each level | at most 25% | 0% in `uoc_bank` and `uoc_fill` (final netlists) | `make check-vt-LEVEL` |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.63%, not yet run | sign-off `ir` check |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 72.4 ps after the tree | `signoff run --early`, CI |
+| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,256, 5,276 | sign-off `size` check |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill` | clean | clean | sign-off runs |
+| Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL at every level, and on the netlists of both partitions | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.4% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
-| Scan shift through every chain | each level | pass | bank and fill pass on placed netlists; top not yet run | `make check-scan-LEVEL` |
-| Flat timing across the levels | top with partitions | no negative slack | not yet run: needs routed netlists of every level | `make check-flat-timing` |
+| Scan shift through every chain | each level | pass | pass on the final netlists of both partitions and on the placed top | `make check-scan-LEVEL` |
+| Flat timing across the levels | top with partitions | no negative slack | not yet run: needs the top's final netlist | `make check-flat-timing` |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Status
 
-Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. Today `uoc_fill` passes; every other miss is a row of `signoff/pending` with its figure. Open:
+Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `uoc_bank` and `uoc_fill` pass their whole sign-off runs. Every other miss is a row of `signoff/pending` with its figure. Open:
 
-- `uoc_bank`: detailed routing, the timing ECO, GDS, views and its whole sign-off run. The first detailed route stopped at six router markers between abutted SRAMs and at the clock pin; the floorplan now keeps the SRAMs apart and the clock pin clear, and routes globally with no overflow.
-- `klamath_uoc`: 9,250 global-route overflow in the band where the lookups and the fill bus meet the spines, setup -154.8 ps and hold -73.2 ps on global-route parasitics, fill-port buffers too far from their pins (560 to 723 ps slew), and partition clock pins arriving 288 to 684 ps against about 450 ps at the top's registers. It must be rebuilt on the routed bank views.
-- Flat timing, the top's scan shift check and the hand-off views of the bank and the top.
+- `klamath_uoc`: detailed routing. Two routes stalled at 349 and 412 violations at the south edge, where CUGR jogs the return nets over `u_fill`'s obstruction. A third route runs on guides drawn again across `u_fill`. GDS, the top's whole sign-off run, flat timing and the top's scan shift check on its routed netlist follow it.
+- Setup at the top: -72.4 ps on the fill bus from the strip to `u_fill` after the tree.
+- `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
 
 RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -52,7 +54,11 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 - The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, the walk bound is checked with 4 cycles of slack, and the order of outcomes around the edges of a reset is left free.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
-- The scan shift check tests shift only, not capture, and checks each partition's chains at its own level, not through the top's scan ports.
+- The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
+- Hold inside the partitions has little margin on their own: +2.6 ps in `uoc_bank` and +0.7 ps in `uoc_fill` at FF, against the 6 ps that their flows aim for.
+- The partitions' clock pins are balanced to the top's registers at SS only. At FF the partitions' registers are about 30 ps after the top's.
+- The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
+- A flow stage is redone when the content of a file that its variables name changes, not when a script that such a file sources changes. `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`, which the partitions' built stages depend on.
 
 ## Building
 
@@ -65,6 +71,8 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 | `make signoff` | every level to GDS, then `signoff` and the project's own checks |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, SLVT share |
 | `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets |
+| `make signoff-LEVEL` | `signoff run` of one level |
+| `make picture-LEVEL` | the layout picture `doc/img/LEVEL.png` from the level's final database |
 
 Build output goes to `build/`, which is not committed.
 
