@@ -155,3 +155,42 @@ on M6 with ``u_fill`` and VSS. The return nets' guides below the output
 buffers are now drawn again before detailed routing: down M7 in the pin's own
 column, with the jog on M2 to M6 in the rows between ``u_fill`` and the
 buffer. The strips stay obstructed so that the router keeps out of them.
+
+The third route, on the redrawn guides, started with more violations and
+settled at the same place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 11
+     - 12
+   * - Violations
+     - 20,409
+     - 2,097
+     - 1,149
+     - 748
+     - 693
+     - 638
+     - 614
+
+Of the 693 at the fifth iteration, 560 lay within 10 um of the south edge
+between x 150 and 230 um, shorts on M6 between return nets, ``u_fill`` and
+VSS at y 0.6 to 0.9 um:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: inst:u_fill net:uop1_data[2]
+     bbox = (197.3010, 0.7680) - (197.5470, 0.8000) on Layer M6
+
+So the router leaves the M7 pins at the die's edge through a via down to M6
+whatever the guides say. The pins' access points are the next thing to read,
+and a longer M7 pin that reaches past ``u_fill``'s spare row the next thing to
+try. The twelfth iteration alone took 14 minutes, so that route was stopped
+and the final one ends after its sixth iteration.

@@ -64,8 +64,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_detail_route.tcl
-# The top's last two detailed routes changed by less than 1% after their 15th iteration.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The top's detailed routes settle at the south edge under u_fill within a few iterations (693 violations at
+# the 5th, 614 at the 12th, which took 14 minutes alone), so routing stops after the 6th.
+export DETAILED_ROUTE_END_ITERATION = 6
 # The resizer cannot read CUGR's routes (repair_design stops on unordered_map::at), so the top's timing is
 # repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
