@@ -194,3 +194,31 @@ whatever the guides say. The pins' access points are the next thing to read,
 and a longer M7 pin that reaches past ``u_fill``'s spare row the next thing to
 try. The twelfth iteration alone took 14 minutes, so that route was stopped
 and the final one ends after its sixth iteration.
+
+Final route and extraction
+--------------------------
+
+The final route ended after its sixth iteration with 689 violations, the same
+cluster at the south edge. The timing ECO stage read the extracted layout and
+swapped 473 cells to LVT, which cut the total but not the worst path:
+
+.. code-block:: text
+
+   eco: before, slow setup -111.2 ps (tns -6200.9), hold -8.2 ps
+   eco: before, fast setup 157.1 ps (tns 0.0), hold -9.5 ps
+   eco: after 473 swaps, slow setup -111.2 ps (tns -2844.9), hold -8.2 ps
+   u_fill/fill_ppage[39] (uoc_fill)     1325.48 1436.66 -111.18 (VIOLATED)
+   u_lookup.ppage1[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  315.02  305.51   -9.51 (VIOLATED)
+
+The worst setup paths are the fill bus from the strip to ``u_fill``, 40 ps
+worse than the estimate after the tree. One lookup input misses hold at FF by
+9.5 ps, which no repair after global routing could reach (the resizer cannot
+read CUGR's routes).
+
+The first GDS merge stopped because the top named no GDS for its partitions:
+
+.. code-block:: text
+
+   [ERROR] LEF Cell 'uoc_bank' has no matching GDS/OAS cell. Cell will be empty.
+
+``ADDITIONAL_GDS`` now names the partitions' final GDS.

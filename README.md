@@ -8,15 +8,15 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ## Targets and results
 
-Measured figures come from the runs at commits up to 5636cf7, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and globally routed, and its detailed routing has not yet converged, so its figures are from placement parasitics after the clock tree.
+Measured figures come from the runs at commits up to 9fd796a, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and routed with 689 router violations left, and its figures are from its extracted layout after the timing ECO.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
 | Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank`, run 20261220-uoc_bank-route |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_fill`, run 20261220-uoc_fill-route |
 | Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | not run on a final layout; every open item is a row of `signoff/pending` | run 20261220-klamath_uoc-final |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +0.5 ps (sign-off, extracted), -72.4 ps (after the tree, placement parasitics) | runs 20261220-uoc_bank-route, -uoc_fill-route, -klamath_uoc-final |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +0.7 ps, +11.0 ps | same runs |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +0.5 ps (sign-off), -111.2 ps (flow, extracted, after the ECO) | runs 20261220-uoc_bank-route, -uoc_fill-route, -klamath_uoc-final |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +0.7 ps, -9.5 ps | same runs |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
 | Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | 23.5 ps, 16.1 ps | sign-off `clocks` check |
 | Partition clocks against the top's registers | top | balanced | partitions' registers 471 to 505 ps, top's mean 487 ps at SS | run 20261220-klamath_uoc-final |
@@ -27,7 +27,7 @@ Measured figures come from the runs at commits up to 5636cf7, named in the last 
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0% in `uoc_bank` and `uoc_fill` (final netlists) | `make check-vt-LEVEL` |
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.63%, not yet run | sign-off `ir` check |
-| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 72.4 ps after the tree | `signoff run --early`, CI |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 111.2 ps on the extracted top | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,256, 5,276 | sign-off `size` check |
 | DRC, LVS, routing | `uoc_bank`, `uoc_fill` | clean | clean | sign-off runs |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL at every level, and on the netlists of both partitions | `signoff run signoff/LEVEL.toml` |
@@ -42,8 +42,9 @@ Measured figures come from the runs at commits up to 5636cf7, named in the last 
 
 Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `uoc_bank` and `uoc_fill` pass their whole sign-off runs. Every other miss is a row of `signoff/pending` with its figure. Open:
 
-- `klamath_uoc`: detailed routing. Two routes stalled at 349 and 412 violations at the south edge, where CUGR jogs the return nets over `u_fill`'s obstruction. A third route runs on guides drawn again across `u_fill`. GDS, the top's whole sign-off run, flat timing and the top's scan shift check on its routed netlist follow it.
-- Setup at the top: -72.4 ps on the fill bus from the strip to `u_fill` after the tree.
+- `klamath_uoc`: detailed routing ends with 689 violations, 560 of them M6 shorts at the south edge under `u_fill`, where the router leaves the M7 return pins through a via down. Earlier routes stalled at 349, 412 and 614. The pins' access points and longer M7 pins are the next things to try.
+- Setup at the top: -111.2 ps on the fill bus from the strip to `u_fill`, and hold -9.5 ps at FF on one lookup input, on the extracted layout.
+- The top's whole sign-off run, flat timing and the top's scan shift check on its routed netlist were running at the last commit.
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
 
 RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test.
