@@ -44,7 +44,7 @@ Not signed off. The design counts as signed off only when one run of `make signo
 
 - `klamath_uoc`: detailed routing ends with 689 violations, 560 of them M6 shorts at the south edge under `u_fill`, where the router leaves the M7 return pins through a via down. Earlier routes stalled at 349, 412 and 614. The pins' access points and longer M7 pins are the next things to try.
 - Setup at the top: -111.2 ps on the fill bus from the strip to `u_fill`, and hold -9.5 ps at FF on one lookup input, on the extracted layout.
-- The top's whole sign-off run, flat timing and the top's scan shift check on its routed netlist were running at the last commit.
+- The top has no GDS yet. Its first merge named no GDS for the partitions. The fix (`ADDITIONAL_GDS`) changes `GDS_FILES`, which every ORFS stage reads, so the top was being built again from synthesis at the last commit, with the same inputs otherwise. Its whole sign-off run, flat timing and the top's scan shift check on its routed netlist follow that build.
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
 
 RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test.
