@@ -55,8 +55,12 @@ route-%: grt-%
 eco-%: route-%
 	$(call flow_stage,$*,eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# The top's GDS takes in the partitions' GDS. They are named for this stage alone, because ADDITIONAL_GDS
+# feeds GDS_FILES, which every stage reads, and naming them in the level's configuration rebuilt the top.
+FLOW_FINISH_ARGS_klamath_uoc = ADDITIONAL_GDS="$(foreach level,$(FLOW_PARTITIONS),$(abspath $(FLOW_BUILD))/$(level)/results/asap7/$(level)/base/6_final.gds)"
+
 finish-%: eco-%
-	$(call flow_stage,$*,finish)
+	$(call flow_stage,$*,finish) $(FLOW_FINISH_ARGS_$*)
 
 # The top is built on views of the placed partitions until they are routed, and on the routed ones after.
 FLOW_ABSTRACT_SOURCE ?= $(if $(wildcard $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb),6_final,3_place)

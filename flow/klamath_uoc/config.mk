@@ -3,7 +3,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export DESIGN_NAME = klamath_uoc
 export LEVEL_SCRIPTS = $(ROOT)/flow/klamath_uoc
 PARTITION_VIEWS = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
-PARTITION_GDS = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/6_final.gds
 
 # SYNTHESIS
 # The partitions come in as views of their own layouts, so only the top's own RTL is read.
@@ -73,5 +72,4 @@ export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
-export ADDITIONAL_GDS = $(call PARTITION_GDS,uoc_bank) $(call PARTITION_GDS,uoc_fill)
 export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl
