@@ -2,13 +2,13 @@
 
 Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built on ASAP7 at 800 MHz. It holds 4,096 decoded micro-ops in four banks, looks up two 32-byte fetch windows every cycle and returns up to eight micro-ops a cycle, while a fill-and-coherence partition writes decoded lines and removes stale ones. The top, `klamath_uoc`, contains four `uoc_bank` partitions with six `fakeram7_64x256` each and one `uoc_fill` partition with two `fakeram7_256x32`.
 
-![Routed uoc_bank partition](doc/img/uoc_bank.png)
+![Routed top level of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The routed and signed-off `uoc_bank` (run 20261220-uoc_bank-route): six SRAMs in two columns, ports on the east edge. `doc/img/uoc_fill.png` shows `uoc_fill`, and `doc/img/klamath_uoc.png` the globally routed top of run 20261220-klamath_uoc-final.*
+*The routed top of run 20261220-klamath_uoc-final (commit c74c0f6), with 689 router violations left along the south edge under `u_fill`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions (runs 20261220-uoc_bank-route and -uoc_fill-route).*
 
 ## Targets and results
 
-Measured figures come from the runs at commits up to 9fd796a, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and routed with 689 router violations left, and its figures are from its extracted layout after the timing ECO.
+Measured figures come from the runs at commits up to c74c0f6, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and routed with 689 router violations left, and its figures are from its extracted layout after the timing ECO.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
@@ -25,7 +25,7 @@ Measured figures come from the runs at commits up to 9fd796a, named in the last 
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
 | Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 4.02 um | `make check-floorplan-klamath_uoc`, 29 of 29 |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
-| SLVT cells | each level | at most 25% | 0% in `uoc_bank` and `uoc_fill` (final netlists) | `make check-vt-LEVEL` |
+| SLVT cells | each level | at most 25% | 0% at every level (final layouts) | `make check-vt-LEVEL` |
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.63%, not yet run | sign-off `ir` check |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 111.2 ps on the extracted top | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,256, 5,276 | sign-off `size` check |
@@ -34,8 +34,8 @@ Measured figures come from the runs at commits up to 9fd796a, named in the last 
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.4% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
-| Scan shift through every chain | each level | pass | pass on the final netlists of both partitions and on the placed top | `make check-scan-LEVEL` |
-| Flat timing across the levels | top with partitions | no negative slack | not yet run: needs the top's final netlist | `make check-flat-timing` |
+| Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup -142.7 ps, hold -25.2 ps; func FF +107.5 / +0.4 ps; shift misses (chain 23 timed against `clk`) | `make check-flat-timing`, run 20261221-flat-timing |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Status
@@ -44,7 +44,8 @@ Not signed off. The design counts as signed off only when one run of `make signo
 
 - `klamath_uoc`: detailed routing ends with 689 violations, 560 of them M6 shorts at the south edge under `u_fill`, where the router leaves the M7 return pins through a via down. Earlier routes stalled at 349, 412 and 614. The pins' access points and longer M7 pins are the next things to try.
 - Setup at the top: -111.2 ps on the fill bus from the strip to `u_fill`, and hold -9.5 ps at FF on one lookup input, on the extracted layout.
-- The top has no GDS yet. Its first merge named no GDS for the partitions. The fix (`ADDITIONAL_GDS`) changes `GDS_FILES`, which every ORFS stage reads, so the top was being built again from synthesis at the last commit, with the same inputs otherwise. Its whole sign-off run, flat timing and the top's scan shift check on its routed netlist follow that build.
+- The top's first GDS (run 20261220-klamath_uoc-final) has 689 router violations. Its whole sign-off run was running at the last commit.
+- Flat timing fails in every mode and corner (run 20261221-flat-timing), on the same fill-bus and lookup paths and, in shift mode, on chain 23, whose scan ports the top's shift SDC times against `clk` while its flops run on `hclk`. The top's extraction leaves its input ports' nets unannotated for the flat read.
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
 
 RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test.
