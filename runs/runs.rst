@@ -155,3 +155,30 @@ produce the figure.
      - 0
      - 0 router violations, sign-off DRC clean
      - 3,167.4 um2, 55.2%
+   * - 20261220-klamath_uoc-final
+     - ``klamath_uoc``, routed ``uoc_bank`` and ``uoc_fill`` views
+     - global route, after the tree
+     - -72.4 (after the tree)
+     - -1,557.3
+     - +11.0 (FF)
+     - 7,324 (CUGR)
+     - not run
+     - 96,587 um2, 79% with the partitions
+   * - 20261220-klamath_uoc-final
+     - ``klamath_uoc``, the same
+     - GDS, routing stopped after the 6th iteration
+     - -111.2 (extracted, after 473 Vt swaps)
+     - -2,844.9
+     - -9.5 (FF)
+     - 7,324 (CUGR)
+     - 689 router violations
+     - 96,587 um2, 79% with the partitions
+   * - 20261221-flat-timing
+     - every level, flat
+     - flat timing of the final layouts
+     - -142.7 (func, SS)
+     - -2,191.1
+     - -25.2 (func, SS)
+     - not run
+     - not run
+     - not run
