@@ -222,3 +222,32 @@ The first GDS merge stopped because the top named no GDS for its partitions:
    [ERROR] LEF Cell 'uoc_bank' has no matching GDS/OAS cell. Cell will be empty.
 
 ``ADDITIONAL_GDS`` now names the partitions' final GDS.
+
+Sign-off
+--------
+
+``make signoff-klamath_uoc`` on this GDS failed. The function group, the
+gate-level bench, equivalence, clocks, constraints, corners, the power grid
+and the macro checks passed. The misses, each a row of ``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10827 ns (at least 0), fill_ppage[39] to u_fill/fill_ppage[39]; 53 of 4737 endpoints miss
+   fail hold/func/FF: -0.011871 ns (at least 0), lookup1_ppage[3] to u_lookup.ppage1[3]$_DFF_P_/D; 4 of 4732 endpoints miss
+   fail setup/shift/SS: -1.2957 ns (at least 0), scan_in[23] to u_ahb.address[0]$_DFFE_PP_/SI
+   fail slew/func/SS: 117 pins over; worst place10268/A 0.4532 ns (at most 0.32)
+   fail shorts: 4 shorts: VDD to VSS to net8177 to net8375, res_data[165] to res_data[195], ...
+   fail drop/VDD: 7.3213 % (at most 2), 51.2 mV at wire11477 (385.668, 153.09)
+   fail unread_input: 42 unread inputs not listed under [[allow]] what = "unread_input"
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ahb.settle[2] (hclk) to scan_out[23] (clk)
+
+* The shift-mode misses and the unlisted crossing come from one cause: the
+  top's SDC times every scan port against ``clk``, while chain 23 runs on
+  ``hclk``. Its ports need ``hclk`` budgets.
+* The IR drop peaks at the band's east end under the strip, whose rows have
+  rails but stand away from the top's own straps.
+* The slew misses are repeaters of the band's long wires, which the top's flow
+  cannot repair after CUGR's global route.
+
+Not run: a second whole run after these rows were written, and the DRC
+result, which had not come in when this record was written.
