@@ -249,5 +249,13 @@ and the macro checks passed. The misses, each a row of ``signoff/pending``:
 * The slew misses are repeaters of the band's long wires, which the top's flow
   cannot repair after CUGR's global route.
 
-Not run: a second whole run after these rows were written, and the DRC
-result, which had not come in when this record was written.
+DRC took 66 minutes and reported 81 markers in six rule classes, all where
+the router left violations:
+
+.. code-block:: text
+
+   fail rule/M6.AUX.3: 26 of 'M6 may not bend' at (150.93, 192.06) in klamath_uoc
+   fail rule/M7.S.1: 18 of 'Min. horizontal spacing between M7 : 32nm' at (228.51, 22.81) in klamath_uoc
+   fail rule/V6.S.1-2-3: 13 of 'Min. spacing between V6 : 45nm' at (185.33, 43.86) in klamath_uoc
+
+Not run: a second whole run after the pending rows were written.

@@ -14,7 +14,7 @@ Measured figures come from the runs at commits up to c74c0f6, named in the last 
 |---|---|---|---|---|
 | Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank`, run 20261220-uoc_bank-route |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_fill`, run 20261220-uoc_fill-route |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL on its first GDS: slack, slew, LVS (4 shorts), IR drop, 42 unread inputs and one unlisted crossing fail, each a row of `signoff/pending`; function, gate-level bench, equivalence, clocks, constraints and the macro checks pass | `make signoff-klamath_uoc`, run 20261220-klamath_uoc-final |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL on its first GDS: routing, DRC (81 markers), LVS (4 shorts), slack, slew, IR drop, 42 unread inputs and one unlisted crossing fail, each a row of `signoff/pending`; function, gate-level bench, equivalence, clocks, constraints and the macro checks pass | `make signoff-klamath_uoc`, run 20261220-klamath_uoc-final |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +0.5 ps, -108.3 ps (sign-off) | runs 20261220-uoc_bank-route, -uoc_fill-route, -klamath_uoc-final |
 | Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +0.7 ps, -11.9 ps (sign-off) | same runs |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
@@ -29,7 +29,7 @@ Measured figures come from the runs at commits up to c74c0f6, named in the last 
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.63%, 7.32% | sign-off `ir` check |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 111.2 ps on the extracted top | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,256, 5,276 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean, 689 router violations and 4 LVS shorts at the top | sign-off runs |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 689 router violations, 81 DRC markers and 4 LVS shorts | sign-off runs |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.4% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
@@ -44,7 +44,7 @@ Not signed off. The design counts as signed off only when one run of `make signo
 
 - `klamath_uoc`: detailed routing ends with 689 violations, 560 of them M6 shorts at the south edge under `u_fill`, where the router leaves the M7 return pins through a via down. Earlier routes stalled at 349, 412 and 614. The pins' access points and longer M7 pins are the next things to try.
 - Setup at the top: -111.2 ps on the fill bus from the strip to `u_fill`, and hold -9.5 ps at FF on one lookup input, on the extracted layout.
-- The top's first GDS (run 20261220-klamath_uoc-final) has 689 router violations, and its whole sign-off run fails on them (4 LVS shorts), on setup (-108.3 ps on the fill bus) and hold (-11.9 ps at FF on one lookup input), on 117 pins over the slew limit, on 7.32% IR drop at the band's east end, on 42 AHB-Lite inputs that the slave does not read and need an [[allow]] entry, and on scan chain 23, whose ports the top's SDC times against `clk` while its flops run on `hclk`. Its DRC result was not in at the last commit.
+- The top's first GDS (run 20261220-klamath_uoc-final) has 689 router violations, and its whole sign-off run fails on them (4 LVS shorts), on setup (-108.3 ps on the fill bus) and hold (-11.9 ps at FF on one lookup input), on 117 pins over the slew limit, on 7.32% IR drop at the band's east end, on 42 AHB-Lite inputs that the slave does not read and need an [[allow]] entry, and on scan chain 23, whose ports the top's SDC times against `clk` while its flops run on `hclk`. DRC reports 81 markers in six rule classes where the router left violations.
 - Flat timing fails in every mode and corner (run 20261221-flat-timing), on the same fill-bus and lookup paths and, in shift mode, on chain 23, whose scan ports the top's shift SDC times against `clk` while its flops run on `hclk`. The top's extraction leaves its input ports' nets unannotated for the flat read.
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
 
