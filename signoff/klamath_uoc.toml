@@ -40,6 +40,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]",
+  "ahb_haddr[1]",
+  "ahb_hburst[0]",
+  "ahb_hburst[1]",
+  "ahb_hburst[2]",
+  "ahb_hprot[0]",
+  "ahb_hprot[1]",
+  "ahb_hprot[2]",
+  "ahb_hprot[3]",
+  "ahb_hsize[0]",
+  "ahb_hsize[1]",
+  "ahb_hsize[2]",
+  "ahb_htrans[0]",
+  "ahb_hwdata[3]",
+  "ahb_hwdata[4]",
+  "ahb_hwdata[5]",
+  "ahb_hwdata[6]",
+  "ahb_hwdata[7]",
+  "ahb_hwdata[8]",
+  "ahb_hwdata[9]",
+  "ahb_hwdata[10]",
+  "ahb_hwdata[11]",
+  "ahb_hwdata[12]",
+  "ahb_hwdata[13]",
+  "ahb_hwdata[14]",
+  "ahb_hwdata[15]",
+  "ahb_hwdata[16]",
+  "ahb_hwdata[17]",
+  "ahb_hwdata[18]",
+  "ahb_hwdata[19]",
+  "ahb_hwdata[20]",
+  "ahb_hwdata[21]",
+  "ahb_hwdata[22]",
+  "ahb_hwdata[23]",
+  "ahb_hwdata[24]",
+  "ahb_hwdata[25]",
+  "ahb_hwdata[26]",
+  "ahb_hwdata[27]",
+  "ahb_hwdata[28]",
+  "ahb_hwdata[29]",
+  "ahb_hwdata[30]",
+  "ahb_hwdata[31]"
+]
+reason = "Klamath-UOC interface, AHB-Lite registers: only word accesses are defined, so ahb_haddr[1:0], ahb_hsize, ahb_hburst and ahb_hprot are ignored; ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; CTRL bits [2:0] are the only writable bits, so ahb_hwdata[31:3] has no destination"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

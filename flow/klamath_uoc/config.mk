@@ -28,6 +28,7 @@ export CORE_AREA = 0 0 390.15 312.12
 export PRE_FLOORPLAN_TCL =
 export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_SCRIPTS)/post_pdn.tcl
 export SUPPLY_PIN_LAYER = M9
 export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 # Rows kept at the band's west end for the lookups' 178 port buffers and their repeaters. 4 um left 106 of
@@ -46,6 +47,11 @@ export FREE_SPACE_TCL = $(LEVEL_SCRIPTS)/free_space.tcl
 # Setup repair took out the fill bus repeaters that were redundant on the ideal wire, which left one buffer
 # over 330 um and 670 ps of slew at u_fill's pins. Repair may size and add buffers, not remove them.
 export SKIP_BUFFER_REMOVAL = 1
+# The band's plain stretches carry 130 to 150 um wires on M4 that repair_design sizes on the placement estimate.
+# Their drivers met the 320 ps slew limit there and missed it by up to 133 ps on the routed top (117 pins,
+# a BUFx2 port buffer before a 154 um wire at 453 ps), so slew and capacitance are repaired with margins.
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 20
 # Three chains on clk and one on hclk, on scan_in[23:20] and scan_out[23:20]
 export SCAN_CHAINS = clk 3 hclk 1
 export SCAN_FIRST_PORT = 20
@@ -58,15 +64,18 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
+export HOLD_SLACK_MARGIN = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_detail_route.tcl
-# The top's detailed routes settle at the south edge under u_fill within a few iterations (693 violations at
-# the 5th, 614 at the 12th, which took 14 minutes alone), so routing stops after the 6th.
-export DETAILED_ROUTE_END_ITERATION = 6
+# With the micro-op ports beside the M7 straps, the top's detailed routes settled at the south edge under
+# u_fill (693 violations at the 5th iteration, 614 at the 12th, which took 14 minutes alone). With the ports
+# clear of the straps, routing gets up to 12 iterations.
+export DETAILED_ROUTE_END_ITERATION = 12
 # The resizer cannot read CUGR's routes (repair_design stops on unordered_map::at), so the top's timing is
 # repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -4,6 +4,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# BAND
+# The band's plain stretches, between the west end's port buffers and u_bank0 and u_bank2, and between u_bank3
+# and the strip, are obstructed on M6 while the grid is built.
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set bank [[$block findInst u_bank2] getBBox]
+set band_y0 [$bank yMax]
+set band_y1 [[[$block findInst u_bank0] getBBox] yMin]
+set ::band_pdn_obstructions {}
+foreach {x0 x1} [list [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)] [$bank xMax] \
+                      [[[$block findInst u_bank3] getBBox] xMin] [[[$block findInst u_bank1] getBBox] xMax]] {
+  odb::dbObstruction_create $block $m6 $x0 $band_y0 $x1 $band_y1
+  lappend ::band_pdn_obstructions [list $x0 $band_y0 $x1 $band_y1]
+}
+
 # TOP GRID
 # An M8/M9 mesh carries the supply and brings out the pins on M9. M7 straps run north-south over the whole
 # die and land on the partitions' M6 pins. The top's own rows have M1/M2 rails, M5 straps and M6 straps,
@@ -17,6 +32,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+# Two more M6 pairs feed the rows that had no M6 strap within 10 um: one above u_fill, where the south spine's
+# lowest strap stood 13 um up, and one through the band, whose rows at the spines' crossing and under the strip
+# dropped 4.3% and 7.3% on their M2 rails and M5 straps alone. The band's pair covers only the band's rows: its
+# plain stretches, whose M6 tracks carry the fill and lookup buses, are obstructed on M6 while the grid is
+# built (post_pdn.tcl takes the obstructions away again).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 47.0 -number_of_straps 1
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 155.7 -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

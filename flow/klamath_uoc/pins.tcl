@@ -4,6 +4,62 @@
 # clocks, reset and test enter north over the north spine. Positions come from the placed partitions.
 source $::env(PLACE_PORTS_TCL)
 
+# STRAPS ALONG THE PORTS' WIRES
+# place_ports keeps a port off the straps that touch the die's edge. The top's M7 straps over u_fill stop 0.6
+# to 1.0 um short of the south edge, on u_fill's supply pins, so micro-op ports stood beside or under them,
+# and their wires left M7 for M6 inside u_fill to pass them: 560 router violations at the south edge. A port
+# here also keeps 0.2 um clear of every strap on its layer that runs toward its edge and comes within 50 um
+# of it.
+rename free_tracks free_tracks_at_edge
+proc free_tracks {side layer_name from to} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set die [$block getDieArea]
+  set reach [ord::microns_to_dbu 50.0]
+  set keep [expr {[$layer getWidth] / 2 + [ord::microns_to_dbu 0.2]}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        switch $side {
+          south { set near [expr {[$box yMin] - [$die yMin] <= $reach && [$box getDY] > [$box getDX]}] }
+          north { set near [expr {[$die yMax] - [$box yMax] <= $reach && [$box getDY] > [$box getDX]}] }
+          west  { set near [expr {[$box xMin] - [$die xMin] <= $reach && [$box getDX] > [$box getDY]}] }
+          east  { set near [expr {[$die xMax] - [$box xMax] <= $reach && [$box getDX] > [$box getDY]}] }
+        }
+        if {!$near} {
+          continue
+        }
+        if {$side in {south north}} {
+          lappend blocked [list [$box xMin] [$box xMax]]
+        } else {
+          lappend blocked [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set free {}
+  foreach track [free_tracks_at_edge $side $layer_name $from $to] {
+    set clear 1
+    foreach span $blocked {
+      if {$track + $keep > [lindex $span 0] && $track - $keep < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $track
+    }
+  }
+  return $free
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]

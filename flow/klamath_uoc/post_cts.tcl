@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 source $::env(FREE_SPACE_TCL)
 
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the top's clock nets are routed on M4, M5 and M7 (12
+# to 20 ohm/um). Balanced on that estimate, the partitions' registers came 10 to 45 ps and u_fill's 33 ps before
+# the top's mean on the routed top, where the estimate had put them within 20 ps of it, and hold at the
+# lookup ports was 20 ps worse than estimated. The balance and the repair below use M5's values.
+set_wire_rc -clock -layer M5
+
 # PORT BUDGETS ON THE BUILT TREE
 # The budgets count from the mean clock arrival at the registers, which exists only now. The SDC is read again
 # so that each port delay takes a reference pin, which removes the false hold misses at the port registers.

@@ -22,7 +22,7 @@ foreach bterm [$block getBTerms] {
 # just under the repeater spacing that the resizer finds best for the estimated wire (178 um). At 80 um the
 # fill bus took seven buffers and missed setup by 123 ps.
 estimate_parasitics -placement
-repair_design -max_wire_length 160
+repair_design -max_wire_length 160 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(FREE_SPACE_TCL)
 move_into_free_space
 estimate_parasitics -placement

@@ -50,11 +50,14 @@ set_input_delay {*}$core -min 0 [get_ports {snoop_valid snoop_page snoop_paddr* 
 set_output_delay {*}$core -max 675 [get_ports {snoop_ready evict_ready}]
 set_output_delay {*}$core -min 0 [get_ports {snoop_ready evict_ready}]
 
-# scan and test, static in functional mode
-set_input_delay {*}$core -max 250 [get_ports {scan_en scan_in* test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in* test_mode}]
-set_output_delay {*}$core -max 250 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan and test, static in functional mode. Chains 20 to 22 run on clk; chain 23 runs on hclk, so its ports
+# are budgeted against hclk below.
+set core_scan_in [get_ports {scan_in[20] scan_in[21] scan_in[22]}]
+set core_scan_out [get_ports {scan_out[20] scan_out[21] scan_out[22]}]
+set_input_delay {*}$core -max 250 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_output_delay {*}$core -max 250 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # HCLK INTERFACE
 set fabric [at_mean_arrival hclk]
@@ -64,6 +67,12 @@ set_input_delay {*}$fabric -max 1000 [get_ports {ahb_hresetn ahb_hsel ahb_haddr*
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set_output_delay {*}$fabric -max 1000 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# scan chain 23, static in functional mode, a fifth of the hclk period as for chains 20 to 22
+set_input_delay {*}$fabric -max 400 [get_ports {scan_in[23]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$fabric -max 400 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # ASYNCHRONOUS PATHS
 # rst_n asserts asynchronously into the reset synchronizer, which releases it on clk. Bound it to one clk

@@ -28,10 +28,11 @@ set_timing_derate -late 1.05 -net_delay
 # Every port gets a fifth of the shift period, on the clock of its interface.
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
-set core_inputs [get_ports {lookup* fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data* snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx* rst_n scan_en scan_in* test_mode}]
-set core_outputs [get_ports {uop* fill_ready snoop_ready evict_ready scan_out*}]
-set fabric_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
-set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+# Chains 20 to 22 shift on clk and chain 23 on hclk, so scan_in[23] and scan_out[23] are fabric ports.
+set core_inputs [get_ports {lookup* fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data* snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx* rst_n scan_en scan_in[20] scan_in[21] scan_in[22] test_mode}]
+set core_outputs [get_ports {uop* fill_ready snoop_ready evict_ready scan_out[20] scan_out[21] scan_out[22]}]
+set fabric_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[23]}]
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[23]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
@@ -42,6 +43,11 @@ set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # ASYNCHRONOUS PATHS
+# rst_n asserts asynchronously into the reset synchronizer in every mode. In shift mode test_mode hands the
+# reset tree to rst_n itself, whose recovery and removal into that tree stay timed, and the synchronizer's
+# own output is not used; its two flops' release from rst_n has no hold check, as in functional mode.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.*/RESETN}]
+
 # The handshake between clk and hclk is bounded as in functional mode; shift chains never cross clocks.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
