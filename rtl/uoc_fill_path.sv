@@ -78,6 +78,17 @@ module uoc_fill_path (
 
   assign port_fill = {fill_laddr, fill_ppage, fill_icidx, fill_count, fill_next, fill_data};
 
+  // The kill compare of a held fill reads the port's page and line as they stood at the last edge, which a
+  // held fill keeps unchanged (valid/ready rule of the interface), so that the compare starts at registers
+  // and not at the port: from the port, through the compare to f1_valid, the top missed setup by 108 ps.
+  logic [45:0] port_line_q;       // {ppage, laddr[11:6]} of the fill on the port at the last edge
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      port_line_q <= {fill_ppage, fill_laddr[11:6]};
+    end
+  end
+
   // F3 ENTRY WRITE
   logic [15:0] f3_base;
   logic [3:0]  f3_bit;
@@ -177,7 +188,7 @@ module uoc_fill_path (
   // A fill that waited on the port through a kill of its line or page, or
   // through a flush, is taken and dropped.
   assign transfer   = fill_valid & fill_ready_q;
-  assign port_match = port_held & killed(port_fill[PPAGE +: 40], port_fill[LADDR + 6 +: 6], kill_valid, kill_page, kill_paddr);
+  assign port_match = port_held & killed(port_line_q[45:6], port_line_q[5:0], kill_valid, kill_page, kill_paddr);
   assign incoming   = transfer & ~port_killed & ~port_match & ~flush_req;
 
   // The data registers load on the handshake alone; only the valid bits see
