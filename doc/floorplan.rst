@@ -173,11 +173,21 @@ Power
 * Partitions: M1/M2 rails, M5 straps every 5.4 um and M6 straps every
   10.8 um, with the M6 straps as the only supply pins. The SRAMs' M4 supply
   bars are tied to the M5 straps above them.
-* Top: M1/M2 rails and M5 straps in its own rows, tied straight up to M7
-  straps every 10.8 um, which run north to south over the whole die and land
-  on the partitions' M6 pins. An M8/M9 mesh every 21.6 um carries the supply,
-  with its pins on M9. The top has no M6 straps, which leaves M6 to the
-  buses in the band.
+* Top: M1/M2 rails, M5 straps every 10.8 um and M6 straps every 21.6 um in
+  its own rows, tied up to M7 straps every 10.8 um, which run north to south
+  over the whole die and land on the partitions' M6 pins. An M8/M9 mesh every
+  21.6 um carries the supply, with its pins on M9.
+* The regular M6 straps keep out of the band, whose M6 tracks carry the
+  lookup and fill buses. One more M6 pair runs through the band's rows only
+  (its west end, the spines' crossing and the strip's foot): the grid is built
+  with the band's plain stretches obstructed on M6, and the obstructions are
+  taken away afterwards. Another pair lies just above ``u_fill``. Without
+  them the band's rows at the strip's foot and at the crossing dropped 7.3%
+  and 4.3% on their rails and M5 straps alone.
+* The micro-op ports on the south edge keep 0.2 um clear of the M7 straps
+  over ``u_fill``, which stop 0.6 to 1.0 um short of the edge on its supply
+  pins. Ports beside or under them forced their wires off M7 into
+  ``u_fill``, where the router left 560 violations.
 
 At placement
 ------------

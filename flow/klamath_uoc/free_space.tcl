@@ -30,6 +30,34 @@ proc free_areas {block} {
     [list 0 $south_y $port_buffers $north_y]]
 }
 
+# Wires cross no partition below M7, so a wire between two free areas runs through the band: its length is
+# the way from each end to the band plus the way along it. Within one area, or from a point in none (a pin on
+# a partition's edge), it is the plain distance. Judged by plain distance, the fill bus's repeaters stood in
+# the north spine at the latitude of the fill pins, 25 um above the band on both sides of u_bank1, and the
+# bus ran down into the band and up again on M3.
+proc area_of {areas x y} {
+  set index 0
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc route_distance {areas band x0 y0 x1 y1} {
+  set from [area_of $areas $x0 $y0]
+  set to [area_of $areas $x1 $y1]
+  if {$from < 0 || $to < 0 || $from == $to} {
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  lassign $band band_y0 band_y1
+  return [expr {max(0, $y0 - $band_y1) + max(0, $band_y0 - $y0) + abs($x1 - $x0)
+                + max(0, $y1 - $band_y1) + max(0, $band_y0 - $y1)}]
+}
+
 proc nearest_point {areas x y} {
   set best {}
   set best_distance inf
@@ -108,7 +136,12 @@ proc buffer_ends {inst} {
 proc move_into_free_space {} {
   set block [ord::get_db_block]
   set areas [free_areas $block]
+  set band [list [[[$block findInst u_bank2] getBBox] yMax] [[[$block findInst u_bank0] getBBox] yMin]]
+  # A buffer that already stands in a free area moves only when its wires detour through the band by more than
+  # this, and another area shortens its longer wire by more than this.
+  set gain [ord::microns_to_dbu 20.0]
   set moved 0
+  set rerouted 0
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type in {BLOCK CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]
@@ -118,10 +151,11 @@ proc move_into_free_space {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[lindex [nearest_point $areas $x $y] 2] == 0} {
+    set outside [expr {[lindex [nearest_point $areas $x $y] 2] > 0}]
+    set ends [buffer_ends $inst]
+    if {!$outside && ![llength $ends]} {
       continue
     }
-    set ends [buffer_ends $inst]
     if {[llength $ends]} {
       lassign $ends driver_x driver_y load_x load_y
       set middle_x [expr {($driver_x + $load_x) / 2}]
@@ -130,12 +164,21 @@ proc move_into_free_space {} {
       set best_reach inf
       foreach area $areas {
         lassign [nearest_point [list $area] $middle_x $middle_y] near_x near_y
-        set reach [expr {max(abs($near_x - $driver_x) + abs($near_y - $driver_y),
-                             abs($near_x - $load_x) + abs($near_y - $load_y))}]
+        set reach [expr {max([route_distance $areas $band $near_x $near_y $driver_x $driver_y],
+                             [route_distance $areas $band $near_x $near_y $load_x $load_y])}]
         if {$reach < $best_reach} {
           set best_reach $reach
           set best [list $near_x $near_y]
         }
+      }
+      if {!$outside} {
+        set reach [expr {max([route_distance $areas $band $x $y $driver_x $driver_y],
+                             [route_distance $areas $band $x $y $load_x $load_y])}]
+        set straight [expr {max(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+        if {$reach <= $straight + $gain || $best_reach >= $reach - $gain} {
+          continue
+        }
+        incr rerouted
       }
     } else {
       set best [nearest_point $areas $x $y]
@@ -144,5 +187,5 @@ proc move_into_free_space {} {
     $inst setLocation [expr {int($near_x - [$box getDX] / 2)}] [expr {int($near_y - [$box getDY] / 2)}]
     incr moved
   }
-  puts "free space: moved $moved cells off the partitions and the band"
+  puts "free space: moved $moved cells, $rerouted of them buffers in a free area whose wires the band shortens"
 }
