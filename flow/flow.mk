@@ -52,8 +52,12 @@ grt-%: cts-%
 route-%: grt-%
 	$(call flow_stage,$*,route)
 
+# The top's ECO adds hold swaps to the common one.
+ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
+FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN
+
 eco-%: route-%
-	$(call flow_stage,$*,eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_stage,$*,eco) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 # The top's GDS takes in the partitions' GDS. They are named for this stage alone, because ADDITIONAL_GDS
 # feeds GDS_FILES, which every stage reads, and naming them in the level's configuration rebuilt the top.

@@ -1,0 +1,60 @@
+# TIMING ECO OF THE TOP
+# The common ECO first: cells on failing setup paths at SS go from RVT to LVT, and the swaps are applied to
+# the routed database (5_route.odb).
+source $::env(FLOW_SCRIPTS)/eco_timing.tcl
+
+# HOLD BY THRESHOLD VOLTAGE
+# Hold at the lookup ports read +29.8 ps at FF after the tree and +0.9 ps on the routed top (run
+# 20261221-klamath_uoc-ports), where sign-off read 2 to 3 ps less than the flow before. Cells other than
+# registers and clock buffers on hold paths with less than HOLD_ECO_MARGIN at FF go from LVT to RVT, one at a
+# time, and a swap stays only if setup through the cell keeps that margin at SS. Same outline and pins, so
+# the routing stays as it is.
+set margin [expr {$::env(HOLD_ECO_MARGIN) * 1e-12}]
+set hold_swaps {}
+for {set round 0} {$round < 3} {incr round} {
+  set swapped_now 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 5 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
+          || [regexp {^(clk|delaybuf)|clock} [get_full_name $cell]]} {
+        continue
+      }
+      set slower [get_lib_cells -quiet */[string range $master 0 end-1]R]
+      if {![llength $slower]} {
+        continue
+      }
+      replace_cell $cell [lindex $slower 0]
+      set worst [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins -of_objects $cell]] 0]
+      if {[llength $worst] && [get_property $worst slack] < $margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend hold_swaps [list [get_full_name $cell] [get_name [lindex $slower 0]]]
+      incr swapped_now
+    }
+  }
+  if {!$swapped_now} {
+    break
+  }
+}
+foreach corner $::env(CORNERS) {
+  puts [format "eco: after %d hold swaps, %s setup %.1f ps (tns %.1f), hold %.1f ps" [llength $hold_swaps] $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+if {[llength $hold_swaps]} {
+  set handle [open $swap_file a]
+  foreach swap $hold_swaps {
+    puts $handle "swap_master $swap"
+  }
+  close $handle
+  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 \
+    $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+}
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
