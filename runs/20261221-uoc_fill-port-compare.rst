@@ -38,3 +38,20 @@ top with it (``signoff run signoff/uoc_fill.toml --only bench``).
 
 The outline grew by 1.296 um in width for the new flops (84.240 um before),
 which narrows the channel between ``u_fill`` and ``u_bank3`` to 2.7 um.
+
+Sign-off
+--------
+
+``signoff run signoff/uoc_fill.toml -j 4 --record`` on the rebuilt partition:
+SIGNOFF PASS, 27 checks passed, the rest not applicable (the first whole run
+before it, without ``--record``, also passed, with the record check's 19
+items).
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns   0.011223
+   hold_slack_func_FF_ns    0.002169
+   ir_drop_pct              0.61
+   mutants                  29 of 30 caught (2 others proved equivalent); control 20 of 20
+   die                      85.536 x 44.82 um, core 85.536 x 44.28 um (3,787.5 um2)
+   cell area                1,594.3 um2, utilization 61.0% with the SRAMs
