@@ -50,10 +50,14 @@ set_input_delay {*}$core -min 0 [get_ports {snoop_valid snoop_page snoop_paddr* 
 set_output_delay {*}$core -max 675 [get_ports {snoop_ready evict_ready}]
 set_output_delay {*}$core -min 0 [get_ports {snoop_ready evict_ready}]
 
-# scan and test, static in functional mode. Chains 20 to 22 run on clk; chain 23 runs on hclk, so its ports
-# are budgeted against hclk below.
-set core_scan_in [get_ports {scan_in[20] scan_in[21] scan_in[22]}]
-set core_scan_out [get_ports {scan_out[20] scan_out[21] scan_out[22]}]
+# scan and test, static in functional mode. The partitions' chains 0 to 19 and the top's chains 20 to 22 run
+# on clk; chain 23 runs on hclk, so its ports are budgeted against hclk below.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 250 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_output_delay {*}$core -max 250 $core_scan_out

@@ -28,9 +28,14 @@ set_timing_derate -late 1.05 -net_delay
 # Every port gets a fifth of the shift period, on the clock of its interface.
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
-# Chains 20 to 22 shift on clk and chain 23 on hclk, so scan_in[23] and scan_out[23] are fabric ports.
-set core_inputs [get_ports {lookup* fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data* snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx* rst_n scan_en scan_in[20] scan_in[21] scan_in[22] test_mode}]
-set core_outputs [get_ports {uop* fill_ready snoop_ready evict_ready scan_out[20] scan_out[21] scan_out[22]}]
+# The partitions' chains 0 to 19 and the top's chains 20 to 22 shift on clk, and chain 23 on hclk, so
+# scan_in[23] and scan_out[23] are fabric ports.
+set core_inputs [get_ports {lookup* fill_valid fill_laddr* fill_ppage* fill_icidx* fill_count* fill_next* fill_data* snoop_valid snoop_page snoop_paddr* snoop_icidx* evict_valid evict_paddr* evict_icidx* rst_n scan_en test_mode}]
+set core_outputs [get_ports {uop* fill_ready snoop_ready evict_ready}]
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set fabric_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[23]}]
 set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[23]}]
 set_input_delay {*}$core -max 2000 $core_inputs
