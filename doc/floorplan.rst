@@ -14,8 +14,9 @@ Sizes
 
 A partition's outline keeps one side fixed by its SRAMs and takes the other
 from its area: standard cells as synthesized, plus what the scan swap adds,
-plus the macros, over the starting utilization. The numbers are from the
-first synthesis at the bank's write-queue depth of 8.
+plus the macros, over the starting utilization. The bank's numbers are from the
+first synthesis at its write-queue depth of 8, the fill partition's from its
+synthesis with the held fill's compare on registers.
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +36,12 @@ first synthesis at the bank's write-queue depth of 8.
      - height, three SRAMs (140.4) and 36 rows
      - 150.930 x 150.660 die, 150.930 x 150.120 core
    * - ``uoc_fill``
-     - 8,258
-     - 1,311.0
+     - 8,215
+     - 1,342.6
      - 702.2
      - 54%
      - height, one SRAM (42.0) and 8 rows
-     - 84.240 x 44.820 die, 84.240 x 44.280 core
+     - 85.536 x 44.820 die, 85.536 x 44.280 core
    * - ``klamath_uoc``
      - see below
      -
@@ -52,9 +53,9 @@ first synthesis at the bank's write-queue depth of 8.
 At the default depth of 4 the bank had 10,584 cells and an outline of
 141.966 um; depth 8 came nearest the planned 19,000 cells.
 
-The fill partition is smaller than planned (8,258 cells against 18,000), so it
+The fill partition is smaller than planned (8,215 cells against 18,000), so it
 is not as wide as the south spine. It stands flush with ``u_bank2`` and leaves
-a 4.0 um plain channel to ``u_bank3``.
+a 2.7 um plain channel to ``u_bank3``.
 
 Bank
 ----

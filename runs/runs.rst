@@ -182,3 +182,48 @@ produce the figure.
      - not run
      - not run
      - not run
+   * - 20261221-klamath_uoc-ports
+     - ``klamath_uoc``, routed ``uoc_bank`` and ``uoc_fill`` views
+     - clock tree
+     - -66.6
+     - -1,396.4
+     - +29.7 (FF)
+     - 6,936 (CUGR)
+     - not run
+     - 96,836 um2, 80% with the partitions
+   * - 20261221-klamath_uoc-ports
+     - ``klamath_uoc``, the same
+     - GDS, 12 routing iterations
+     - -150.3 (extracted, after 473 Vt swaps)
+     - -2,385.8
+     - +0.9 (FF)
+     - 6,936 (CUGR)
+     - 3 router violations
+     - 96,836 um2, 80% with the partitions
+   * - 20261221-uoc_fill-port-compare
+     - ``uoc_fill``, held fill's compare on registers
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +11.2
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 1,594.3 um2, 61.0%
+   * - 20261221-klamath_uoc-final
+     - ``klamath_uoc``, routed ``uoc_bank`` and rebuilt ``uoc_fill`` views
+     - clock tree
+     - -1.6
+     - -1.7
+     - +29.8 (FF)
+     - 6,896 (CUGR)
+     - not run
+     - 96,898 um2, 80% with the partitions
+   * - 20261221-klamath_uoc-final
+     - ``klamath_uoc``, the same
+     - GDS, 12 routing iterations
+     - -41.5 (extracted, after 1,064 Vt swaps)
+     - -234.9
+     - +10.7 (FF)
+     - 6,896 (CUGR)
+     - 32 router violations
+     - 96,898 um2, 80% with the partitions

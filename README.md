@@ -4,51 +4,55 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Routed top level of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The routed top of run 20261220-klamath_uoc-final (commit c74c0f6), with 689 router violations left along the south edge under `u_fill`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions (runs 20261220-uoc_bank-route and -uoc_fill-route).*
+*The routed top of run 20261221-klamath_uoc-final (layout of commit aa0d4ca), with 32 router violations left, most of them at the spine edges of `u_bank0` and `u_bank2`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7 between the top's M7 straps. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions (runs 20261220-uoc_bank-route and 20261221-uoc_fill-port-compare).*
 
 ## Targets and results
 
-Measured figures come from the runs at commits up to c74c0f6, named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is rebuilt on their views and routed with 689 router violations left, and its figures are from its extracted layout after the timing ECO.
+Measured figures come from the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is built on their views: its layout is that of commit aa0d4ca, and its sign-off run read the SDCs of commit aff3e20, which budget the partitions' scan ports again (the layout's flow ran without those budgets).
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
 | Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank`, run 20261220-uoc_bank-route |
-| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_fill`, run 20261220-uoc_fill-route |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL on its first GDS: routing, DRC (81 markers), LVS (4 shorts), slack, slew, IR drop, 42 unread inputs and one unlisted crossing fail, each a row of `signoff/pending`; function, gate-level bench, equivalence, clocks, constraints and the macro checks pass | `make signoff-klamath_uoc`, run 20261220-klamath_uoc-final |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +0.5 ps, -108.3 ps (sign-off) | runs 20261220-uoc_bank-route, -uoc_fill-route, -klamath_uoc-final |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +0.7 ps, -11.9 ps (sign-off) | same runs |
+| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/uoc_fill.toml --record`, run 20261221-uoc_fill-port-compare |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL: slack, slew, IR drop, routing (32 router violations), LVS (4 shorts) and DRC (14 markers) are open rows of `signoff/pending`; `levels` failed because the bank's sign-off result predated the fill partition's RTL change (run again afterwards, see Status), and `structure` and `crossings` only on their stale pending rows, since removed; the other 20 checks pass, among them function, gate-level bench, equivalence, clocks, constraints, exceptions, coverage and mutants | `make signoff-klamath_uoc`, run 20261221-klamath_uoc-final |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +11.2 ps, -39.5 ps (sign-off) | runs 20261220-uoc_bank-route, 20261221-uoc_fill-port-compare, 20261221-klamath_uoc-final |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +2.2 ps, +0.3 ps in functional mode, -23.7 ps in shift mode (`rst_n` through the reset bypass) (sign-off) | same runs |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
-| Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | 23.5 ps, 16.1 ps | sign-off `clocks` check |
-| Partition clocks against the top's registers | top | balanced | partitions' registers 471 to 505 ps, top's mean 487 ps at SS | run 20261220-klamath_uoc-final |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | 23.5 ps, 14.4 ps | sign-off `clocks` check |
+| Partition clocks against the top's registers | top | balanced | on the routed top at SS the registers of `u_fill` stand 9 ps, of `u_bank0` and `u_bank1` 7 and 9 ps, and of `u_bank2` and `u_bank3` 28 and 30 ps before the top's mean (461.5 ps) | sign-off's SS extraction of run 20261221-klamath_uoc-final, pin arrival plus the view's latency |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | bench, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8.000 | bench, workload run |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
-| Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 4.02 um | `make check-floorplan-klamath_uoc`, 29 of 29 |
+| Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 2.7 um | floorplan of run 20261221-klamath_uoc-final |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0% at every level (final layouts) | `make check-vt-LEVEL` |
-| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.63%, 7.32% | sign-off `ir` check |
-| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 111.2 ps on the extracted top | `signoff run --early`, CI |
-| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,256, 5,276 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 689 router violations, 81 DRC markers and 4 LVS shorts | sign-off runs |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.61%, 3.37% (VDD), 2.60% (VSS) | sign-off `ir` check |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 41.5 ps on the flow's extraction of the top | `signoff run --early`, CI; run 20261221-klamath_uoc-final |
+| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 | sign-off `size` check |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 32 router violations, 14 DRC markers and 4 LVS shorts, all at the banks' spine edges and `u_fill`'s corners | sign-off runs |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
-| Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.4% | `signoff run --only coverage`, CI |
+| Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup -142.7 ps, hold -25.2 ps; func FF +107.5 / +0.4 ps; shift misses (chain 23 timed against `clk`) | `make check-flat-timing`, run 20261221-flat-timing |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup -54.6 ps (fill port into `u_fill`), hold +4.1 ps; func FF, shift SS and shift FF pass (FF hold +2.2 ps) | `make check-flat-timing`, run 20261221-klamath_uoc-final |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Status
 
 Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `uoc_bank` and `uoc_fill` pass their whole sign-off runs. Every other miss is a row of `signoff/pending` with its figure. Open:
 
-- `klamath_uoc`: detailed routing ends with 689 violations, 560 of them M6 shorts at the south edge under `u_fill`, where the router leaves the M7 return pins through a via down. Earlier routes stalled at 349, 412 and 614. The pins' access points and longer M7 pins are the next things to try.
-- Setup at the top: -111.2 ps on the fill bus from the strip to `u_fill`, and hold -9.5 ps at FF on one lookup input, on the extracted layout.
-- The top's first GDS (run 20261220-klamath_uoc-final) has 689 router violations, and its whole sign-off run fails on them (4 LVS shorts), on setup (-108.3 ps on the fill bus) and hold (-11.9 ps at FF on one lookup input), on 117 pins over the slew limit, on 7.32% IR drop at the band's east end, on 42 AHB-Lite inputs that the slave does not read and need an [[allow]] entry, and on scan chain 23, whose ports the top's SDC times against `clk` while its flops run on `hclk`. DRC reports 81 markers in six rule classes where the router left violations.
-- Flat timing fails in every mode and corner (run 20261221-flat-timing), on the same fill-bus and lookup paths and, in shift mode, on chain 23, whose scan ports the top's shift SDC times against `clk` while its flops run on `hclk`. The top's extraction leaves its input ports' nets unannotated for the flat read.
-- `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder: the partitions' flows, their sign-off runs (`make signoff-uoc_bank`, `make signoff-uoc_fill`) and their own checks.
+- `klamath_uoc` (run 20261221-klamath_uoc-final): the whole sign-off run fails. Setup misses by 39.5 ps at SS on 12 inputs of `u_fill` from the fill port: the fill bus crosses the band's 130 um without cells, as the plan has it, on M4 and M3, and its repeaters are sized on the placement estimate, which reads those stages as met. The held fill's compare inside `u_fill` no longer limits it (that was -108.3 ps).
+- Shift-mode hold misses by 23.7 ps at FF from `rst_n` through the reset bypass to `u_reset.trunk_n`. The flow reads the functional SDC, whose hold exception on `rst_n` keeps this path from the flow's hold repair; the exception there should name the reset synchronizer's pins only, as the shift SDC's does.
+- 92 pins over the slew limit at SS, the worst the return ports `uop1_data[248]` to `[253]` east of `u_fill` (530 ps).
+- Routing ends with 32 violations after 12 iterations (689 before the micro-op ports were moved off the M7 straps, 3 in the route before this one), at the spine edges of `u_bank0` and `u_bank2`, where wires run into the bank's edge. They give the 4 LVS shorts and the 14 DRC markers. A re-route of the leftover nets on the routed database started over the whole design and was stopped.
+- IR drop 3.37% on VDD and 2.60% on VSS against 2.0% (7.32% and 6.00% before), at the ends of the band's row islands, where the band's M6 pair stops at the last M7 strap that it crosses.
+- The layout was built with the SDCs of commit aa0d4ca, which left the partitions' scan ports without budgets; the sign-off run read those of commit aff3e20. The top's stages are out of date against the committed files and have to be run again.
+- The first whole sign-off run of `klamath_uoc` failed `levels`: the bank's sign-off result predated the RTL change in `uoc_fill`, which its bench reaches through the top. `make signoff-uoc_bank` ran again afterwards: @@BANKAGAIN@@.
+- Flat timing fails at func SS only (-54.6 ps, the same fill-port paths), and passes at func FF, shift SS and shift FF (run 20261221-klamath_uoc-final).
+- `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder.
 
-RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test. Changes since: commit 4f118e6 (`uoc_fill`: the kill compare of a fill held on the port reads the port's page and line registered at the last edge), for the top's sign-off report of func SS setup -108.3 ps from `fill_ppage[39]` through that compare to `u_path.f1_valid`.
 
 ## Known weaknesses
 
@@ -57,8 +61,10 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
-- Hold inside the partitions has little margin on their own: +2.6 ps in `uoc_bank` and +0.7 ps in `uoc_fill` at FF, against the 6 ps that their flows aim for.
-- The partitions' clock pins are balanced to the top's registers at SS only. At FF the partitions' registers are about 30 ps after the top's.
+- Hold inside the partitions has little margin on their own: +2.6 ps in `uoc_bank` and +2.2 ps in `uoc_fill` at FF, against the 6 ps that their flows aim for. Flat timing reads +2.2 ps at FF across the levels.
+- The partitions' clock pins are balanced to the top's registers on the placement estimate at SS, with clock wires taken at M5's resistance. On the routed top the south banks' registers come 28 to 30 ps before the top's mean. No stage balances them again after routing.
+- The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed.
+- The top's fill bus crosses the band's 130 um without cells, as the plan has it, and global routing puts it on M4 and M3. Its repeaters are sized on the placement estimate, which reads those stages as met; on the routed top they miss by up to 41.5 ps. CUGR gave the same routes with its resistance-aware option and with region adjustments.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - A flow stage is redone when the content of a file that its variables name changes, not when a script that such a file sources changes. `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`, which the partitions' built stages depend on.
 
