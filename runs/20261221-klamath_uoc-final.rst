@@ -116,3 +116,9 @@ ports are on ``hclk``), and the rows were removed. Functional hold reads
 +0.3 ps at FF. The band's M6 pair brought the drop from 7.32% to 3.37%; what
 is left lies at the ends of the band's row islands, west of the pair's first
 M7 strap under the strip and east of its last one at the crossing.
+
+``levels`` failed because ``uoc_bank``'s sign-off result was older than the
+RTL change in ``uoc_fill``, which the bank's bench reaches through the top.
+``make signoff-uoc_bank SIGNOFF_JOBS=8`` on the unchanged bank layout then
+gave SIGNOFF PASS (28 checks, the record check's 19 items within their bounds),
+and ``signoff run signoff/klamath_uoc.toml --only levels`` passed (2 of 2).

@@ -12,7 +12,7 @@ Measured figures come from the runs named in the last column (records in `runs/`
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank`, run 20261220-uoc_bank-route |
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank` on the layout of run 20261220-uoc_bank-route, run again after the fill partition's RTL change |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/uoc_fill.toml --record`, run 20261221-uoc_fill-port-compare |
 | Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL: slack, slew, IR drop, routing (32 router violations), LVS (4 shorts) and DRC (14 markers) are open rows of `signoff/pending`; `levels` failed because the bank's sign-off result predated the fill partition's RTL change (run again afterwards, see Status), and `structure` and `crossings` only on their stale pending rows, since removed; the other 20 checks pass, among them function, gate-level bench, equivalence, clocks, constraints, exceptions, coverage and mutants | `make signoff-klamath_uoc`, run 20261221-klamath_uoc-final |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +11.2 ps, -39.5 ps (sign-off) | runs 20261220-uoc_bank-route, 20261221-uoc_fill-port-compare, 20261221-klamath_uoc-final |
@@ -48,7 +48,7 @@ Not signed off. The design counts as signed off only when one run of `make signo
 - Routing ends with 32 violations after 12 iterations (689 before the micro-op ports were moved off the M7 straps, 3 in the route before this one), at the spine edges of `u_bank0` and `u_bank2`, where wires run into the bank's edge. They give the 4 LVS shorts and the 14 DRC markers. A re-route of the leftover nets on the routed database started over the whole design and was stopped.
 - IR drop 3.37% on VDD and 2.60% on VSS against 2.0% (7.32% and 6.00% before), at the ends of the band's row islands, where the band's M6 pair stops at the last M7 strap that it crosses.
 - The layout was built with the SDCs of commit aa0d4ca, which left the partitions' scan ports without budgets; the sign-off run read those of commit aff3e20. The top's stages are out of date against the committed files and have to be run again.
-- The first whole sign-off run of `klamath_uoc` failed `levels`: the bank's sign-off result predated the RTL change in `uoc_fill`, which its bench reaches through the top. `make signoff-uoc_bank` ran again afterwards: @@BANKAGAIN@@.
+- The first whole sign-off run of `klamath_uoc` failed `levels`: the bank's sign-off result predated the RTL change in `uoc_fill`, which its bench reaches through the top. `make signoff-uoc_bank` ran again afterwards on the same bank layout: SIGNOFF PASS (28 checks), and `signoff run signoff/klamath_uoc.toml --only levels` then passed.
 - Flat timing fails at func SS only (-54.6 ps, the same fill-port paths), and passes at func FF, shift SS and shift FF (run 20261221-klamath_uoc-final).
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder.
 
@@ -63,7 +63,7 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - Hold inside the partitions has little margin on their own: +2.6 ps in `uoc_bank` and +2.2 ps in `uoc_fill` at FF, against the 6 ps that their flows aim for. Flat timing reads +2.2 ps at FF across the levels.
 - The partitions' clock pins are balanced to the top's registers on the placement estimate at SS, with clock wires taken at M5's resistance. On the routed top the south banks' registers come 28 to 30 ps before the top's mean. No stage balances them again after routing.
-- The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed.
+- The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so; mending the common placer would rebuild the signed-off partitions.
 - The top's fill bus crosses the band's 130 um without cells, as the plan has it, and global routing puts it on M4 and M3. Its repeaters are sized on the placement estimate, which reads those stages as met; on the routed top they miss by up to 41.5 ps. CUGR gave the same routes with its resistance-aware option and with region adjustments.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - A flow stage is redone when the content of a file that its variables name changes, not when a script that such a file sources changes. `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`, which the partitions' built stages depend on.
