@@ -84,7 +84,11 @@ database and extraction from the flow:
 The flat func SS misses are the fill port's paths to ``u_fill``'s F1 and
 skid registers and to their clock gates' enables (``fill_data[172]`` to
 ``u_fill/u_path.u_f1.q[172]`` -54.6 ps). 2,068 drivers have no parasitics,
-all of them on nets with no load.
+all of them on nets with no load, which the script now leaves out of its
+count. That count was seen to fail on a bad input: with one net of six loads
+taken out of the top's FF extraction, the script reported
+``2066 drivers without parasitics, 2065 of them with no load`` and
+``1 drivers unannotated``, and ``FLAT FAIL``.
 
 Sign-off
 --------
