@@ -86,7 +86,7 @@ skid registers and to their clock gates' enables (``fill_data[172]`` to
 ``u_fill/u_path.u_f1.q[172]`` -54.6 ps). 2,068 drivers have no parasitics,
 all of them on nets with no load, which the script now leaves out of its
 count. That count was seen to fail on a bad input: with one net of six loads
-taken out of the top's FF extraction, the script reported
+taken out of the FF extraction of the top's first GDS (sign-off's copy of run 20261220-klamath_uoc-final), the script reported
 ``2066 drivers without parasitics, 2065 of them with no load`` and
 ``1 drivers unannotated``, and ``FLAT FAIL``.
 
