@@ -80,9 +80,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # ASYNCHRONOUS PATHS
 # rst_n asserts asynchronously into the reset synchronizer, which releases it on clk. Bound it to one clk
-# period from the pin, with no hold check.
+# period from the pin, with no hold check into the synchronizer's two flops. The path through the reset bypass
+# keeps its hold check: the flow reads this SDC with test_mode free, and shift mode times that path.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.*/RESETN}]
 
 # clk and hclk are asynchronous. Every path between them is part of the register handshake: the request,
 # acknowledge and ready synchronizers' first stages, and the address, write data and read data, which are
