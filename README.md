@@ -43,11 +43,11 @@ Measured figures come from the runs named in the last column (records in `runs/`
 Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `uoc_bank` and `uoc_fill` pass their whole sign-off runs. Every other miss is a row of `signoff/pending` with its figure. Open:
 
 - `klamath_uoc` (run 20261221-klamath_uoc-final): the whole sign-off run fails. Setup misses by 39.5 ps at SS on 12 inputs of `u_fill` from the fill port: the fill bus crosses the band's 130 um without cells, as the plan has it, on M4 and M3, and its repeaters are sized on the placement estimate, which reads those stages as met. The held fill's compare inside `u_fill` no longer limits it (that was -108.3 ps).
-- Shift-mode hold misses by 23.7 ps at FF from `rst_n` through the reset bypass to `u_reset.trunk_n`. The flow reads the functional SDC, whose hold exception on `rst_n` keeps this path from the flow's hold repair; the exception there should name the reset synchronizer's pins only, as the shift SDC's does.
+- Shift-mode hold misses by 23.7 ps at FF from `rst_n` through the reset bypass to `u_reset.trunk_n`. The flow reads the functional SDC, whose hold exception on `rst_n` kept this path from the flow's hold repair. That exception now names the reset synchronizer's flops only (commit 1ca7335), as the shift SDC's does; `signoff run --only sdc,exceptions,constrained,slack,crossings` on the final layout gave the same functional figures with it, and the flow has not run with it yet.
 - 92 pins over the slew limit at SS, the worst the return ports `uop1_data[248]` to `[253]` east of `u_fill` (530 ps).
 - Routing ends with 32 violations after 12 iterations (689 before the micro-op ports were moved off the M7 straps, 3 in the route before this one), at the spine edges of `u_bank0` and `u_bank2`, where wires run into the bank's edge. They give the 4 LVS shorts and the 14 DRC markers. A re-route of the leftover nets on the routed database started over the whole design and was stopped.
 - IR drop 3.37% on VDD and 2.60% on VSS against 2.0% (7.32% and 6.00% before), at the ends of the band's row islands, where the band's M6 pair stops at the last M7 strap that it crosses.
-- The layout was built with the SDCs of commit aa0d4ca, which left the partitions' scan ports without budgets; the sign-off run read those of commit aff3e20. The top's stages are out of date against the committed files and have to be run again.
+- The layout was built with the SDCs of commit aa0d4ca, which left the partitions' scan ports without budgets; the sign-off run read those of commit aff3e20. With those two SDC changes the top's stages are out of date against the committed files and have to be run again.
 - The first whole sign-off run of `klamath_uoc` failed `levels`: the bank's sign-off result predated the RTL change in `uoc_fill`, which its bench reaches through the top. `make signoff-uoc_bank` ran again afterwards on the same bank layout: SIGNOFF PASS (28 checks), and `signoff run signoff/klamath_uoc.toml --only levels` then passed.
 - Flat timing fails at func SS only (-54.6 ps, the same fill-port paths), and passes at func FF, shift SS and shift FF (run 20261221-klamath_uoc-final).
 - `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder.
