@@ -66,6 +66,10 @@ export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
+# The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed
+# top, and the flat timing of the same layout -54.6 ps (run 20261221-klamath_uoc-final). Setup is repaired
+# after the tree to this margin, in ps.
+export SETUP_SLACK_MARGIN = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -74,8 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_SCRIPTS)/pre_detail_route.tcl
 # With the micro-op ports beside the M7 straps, the top's detailed routes settled at the south edge under
 # u_fill (693 violations at the 5th iteration, 614 at the 12th, which took 14 minutes alone). With the ports
-# clear of the straps, routing gets up to 12 iterations.
-export DETAILED_ROUTE_END_ITERATION = 12
+# clear of the straps, routing gets up to 12 iterations. The last build left 32 violations after the 12th
+# (47 after the 10th, 33 after the 11th, which took 8 minutes, 1 minute for the 12th), at the banks' port
+# windows, so routing now gets up to 24.
+export DETAILED_ROUTE_END_ITERATION = 24
 # The resizer cannot read CUGR's routes (repair_design stops on unordered_map::at), so the top's timing is
 # repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -5,6 +5,10 @@
 # cell is moved into a free area first. A buffer goes to the free point nearest the midpoint between its
 # driver and its loads that is nearest to both, so that a repeater of the fill bus stands where the band
 # meets the spines and not at one end of a 240 um wire. Other cells go to the nearest free point.
+# The 2.7 um channel between u_fill and u_bank3 has no rows and is no free area: the return ports on its south
+# edge are points in none. While it counted as one, every route from it to the spine was reckoned through the
+# band, and the port buffers of uop1_data[244] to [253] were moved from above u_fill to the band, 150 um from
+# their pins (530 ps of slew at uop1_data[248] at sign-off, run 20261221-klamath_uoc-final).
 proc free_areas {block} {
   foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
     set box [[$block findInst $name] getBBox]
@@ -19,12 +23,11 @@ proc free_areas {block} {
   lassign $u_bank1 north_east_x - north_east_x1 -
   lassign $u_bank2 - - - south_y
   lassign $u_bank3 south_east_x
-  lassign $u_fill - - fill_x1 fill_y1
+  lassign $u_fill - - - fill_y1
   return [list \
     [list $bank_x $north_y $north_east_x $height] \
     [list $bank_x $south_y $south_east_x $north_y] \
     [list $bank_x $fill_y1 $south_east_x $south_y] \
-    [list $fill_x1 0 $south_east_x $fill_y1] \
     [list $north_east_x1 $north_y $width [expr {$height - $keepout}]] \
     [list $north_east_x1 $south_y $width $north_y] \
     [list 0 $south_y $port_buffers $north_y]]
@@ -188,4 +191,70 @@ proc move_into_free_space {} {
     incr moved
   }
   puts "free space: moved $moved cells, $rerouted of them buffers in a free area whose wires the band shortens"
+}
+
+# DRIVERS OF THE BAND'S PLAIN STRETCHES
+# The band's plain stretches hold no cells, so a net that runs along one has no repeater for 130 to 140 um.
+# repair_design and repair_timing size its driver on the placement estimate, which left BUFx2 and BUFx3 port
+# buffers of the fill and lookup buses on those wires: at sign-off, fill_data[172]'s input165 (BUFx3) drove
+# 39 fF with 132 ps of slew, 29 repeaters after such wires saw 335 to 420 ps, and the fill bus missed setup
+# by 39.5 ps (run 20261221-klamath_uoc-final). A weaker buffer that drives such a net is made a BUFx12f at
+# the strip's end, where the fill bus misses setup, and a BUFx6f at the west end, whose 10 um of rows hold
+# the lookups' 178 port buffers and their repeaters (BUFx12f is 0.972 um wide, BUFx6f 0.54, BUFx2 0.27).
+# Either takes the wire's 25 to 40 fF with well under 100 ps of slew. Stronger buffers stay, and other
+# drivers are listed.
+proc size_band_drivers {} {
+  set block [ord::get_db_block]
+  set min_run [ord::microns_to_dbu 40.0]
+  set crossing [[[$block findInst u_bank3] getBBox] xMin]
+  set stretches [list \
+    [list [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)] [[[$block findInst u_bank2] getBBox] xMax]] \
+    [list $crossing [[[$block findInst u_bank1] getBBox] xMax]]]
+  set east [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set west [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set sized 0
+  set kept 0
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    set xs {}
+    foreach iterm [$net getITerms] {
+      lappend xs [lindex [term_location $iterm] 0]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [lindex [term_location $bterm] 0]
+    }
+    if {$driver eq "NULL" || [llength $xs] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set run 0
+    foreach stretch $stretches {
+      lassign $stretch s0 s1
+      set run [expr {$run + max(0, min($x1, $s1) - max($x0, $s0))}]
+    }
+    if {$run < $min_run} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      lappend others "[$driver getName] ($master) on [$net getName]"
+      continue
+    }
+    if {![regexp {^BUFx(2|3|4|4f|5)_} $master]} {
+      incr kept
+      continue
+    }
+    lassign [$driver getLocation] x
+    $driver swapMaster [expr {$x > $crossing ? $east : $west}]
+    incr sized
+  }
+  puts "band drivers: $sized buffers sized up, $kept were strong enough, [llength $others] other drivers: $others"
 }

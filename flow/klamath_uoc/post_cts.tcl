@@ -136,6 +136,7 @@ puts [format "post_cts: top registers' mean %.1f ps with %d delay buffers at the
   [mean_clock_arrival clk slow] $added $before]
 report_checks -path_delay max -to [get_pins u_bank2/req_valid] -format full_clock_expanded -digits 1
 global_connect
+size_band_drivers
 estimate_parasitics -placement
 
 foreach corner {slow fast} {
@@ -152,12 +153,17 @@ detailed_placement
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
 # paths that the first pass repaired.
 estimate_parasitics -placement
-if {[sta::worst_slack -corner slow -max] < 0} {
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+if {[sta::worst_slack -corner slow -max] < $setup_margin} {
   repair_timing_helper -setup
   move_into_free_space
   detailed_placement
   estimate_parasitics -placement
 }
+# Repair may have sized the band's drivers down again.
+size_band_drivers
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 # Partition clock arrivals against the registers' mean, at each corner
 foreach entry $::sram_clock_pins {

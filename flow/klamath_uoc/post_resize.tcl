@@ -25,6 +25,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length 160 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(FREE_SPACE_TCL)
 move_into_free_space
+size_band_drivers
 estimate_parasitics -placement
 report_checks -through [get_pins u_fill/fill_ppage*] -path_delay max -fields {slew cap} -digits 1
 
