@@ -12,11 +12,11 @@ set m6 [[[ord::get_db] getTech] findLayer M6]
 set bank [[$block findInst u_bank2] getBBox]
 set band_y0 [$bank yMax]
 set band_y1 [[[$block findInst u_bank0] getBBox] yMin]
-# pdngen trims the band's M6 pair back to the last M7 strap that it crosses. Where an island ends more than
-# 3 um past that strap, the pair runs on to the next M7 strap in the plain stretch: the rows at the crossing's
-# east end (9.5 um from its last strap) and at the strip's west end (3.7 um) dropped 2.60% and 3.37% on their
-# M2 rails alone (run 20261221-klamath_uoc-final). Each M7 pair (VSS, then VDD) spans 1.216 um from
-# 1.728 um, every 10.8 um (the straps below).
+# pdngen trims the band's M6 pair back to the last M7 strap that it crosses, so the rows at an island's end
+# hung on their M2 rails alone: at the strip's west end (3.2 um from the pair's VDD strap) and the crossing's
+# east end (9.5 um) they dropped 3.37% and 2.60% (run 20261221-klamath_uoc-final). The pair now runs on past
+# every island's end to the next M7 strap in the plain stretch. Each M7 pair (VSS, then VDD) spans 1.216 um
+# from 1.728 um, every 10.8 um (the straps below).
 proc pair_start_after {x} {
   return [expr {1.728 + 10.8 * ceil(($x - 1.728) / 10.8)}]
 }
@@ -27,12 +27,8 @@ set ::band_pdn_obstructions {}
 foreach {x0 x1} [list $::env(BAND_PORT_BUFFERS) [ord::dbu_to_microns [$bank xMax]] \
                       [ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] \
                       [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]] {
-  if {$x0 - ([pair_start_before $x0] + 1.216) > 3.0} {
-    set x0 [expr {[pair_start_after $x0] + 1.216 + 0.3}]
-  }
-  if {[pair_start_after $x1] - $x1 > 3.0} {
-    set x1 [expr {[pair_start_before $x1] - 0.3}]
-  }
+  set x0 [expr {[pair_start_after $x0] + 1.216 + 0.3}]
+  set x1 [expr {[pair_start_before $x1] - 0.3}]
   puts [format "pdn: band M6 obstructed from x %.3f to %.3f um" $x0 $x1]
   set x0 [ord::microns_to_dbu $x0]
   set x1 [ord::microns_to_dbu $x1]
