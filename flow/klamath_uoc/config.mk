@@ -64,6 +64,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# u_fill's registers are clocked 30 ps after the others. The fill port's 625 ps budget reaches u_fill only
+# across the band's plain stretch and missed setup by up to 39.5 ps at sign-off, while u_fill's outputs had
+# 62 ps to spare (snoop_ready; the bank kills 65 ps) and its inputs 73.6 ps of hold at FF (run
+# 20261221-klamath_uoc-final).
+export PARTITION_CLOCK_SKEW = u_fill 30
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed

@@ -119,9 +119,12 @@ foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency
   set latest [expr {max($latest, [pin_arrival $inst_name/$pin_name] + $latency)}]
 }
+# PARTITION_CLOCK_SKEW names partitions whose registers are clocked later than the others on purpose, in ps.
+set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
 foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency pin_x pin_y
-  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] [expr {$latest - $latency}] \
+  set skew [expr {[dict exists $skews $inst_name] ? [dict get $skews $inst_name] : 0.0}]
+  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] [expr {$latest - $latency + $skew}] \
     $pin_x $pin_y ${inst_name}_clock_delay]
   puts [format "post_cts: %s/%s at %.1f ps with %d delay buffers, registers at %.1f ps (view %.1f)" $inst_name \
     $pin_name [pin_arrival $inst_name/$pin_name] $added [expr {[pin_arrival $inst_name/$pin_name] + $latency}] $latency]
