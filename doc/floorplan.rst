@@ -138,7 +138,14 @@ Top
   the clock port, a hub where the spines cross the band and a leaf at each
   pin. Delay buffers in front of the leaves and at the root of the top's own
   tree put every level's registers at the same mean arrival at SS, within
-  35 ps in the last build.
+  35 ps, except ``u_fill``, whose registers are aimed 30 ps later: the fill
+  port reaches it only across the band's plain stretch, and its outputs have
+  the setup to spare.
+* A buffer that drives a net along one of the band's plain stretches, where
+  no repeater can stand, is at least a BUFx12f at the strip's end and a
+  BUFx6f at the west end, whose 10 um of rows are full of the lookups' port
+  buffers. On the placement estimate the resizer had left BUFx2 and BUFx3
+  there, which reached 335 to 420 ps of slew at the far end once routed.
 * The keep-out covers the 24 x 24 um at the northeast corner, with a placement
   blockage and routing obstructions on M1 to M7.
 * The north spine is 64.3 um wide and the south spine 88.3 um. The strip east
@@ -185,6 +192,11 @@ Power
   taken away afterwards. Another pair lies just above ``u_fill``. Without
   them the band's rows at the strip's foot and at the crossing dropped 7.3%
   and 4.3% on their rails and M5 straps alone.
+* The band's pair runs past each island's end into the plain stretch as far
+  as the next M7 strap, since the grid builder trims a strap back to the last
+  strap that it connects to. Trimmed there, the pair left the rows at the
+  strip's west end and the crossing's east end 3.2 and 9.5 um from it, and
+  those rows dropped 3.37% and 2.60%.
 * The micro-op ports on the south edge keep 0.2 um clear of the M7 straps
   over ``u_fill``, which stop 0.6 to 1.0 um short of the edge on its supply
   pins. Ports beside or under them forced their wires off M7 into

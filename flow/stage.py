@@ -132,8 +132,10 @@ def main():
         if os.path.isfile(os.path.join(results, name)):
             os.remove(os.path.join(results, name))
     # Views are written one corner a session, since several loaded corners mix their clock-to-output.
+    # The stage's targets run one after the other (-j1): under 'make -j2 signoff' the ORFS make took the
+    # jobserver and started do-5_3_fillcell beside do-5_2_route, before the routed database existed.
     for part in " ".join(targets).split(" -- "):
-        command = make + part.split()
+        command = make + ["-j1"] + part.split()
         print(" ".join(shlex.quote(word) for word in command), flush=True)
         status = subprocess.run(command).returncode
         if status != 0:
