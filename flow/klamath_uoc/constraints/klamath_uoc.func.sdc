@@ -84,6 +84,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 # keeps its hold check: the flow reads this SDC with test_mode free, and shift mode times that path.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.*/RESETN}]
+# This SDC gives rst_n no input delay, so the flow saw no hold check on the bypass, and the routed top missed
+# shift-mode hold there by 32.5 ps at FF (rst_n to u_reset.trunk_n). The flow's copy takes the shift SDC's
+# hold budget for rst_n, so that hold repair reaches the bypass; sign-off reads this SDC without it.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+}
 
 # clk and hclk are asynchronous. Every path between them is part of the register handshake: the request,
 # acknowledge and ready synchronizers' first stages, and the address, write data and read data, which are
