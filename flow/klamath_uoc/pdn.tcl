@@ -56,6 +56,27 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4
 # built (post_pdn.tcl takes the obstructions away again).
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 47.0 -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 155.7 -number_of_straps 1
+# The band's rows reach that pair only through M5 straps, so their rails carry the current to the nearest M5
+# pair. With the pair already run past the islands' ends, the drop stayed at 3.23% on VDD halfway between the
+# strip's M5 pairs (x 374.5 um), where the fill port's buffers stand, and 2.66% on VSS at the crossing's east
+# end (x 238.7 um), 10 um from its last M5 pair (this session's first routed top). The two end islands get an
+# M5 pair halfway between the regular ones, and the crossing one at its east end, inside the halo of u_bank3.
+# Elsewhere these straps stop at the partitions' halos.
+set band_m5 {}
+foreach {x0 x1} [list 0.0 $::env(BAND_PORT_BUFFERS) \
+                      [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]] \
+                      [ord::dbu_to_microns [[$block getDieArea] xMax]]] {
+  for {set x [expr {2.0 + 5.4}]} {$x + 0.312 < $x1} {set x [expr {$x + 10.8}]} {
+    if {$x - 0.06 > $x0} {
+      lappend band_m5 $x
+    }
+  }
+}
+lappend band_m5 [expr {[ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] - 1.0 - 0.3}]
+foreach x $band_m5 {
+  puts [format "pdn: extra M5 pair at x %.3f um" $x]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $x -number_of_straps 1
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
