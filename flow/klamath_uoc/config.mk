@@ -61,6 +61,10 @@ export SCAN_FIRST_PORT = 20
 # the latency that each partition's view gives (POST_CTS_TCL). As macro sinks on views of placed partitions,
 # they were clocked 440 to 1,060 ps after the registers' mean.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+# Leaf clusters of at most 25 um: a leaf of u_return0's gated clock stood at the band's edge and reached its
+# 18 registers over 40 um of the south spine, 62.1 ps of clock slew at TT against 60 (this session's first
+# routed top, 9 pins over).
+export CTS_CLUSTER_DIAMETER = 25
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
