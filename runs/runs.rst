@@ -227,3 +227,21 @@ produce the figure.
      - 6,896 (CUGR)
      - 32 router violations
      - 96,898 um2, 80% with the partitions
+   * - 20261221-klamath_uoc-band
+     - ``klamath_uoc``, band drivers sized, ``u_fill`` clocked 30 ps later
+     - clock tree
+     - +15.1
+     - 0
+     - +30.0 (FF)
+     - 7,297 (CUGR)
+     - not run
+     - not read
+   * - 20261221-klamath_uoc-band
+     - ``klamath_uoc``, the same
+     - GDS, 24 routing iterations, partial sign-off
+     - -34.8 (extracted, after 340 Vt swaps); -25.7 at sign-off
+     - -37.8
+     - -32.5 (shift, FF, sign-off)
+     - 7,297 (CUGR)
+     - 103 router violations
+     - not read
