@@ -145,6 +145,7 @@ proc move_into_free_space {} {
   set gain [ord::microns_to_dbu 20.0]
   set moved 0
   set rerouted 0
+  set banned 0
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type in {BLOCK CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]
@@ -155,6 +156,18 @@ proc move_into_free_space {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set outside [expr {[lindex [nearest_point $areas $x $y] 2] > 0}]
+    # The west end's rows are for the lookups' port buffers and repeaters only. Global placement once put 24
+    # lookup registers there, 140 um from the lookup logic, and the hold repair after the tree then filled
+    # those rows with buffers until detailed placement failed (DPL-0036). Other cells go to the nearest of
+    # the other free areas.
+    if {!$outside && [area_of $areas $x $y] == [llength $areas] - 1
+        && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lassign [nearest_point [lrange $areas 0 end-1] $x $y] near_x near_y
+      $inst setLocation [expr {int($near_x - [$box getDX] / 2)}] [expr {int($near_y - [$box getDY] / 2)}]
+      incr moved
+      incr banned
+      continue
+    }
     set ends [buffer_ends $inst]
     if {!$outside && ![llength $ends]} {
       continue
@@ -190,7 +203,8 @@ proc move_into_free_space {} {
     $inst setLocation [expr {int($near_x - [$box getDX] / 2)}] [expr {int($near_y - [$box getDY] / 2)}]
     incr moved
   }
-  puts "free space: moved $moved cells, $rerouted of them buffers in a free area whose wires the band shortens"
+  puts "free space: moved $moved cells, $rerouted of them buffers in a free area whose wires the band shortens,\
+        $banned of them logic out of the west end's port buffer rows"
 }
 
 # DRIVERS OF THE BAND'S PLAIN STRETCHES
