@@ -141,6 +141,8 @@ Top
   35 ps, except ``u_fill``, whose registers are aimed 30 ps later: the fill
   port reaches it only across the band's plain stretch, and its outputs have
   the setup to spare.
+* The west end's rows hold buffers and inverters only: logic that global
+  placement puts there goes to the nearest other free area.
 * A buffer that drives a net along one of the band's plain stretches, where
   no repeater can stand, is at least a BUFx12f at the strip's end and a
   BUFx6f at the west end, whose 10 um of rows are full of the lookups' port
@@ -194,9 +196,13 @@ Power
   and 4.3% on their rails and M5 straps alone.
 * The band's pair runs past each island's end into the plain stretch as far
   as the next M7 strap, since the grid builder trims a strap back to the last
-  strap that it connects to. Trimmed there, the pair left the rows at the
-  strip's west end and the crossing's east end 3.2 and 9.5 um from it, and
-  those rows dropped 3.37% and 2.60%.
+  strap that it connects to.
+* The band's rows reach that pair only through M5 straps. The end islands get
+  an M5 pair halfway between the regular ones (x 7.4, 374.6 and 385.4 um),
+  and the crossing one at its east end, inside ``u_bank3``'s halo
+  (x 237.92 um). With the regular M5 pitch alone, the rows halfway between
+  the strip's pairs, among the fill port's buffers, dropped 3.23% and those
+  10 um past the crossing's last pair 2.66%.
 * The micro-op ports on the south edge keep 0.2 um clear of the M7 straps
   over ``u_fill``, which stop 0.6 to 1.0 um short of the edge on its supply
   pins. Ports beside or under them forced their wires off M7 into

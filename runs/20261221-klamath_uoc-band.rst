@@ -80,3 +80,21 @@ What each figure led to:
   crossing's last M5 pair. Extra M5 pairs went there (commit 6a65280).
 * Clock slew: the leaf holds 18 registers of ``u_return0`` over 40 um of the
   south spine. Leaf clusters are now at most 25 um (commit 28f0f73).
+
+Build at commit 28f0f73, stopped at the clock tree
+--------------------------------------------------
+
+With the extra M5 pairs and the 25 um leaf clusters, the top was built again
+from the floorplan. Global placement put 24 lookup registers into the west
+end's port buffer rows (none in the builds before):
+
+.. code-block:: text
+
+   west end's rows after placement: BUF 340, SDFH 24, TAPCELL 48
+   band drivers: 170 buffers sized up, 363 were strong enough, 12 other drivers: u_lookup.laddr0[46] ...
+   post_cts: before repair, slow setup -402.2 ps (tns -19631.8), hold -110.3 ps
+   [ERROR DPL-0036] Detailed placement failed.        (after hold repair, hold buffers in the west end's rows)
+
+Logic that lands in those rows now goes to the nearest other free area
+(commit c5b2355); on this build's resized placement that moved the 24
+registers.
