@@ -27,16 +27,18 @@ finish:
 test:
 	scripts/ci_checks.sh
 
-# The partitions are signed off side by side, then the top, whose levels check reads their runs. Every run
-# goes ahead after a failure, and the target fails at the end if any did.
+# The partitions are built, then signed off side by side while the top is built on their views, then the top
+# is signed off, whose levels check reads the partitions' runs. Every run goes ahead after a failure, and the
+# target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-signoff: finish
+signoff:
 	status=0; \
-	$(MAKE) -k -j 2 signoff-uoc_bank signoff-uoc_fill || status=1; \
+	$(MAKE) finish-uoc_bank finish-uoc_fill || status=1; \
+	$(MAKE) -k -j 3 signoff-uoc_bank signoff-uoc_fill finish-klamath_uoc || status=1; \
 	$(MAKE) signoff-klamath_uoc || status=1; \
 	$(MAKE) -k check-own || status=1; \
 	exit $$status

@@ -12,7 +12,9 @@ source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 set margin [expr {$::env(HOLD_ECO_MARGIN) * 1e-12}]
 set hold_swaps {}
 for {set round 0} {$round < 3} {incr round} {
-  set swapped_now 0
+  # The candidates are named first: a path found before a swap and a timing search is read no more, since
+  # reading it afterwards crashed OpenSTA (signal 11 in PathExpanded, this session's fourth build).
+  set candidates {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 5 \
                   -slack_max $margin] {
     foreach point [get_property $path points] {
@@ -25,19 +27,24 @@ for {set round 0} {$round < 3} {incr round} {
           || [regexp {^(clk|delaybuf)|clock} [get_full_name $cell]]} {
         continue
       }
-      set slower [get_lib_cells -quiet */[string range $master 0 end-1]R]
-      if {![llength $slower]} {
+      if {![llength [get_lib_cells -quiet */[string range $master 0 end-1]R]]} {
         continue
       }
-      replace_cell $cell [lindex $slower 0]
-      set worst [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins -of_objects $cell]] 0]
-      if {[llength $worst] && [get_property $worst slack] < $margin} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
-      }
-      lappend hold_swaps [list [get_full_name $cell] [get_name [lindex $slower 0]]]
-      incr swapped_now
+      lappend candidates [get_full_name $cell]
     }
+  }
+  set swapped_now 0
+  foreach name [lsort -unique $candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-1]R] 0]
+    set worst [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins -of_objects $cell]] 0]
+    if {[llength $worst] && [get_property $worst slack] < $margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend hold_swaps [list $name [string range $master 0 end-1]R]
+    incr swapped_now
   }
   if {!$swapped_now} {
     break
