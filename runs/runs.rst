@@ -245,3 +245,30 @@ produce the figure.
      - 7,297 (CUGR)
      - 103 router violations
      - not read
+   * - 20261221-make-signoff
+     - ``uoc_bank``, from an empty build folder
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +2.0
+     - 0
+     - +2.6 (FF)
+     - not read
+     - 0
+     - not read
+   * - 20261221-make-signoff
+     - ``uoc_fill``, from an empty build folder
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +11.2
+     - 0
+     - +2.2 (FF)
+     - not read
+     - 0
+     - not read
+   * - 20261221-make-signoff
+     - ``klamath_uoc``, layout of commit c5b2355
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -31.8 (sign-off)
+     - -42.9
+     - +1.2 (FF)
+     - not read
+     - 2 router violations, 4 DRC markers
+     - 2,044.8 um2 of cells, 79.6% with the partitions

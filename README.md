@@ -4,53 +4,52 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Routed top level of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The routed top of run 20261221-klamath_uoc-final (layout of commit aa0d4ca), with 32 router violations left, most of them at the spine edges of `u_bank0` and `u_bank2`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7 between the top's M7 straps. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions (runs 20261220-uoc_bank-route and 20261221-uoc_fill-port-compare).*
+*The routed top of commit c5b2355's layout (run 20261221-make-signoff), with 2 router violations left at the spine edge of `u_bank0`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7 between the top's M7 straps. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions, whose layouts the same run rebuilt unchanged.*
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. `uoc_bank` and `uoc_fill` are signed off. `klamath_uoc` is built on their views: its layout is that of commit aa0d4ca, and its sign-off run read the SDCs of commit aff3e20, which budget the partitions' scan ports again (the layout's flow ran without those budgets).
+Measured figures come from the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. The current figures come from run 20261221-make-signoff: `make -j2 signoff` in a fresh clone, whose layouts are those of commit c5b2355 (the partitions' layouts are the same as in runs 20261220-uoc_bank-route and 20261221-uoc_fill-port-compare; their netlists are identical) and whose top was signed off at commit 6e23d59, which changed the top's ECO stage only. `uoc_bank` and `uoc_fill` are signed off; `klamath_uoc` is not.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS | `make signoff-uoc_bank` on the layout of run 20261220-uoc_bank-route, run again after the fill partition's RTL change |
-| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/uoc_fill.toml --record`, run 20261221-uoc_fill-port-compare |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL: slack, slew, IR drop, routing (32 router violations), LVS (4 shorts) and DRC (14 markers) are open rows of `signoff/pending`; `levels` failed because the bank's sign-off result predated the fill partition's RTL change (run again afterwards, see Status), and `structure` and `crossings` only on their stale pending rows, since removed; the other 20 checks pass, among them function, gate-level bench, equivalence, clocks, constraints, exceptions, coverage and mutants | `make signoff-klamath_uoc`, run 20261221-klamath_uoc-final |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +11.2 ps, -39.5 ps (sign-off) | runs 20261220-uoc_bank-route, 20261221-uoc_fill-port-compare, 20261221-klamath_uoc-final |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +2.2 ps, +0.3 ps in functional mode, -23.7 ps in shift mode (`rst_n` through the reset bypass) (sign-off) | same runs |
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 20261221-make-signoff |
+| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 20261221-make-signoff; recorded with `--record` in run 20261221-uoc_fill-port-compare |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL: 22 checks pass (among them function, bench, gate-level bench, equivalence, rtl, crossings, structure, constraints, exceptions, coverage 99.5% and 99.0%, mutants 26 of 30 and 18 of 20, grid, power, placement, levels, goals); `clocks` fails (clock slew at TT); slack, slew, IR drop, routing (2 router violations), LVS (1 short), DRC (4 markers) and the record are open rows of `signoff/pending` | run 20261221-make-signoff |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.0 ps, +11.2 ps, -31.8 ps (sign-off; 3 top endpoints, inputs of `u_fill` from the fill port) | run 20261221-make-signoff |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.6 ps, +2.2 ps, +1.2 ps in both modes (sign-off) | run 20261221-make-signoff |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
 | Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | 23.5 ps, 14.4 ps | sign-off `clocks` check |
-| Partition clocks against the top's registers | top | balanced | on the routed top at SS the registers of `u_fill` stand 9 ps, of `u_bank0` and `u_bank1` 7 and 9 ps, and of `u_bank2` and `u_bank3` 28 and 30 ps before the top's mean (461.5 ps) | sign-off's SS extraction of run 20261221-klamath_uoc-final, pin arrival plus the view's latency |
+| Partition clocks against the top's registers | top | balanced | `u_fill`, aimed 30 ps after the others, has its registers at 465.1 ps at SS (pin 297.9 ps plus its view's 167.2 ps), 1.6 ps before the top registers' mean (466.7 ps); the banks were not read on this layout | sign-off's SS timing of run 20261221-make-signoff |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | bench, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8.000 | bench, workload run |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
-| Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 2.7 um | floorplan of run 20261221-klamath_uoc-final |
+| Plain channels between partitions | top | at most 12 um | band 10.78 um, beside `u_fill` 2.7 um | floorplan, run 20261221-make-signoff |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0% at every level (final layouts) | `make check-vt-LEVEL` |
-| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.61%, 3.37% (VDD), 2.60% (VSS) | sign-off `ir` check |
-| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 41.5 ps on the flow's extraction of the top | `signoff run --early`, CI; run 20261221-klamath_uoc-final |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, 0.61%, 2.49% on VDD (VSS passes) | sign-off `ir` check, run 20261221-make-signoff |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; the fill port misses by up to 31.8 ps at sign-off | `signoff run --early`, CI; run 20261221-make-signoff |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 32 router violations, 14 DRC markers and 4 LVS shorts, all at the banks' spine edges and `u_fill`'s corners | sign-off runs |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 2 router violations, 4 DRC markers (M6.S.2 in the 0.03 um gap between `u_bank2` and `u_fill` at `u_fill`'s northwest corner, as in the build before) and 1 LVS short (VSS to `net10724`), at the spine edge of `u_bank0` | run 20261221-make-signoff |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup -54.6 ps (fill port into `u_fill`), hold +4.1 ps; func FF, shift SS and shift FF pass (FF hold +2.2 ps) | `make check-flat-timing`, run 20261221-klamath_uoc-final |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup -75.7 ps (fill port into `u_fill`'s F1 and skid registers and their clock gates), hold +12.3 ps; func FF, shift SS and shift FF pass (FF hold +2.2 ps) | `make check-flat-timing` |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Status
 
-Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `uoc_bank` and `uoc_fill` pass their whole sign-off runs. Every other miss is a row of `signoff/pending` with its figure. Open:
+Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. `make -j2 signoff` ran in a fresh clone (run 20261221-make-signoff): `uoc_bank` and `uoc_fill` were rebuilt to GDS and pass their whole sign-off runs, `klamath_uoc` fails, and so does the project's flat timing. Every miss is a row of `signoff/pending` with its figure. Open:
 
-- `klamath_uoc` (run 20261221-klamath_uoc-final): the whole sign-off run fails. Setup misses by 39.5 ps at SS on 12 inputs of `u_fill` from the fill port: the fill bus crosses the band's 130 um without cells, as the plan has it, on M4 and M3, and its repeaters are sized on the placement estimate, which reads those stages as met. The held fill's compare inside `u_fill` no longer limits it (that was -108.3 ps).
-- Shift-mode hold misses by 23.7 ps at FF from `rst_n` through the reset bypass to `u_reset.trunk_n`. The flow reads the functional SDC, whose hold exception on `rst_n` kept this path from the flow's hold repair. That exception now names the reset synchronizer's flops only (commit 1ca7335), as the shift SDC's does; `signoff run --only sdc,exceptions,constrained,slack,crossings` on the final layout gave the same functional figures with it, and the flow has not run with it yet.
-- 92 pins over the slew limit at SS, the worst the return ports `uop1_data[248]` to `[253]` east of `u_fill` (530 ps).
-- Routing ends with 32 violations after 12 iterations (689 before the micro-op ports were moved off the M7 straps, 3 in the route before this one), at the spine edges of `u_bank0` and `u_bank2`, where wires run into the bank's edge. They give the 4 LVS shorts and the 14 DRC markers. A re-route of the leftover nets on the routed database started over the whole design and was stopped.
-- IR drop 3.37% on VDD and 2.60% on VSS against 2.0% (7.32% and 6.00% before), at the ends of the band's row islands, where the band's M6 pair stops at the last M7 strap that it crosses.
-- The layout was built with the SDCs of commit aa0d4ca, which left the partitions' scan ports without budgets; the sign-off run read those of commit aff3e20. With those two SDC changes the top's stages are out of date against the committed files and have to be run again.
-- The first whole sign-off run of `klamath_uoc` failed `levels`: the bank's sign-off result predated the RTL change in `uoc_fill`, which its bench reaches through the top. `make signoff-uoc_bank` ran again afterwards on the same bank layout: SIGNOFF PASS (28 checks), and `signoff run signoff/klamath_uoc.toml --only levels` then passed.
-- Flat timing fails at func SS only (-54.6 ps, the same fill-port paths), and passes at func FF, shift SS and shift FF (run 20261221-klamath_uoc-final).
-- `make signoff` has not run as one command from a clean checkout. Its steps were run one by one on this build folder.
+- `klamath_uoc`: SIGNOFF FAIL. 22 checks pass; `clocks` fails and seven checks are open rows, as below.
+- Setup misses by 31.8 ps at SS on 3 inputs of `u_fill` from the fill port (`fill_valid` worst, with 128 ps of setup inside `u_fill`). The fill bus crosses the band's plain stretch without cells, as the plan has it; its drivers there are now sized up by rule and `u_fill` is clocked later on purpose, which took the miss from 39.5 ps on 12 endpoints. Hold passes in both modes at every corner (+1.2 ps at FF).
+- 2 pins over the slew limit at SS (352 ps), after band-crossing nets that CUGR split into pieces on M4 and M2 (92 pins before).
+- Clock slew at TT is 71.6 ps at 51 register clock pins of `u_return0`'s gated clock, against 60 ps. Leaf clusters of at most 25 um, set for a 62.1 ps miss at 9 pins in the build before, made it worse. This check passed in the run before that.
+- Routing ends with 2 violations (M6 shorts at `u_bank0`'s spine edge), which give the 1 LVS short and none of the DRC markers; DRC has 4 M6.S.2 markers in the 0.03 um gap between `u_bank2` and `u_fill` at `u_fill`'s northwest corner, as in the build before. The builds before left 3, 32 and 103, at the same edges and under `u_fill`.
+- IR drop 2.49% on VDD against 2.0%, at the strip's west end in the band among the fill port's buffers; VSS passes (from 3.37% and 2.60%).
+- Flat timing fails at func SS: -75.7 ps, the fill port into `u_fill`'s F1 and skid registers and their clock gates' enables, more than sign-off reads on the top with `u_fill`'s view (-31.8 ps). Func FF, shift SS and shift FF pass (FF hold +2.2 ps).
+- `klamath_uoc` has no row in `runs/signoff.csv` while it fails.
 
 RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change needs a reason from a report, a review or a failing test. Changes since: commit 4f118e6 (`uoc_fill`: the kill compare of a fill held on the port reads the port's page and line registered at the last edge), for the top's sign-off report of func SS setup -108.3 ps from `fill_ppage[39]` through that compare to `u_path.f1_valid`.
 
@@ -77,7 +76,7 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 | `make test` | the checks that CI runs (`.ci/run` calls it) |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make finish` | every level through routing to GDS |
-| `make signoff` | every level to GDS, then `signoff` and the project's own checks; `make -j2 signoff` builds and signs off the two partitions side by side (about 4.5 hours on this machine's 15 cores) |
+| `make signoff` | every level to GDS, then `signoff` and the project's own checks; `make -j2 signoff` builds and signs off the two partitions side by side (about four hours of stages on this machine's 15 cores) |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, SLVT share |
 | `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets |
 | `make signoff-LEVEL` | `signoff run` of one level |
