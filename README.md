@@ -61,10 +61,10 @@ RTL freeze: the RTL was frozen at commit b9ded19. From there on an RTL change ne
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - Hold inside the partitions has little margin on their own: +2.6 ps in `uoc_bank` and +2.2 ps in `uoc_fill` at FF, against the 6 ps that their flows aim for. Flat timing reads +2.2 ps at FF across the levels.
-- The partitions' clock pins are balanced to the top's registers on the placement estimate at SS, with clock wires taken at M5's resistance, and `u_fill`'s registers are aimed 30 ps later on purpose. On the routed top they land where the routed clock wires put them; no stage balances them again after routing (run 20261221-klamath_uoc-band: `u_fill` came 19 ps later than before, not 30).
+- The partitions' clock pins are balanced to the top's registers on the placement estimate at SS, with clock wires taken at M5's resistance, and `u_fill`'s registers are aimed 30 ps later on purpose. On the routed top they land where the routed clock wires put them; no stage balances them again after routing (run 20261221-klamath_uoc-band: `u_fill` came 19 ps later than before, not 30; in run 20261221-make-signoff its registers stand 1.6 ps before the top's mean).
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so; mending the common placer would rebuild the signed-off partitions.
 - The top's fill bus crosses the band's 130 um without cells, as the plan has it. Its drivers there are sized up by rule (BUFx12f at the strip, BUFx6f at the west end), since repair sizes them on the placement estimate. The band's 10.8 um carry 363 fill bits and cannot hold them on M4 and M6 alone, so CUGR puts some on M2 and M3, and splits some along the band into 4 um pieces on M4 with steps down to M2 between them; such a net had 41 fF and 377 ps of slew at its far end (run 20261221-klamath_uoc-band). CUGR gave the same routes with its resistance-aware option and with region adjustments, and the flow has no way to hold a net to a layer.
-- Detailed routing leaves violations where the top meets the partitions' dense pin edges: the M6 pins of `u_bank0` and `u_bank2` at the spine, and the M7 return pins under `u_fill`, where a return net that finds its pin's track taken just above `u_fill` steps across on M6 inside `u_fill`. Their number changes from build to build (3, 32 and 103 in the last three complete builds) with no change near those edges. A re-route of the leftover nets on the routed database started over the whole design.
+- Detailed routing leaves violations where the top meets the partitions' dense pin edges: the M6 pins of `u_bank0` and `u_bank2` at the spine, and the M7 return pins under `u_fill`, where a return net that finds its pin's track taken just above `u_fill` steps across on M6 inside `u_fill`. Their number changes from build to build (3, 32, 103 and 2 in the last four complete builds) with no change near those edges. A re-route of the leftover nets on the routed database started over the whole design.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - A flow stage is redone when the content of a file that its variables name changes, not when a script that such a file sources changes. `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`, which the partitions' built stages depend on.
 
