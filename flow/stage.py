@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -40,6 +41,37 @@ def digest_file(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
+
+
+SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)")
+ENV_NAME = re.compile(r"\$(?:::)?env\((\w+)\)")
+
+
+def sourced_files(path, lookup, work, seen):
+    # Scripts that a hashed script sources, and theirs in turn. A path under the stage's own work folder is
+    # written by the stage itself. Any other path that cannot be resolved or found stops the stage.
+    found = []
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        match = SOURCE_LINE.match(line)
+        if not match:
+            continue
+        word = match.group(1).strip("\"{}")
+        if "$" in ENV_NAME.sub("", word):
+            sys.exit(f"stage.py: cannot resolve '{word}' sourced in {path}")
+        target = ENV_NAME.sub(lambda name: lookup(name.group(1)), word)
+        target = os.path.abspath(target)
+        if target in seen:
+            continue
+        if target.startswith(work + os.sep):
+            continue
+        if not os.path.isfile(target):
+            sys.exit(f"stage.py: {target}, sourced in {path}, is missing")
+        seen.add(target)
+        found.append(target)
+        found += sourced_files(target, lookup, work, seen)
+    return found
 
 
 def stage_variables(flow_home, stage):
@@ -99,11 +131,26 @@ def main():
     names = stage_variables(flow_home, orfs_stage) + args.vars.split()
     values = variable_values(make, names)
     inputs = {"command": " ".join(make), "tools": tool_versions()}
+    extra = {}
+
+    def lookup(name):
+        if name in values:
+            return values[name]
+        if name not in extra:
+            extra[name] = variable_values(make, [name]).get(name, "")
+        if not extra[name]:
+            sys.exit(f"{args.level} {args.stage}: a sourced path names {name}, which has no value")
+        return extra[name]
+
+    work = os.path.abspath(args.work)
+    seen = set()
     for name in sorted(values):
         inputs["var " + name] = values[name]
         for word in values[name].split():
             if os.path.isfile(word):
                 inputs["file " + word] = digest_file(word)
+                for path in sourced_files(word, lookup, work, seen):
+                    inputs["source " + path] = digest_file(path)
     for name in upstream:
         path = os.path.join(results, name)
         if not os.path.isfile(path):

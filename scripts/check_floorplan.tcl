@@ -150,6 +150,27 @@ switch $level {
     set north_west [[$block findInst u_bank0] getBBox]
     result [expr {[[$block findInst u_fill] getOrient] eq "R0" && [near [um [$fill yMin]] 0]}] macros/u_fill \
       "[[$block findInst u_fill] getOrient] at [um [$fill xMin]], [um [$fill yMin]]"
+    # Partitions facing each other keep a gap that the deck and the router accept: none has edges designed
+    # for abutment, and their M6 shapes 0.03 um apart broke M6.S.2.
+    set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_fill}
+    foreach first $partitions {
+      foreach second [lrange $partitions [expr {[lsearch $partitions $first] + 1}] end] {
+        set a [[$block findInst $first] getBBox]
+        set b [[$block findInst $second] getBBox]
+        set x_gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+        set y_gap [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        if {$x_gap >= 0 && $y_gap < 0} {
+          set gap [um $x_gap]
+        } elseif {$y_gap >= 0 && $x_gap < 0} {
+          set gap [um $y_gap]
+        } elseif {$x_gap < 0 && $y_gap < 0} {
+          set gap -1
+        } else {
+          continue
+        }
+        result [expr {$gap >= 1.0}] gaps/$first/$second [format "%.3f um, at least 1.0" $gap]
+      }
+    }
     foreach {name gap} [list band [expr {[um [$north_west yMin]] - [um [$south_west yMax]]}] \
                              channel/west [expr {[um [$fill xMin]] - [um [$south_west xMax]]}] \
                              channel/east [expr {[um [$south_east xMin]] - [um [$fill xMax]]}]] {
@@ -213,7 +234,7 @@ proc side_of {block bterm} {
 # pattern, side, window along the edge (um), layers
 switch $level {
   uoc_bank {
-    set sides [list * east [expr {$height - 80.0}] $height {M6}]
+    set sides [list * east [expr {$height - 100.0}] $height {M6}]
   }
   uoc_fill {
     set sides [list * north 0 $width {M5}]

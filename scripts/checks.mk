@@ -13,7 +13,7 @@ check_layout = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)/layout/final.v \
 
 .PHONY: check-own check-xprop check-flat-timing
 
-check-own: check-xprop $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing \
+check-own: check-xprop $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing $(addprefix check-floorplan-,$(CHECK_LEVELS)) \
 	$(addprefix check-vt-,$(CHECK_LEVELS))
 
 check-xprop:

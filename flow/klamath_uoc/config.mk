@@ -34,6 +34,14 @@ export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 # Rows kept at the band's west end for the lookups' 178 port buffers and their repeaters. 4 um left 106 of
 # them unplaced (DPL-0036).
 export BAND_PORT_BUFFERS = 10.0
+# Repeater islands in the band's plain stretches, x from and to (um). The fill bus crossed 127 um of band and
+# the lookups 141 um without a repeater, and CUGR put pieces of them on M2 and M4 (350 to 380 ps of slew at
+# the far end). With one island in each stretch no wire runs more than 63 um along the band, which takes
+# under 20 ps of wire delay even on M2. The east island takes the fill bus (363 nets), the west one the
+# lookups (178), in 25 rows.
+export BAND_ISLANDS = 72.0 88.0 287.0 309.0
+# Rows keep 3 um from a partition's sides, as the grid's straps do (pdn.tcl).
+export MACRO_ROWS_HALO_X = 3
 export FASTROUTE_TCL = $(LEVEL_SCRIPTS)/fastroute.tcl
 # Synchronizer first stages stay plain flops, so that no chain passes through them.
 export SCAN_EXCLUDE = *.first$$_DFF_P_
@@ -61,18 +69,9 @@ export SCAN_FIRST_PORT = 20
 # the latency that each partition's view gives (POST_CTS_TCL). As macro sinks on views of placed partitions,
 # they were clocked 440 to 1,060 ps after the registers' mean.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-# Leaf clusters of at most 25 um: a leaf of u_return0's gated clock stood at the band's edge and reached its
-# 18 registers over 40 um of the south spine, 62.1 ps of clock slew at TT against 60 (this session's first
-# routed top, 9 pins over).
-export CTS_CLUSTER_DIAMETER = 25
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# u_fill's registers are clocked 30 ps after the others. The fill port's 625 ps budget reaches u_fill only
-# across the band's plain stretch and missed setup by up to 39.5 ps at sign-off, while u_fill's outputs had
-# 62 ps to spare (snoop_ready; the bank kills 65 ps) and its inputs 73.6 ps of hold at FF (run
-# 20261221-klamath_uoc-final).
-export PARTITION_CLOCK_SKEW = u_fill 30
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed

@@ -24,13 +24,22 @@ proc free_areas {block} {
   lassign $u_bank2 - - - south_y
   lassign $u_bank3 south_east_x
   lassign $u_fill - - - fill_y1
-  return [list \
+  set areas [list \
     [list $bank_x $north_y $north_east_x $height] \
     [list $bank_x $south_y $south_east_x $north_y] \
     [list $bank_x $fill_y1 $south_east_x $south_y] \
     [list $north_east_x1 $north_y $width [expr {$height - $keepout}]] \
     [list $north_east_x1 $south_y $width $north_y] \
     [list 0 $south_y $port_buffers $north_y]]
+  foreach {x0 x1} $::env(BAND_ISLANDS) {
+    lappend areas [list [ord::microns_to_dbu $x0] $south_y [ord::microns_to_dbu $x1] $north_y]
+  }
+  return $areas
+}
+
+# The west end's rows and the band's repeater islands hold buffers and inverters only.
+proc buffer_only_area {areas index} {
+  return [expr {$index >= [llength $areas] - [llength $::env(BAND_ISLANDS)] / 2 - 1}]
 }
 
 # Wires cross no partition below M7, so a wire between two free areas runs through the band: its length is
@@ -160,9 +169,9 @@ proc move_into_free_space {} {
     # lookup registers there, 140 um from the lookup logic, and the hold repair after the tree then filled
     # those rows with buffers until detailed placement failed (DPL-0036). Other cells go to the nearest of
     # the other free areas.
-    if {!$outside && [area_of $areas $x $y] == [llength $areas] - 1
+    if {!$outside && [buffer_only_area $areas [area_of $areas $x $y]]
         && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lassign [nearest_point [lrange $areas 0 end-1] $x $y] near_x near_y
+      lassign [nearest_point [lrange $areas 0 4] $x $y] near_x near_y
       $inst setLocation [expr {int($near_x - [$box getDX] / 2)}] [expr {int($near_y - [$box getDY] / 2)}]
       incr moved
       incr banned
@@ -204,28 +213,24 @@ proc move_into_free_space {} {
     incr moved
   }
   puts "free space: moved $moved cells, $rerouted of them buffers in a free area whose wires the band shortens,\
-        $banned of them logic out of the west end's port buffer rows"
+        $banned of them logic out of the buffer-only rows"
 }
 
 # DRIVERS OF THE BAND'S PLAIN STRETCHES
-# The band's plain stretches hold no cells, so a net that runs along one has no repeater for 130 to 140 um.
-# repair_design and repair_timing size its driver on the placement estimate, which left BUFx2 and BUFx3 port
-# buffers of the fill and lookup buses on those wires: at sign-off, fill_data[172]'s input165 (BUFx3) drove
-# 39 fF with 132 ps of slew, 29 repeaters after such wires saw 335 to 420 ps, and the fill bus missed setup
-# by 39.5 ps (run 20261221-klamath_uoc-final). A weaker buffer that drives such a net is made a BUFx12f at
-# the strip's end, where the fill bus misses setup, and a BUFx6f at the west end, whose 10 um of rows hold
-# the lookups' 178 port buffers and their repeaters (BUFx12f is 0.972 um wide, BUFx6f 0.54, BUFx2 0.27).
-# Either takes the wire's 25 to 40 fF with well under 100 ps of slew. Stronger buffers stay, and other
-# drivers are listed.
+# The band's plain stretches hold no cells, so a net that runs along one has no repeater for up to 63 um
+# between the islands. repair_design and repair_timing size its driver on the placement estimate, which left
+# BUFx2 and BUFx3 port buffers on such wires, and CUGR can put the wire on M2. A weaker buffer that drives
+# such a net is made a BUFx6f (0.54 um wide), which takes 63 um of M2 with well under 100 ps of slew. Before
+# the islands, BUFx12f drivers at the strip's end took the whole 130 um crossing, and drew the strip's worst
+# supply drop (2.49% on VDD, run 20261221-make-signoff). Stronger buffers stay, and other drivers are listed.
 proc size_band_drivers {} {
   set block [ord::get_db_block]
   set min_run [ord::microns_to_dbu 40.0]
-  set crossing [[[$block findInst u_bank3] getBBox] xMin]
-  set stretches [list \
-    [list [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)] [[[$block findInst u_bank2] getBBox] xMax]] \
-    [list $crossing [[[$block findInst u_bank1] getBBox] xMax]]]
-  set east [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set west [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set stretches {}
+  foreach stretch [plain_stretches $block] {
+    lappend stretches [lmap x $stretch {ord::microns_to_dbu $x}]
+  }
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   set sized 0
   set kept 0
   set others {}
@@ -266,9 +271,110 @@ proc size_band_drivers {} {
       incr kept
       continue
     }
-    lassign [$driver getLocation] x
-    $driver swapMaster [expr {$x > $crossing ? $east : $west}]
+    $driver swapMaster $strong
     incr sized
   }
   puts "band drivers: $sized buffers sized up, $kept were strong enough, [llength $others] other drivers: $others"
+}
+
+# Plain stretches of the band between the west end, the islands, the spines' crossing and the strip, in um
+proc plain_stretches {block} {
+  set edges [list $::env(BAND_PORT_BUFFERS)]
+  foreach x $::env(BAND_ISLANDS) {
+    lappend edges $x
+  }
+  lappend edges [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] xMax]] \
+    [ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] \
+    [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]
+  set edges [lsort -real $edges]
+  set stretches {}
+  foreach {x0 x1} $edges {
+    lappend stretches [list $x0 $x1]
+  }
+  return $stretches
+}
+
+# REPEATER ISLANDS
+# Every net that spans an island along the band gets a repeater in it, before the resizer's own repair. The
+# loads beyond the island, seen from the driver, move to the repeater's output. The repeaters stand in a grid
+# over the island's rows, in the order of the nets' driver heights, and detailed placement makes them legal.
+# The columns spread over the island's whole width: packed into its west third, the repeaters' pins took
+# every M2 and M3 track there, and global routing overflowed on M4 above them.
+proc buffer_band_crossings {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set south_y [[[$block findInst u_bank2] getBBox] yMax]
+  set north_y [[[$block findInst u_bank0] getBBox] yMin]
+  set row_height [ord::microns_to_dbu 0.27]
+  set margin [ord::microns_to_dbu 1.0]
+  set rows [expr {($north_y - $south_y - 2 * [ord::microns_to_dbu 2.0]) / $row_height}]
+  set index 0
+  foreach {island_x0 island_x1} $::env(BAND_ISLANDS) {
+    set x0 [ord::microns_to_dbu $island_x0]
+    set x1 [ord::microns_to_dbu $island_x1]
+    set crossings {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [term_location $iterm]
+        } else {
+          lappend loads [list $iterm {*}[term_location $iterm]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver [term_location $bterm]
+        } else {
+          lappend loads [list $bterm {*}[term_location $bterm]]
+        }
+      }
+      if {![llength $driver]} {
+        continue
+      }
+      lassign $driver driver_x driver_y
+      if {$driver_x > $x0 - $margin && $driver_x < $x1 + $margin} {
+        continue
+      }
+      set far {}
+      foreach load $loads {
+        lassign $load term load_x
+        if {($driver_x < $x0 && $load_x > $x1 + $margin) || ($driver_x > $x1 && $load_x < $x0 - $margin)} {
+          lappend far $term
+        }
+      }
+      if {[llength $far]} {
+        lappend crossings [list $driver_y $net $far]
+      }
+    }
+    set columns [expr {max(1, ([llength $crossings] + $rows - 1) / $rows)}]
+    set column [expr {max([ord::microns_to_dbu 0.648], ($x1 - $x0 - 2 * $margin) / $columns)}]
+    set placed 0
+    foreach crossing [lsort -real -index 0 $crossings] {
+      lassign $crossing - net far
+      set name band_repeater_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach term $far {
+        $term disconnect
+        $term connect $output
+      }
+      set x [expr {$x0 + $margin + ($placed / $rows) * $column}]
+      set y [expr {$south_y + [ord::microns_to_dbu 2.0] + ($placed % $rows) * $row_height}]
+      if {$x > $x1 - $margin} {
+        error "buffer_band_crossings: island $island_x0 to $island_x1 um is full after $placed repeaters"
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr placed
+      incr index
+    }
+    puts "band repeaters: $placed nets buffered in the island from $island_x0 to $island_x1 um"
+  }
 }

@@ -37,7 +37,10 @@ proc snap_up {value pitch offset} {
 }
 set north [expr {[snap_up [expr {$die_height - 0.064}] 0.064 0.032] - $bank_height}]
 set band [expr {$north - $bank_height}]
-set fill_x [snap_up $bank_width 0.048 0.0]
+# u_fill stands in the middle of the south spine, with a channel of 1.3 um or more on each side. Snapped east
+# from u_bank2's edge, it stood 0.03 um from it, and the two partitions' M6 shapes broke M6.S.2 there.
+set fill_x [snap_up [expr {$bank_width + ($die_width - 2 * $bank_width - [ord::dbu_to_microns \
+  [[[partition $block uoc_fill u_fill] getMaster] getWidth]]) / 2}] 0.048 0.0]
 
 set places [list \
   u_bank0 uoc_bank 0.0 $north MX \
@@ -84,15 +87,19 @@ foreach row [$block getRows] {
 }
 
 # BAND
-# The band holds only the port buffers of the lookups and their first repeaters at its west end, and the spine crossing and the strip's
-# foot stay open. Left open, the placer filled it with lookup logic and repeaters, whose pins took the M2 to M4
+# The band holds the port buffers of the lookups and their first repeaters at its west end, a repeater
+# island in each plain stretch (BAND_ISLANDS), and the spines' crossing and the strip's foot. Left open, the placer filled it with lookup logic and repeaters, whose pins took the M2 to M4
 # tracks that the lookup and fill buses need, and global routing overflowed there. Its rows are cut rather
 # than blocked, since the tap cells would stand on blocked rows.
 set port_buffer_width [ord::microns_to_dbu $::env(BAND_PORT_BUFFERS)]
 set band_y0 [ord::microns_to_dbu $bank_height]
 set band_y1 [ord::microns_to_dbu $north]
-set blocked [list [list $port_buffer_width [ord::microns_to_dbu $bank_width]] \
-  [list [ord::microns_to_dbu [expr {$die_width - $bank_width}]] [ord::microns_to_dbu [expr {$die_width - $keepout}]]]]
+set edges [lsort -real [list $::env(BAND_PORT_BUFFERS) $bank_width {*}$::env(BAND_ISLANDS) \
+  [expr {$die_width - $bank_width}] [expr {$die_width - $keepout}]]]
+set blocked {}
+foreach {x0 x1} $edges {
+  lappend blocked [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $x1]]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {

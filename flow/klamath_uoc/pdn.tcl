@@ -24,9 +24,10 @@ proc pair_start_before {x} {
   return [expr {1.728 + 10.8 * floor(($x - 1.216 - 1.728) / 10.8)}]
 }
 set ::band_pdn_obstructions {}
-foreach {x0 x1} [list $::env(BAND_PORT_BUFFERS) [ord::dbu_to_microns [$bank xMax]] \
-                      [ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] \
-                      [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]] {
+set edges [lsort -real [list $::env(BAND_PORT_BUFFERS) [ord::dbu_to_microns [$bank xMax]] {*}$::env(BAND_ISLANDS) \
+  [ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] \
+  [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]]]
+foreach {x0 x1} $edges {
   set x0 [expr {[pair_start_after $x0] + 1.216 + 0.3}]
   set x1 [expr {[pair_start_before $x1] - 0.3}]
   puts [format "pdn: band M6 obstructed from x %.3f to %.3f um" $x0 $x1]
@@ -59,11 +60,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offs
 # The band's rows reach that pair only through M5 straps, so their rails carry the current to the nearest M5
 # pair. With the pair already run past the islands' ends, the drop stayed at 3.23% on VDD halfway between the
 # strip's M5 pairs (x 374.5 um), where the fill port's buffers stand, and 2.66% on VSS at the crossing's east
-# end (x 238.7 um), 10 um from its last M5 pair (this session's first routed top). The two end islands get an
-# M5 pair halfway between the regular ones, and the crossing one at its east end, inside the halo of u_bank3.
+# end (x 238.7 um), 10 um from its last M5 pair (run 20261221-klamath_uoc-band). The band's ends and its
+# repeater islands get an M5 pair halfway between the regular ones, and the crossing one at its east end.
 # Elsewhere these straps stop at the partitions' halos.
 set band_m5 {}
-foreach {x0 x1} [list 0.0 $::env(BAND_PORT_BUFFERS) \
+foreach {x0 x1} [list 0.0 $::env(BAND_PORT_BUFFERS) {*}$::env(BAND_ISLANDS) \
                       [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]] \
                       [ord::dbu_to_microns [[$block getDieArea] xMax]]] {
   for {set x [expr {2.0 + 5.4}]} {$x + 0.312 < $x1} {set x [expr {$x + 10.8}]} {
@@ -86,6 +87,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# The halo stops the top's M5 and M6 straps 1 um short of a partition, clear of its signal pins on the edge.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {uoc_bank uoc_fill} -halo 1.0
+# The halo stops the top's M5 and M6 straps 3 um short of a partition's sides and 1 um short of its top and
+# bottom, clear of its signal pins. The banks' ports face the spines on M6, and a port on the track of a top
+# M6 strap that ended 1 um from it had no way out but a via: the router's leftovers sat there (run
+# 20261221-make-signoff).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {uoc_bank uoc_fill} -halo {3.0 1.0 3.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -16,6 +16,10 @@ foreach bterm [$block getBTerms] {
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# REPEATER ISLANDS
+source $::env(FREE_SPACE_TCL)
+buffer_band_crossings BUFx4f_ASAP7_75t_L
+
 # LONG WIRES
 # The partitions' views give their pins no slew limit, so repair_design leaves the top's long buses into
 # them with one buffer. They are buffered by length instead, ahead of the common setup repair. 160 um is
@@ -23,7 +27,6 @@ foreach bterm [$block getBTerms] {
 # fill bus took seven buffers and missed setup by 123 ps.
 estimate_parasitics -placement
 repair_design -max_wire_length 160 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-source $::env(FREE_SPACE_TCL)
 move_into_free_space
 size_band_drivers
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ if {[info commands ::fastroute_global_route] eq ""} {
 
 # PARTITION EDGES
 # A partition's view obstructs its core, so the spare row between its core and the die's edge looks free on
-# M1 to M6. The strips along the die's edges, 1.2 um deep, and the 0.03 um gap between u_bank2 and u_fill are
+# M1 to M6. The strips along the die's edges, 1.2 um deep, and the channels on both sides of u_fill are
 # obstructed, so that the detailed router stays out of them. CUGR's guides do not change with them, and the
 # return nets' guides across u_fill are drawn again before detailed routing.
 set block [ord::get_db_block]
@@ -35,7 +35,10 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
 }
 set fill [[$block findInst u_fill] getBBox]
 set south_west [[$block findInst u_bank2] getBBox]
+set south_east [[$block findInst u_bank3] getBBox]
 lappend edge_boxes [list [expr {[$south_west xMax] - $strip}] [$fill yMin] [expr {[$fill xMin] + $strip}] \
+  [expr {[$fill yMax] - $strip}]]
+lappend edge_boxes [list [expr {[$fill xMax] - $strip}] [$fill yMin] [expr {[$south_east xMin] + $strip}] \
   [expr {[$fill yMax] - $strip}]]
 foreach box $edge_boxes {
   foreach layer {M1 M2 M3 M4 M5 M6} {

@@ -42,8 +42,10 @@ proc free_tracks {side layer_name from to} {
   set high [ord::microns_to_dbu [expr {max($from, $to)}]]
   set tracks [expr {$vertical_edge ? [$grid getGridY] : [$grid getGridX]}]
 
-  # strap keep-out: half the pin width plus the wide-wire spacing
-  set keep [expr {[$layer getWidth] / 2 + 2 * [$layer getSpacing] + 8}]
+  # strap keep-out: half the pin width plus the wide-wire spacing, and PORT_STRAP_TRACKS more tracks
+  set pitch [expr {[llength $tracks] > 1 ? [lindex $tracks 1] - [lindex $tracks 0] : 0}]
+  set extra [expr {[info exists ::env(PORT_STRAP_TRACKS)] ? $::env(PORT_STRAP_TRACKS) : 0}]
+  set keep [expr {[$layer getWidth] / 2 + 2 * [$layer getSpacing] + 8 + $extra * $pitch}]
   set blocked {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {

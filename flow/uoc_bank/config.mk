@@ -20,6 +20,9 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export SUPPLY_PIN_LAYER = M6
 export PIN_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+# Ports keep one more free track beside each M6 strap, where the top's router shorted a port's wire to the
+# strap's end (net10724 at u_bank0, run 20261221-make-signoff).
+export PORT_STRAP_TRACKS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -32,9 +35,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs' clock comes from a copy of the root's buffer, which puts it 0 to 20 ps ahead of the registers'
 # mean arrival at SS. A copy of a leaf buffer arrived 50 ps after it at FF, and the SRAMs need 50 ps of hold.
 export SRAM_CLOCK_LEVELS = 2
-# Hold inside a partition reads a few ps better than in flat timing with the top. 15 ps sent hold repair
-# past its buffer limit (RSZ-0060) on the scan shift paths.
-export HOLD_SLACK_MARGIN = 6
+# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and 6 ps left +2.6 ps at
+# FF. 15 ps sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths.
+export HOLD_SLACK_MARGIN = 10
+# Setup passed sign-off by 2.0 ps with no margin.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl

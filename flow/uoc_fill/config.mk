@@ -32,9 +32,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs' clock comes from a copy of the root's buffer, which puts it 50 ps ahead of the registers' mean
 # arrival at SS. The SRAMs need 50 ps of hold, and their read path gains what the inputs give up.
 export SRAM_CLOCK_LEVELS = 2
-# Hold inside a partition reads a few ps better than in flat timing with the top. 15 ps sent hold repair
-# past its buffer limit (RSZ-0060) on the scan shift paths.
-export HOLD_SLACK_MARGIN = 6
+# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and 6 ps left +2.2 ps at
+# FF. 15 ps sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
