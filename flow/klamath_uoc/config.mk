@@ -68,7 +68,12 @@ export SCAN_FIRST_PORT = 20
 # The partitions' clock pins come off the tree builder's macro tree and get a trunk of their own, balanced to
 # the latency that each partition's view gives (POST_CTS_TCL). As macro sinks on views of placed partitions,
 # they were clocked 440 to 1,060 ps after the registers' mean.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(LEVEL_SCRIPTS)/pre_cts.tcl
+# The tree builder takes u_bank2, u_fill and u_bank3 for one obstruction over the whole south spine, and put
+# the leaf buffers of the return registers' gated clocks on the band's edge, up to 80 um from their registers
+# (102 ps of clock slew at TT on the placement estimate, against 60). Its buffers are placed freely, and those
+# that land on a partition are moved to a free area before legalizing (post_cts.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
