@@ -14,9 +14,11 @@ help:
 	@echo "make place      synthesis, floorplan and placement of every level"
 	@echo "make finish     every level to GDS and its views"
 	@echo "make signoff    every level to GDS, then signoff and the project's own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff"
 
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # The top is built on the views of the routed partitions, so they finish first.
