@@ -13,7 +13,8 @@ check_layout = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)/layout/final.v \
 
 .PHONY: check-own check-xprop check-flat-timing
 
-check-own: check-xprop $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing $(addprefix check-floorplan-,$(CHECK_LEVELS)) \
+check-own: check-xprop $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing check-clock-balance \
+	$(addprefix check-floorplan-,$(CHECK_LEVELS)) \
 	$(addprefix check-vt-,$(CHECK_LEVELS))
 
 check-xprop:
@@ -40,3 +41,19 @@ check-flat-timing-%:
 	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl >$(BUILD)/checks/flat/$*/sta.log 2>&1; \
 	  grep -E "^(flat timing|FLAT)" $(BUILD)/checks/flat/$*/sta.log; \
 	  grep -qx "FLAT PASS" $(BUILD)/checks/flat/$*/sta.log
+
+# CLOCK BALANCE
+# One sta session for each corner. It fails on a missing input or a report it cannot read back.
+CHECK_CLOCK_CORNERS := SS FF TT
+
+.PHONY: check-clock-balance
+
+check-clock-balance: $(addprefix check-clock-balance-,$(CHECK_CLOCK_CORNERS))
+
+check-clock-balance-%:
+	@mkdir -p $(BUILD)/checks/clocks/$*
+	@CLOCK_CORNER=$* CLOCK_SIGNOFF=$(CHECK_SIGNOFF) CLOCK_FLOW=$(CHECK_FLOW) CLOCK_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	  CLOCK_OUT=$(BUILD)/checks/clocks/$* sta -no_init -threads $(CHECK_THREADS) -exit scripts/clock_balance.tcl \
+	  >$(BUILD)/checks/clocks/$*/sta.log 2>&1; \
+	  grep -E "^(clock balance|CLOCK)" $(BUILD)/checks/clocks/$*/sta.log; \
+	  grep -q "^CLOCK func $* " $(BUILD)/checks/clocks/$*/sta.log

@@ -22,23 +22,19 @@ read_sdc $::env(FLOW_SDC_FILE)
 # the leaves bring every partition to the latest one, and delay buffers at the root of the top's own tree
 # bring the top's registers there too. With one buffer every 40 um and no delay at the top's root, the pins
 # arrived 375 to 500 ps after the port, 110 to 230 ps late against the top's registers.
+# The registers' mean clock latency that the partition's slow view gives in its first line
 proc view_latency {master pin_name} {
   foreach path $::env(ADDITIONAL_SLOW_LIBS) {
     if {[file tail $path] ne "${master}_slow.lib"} {
       continue
     }
-    set text [read [set handle [open $path]]]
+    set handle [open $path]
+    set first [gets $handle]
     close $handle
-    set text [string range $text [string first "pin(\"$pin_name\")" $text] end]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $type]
-      if {![regexp $pattern $text match value]} {
-        error "post_cts: no $type on $master/$pin_name in $path"
-      }
-      lappend values $value
+    if {![regexp {register clock latency: ([0-9.]+) ps} $first match value]} {
+      error "post_cts: no register clock latency in the first line of $path"
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    return $value
   }
   error "post_cts: no slow view of $master in ADDITIONAL_SLOW_LIBS"
 }

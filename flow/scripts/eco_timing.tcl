@@ -56,6 +56,56 @@ foreach corner $::env(CORNERS) {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
+# SLEW BY THRESHOLD VOLTAGE
+# The driver of a net with a pin over the slew limit goes from RVT to LVT, with the same outline and pins.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set flavors {_ASAP7_75t_R _ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+  set violators [slew_violators]
+  puts "eco: [llength $violators] pins over the slew limit"
+  set drivers {}
+  foreach name $violators {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set swapped_now 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    foreach {from to} $flavors {
+      if {[string match *$from $master]} {
+        set target [get_lib_cells -quiet */[string range $master 0 end-[string length $from]]$to]
+        if {[llength $target]} {
+          replace_cell $cell [lindex $target 0]
+          lappend swap_list [list $name [get_name [lindex $target 0]]]
+          incr swapped_now
+        }
+        break
+      }
+    }
+  }
+  if {!$swapped_now} {
+    break
+  }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit after the swaps"
+
 # APPLY TO THE ROUTED DATABASE
 set handle [open $swap_file w]
 foreach swap $swap_list {

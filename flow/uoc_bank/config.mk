@@ -26,6 +26,9 @@ export PORT_STRAP_TRACKS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Slew is repaired with a margin, since routed nets across the logic column came out slower than estimated:
+# 13 pins at up to 383 ps against 320 at SS, behind OR4x1 drivers of 75 um nets (head_data[211]).
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl

@@ -1,0 +1,273 @@
+# Run as: CLOCK_CORNER=SS sta -no_init -threads 4 -exit scripts/clock_balance.tcl
+# The layout is read as scripts/flat_timing.tcl reads it, one corner per session, in functional mode.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "clock balance: $message"
+  puts "CLOCK FAIL"
+  exit 1
+}
+
+set mode func
+set corner [setting CLOCK_CORNER SS]
+set signoff_source [setting CLOCK_SIGNOFF build/signoff]
+set flow_source [setting CLOCK_FLOW build/flow]
+set constraints [setting CLOCK_CONSTRAINTS flow/klamath_uoc/constraints]
+set out [setting CLOCK_OUT build/checks/clocks/$corner]
+set top klamath_uoc
+set blocks {u_bank0 uoc_bank u_bank1 uoc_bank u_bank2 uoc_bank u_bank3 uoc_bank u_fill uoc_fill}
+file mkdir $out
+
+# SOURCE FILES
+# Sign-off's own netlist and extraction come first, the flow's 6_final.v and 6_final.spef after.
+proc level_files {level corner} {
+  set signoff_netlist $::signoff_source/$level/layout/final.v
+  set signoff_spef $::signoff_source/$level/parasitics/$corner.spef
+  set flow_folder $::flow_source/$level/results/asap7/$level/base
+  if {[file exists $signoff_netlist]} {
+    return [list $signoff_netlist $signoff_spef]
+  }
+  return [list $flow_folder/6_final.v $flow_folder/6_final.spef]
+}
+
+foreach level {uoc_bank uoc_fill klamath_uoc} {
+  set files [level_files $level $corner]
+  if {![file exists [lindex $files 0]]} {
+    fail "no final netlist of $level ($signoff_source/$level/layout/final.v or $flow_source/$level/.../6_final.v)"
+  }
+  if {![file exists [lindex $files 1]]} {
+    fail "missing [lindex $files 1]"
+  }
+}
+set sdc $constraints/$top.$mode.sdc
+if {![file exists $sdc]} {
+  fail "missing $sdc"
+}
+
+# LIBRARIES
+if {$corner ni {SS FF TT}} {
+  fail "corner $corner is none of SS, FF and TT"
+}
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $libraries/asap7sc7p5t_[format $group $flavour $corner]
+  }
+}
+# The SRAMs have only a typical view, which serves every corner.
+read_liberty $libraries/fakeram7_64x256.lib
+read_liberty $libraries/fakeram7_256x32.lib
+
+# NETLISTS AND PARASITICS
+foreach level {klamath_uoc uoc_bank uoc_fill} {
+  if {[catch {read_verilog [lindex [level_files $level $corner] 0]} message]} {
+    fail "netlist of $level: $message"
+  }
+}
+if {[catch {link_design $top} message]} {
+  fail "link: $message"
+}
+foreach {instance cell} $blocks {
+  if {[get_cells -quiet $instance] eq ""} {
+    fail "no instance $instance in $top"
+  }
+  if {[get_property [get_cells $instance] ref_name] ne $cell} {
+    fail "$instance is not a $cell"
+  }
+}
+if {[catch {read_spef [lindex [level_files $top $corner] 1]} message]} {
+  fail "extraction of $top: $message"
+}
+foreach {instance cell} $blocks {
+  if {[catch {read_spef -path $instance [lindex [level_files $cell $corner] 1]} message]} {
+    fail "extraction of $instance: $message"
+  }
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $corner]
+if {[catch {read_sdc $sdc} message]} {
+  fail "sdc: $message"
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+
+# PARASITICS REPORT
+# A driver listed without parasitics fails the run, unless its net has no load.
+sta::redirect_file_begin $out/annotation.rpt
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+set handle [open $out/annotation.rpt]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unparsed annotation report $out/annotation.rpt"
+}
+set unannotated $partial
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found [0-9]+ partially} $line]} {
+    set in_list 0
+  }
+  set name [string trim $line]
+  if {!$in_list || $name eq ""} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+    incr unannotated
+  }
+}
+if {$unannotated} {
+  fail "$unannotated loaded drivers without parasitics, see $out/annotation.rpt"
+}
+
+# REGISTERS BY LEVEL
+# A register's arrival is midway between its early and late arrival of the rising edge, as the port budgets
+# take it. SRAMs and clock gates are left out.
+sta::worst_slack_cmd max
+proc level_of {name} {
+  if {[regexp {^(u_bank[0-3]|u_fill)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+set arrival {}
+set level_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} {
+    continue
+  }
+  set name [get_full_name $cell]
+  dict set arrival $name [expr {[sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
+  dict lappend level_pins [level_of $name] $name
+}
+
+proc spread {names} {
+  set values [lmap name $names {dict get $::arrival $name}]
+  if {![llength $values]} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+# PORT REGISTERS ACROSS THE BOUNDARIES
+# Launching registers are the start points behind a partition's pins and capturing registers the end points
+# beyond them, each kept only in its own level. The fill port has no launching register on the die, so it
+# launches from the top registers' mean, against which its budget counts.
+proc registers {pins side level} {
+  if {$side eq "launch"} {
+    set found [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set found [get_fanout -from $pins -endpoints_only -flat]
+  }
+  set names {}
+  foreach pin $found {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::arrival $name] && [level_of $name] eq $level} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+set boundaries {}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set requests [get_pins $bank/req_*]
+  lappend boundaries "lookup into $bank" [registers $requests launch top] [registers $requests capture $bank]
+  set results [get_pins $bank/res_*]
+  lappend boundaries "$bank to return" [registers $results launch $bank] [registers $results capture top]
+}
+set fills [get_pins u_fill/fill_* -filter "direction==input"]
+lappend boundaries "fill into u_fill" [dict get $level_pins top] [registers $fills capture u_fill]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set writes [get_pins -filter "direction==input" [list $bank/wr_* $bank/kill_* $bank/inv_* $bank/flush]]
+  lappend boundaries "u_fill to $bank" [registers $writes launch u_fill] [registers $writes capture $bank]
+}
+
+# REPORT
+set report $out/clock_balance.rpt
+set handle [open $report w]
+puts $handle "Clock arrival at register clock pins, $mode $corner (ps)"
+puts $handle [format "%-20s %9s %8s %8s %8s" level registers min mean max]
+foreach level {top u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+  if {![dict exists $level_pins $level]} {
+    fail "no registers on clk in $level"
+  }
+  puts $handle [format "%-20s %9d %8.1f %8.1f %8.1f" $level {*}[spread [dict get $level_pins $level]]]
+}
+puts $handle ""
+puts $handle "Skew at the port registers, capture mean less launch mean, and its range over register pairs (ps)"
+puts $handle [format "%-20s %8s %8s %8s %8s %8s %8s" boundary launch mean capture mean skew range]
+foreach {boundary launch capture} $boundaries {
+  if {![llength $launch] || ![llength $capture]} {
+    fail "no port registers found for $boundary"
+  }
+  lassign [spread $launch] launch_count launch_min launch_mean launch_max
+  lassign [spread $capture] capture_count capture_min capture_mean capture_max
+  puts $handle [format "%-20s %8d %8.1f %8d %8.1f %8.1f %8s" $boundary $launch_count $launch_mean $capture_count \
+    $capture_mean [expr {$capture_mean - $launch_mean}] \
+    [format "%.1f..%.1f" [expr {$capture_min - $launch_max}] [expr {$capture_max - $launch_min}]]]
+}
+close $handle
+
+# SUMMARY
+# The report is read back, so that a missing or garbled row fails rather than passes unseen.
+set handle [open $report]
+set text [read $handle]
+close $handle
+puts -nonewline $text
+set number {(-?[0-9]+\.[0-9])}
+set means {}
+foreach level {top u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+  if {![regexp -line "^$level +\[0-9\]+ +$number +$number +$number\$" $text -> minimum mean maximum]} {
+    fail "unparsed row of $level in $report"
+  }
+  lappend means $mean
+}
+set skews {}
+foreach {boundary launch capture} $boundaries {
+  if {![regexp -line "^$boundary +\[0-9\]+ +$number +\[0-9\]+ +$number +$number " $text -> from to skew]} {
+    fail "unparsed row of $boundary in $report"
+  }
+  lappend skews [list $skew $boundary]
+}
+set skews [lsort -real -index 0 $skews]
+puts [format "CLOCK %s %s register means %.1f to %.1f ps, boundary skew %s ps (%s) to %s ps (%s)" $mode $corner \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [lindex $skews 0 0] [lindex $skews 0 1] \
+  [lindex $skews end 0] [lindex $skews end 1]]
