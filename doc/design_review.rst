@@ -230,3 +230,69 @@ means that nothing covers the row yet.
        kill.
      - test=model (``model_write_in_kill_cycle``) and the pipeline model
        (GATE_WRITE).
+
+Floorplan and clock changes at closure
+--------------------------------------
+
+Each row gives the case on the routed top that a change to the floorplan or
+the clock structure fixes, and the run that covers it. Runs are records in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Case
+     - Change
+     - Covered by
+   * - C1
+     - The fill bus crossed 127 um of band and the lookups 141 um without a
+       repeater. CUGR put pieces of them on M2 and M4, and the far ends saw
+       350 to 380 ps of slew. Setup at SS after the tree was -395.5 ps.
+     - A repeater island of 25 rows in each plain stretch of the band
+       (``BAND_ISLANDS``), and a repeater there on every net that spans it.
+       The band stays 10.776 um wide.
+     - 20261221-klamath_uoc-islands (-92.8 ps after the tree, before repair)
+       and 20261221-closure.
+   * - C2
+     - ``u_fill`` stood 0.03 um from ``u_bank2``, and the two partitions' M6
+       shapes broke M6.S.2 there.
+     - ``u_fill`` is centred in the south spine, with channels of 1.42 and
+       1.33 um, obstructed on M1 to M6. The floorplan check fails on a gap
+       between partitions under 1.0 um (seen on the old layout).
+     - check_floorplan, 20261221-closure.
+   * - C3
+     - The router left 2 to 103 violations at the banks' spine edges, all M6
+       shorts and spacing between a port's wire and the bank's strap ends,
+       with the ports at 68% of the free tracks over 80 um.
+     - The banks' ports spread over 100 um of the spine edge (55% of the free
+       tracks), a free track beside each M6 strap, and the top's M5 and M6
+       straps kept 3 um from the partitions' sides.
+     - 20261221-klamath_uoc-islands (28 left with the old banks) and
+       20261221-closure.
+   * - C4
+     - The partitions' clock pins were balanced on the mean of the view's
+       shortest and longest clock tree paths. ``u_fill``'s shortest is its
+       SRAM branch, so its registers landed 48 to 53 ps after the top's.
+     - Each view carries its registers' mean clock latency, and the top
+       balances on it with no intended skew.
+     - 20261221-views-against-flat and 20261221-closure (clock balance
+       script).
+   * - C5
+     - One clock gate drove ``u_return0``'s 265 registers over 47 x 34 um of
+       the south spine, and the tree builder, which took the south spine for
+       one obstruction, put its leaf buffers on the band's edge: 71.6 ps of
+       clock slew at TT against 60.
+     - Each clock gate is split into one per 25 um group of its registers,
+       the enables are repaired, and the tree is built without obstruction
+       awareness.
+     - 20261221-klamath_uoc-islands (12.5 ps at TT after the tree) and
+       20261221-closure.
+   * - C6
+     - The partitions' views timed every input from an ideal edge and
+       without derates, and read the fill port 44 ps better than flat
+       timing.
+     - Views are written with input setup and hold as tables over clock and
+       input slew, with the partition's derates.
+     - 20261221-views-against-flat.

@@ -16,12 +16,12 @@ set band_y1 [[[$block findInst u_bank0] getBBox] yMin]
 # hung on their M2 rails alone: at the strip's west end (3.2 um from the pair's VDD strap) and the crossing's
 # east end (9.5 um) they dropped 3.37% and 2.60% (run 20261221-klamath_uoc-final). The pair now runs on past
 # every island's end to the next M7 strap in the plain stretch. Each M7 pair (VSS, then VDD) spans 1.216 um
-# from 1.728 um, every 10.8 um (the straps below).
+# from 4.288 um, every 10.8 um (the straps below).
 proc pair_start_after {x} {
-  return [expr {1.728 + 10.8 * ceil(($x - 1.728) / 10.8)}]
+  return [expr {4.288 + 10.8 * ceil(($x - 4.288) / 10.8)}]
 }
 proc pair_start_before {x} {
-  return [expr {1.728 + 10.8 * floor(($x - 1.216 - 1.728) / 10.8)}]
+  return [expr {4.288 + 10.8 * floor(($x - 1.216 - 4.288) / 10.8)}]
 }
 set ::band_pdn_obstructions {}
 set edges [lsort -real [list $::env(BAND_PORT_BUFFERS) [ord::dbu_to_microns [$bank xMax]] {*}$::env(BAND_ISLANDS) \
@@ -47,7 +47,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 15.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# The M7 pairs keep 4.5 um or more from the banks' port edges. One pair stood 2.0 um from the port edges of
+# u_bank0 and u_bank2, where the router left 45 of its 114 violations after the 5th iteration (M6 shorts
+# inside the banks' edges), against 7 at u_bank1 and u_bank3, whose nearest pairs stood 7.1 and 9.5 um away.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.56
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 # Two more M6 pairs feed the rows that had no M6 strap within 10 um: one above u_fill, where the south spine's
