@@ -21,15 +21,15 @@ uoc_fill,bench_latency_bank1,5
 uoc_fill,bench_latency_bank2,5
 uoc_fill,bench_latency_bank3,5
 uoc_fill,bench_uops_per_cycle,8
-uoc_fill,cell_area_um2,1594.32
+uoc_fill,cell_area_um2,1641.77
 uoc_fill,core_area_um2,3787.53
 uoc_fill,die_area_um2,3833.72
 uoc_fill,excepted_endpoints,0
 uoc_fill,exceptions,2
-uoc_fill,hold_slack_ns,0.002169
+uoc_fill,hold_slack_ns,0.006313
 uoc_fill,period_ns,1.25
-uoc_fill,power_mw,9.96209
-uoc_fill,setup_slack_ns,0.011223
+uoc_fill,power_mw,10.0757
+uoc_fill,setup_slack_ns,0.008392
 uoc_fill,synth_cells,8215
 uoc_fill,timed_endpoints,9770
-uoc_fill,wire_length_um,65683.6
+uoc_fill,wire_length_um,69822.7
