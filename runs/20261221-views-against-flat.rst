@@ -237,6 +237,87 @@ Two faults of the flat analysis itself showed up in this comparison.
 With both corrections flat timing reads -74.8 ps and +12.3 ps at SS, and
 +159.4 ps and +1.2 ps at FF.
 
+The flat timing fix
+-------------------
+
+Both corrections are now in ``scripts/flat_design.tcl``, the flat reading
+that ``scripts/flat_timing.tcl`` and ``scripts/clock_balance.tcl`` share.
+
+* Each partition's SPEF is copied into the check's output folder with every
+  coupling capacitor written as a ground capacitor on the node of the net
+  that lists it. The copy is read with ``read_spef -path`` and then deleted.
+  Both nets of a coupling list it (322,673 couplings in ``uoc_bank`` and
+  150,263 in ``uoc_fill``), so each side keeps its share. The copies are
+  byte for byte the ones used in the comparison above.
+* While the SDC is read, timing is disabled at the cells that each
+  partition's clock pin drives, so that ``at_mean_arrival`` finds the top's
+  registers only, as sign-off does on the views. Timing is enabled again
+  before anything is reported. The budget reference moves from 496.4 to
+  495.5 ps at SS and from 281.0 to 255.0 ps at FF.
+
+We ran both checks on the build of run 20261221-make-signoff, with the
+scripts of commit dd398d6 and then through ``make check-flat-timing`` and
+``make check-clock-balance`` with the change.
+
+.. code-block:: text
+
+   FLAT func  SS setup WNS    -74.8 TNS    -3203.9  hold WNS     12.3 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT func  FF setup WNS    159.4 TNS        0.0  hold WNS      1.2 TNS        0.0  (ps), 0 drivers unannotated
+
+.. list-table:: Flat timing before and after the fix, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func, SS
+     - -75.7
+     - -74.8
+     - +12.3
+     - +12.3
+   * - func, FF
+     - +129.4
+     - +159.4
+     - +2.2
+     - +1.2
+   * - shift, SS
+     - +540.9
+     - +540.9
+     - +23.6
+     - +23.6
+   * - shift, FF
+     - +893.3
+     - +893.3
+     - +2.2
+     - +2.2
+
+The func SS TNS went from -3,234.7 to -3,203.9 ps. With the grounded
+couplings alone, func SS read -75.7 ps with a TNS of -3,311.3 ps and func FF
+did not move, so the worst slacks moved with the budget reference only. The
+worst hold at FF is now ``lookup1_laddr[2]`` into ``u_lookup.laddr1[2]``, at
+sign-off's +1.2 ps. Before, it was ``u_fill``'s ``port_line_q[33]`` into
+``port_killed`` at +2.2 ps. Func SS still fails on the fill port.
+
+The clock balance reports are the same as before at SS, FF and TT, to the
+0.1 ps that they print. That check takes no port budget, and the couplings
+moved no clock arrival.
+
+With ``uoc_fill``'s SS extraction left out of a copy of the sign-off folders,
+each check stops before reading anything:
+
+.. code-block:: text
+
+   flat timing: missing .../signoff/uoc_fill/parasitics/SS.spef
+   FLAT FAIL
+   clock balance: missing .../signoff/uoc_fill/parasitics/SS.spef
+   CLOCK FAIL
+
+An empty file in its place fails flat timing at ``read_spef`` with a syntax
+error on the copy. The checks were not run on the flow's own ``6_final``
+files, which they read when sign-off's are missing.
+
 Left open
 ---------
 
@@ -258,6 +339,7 @@ Left open
   sign-off's estimate had them 1.6 ps before. The new views give 173.0 ps for
   ``uoc_fill`` and 240.0 ps for ``uoc_bank``, against 167.2 and 234.6 ps.
 * Not run: the flow with the new views (every partition's abstract stage and
-  the whole top are rebuilt by it), ``signoff``, and any ``make`` target.
+  the whole top are rebuilt by it), ``signoff``, and any ``make`` target
+  but the two flat checks above.
   Shift mode and the typical views were not compared, and no check holds the
   views to flat timing yet.

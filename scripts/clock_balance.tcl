@@ -1,5 +1,5 @@
 # Run as: CLOCK_CORNER=SS sta -no_init -threads 4 -exit scripts/clock_balance.tcl
-# The layout is read as scripts/flat_timing.tcl reads it, one corner per session, in functional mode.
+# The layout is read as for flat timing, one corner per session, in functional mode.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -19,127 +19,10 @@ set signoff_source [setting CLOCK_SIGNOFF build/signoff]
 set flow_source [setting CLOCK_FLOW build/flow]
 set constraints [setting CLOCK_CONSTRAINTS flow/klamath_uoc/constraints]
 set out [setting CLOCK_OUT build/checks/clocks/$corner]
-set top klamath_uoc
-set blocks {u_bank0 uoc_bank u_bank1 uoc_bank u_bank2 uoc_bank u_bank3 uoc_bank u_fill uoc_fill}
-file mkdir $out
-
-# SOURCE FILES
-# Sign-off's own netlist and extraction come first, the flow's 6_final.v and 6_final.spef after.
-proc level_files {level corner} {
-  set signoff_netlist $::signoff_source/$level/layout/final.v
-  set signoff_spef $::signoff_source/$level/parasitics/$corner.spef
-  set flow_folder $::flow_source/$level/results/asap7/$level/base
-  if {[file exists $signoff_netlist]} {
-    return [list $signoff_netlist $signoff_spef]
-  }
-  return [list $flow_folder/6_final.v $flow_folder/6_final.spef]
-}
-
-foreach level {uoc_bank uoc_fill klamath_uoc} {
-  set files [level_files $level $corner]
-  if {![file exists [lindex $files 0]]} {
-    fail "no final netlist of $level ($signoff_source/$level/layout/final.v or $flow_source/$level/.../6_final.v)"
-  }
-  if {![file exists [lindex $files 1]]} {
-    fail "missing [lindex $files 1]"
-  }
-}
-set sdc $constraints/$top.$mode.sdc
-if {![file exists $sdc]} {
-  fail "missing $sdc"
-}
-
-# LIBRARIES
-if {$corner ni {SS FF TT}} {
-  fail "corner $corner is none of SS, FF and TT"
-}
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $libraries/asap7sc7p5t_[format $group $flavour $corner]
-  }
-}
-# The SRAMs have only a typical view, which serves every corner.
-read_liberty $libraries/fakeram7_64x256.lib
-read_liberty $libraries/fakeram7_256x32.lib
-
-# NETLISTS AND PARASITICS
-foreach level {klamath_uoc uoc_bank uoc_fill} {
-  if {[catch {read_verilog [lindex [level_files $level $corner] 0]} message]} {
-    fail "netlist of $level: $message"
-  }
-}
-if {[catch {link_design $top} message]} {
-  fail "link: $message"
-}
-foreach {instance cell} $blocks {
-  if {[get_cells -quiet $instance] eq ""} {
-    fail "no instance $instance in $top"
-  }
-  if {[get_property [get_cells $instance] ref_name] ne $cell} {
-    fail "$instance is not a $cell"
-  }
-}
-if {[catch {read_spef [lindex [level_files $top $corner] 1]} message]} {
-  fail "extraction of $top: $message"
-}
-foreach {instance cell} $blocks {
-  if {[catch {read_spef -path $instance [lindex [level_files $cell $corner] 1]} message]} {
-    fail "extraction of $instance: $message"
-  }
-}
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-unset -nocomplain ::env(FLOW_SCAN_FREE)
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $corner]
-if {[catch {read_sdc $sdc} message]} {
-  fail "sdc: $message"
-}
-set_propagated_clock [all_clocks]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
-
-# PARASITICS REPORT
-# A driver listed without parasitics fails the run, unless its net has no load.
-sta::redirect_file_begin $out/annotation.rpt
-report_parasitic_annotation -report_unannotated
-sta::redirect_file_end
-set handle [open $out/annotation.rpt]
-set annotation [read $handle]
-close $handle
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]
-    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
-  fail "unparsed annotation report $out/annotation.rpt"
-}
-set unannotated $partial
-set in_list 0
-foreach line [split $annotation \n] {
-  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
-    set in_list 1
-    continue
-  }
-  if {[regexp {^Found [0-9]+ partially} $line]} {
-    set in_list 0
-  }
-  set name [string trim $line]
-  if {!$in_list || $name eq ""} {
-    continue
-  }
-  if {[string first / $name] < 0} {
-    set net [get_nets -quiet $name]
-  } else {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  }
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
-    incr unannotated
-  }
-}
-if {$unannotated} {
-  fail "$unannotated loaded drivers without parasitics, see $out/annotation.rpt"
+set corners {SS FF TT}
+source [file join [file dirname [info script]] flat_design.tcl]
+if {$unannotated + $partial} {
+  fail "[expr {$unannotated + $partial}] loaded drivers without parasitics, see $out/annotation.rpt"
 }
 
 # REGISTERS BY LEVEL

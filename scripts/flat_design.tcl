@@ -1,0 +1,220 @@
+set top klamath_uoc
+set blocks {u_bank0 uoc_bank u_bank1 uoc_bank u_bank2 uoc_bank u_bank3 uoc_bank u_fill uoc_fill}
+file mkdir $out
+
+# SOURCE FILES
+# Sign-off's own netlist and extraction come first, the flow's 6_final.v and 6_final.spef after.
+proc level_files {level corner} {
+  set signoff_netlist $::signoff_source/$level/layout/final.v
+  set signoff_spef $::signoff_source/$level/parasitics/$corner.spef
+  set flow_folder $::flow_source/$level/results/asap7/$level/base
+  if {[file exists $signoff_netlist]} {
+    return [list $signoff_netlist $signoff_spef]
+  }
+  return [list $flow_folder/6_final.v $flow_folder/6_final.spef]
+}
+
+foreach level {uoc_bank uoc_fill klamath_uoc} {
+  set files [level_files $level $corner]
+  if {![file exists [lindex $files 0]]} {
+    fail "no final netlist of $level ($signoff_source/$level/layout/final.v or $flow_source/$level/.../6_final.v)"
+  }
+  if {![file exists [lindex $files 1]]} {
+    fail "missing [lindex $files 1]"
+  }
+}
+set sdc $constraints/$top.$mode.sdc
+if {![file exists $sdc]} {
+  fail "missing $sdc"
+}
+
+# LIBRARIES
+if {$corner ni $corners} {
+  fail "corner $corner is none of [join $corners {, }]"
+}
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $libraries/asap7sc7p5t_[format $group $flavour $corner]
+  }
+}
+# The SRAMs have only a typical view, which serves every corner.
+read_liberty $libraries/fakeram7_64x256.lib
+read_liberty $libraries/fakeram7_256x32.lib
+
+# NETLISTS
+# The partitions are read after the top, so that their netlists replace any empty module the top may carry.
+foreach level {klamath_uoc uoc_bank uoc_fill} {
+  if {[catch {read_verilog [lindex [level_files $level $corner] 0]} message]} {
+    fail "netlist of $level: $message"
+  }
+}
+if {[catch {link_design $top} message]} {
+  fail "link: $message"
+}
+foreach {instance cell} $blocks {
+  if {[get_cells -quiet $instance] eq ""} {
+    fail "no instance $instance in $top"
+  }
+  if {[get_property [get_cells $instance] ref_name] ne $cell} {
+    fail "$instance is not a $cell"
+  }
+}
+
+# PARASITICS
+# read_spef -path drops every coupling capacitor whose other node is a port of the partition, and
+# u_bank0/res_data[164] kept 3.2 of its 11.2 fF. Each partition's extraction is therefore read from a copy in
+# which a net's couplings are ground capacitors on its own nodes, as read_spef grounds them anyway. Both nets
+# of a coupling list it, so each side keeps its share.
+proc ground_couplings {source target} {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  set own {}
+  set prefix ""
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set words [split [string trimright $line] " "]
+      switch -- [lindex $words 0] {
+        *D_NET {
+          set own [dict create [lindex $words 1] 1]
+          set prefix [lindex $words 1]:
+          set section ""
+        }
+        *CONN -
+        *CAP -
+        *RES -
+        *END {
+          set section [lindex $words 0]
+        }
+        *P -
+        *I {
+          if {$section eq "*CONN"} {
+            dict set own [lindex $words 1] 1
+          }
+        }
+      }
+    } elseif {$section eq "*CAP"} {
+      set words [split [string trimright $line] " "]
+      if {[llength $words] == 4} {
+        lassign $words id first second value
+        if {[dict exists $own $first] || [string first $prefix $first] == 0} {
+          set line "$id $first $value"
+        } elseif {[dict exists $own $second] || [string first $prefix $second] == 0} {
+          set line "$id $second $value"
+        }
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+if {[catch {read_spef [lindex [level_files $top $corner] 1]} message]} {
+  fail "extraction of $top: $message"
+}
+foreach cell {uoc_bank uoc_fill} {
+  set grounded($cell) $out/$cell.grounded.spef
+  if {[catch {ground_couplings [lindex [level_files $cell $corner] 1] $grounded($cell)} message]} {
+    fail "extraction of $cell: $message"
+  }
+}
+foreach {instance cell} $blocks {
+  if {[catch {read_spef -path $instance $grounded($cell)} message]} {
+    fail "extraction of $instance, copied from [lindex [level_files $cell $corner] 1]: $message"
+  }
+}
+foreach cell {uoc_bank uoc_fill} {
+  file delete $grounded($cell)
+}
+
+# PARASITICS REPORT
+# A driver whose net reaches no load, such as an unread input port, an SRAM's unused read bit or a clock
+# tree's dummy load, has nothing to annotate. Every other listed driver counts.
+sta::redirect_file_begin $out/annotation.rpt
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+set handle [open $out/annotation.rpt]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unparsed annotation report $out/annotation.rpt"
+}
+set unannotated 0
+set loadless 0
+set names {}
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+    set in_list 1
+  } elseif {[regexp {^Found [0-9]+ partially} $line]} {
+    set in_list 0
+  } elseif {$in_list && [string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+if {[llength $names] != $listed} {
+  fail "annotation report lists [llength $names] drivers, its count says $listed"
+}
+foreach name $names {
+  # A port's net carries its name in the linked netlist; get_nets takes no port in -of_objects.
+  if {[string first / $name] < 0} {
+    if {![llength [get_ports -quiet $name]]} {
+      fail "annotation report names $name, which is no port"
+    }
+    set net [get_nets -quiet $name]
+  } else {
+    if {![llength [get_pins -quiet $name]]} {
+      fail "annotation report names $name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  set loads 0
+  if {[llength $net]} {
+    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  }
+  if {$loads} {
+    incr unannotated
+  } else {
+    incr loadless
+  }
+}
+
+# CONSTRAINTS
+# The SDC reads these: a built tree, no free scan enable, and the mode and corner as sign-off names them.
+set ::clock_tree_built 1
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $corner]
+
+# The port budgets count from the mean clock arrival of every register that the SDC finds clocked. Sign-off
+# sees the partitions as views and counts the top's own registers only, which at FF is 26 ps earlier. The
+# clock is therefore stopped at each partition's clock pin while the SDC is read, and let through after.
+set partition_clock_pins {}
+foreach {instance cell} $blocks {
+  set net [get_nets -quiet $instance/clk]
+  if {$net eq ""} {
+    fail "no clock net clk in $instance"
+  }
+  set pins [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {![llength $pins]} {
+    fail "no cell on the clock net of $instance"
+  }
+  lappend partition_clock_pins {*}$pins
+}
+set_disable_timing $partition_clock_pins
+if {[catch {read_sdc $sdc} message]} {
+  fail "sdc: $message"
+}
+unset_disable_timing $partition_clock_pins
+set_propagated_clock [all_clocks]
+
+# The top's SDC sees the partitions as views and derates no SRAM. Their typical-only model takes 10% here,
+# as in the partitions' own SDCs.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
