@@ -3,6 +3,87 @@
 # the routed database (5_route.odb).
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 
+# PARTITION CLOCK BALANCE
+# A partition's registers stand at its clock pin's arrival plus its view's mean register latency (the view's
+# first line). Where that is more than 10 ps from the top registers' mean at SS on the extracted top, the
+# partition's clock leaf and delay buffers change flavor one at a time, RVT to LVT where it is late and LVT to
+# RVT where it is early, while the gap shrinks and no new setup or hold miss appears. This comes before the
+# hold swaps, which then see the final clocks. Same outline and pins, so the routing stays as it is.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc partition_offsets {} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  set partitions {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match uoc_* $master]} {
+      set handle [open [lindex [lsearch -inline -all $::env(ADDITIONAL_SLOW_LIBS) */${master}_slow.lib] 0]]
+      set first [gets $handle]
+      close $handle
+      if {![regexp {register clock latency: ([0-9.]+) ps} $first match latency]} {
+        error "eco: no register clock latency in the slow view of $master"
+      }
+      dict set partitions [get_full_name $cell] [expr {[clock_arrival $pin] + $latency}]
+    } elseif {![string match fakeram* $master]} {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  return [dict map {name arrival} $partitions {expr {$arrival - $mean}}]
+}
+
+set clock_swaps {}
+dict for {name offset} [partition_offsets] {
+  puts [format "eco: %s registers %+.1f ps from the top registers' mean at SS" $name $offset]
+  if {abs($offset) <= 10.0} {
+    continue
+  }
+  set from [expr {$offset > 0 ? "_R" : "_L"}]
+  set to [expr {$offset > 0 ? "_L" : "_R"}]
+  foreach buffer [get_cells -quiet [list ${name}_clock_leaf ${name}_clock_delay_*]] {
+    set master [get_property $buffer ref_name]
+    if {![string match *_ASAP7_75t$from $master]} {
+      continue
+    }
+    set target [get_lib_cells -quiet */[string range $master 0 end-[string length $from]]$to]
+    if {![llength $target]} {
+      continue
+    }
+    set setup [sta::worst_slack -corner slow -max]
+    set hold [sta::worst_slack -corner fast -min]
+    replace_cell $buffer [lindex $target 0]
+    set now [dict get [partition_offsets] $name]
+    if {abs($now) >= abs($offset) || [sta::worst_slack -corner slow -max] < min(0, $setup)
+        || [sta::worst_slack -corner fast -min] < min(0, $hold)} {
+      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend clock_swaps [list [get_full_name $buffer] [get_name [lindex $target 0]]]
+    set offset $now
+    puts [format "eco: %s to %s, %s registers now %+.1f ps" [get_full_name $buffer] [get_name [lindex $target 0]] \
+      $name $offset]
+  }
+}
+if {[llength $clock_swaps]} {
+  set handle [open $swap_file a]
+  foreach swap $clock_swaps {
+    puts $handle "swap_master $swap"
+  }
+  close $handle
+  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 \
+    $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+}
+
 # HOLD BY THRESHOLD VOLTAGE
 # Hold at the lookup ports read +29.8 ps at FF after the tree and +0.9 ps on the routed top (run
 # 20261221-klamath_uoc-ports), where sign-off read 2 to 3 ps less than the flow before. Cells other than
