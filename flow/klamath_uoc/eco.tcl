@@ -3,6 +3,20 @@
 # the routed database (5_route.odb).
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 
+# Swaps are added to the list that eco_apply.tcl applies to the routed database as the router wrote it.
+proc apply_swaps {swap_file swaps} {
+  if {![llength $swaps]} {
+    return
+  }
+  set handle [open $swap_file a]
+  foreach swap $swaps {
+    puts $handle "swap_master $swap"
+  }
+  close $handle
+  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 \
+    $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+}
+
 # PARTITION CLOCK BALANCE
 # A partition's registers stand at its clock pin's arrival plus its view's mean register latency (the view's
 # first line). Where that is more than 10 ps from the top registers' mean at SS on the extracted top, the
@@ -74,15 +88,7 @@ dict for {name offset} [partition_offsets] {
       $name $offset]
   }
 }
-if {[llength $clock_swaps]} {
-  set handle [open $swap_file a]
-  foreach swap $clock_swaps {
-    puts $handle "swap_master $swap"
-  }
-  close $handle
-  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 \
-    $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
-}
+apply_swaps $swap_file $clock_swaps
 
 # HOLD BY THRESHOLD VOLTAGE
 # Hold at the lookup ports read +29.8 ps at FF after the tree and +0.9 ps on the routed top (run
@@ -136,13 +142,5 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
-if {[llength $hold_swaps]} {
-  set handle [open $swap_file a]
-  foreach swap $hold_swaps {
-    puts $handle "swap_master $swap"
-  }
-  close $handle
-  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit -threads 1 \
-    $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
-}
+apply_swaps $swap_file $hold_swaps
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
