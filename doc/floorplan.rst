@@ -74,14 +74,18 @@ Bank
   data ways fill the two rows below (``u_data0`` and ``u_data1``, then
   ``u_data2`` and ``u_data3``).
 * The 9.7 um above the columns holds 36 rows of cells across the full width.
-* All 784 signal ports lie on the east edge over the 80 um nearest the band,
-  on M6, and cross the east SRAM column on M6. From the band down: lookup,
+* All 784 signal ports lie on the east edge over the 100 um nearest the band,
+  on M6, and cross the east SRAM column on M6. The window ends 5.8 um above
+  ``u_fill``'s top edge at the top. From the band down: lookup,
   result, kill, flush, invalidate and walk, reset and scan, and the write
   port, which the fill partition drives from the far end of the spine. The
   clock takes the last micron of the window alone, because the tree's
   double-spacing rule on its root net is broken by a port on the next track.
-* The M6 supply straps stand 10.8 um apart (twice the M5 pitch), so the ports
-  keep 1,157 of the window's 1,250 M6 tracks and use 68% of them.
+* The M6 supply straps stand 10.8 um apart (twice the M5 pitch). The ports
+  keep one free track more beside each strap than the spacing rule needs,
+  and use 783 of the window's 1,410 free tracks (55%). Over 80 um they had
+  used 68%, and ports on the track next to a strap had their wires shorted to
+  the strap's end by the top's router.
 
 Fill partition
 --------------
@@ -119,7 +123,7 @@ Top
      - MY
      - west edge, next to the band
    * - ``u_fill``
-     - 150.960, 0
+     - 152.352, 0
      - R0
      - north edge
 
@@ -128,26 +132,44 @@ Top
   only long plain channel, within the specification's 12 um.
 * A partition's die has one spare row height above and below its core, so
   that the edge rails get their vias.
+* ``u_fill`` stands in the middle of the south spine, with channels of
+  1.422 um to ``u_bank2`` and 1.332 um to ``u_bank3``, obstructed on M1 to M6.
+  No partitions abut, and the floorplan check fails on a gap under 1.0 um.
+  Snapped east from ``u_bank2``'s edge, ``u_fill`` had stood 0.03 um from it,
+  and the two partitions' M6 shapes broke M6.S.2 there.
 * The band's rows are cut away except for 10 um at its west end, which holds
-  the lookups' port buffers and their first repeaters, the crossing of the
-  spines and its east end under the strip. Repeaters and port buffers that
-  land over a partition or in the band are moved into the free areas before
-  each legalization, a repeater to the free point that is nearest to both its
-  driver and its loads.
+  the lookups' port buffers and their first repeaters, a repeater island in
+  each plain stretch (x 72 to 88 um for the lookups and 287 to 309 um for the
+  fill bus), the crossing of the spines and its east end under the strip.
+  Every net that spans an island gets a repeater there before the resizer's
+  own repair, so that no wire runs more than 63 um along the band, which
+  takes under 20 ps of wire delay even on M2. Without the islands the fill
+  bus crossed 127 um of band and the lookups 141 um, and setup at SS after
+  the tree was -395.5 ps (-92.8 ps with them, run
+  20261221-klamath_uoc-islands).
+* Repeaters and port buffers that land over a partition or in the band are
+  moved into the free areas before each legalization, a repeater to the free
+  point that is nearest to both its driver and its loads. Rows keep 3 um from
+  a partition's sides.
 * The partitions' clock pins hang on a tree of their own, a root buffer at
   the clock port, a hub where the spines cross the band and a leaf at each
   pin. Delay buffers in front of the leaves and at the root of the top's own
-  tree put every level's registers at the same mean arrival at SS, within
-  35 ps, except ``u_fill``, whose registers are aimed 30 ps later: the fill
-  port reaches it only across the band's plain stretch, and its outputs have
-  the setup to spare.
-* The west end's rows hold buffers and inverters only: logic that global
-  placement puts there goes to the nearest other free area.
-* A buffer that drives a net along one of the band's plain stretches, where
-  no repeater can stand, is at least a BUFx12f at the strip's end and a
-  BUFx6f at the west end, whose 10 um of rows are full of the lookups' port
-  buffers. On the placement estimate the resizer had left BUFx2 and BUFx3
-  there, which reached 335 to 420 ps of slew at the far end once routed.
+  tree put every level's registers at the same mean arrival at SS, with no
+  intended skew. A partition's registers are taken at its pin's arrival plus
+  the mean register latency that its view carries in its first line. The ECO
+  stage measures each partition against the top's registers on the extracted
+  top and swaps the flavor of its leaf and delay buffers where it is more
+  than 10 ps off.
+* Each clock gate of the top is split into one per 25 um group of its
+  registers, and the tree is built without obstruction awareness. The tree
+  builder took the south spine for one obstruction and put the leaf buffers
+  of ``u_return0``'s gate on the band's edge, up to 80 um from their
+  registers (71.6 ps of clock slew at TT against 60).
+* The west end's rows and the islands hold buffers and inverters only: logic
+  that global placement puts there goes to the nearest other free area.
+* A buffer that drives a net along one of the band's plain stretches is at
+  least a BUFx6f, which takes the 63 um between islands on M2 with well under
+  100 ps of slew.
 * The keep-out covers the 24 x 24 um at the northeast corner, with a placement
   blockage and routing obstructions on M1 to M7.
 * The north spine is 64.3 um wide and the south spine 88.3 um. The strip east
@@ -185,7 +207,12 @@ Power
   bars are tied to the M5 straps above them.
 * Top: M1/M2 rails, M5 straps every 10.8 um and M6 straps every 21.6 um in
   its own rows, tied up to M7 straps every 10.8 um, which run north to south
-  over the whole die and land on the partitions' M6 pins. An M8/M9 mesh every
+  over the whole die and land on the partitions' M6 pins. The M7 pairs start
+  at x 4.288 um, so that each stands 4.5 um or more from the banks' port
+  edges: one pair 2.0 um from the port edges of ``u_bank0`` and ``u_bank2``
+  had most of the router's leftovers beside it. The top's M5 and M6 straps
+  stop 3 um short of a partition's sides and 1 um short of its top and
+  bottom. An M8/M9 mesh every
   21.6 um carries the supply, with its pins on M9.
 * The regular M6 straps keep out of the band, whose M6 tracks carry the
   lookup and fill buses. One more M6 pair runs through the band's rows only
@@ -197,10 +224,9 @@ Power
 * The band's pair runs past each island's end into the plain stretch as far
   as the next M7 strap, since the grid builder trims a strap back to the last
   strap that it connects to.
-* The band's rows reach that pair only through M5 straps. The end islands get
-  an M5 pair halfway between the regular ones (x 7.4, 374.6 and 385.4 um),
-  and the crossing one at its east end, inside ``u_bank3``'s halo
-  (x 237.92 um). With the regular M5 pitch alone, the rows halfway between
+* The band's rows reach that pair only through M5 straps. The end islands and
+  the repeater islands get an M5 pair halfway between the regular ones, and
+  the crossing one at its east end (x 237.92 um). With the regular M5 pitch alone, the rows halfway between
   the strip's pairs, among the fill port's buffers, dropped 3.23% and those
   10 um past the crossing's last pair 2.66%.
 * The micro-op ports on the south edge keep 0.2 um clear of the M7 straps
