@@ -77,6 +77,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# u_fill's registers are clocked 40 ps after the others. With the partition views timed as the top sees them,
+# u_fill's inputs from the north and east ports missed setup by up to 82.4 ps after the tree's repair
+# (evict_valid, fill_valid, fill_data), while its outputs had 41.7 ps or more (kill_paddr into u_bank1).
+export PARTITION_CLOCK_SKEW = u_fill 40
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed
