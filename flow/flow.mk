@@ -52,9 +52,11 @@ grt-%: cts-%
 route-%: grt-%
 	$(call flow_stage,$*,route)
 
-# The top's ECO adds hold swaps to the common one.
+# The top's and the bank's ECO add hold swaps to the common one.
 ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
 FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN
+ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/uoc_bank/eco.tcl
+FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN
 
 eco-%: route-%
 	$(call flow_stage,$*,eco) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco

@@ -48,3 +48,8 @@ export SETUP_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ECO
+# Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
+# -3.9 ps after the tree's 10 ps margin.
+export HOLD_ECO_MARGIN = 8

@@ -1,0 +1,54 @@
+# HOLD BY THRESHOLD VOLTAGE
+# Hold at the top's lookup ports read +29.8 ps at FF after the tree and +0.9 ps on the routed top (run
+# 20261221-klamath_uoc-ports), and the bank's -3.9 ps after a 10 ps margin at the tree. Cells other than
+# registers and clock buffers on hold paths with less than HOLD_ECO_MARGIN at FF go from LVT to RVT, one at a
+# time, and a swap stays only if setup through the cell keeps that margin at SS. Same outline and pins, so
+# the routing stays as it is.
+set margin [expr {$::env(HOLD_ECO_MARGIN) * 1e-12}]
+set hold_swaps {}
+for {set round 0} {$round < 3} {incr round} {
+  # The candidates are named first: a path found before a swap and a timing search is read no more, since
+  # reading it afterwards crashed OpenSTA (signal 11 in PathExpanded, this session's fourth build).
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 5 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
+          || [regexp {^(clk|delaybuf)|clock} [get_full_name $cell]]} {
+        continue
+      }
+      if {![llength [get_lib_cells -quiet */[string range $master 0 end-1]R]]} {
+        continue
+      }
+      lappend candidates [get_full_name $cell]
+    }
+  }
+  set swapped_now 0
+  foreach name [lsort -unique $candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-1]R] 0]
+    set worst [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins -of_objects $cell]] 0]
+    if {[llength $worst] && [get_property $worst slack] < $margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend hold_swaps [list $name [string range $master 0 end-1]R]
+    incr swapped_now
+  }
+  if {!$swapped_now} {
+    break
+  }
+}
+foreach corner $::env(CORNERS) {
+  puts [format "eco: after %d hold swaps, %s setup %.1f ps (tns %.1f), hold %.1f ps" [llength $hold_swaps] $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+apply_swaps $swap_file $hold_swaps
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
