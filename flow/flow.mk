@@ -56,7 +56,7 @@ route-%: grt-%
 ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
 FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN
 ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/uoc_bank/eco.tcl
-FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN
+FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
 
 eco-%: route-%
 	$(call flow_stage,$*,eco) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco

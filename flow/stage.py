@@ -44,20 +44,27 @@ def digest_file(path):
 
 
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)")
+# A script of the repository's that a hashed script runs in a session of its own (exec openroad ... SCRIPT)
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT_PATH = re.compile(r"(\$(?:::)?env\(\w+\)/[\w./-]+\.tcl)")
 ENV_NAME = re.compile(r"\$(?:::)?env\((\w+)\)")
 
 
 def sourced_files(path, lookup, work, seen):
-    # Scripts that a hashed script sources, and theirs in turn. A path under the stage's own work folder is
+    # Scripts that a hashed script sources or runs, and theirs in turn. A path under the stage's own work folder is
     # written by the stage itself. Any other path that cannot be resolved or found stops the stage.
     found = []
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
+    own = os.path.abspath(path).startswith(REPOSITORY + os.sep)
+    words = []
     for line in lines:
         match = SOURCE_LINE.match(line)
-        if not match:
-            continue
-        word = match.group(1).strip("\"{}")
+        if match:
+            words.append(match.group(1).strip("\"{}"))
+        elif own and not line.lstrip().startswith("#"):
+            words += SCRIPT_PATH.findall(line)
+    for word in words:
         if "$" in ENV_NAME.sub("", word):
             sys.exit(f"stage.py: cannot resolve '{word}' sourced in {path}")
         target = ENV_NAME.sub(lambda name: lookup(name.group(1)), word)

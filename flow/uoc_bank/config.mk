@@ -53,3 +53,5 @@ export MAX_ROUTING_LAYER = M6
 # Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
 # -3.9 ps after the tree's 10 ps margin.
 export HOLD_ECO_MARGIN = 8
+# Its last hold misses were port buffers straight into registers, with no cell to swap: those get a buffer.
+export HOLD_ECO_BUFFERS = 1

@@ -1,0 +1,52 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(OBJECTS_DIR)/5_4_eco_hold_pins.tcl
+
+# HOLD BUFFERS
+# A hold miss with no cell to swap, a port buffer straight into a register, gets a buffer in front of the
+# register's data pin. The touched nets are routed again on the routed database.
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+set touched {}
+set index 0
+foreach name $hold_pins {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set net [get_nets -of_objects $pin]
+  set iterm [$block findITerm $name]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] -net $net -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+  lappend touched [get_full_name $net] eco_hold_${index}_net
+  incr index
+}
+# Only the new buffers move in legalization, so that no other wire goes stale.
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+puts "eco_hold_buffers: $index buffers inserted and routed"
+write_db $::env(RESULTS_DIR)/5_route.odb
