@@ -19,12 +19,11 @@ set index 0
 foreach name $hold_pins {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   set net [get_nets -of_objects $pin]
-  set iterm [$block findITerm $name]
-  lassign [$iterm getAvgXY] found x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] -net $net -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
-  lappend touched [get_full_name $net] eco_hold_${index}_net
+  lappend touched [sta::sta_to_db_net $net] [$block findNet eco_hold_${index}_net]
   incr index
 }
 # Only the new buffers move in legalization, so that no other wire goes stale.
@@ -36,15 +35,14 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+foreach net $touched {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
