@@ -272,3 +272,57 @@ produce the figure.
      - not read
      - 2 router violations, 4 DRC markers
      - 2,044.8 um2 of cells, 79.6% with the partitions
+   * - 20261221-klamath_uoc-islands
+     - ``klamath_uoc``, trial 2, repeater islands, old views
+     - detailed routing
+     - -9.2 (global route)
+     - -138.6
+     - +20.8 (FF, after the tree)
+     - 9,225 (CUGR)
+     - 28 router violations
+     - not read
+   * - 20261221-klamath_uoc-islands
+     - ``klamath_uoc``, trial 3, split clock gates
+     - global routing
+     - 0.0 (global route)
+     - 0
+     - +26.5 (FF, after the tree)
+     - 9,162 (CUGR)
+     - not run
+     - not read
+   * - 20261221-closure
+     - ``uoc_fill``, 10 ps hold margin
+     - GDS, views and sign-off (SIGNOFF PASS, recorded)
+     - +8.4
+     - 0
+     - +6.3 (FF)
+     - not read
+     - 0
+     - 1,641.8 um2
+   * - 20261221-closure
+     - ``uoc_bank``, 100 um port window, first build
+     - GDS and sign-off (SIGNOFF FAIL, slew)
+     - +2.0
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+   * - 20261221-closure
+     - ``klamath_uoc``, first build, old views
+     - detailed routing, stopped at the 5th iteration
+     - -18.0 (after the tree)
+     - -28.6
+     - +29.9 (FF, after the tree)
+     - 8,800 (CUGR)
+     - 114 router violations at the 5th iteration
+     - not read
+   * - 20261221-closure
+     - ``klamath_uoc``, second build, new views
+     - clock tree, stopped
+     - -82.4 (after the tree)
+     - -2,730.3
+     - +18.7 (FF, after the tree)
+     - not run
+     - not run
+     - not read

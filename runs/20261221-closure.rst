@@ -1,0 +1,88 @@
+Closure build of every level
+============================
+
+Every level was built again in the main build folder from commit 3320475
+onwards, with the changes of the closure plan: the banks' ports over 100 um
+of the spine edge with a free track beside each strap, a 10 ps hold margin
+in both partitions, ``u_fill`` centred in the south spine, repeater islands
+in the band, split clock gates, partition views timed as the top sees them
+(run 20261221-views-against-flat), a clock balance on the views' register
+latency, and the top's M7 pairs moved off the banks' port edges. Each build
+below decided something. Stage hashes now cover the scripts that a stage's
+scripts source, so the first build after that change reran every stage.
+
+uoc_fill
+--------
+
+Rebuilt from the tree with the 10 ps hold margin, then its views with the new
+writer. The hold repair after the tree reached +9.1 ps at FF on the
+placement estimate, and the routed layout +6.3 ps.
+
+.. code-block:: text
+
+   eco: before, slow setup 9.8 ps (tns 0.0), hold 21.3 ps
+   eco: before, fast setup 171.1 ps (tns 0.0), hold 6.3 ps
+   SIGNOFF PASS uoc_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off at SS reads +8.4 ps of setup, at FF +6.3 ps of hold (from +2.2), and
+the cell area grew from 1,594.3 to 1,641.8 um2. The run was recorded with
+``--record``.
+
+uoc_bank, first build
+---------------------
+
+Rebuilt from the floorplan with the wider port window and the hold margin.
+The router finished with no violation after its 4th iteration. Sign-off
+failed on slew:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 13 pins over; worst place5471/A 0.3832 ns (at most 0.32)
+
+The worst net, ``head_data[211]``, is driven by an OR4x1 and reaches three
+buffers up to 75 um apart across the logic column. The resizer had met the
+limit on the placement estimate. The bank now repairs slew with a 20 ps
+margin (``SLEW_MARGIN``), and was built again from placement. The ECO stage
+of every level also swaps the driver of a net with a slew violation from RVT
+to LVT, which would not have served here, since the driver was LVT already.
+
+Top, first build
+----------------
+
+Built on the first bank build and on views of the old kind, and stopped in
+detailed routing after its 5th iteration, with 114 violations. 45 of them
+were M6 shorts inside the port edges of ``u_bank0`` and ``u_bank2``, between
+a return net's wire and the bank's strap ends, 5 at ``u_bank1`` and 2 at
+``u_bank3``, and 61 under ``u_fill`` on the return's M7 and V6, which the
+trials cleared by the 10th iteration. The new port window had taken the
+count at the west banks' edges from 61 to 45 at the same iteration (trial 2
+of run 20261221-klamath_uoc-islands).
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VDD net:res_data\[180\]
+     bbox = (150.4530, 192.0000) - (150.9300, 192.0320) on Layer M6
+
+The top's M7 pairs stood 2.0 um from the west banks' port edges and 7.1 and
+9.5 um from the east banks'. They now start at x 4.288 um, 4.5 um or more from
+every bank's port edge.
+
+Top, second build
+-----------------
+
+Built on the views of the new kind, and stopped after the tree. The views
+showed what the old ones had hidden:
+
+.. code-block:: text
+
+   post_cts: u_fill/clk at 304.6 ps with 1 delay buffers, registers at 518.6 ps (view 214.0)
+   post_cts: before repair, slow setup -245.0 ps (tns -43761.4), hold -21.5 ps
+   post_cts: after repair, slow setup -82.4 ps (tns -2730.3), hold 22.9 ps
+
+After repair the inputs of ``u_fill`` from the north and east ports missed by
+up to 82.4 ps (``evict_valid``, ``fill_valid``, ``fill_data``, ``snoop_valid``),
+and its outputs had 41.7 ps or more (``kill_paddr`` into ``u_bank1``). With the
+old views, ``u_fill``'s registers had stood 48 ps later than aimed, which had
+given its inputs that much. ``u_fill`` is now clocked 40 ps after the others.
