@@ -302,9 +302,9 @@ produce the figure.
    * - 20261221-closure
      - ``uoc_bank``, 100 um port window, first build
      - GDS and sign-off (SIGNOFF FAIL, slew)
-     - +2.0
+     - +4.6
      - 0
-     - not read
+     - +1.0 (FF)
      - not read
      - 0
      - not read
