@@ -41,8 +41,29 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+
+# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). That net's
+# wire is destroyed too, and the route starts again, up to five times.
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations \
+                       -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    error "eco_hold_buffers: detailed routing failed: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco_hold_buffers: no access point on $inst_name/$pin_name, net [$net getName] is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
