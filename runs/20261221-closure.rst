@@ -86,3 +86,39 @@ up to 82.4 ps (``evict_valid``, ``fill_valid``, ``fill_data``, ``snoop_valid``),
 and its outputs had 41.7 ps or more (``kill_paddr`` into ``u_bank1``). With the
 old views, ``u_fill``'s registers had stood 48 ps later than aimed, which had
 given its inputs that much. ``u_fill`` is now clocked 40 ps after the others.
+
+Top, third build
+----------------
+
+The second build again from the tree, with ``u_fill`` clocked 40 ps late, at
+commit ec2f8af (the ECO stage at 6eb25b1). The delay buffers' steps put
+``u_fill``'s registers 56.6 ps after the top's mean on the placement
+estimate.
+
+.. code-block:: text
+
+   post_cts: u_fill/clk at 368.5 ps with 3 delay buffers, registers at 582.4 ps (view 214.0)
+   post_cts: after repair, slow setup -30.8 ps (tns -103.6), hold 22.9 ps
+   post_cts: after repair, fast setup 209.6 ps (tns 0.0), hold 18.7 ps
+   Total wire overflow:   10209                                                   (CUGR)
+   eco: before, slow setup -14.6 ps (tns -14.6), hold 23.6 ps
+   eco: u_bank0_clock_delay_0 to BUFx4_ASAP7_75t_L, u_bank0 registers now -3.9 ps
+   eco: u_bank1_clock_delay_0 to BUFx4_ASAP7_75t_L, u_bank1 registers now -5.3 ps
+   eco: u_fill registers +62.6 ps from the top registers' mean at SS
+
+After the tree, the worst endpoint was ``u_bank3/scan_en``, which the flow
+times with scan enable free and sign-off holds by case analysis in the
+functional mode. The routed top's one setup miss, -14.6 ps at
+``u_fill/evict_valid``, has no RVT cell on its path to swap. The ECO stage
+moved ``u_bank0`` and ``u_bank1`` from 14.4 and 12.8 ps late to within 5.3
+ps, and left ``u_fill``, whose correction toward the top's mean would have
+made its inputs miss by more.
+
+The router went from 4,521 violations to 93 after its 10th iteration and 23
+after its 24th, against 28 for trial 2 and 2 for run 20261221-make-signoff.
+21 of the 23 are at the port edges of ``u_bank0`` and ``u_bank2`` again, M6
+shorts between a net's wire inside the bank's edge and the bank's strap
+ends, and 2 at ``u_bank3``. Neither the wider port window, nor the free
+track beside each strap, nor the M7 pairs moved off those edges cleared
+them; each took a few off (61 to 45 at the 5th iteration, 40 to 32 at the
+10th).
