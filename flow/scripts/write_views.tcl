@@ -44,30 +44,6 @@ set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 set_input_transition 20 $clock_port
 write_timing_model -scene $corner $view.model
 
-# REGISTER CLOCK LATENCY
-# The registers' mean clock arrival, SRAMs left out, goes into the view as its first line, and the level above
-# balances its clock pins on it. The mean of the model's shortest and longest clock tree paths put u_fill's
-# registers 48 ps late at the top, since its shortest branch is the SRAMs'.
-sta::worst_slack_cmd max
-set latency_sum 0.0
-set latency_count 0
-foreach pin [all_registers -clock_pins] {
-  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "write_views: no clock arrival at [get_full_name $pin]"
-  }
-  set latency_sum [expr {$latency_sum + [sta::time_sta_ui [$path arrival]]}]
-  incr latency_count
-}
-if {!$latency_count} {
-  error "write_views: no register clock pins"
-}
-set register_latency [format "/* register clock latency: %.2f ps mean over %d registers */" \
-  [expr {$latency_sum / $latency_count}] $latency_count]
-puts "write_views: $register_latency"
 
 set inputs {}
 foreach port [all_inputs] {
@@ -110,6 +86,36 @@ foreach clock_slew $clock_slews {
 # no capacitance. The top derates these arcs as cell delays, so the derates are taken off here. A new load is
 # timed only once the parasitics are read again.
 unset_timing_derate
+
+# REGISTER CLOCK LATENCY
+# The registers' mean clock arrival, SRAMs left out, goes into the view as its first line, and the level above
+# balances its clock pins on it. The mean of the model's shortest and longest clock tree paths put u_fill's
+# registers 48 ps late at the top, since its shortest branch is the SRAMs'. It is taken without the
+# partition's derates and at 20 ps of clock slew. With the 5% late derate in it (13 ps of the banks' 271.6),
+# the banks' registers landed 29 to 32 ps before the top's in flat timing, where the ECO stage had put them
+# within 8 ps (run 20261221-closure).
+set_input_transition 20 $clock_port
+sta::worst_slack_cmd max
+set latency_sum 0.0
+set latency_count 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "write_views: no clock arrival at [get_full_name $pin]"
+  }
+  set latency_sum [expr {$latency_sum + [sta::time_sta_ui [$path arrival]]}]
+  incr latency_count
+}
+if {!$latency_count} {
+  error "write_views: no register clock pins"
+}
+set register_latency [format "/* register clock latency: %.2f ps mean over %d registers */" \
+  [expr {$latency_sum / $latency_count}] $latency_count]
+puts "write_views: $register_latency"
+
 set_input_transition 20 $inputs
 set outputs [all_outputs]
 set_output_delay 0 -clock clk $outputs

@@ -4,23 +4,23 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Routed top level of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The routed top of commit c5b2355's layout (run 20261221-make-signoff), with 2 router violations left at the spine edge of `u_bank0`. The band carries the lookups from the west and the fill bus from the strip, and the return crosses `u_fill` on M7 between the top's M7 straps. `doc/img/uoc_bank.png` and `doc/img/uoc_fill.png` show the signed-off partitions, whose layouts the same run rebuilt unchanged.*
+*The merged layout of the top's third closure build (run 20261221-closure, commit ec2f8af), partitions drawn, signal routing on M3 to M7 without the supply straps. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch, and the return crosses `u_fill` on M7. Drawn by `scripts/gds_picture.py` from the top's merged GDS.*
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. This session rebuilt every level in the main build folder for closure (run 20261221-closure): `uoc_fill` at commit 3320475 and its views at dd398d6, `uoc_bank` at dd398d6 (ECO stage at 6eb25b1), and the top at 3fa5f28 onwards. The top's figures below still come from run 20261221-make-signoff (layouts of commit c5b2355), except where a row names another run, because the closure build of the top had not been signed off when this README was written.
+Measured figures come from the runs named in the last column (records in `runs/`). Figures through an SRAM rest on the kit's typical-only model and are estimates. This session rebuilt every level in the main build folder for closure (run 20261221-closure): `uoc_fill` at commit 3320475 with its views at dd398d6, `uoc_bank` at dd398d6, and the top from the tree at ec2f8af (floorplan and placement at 1d91259, ECO stage at 6eb25b1). The top's figures come from a sign-off run of that layout with `--only slack,electrical,ir,clocks,placement,grid,power,crossings,structure` (run 20261221-closure) unless a row names another run.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | BANK_VERDICT | run 20261221-closure |
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | FAIL, 27 checks pass; hold at FF misses by 3.7 ps on 3 endpoints, and the record is not updated (both open rows) | run 20261221-closure |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded with `--record` | run 20261221-closure |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | FAIL in run 20261221-make-signoff (22 checks pass; `clocks` fails; slack, slew, IR drop, routing, LVS, DRC and the record open); the closure build is not signed off yet | runs 20261221-make-signoff, 20261221-closure |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | BANK_SETUP, +8.4 ps, -31.8 ps on the old views; the same layout reads -72.7 ps on views timed as the top sees them and -74.8 ps in flat timing | runs 20261221-closure, 20261221-views-against-flat |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | BANK_HOLD, +6.3 ps, +1.2 ps | runs 20261221-closure, 20261221-make-signoff |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | TOP_VERDICT | run 20261221-closure |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.3 ps, +8.4 ps, -12.9 ps (1 endpoint, `evict_valid` into `u_fill`) on views timed as the top sees them | run 20261221-closure |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | -3.7 ps (3 port-buffer-to-register endpoints), +6.3 ps, +9.2 ps in both modes | run 20261221-closure |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
-| Port registers' skew at SS | `uoc_bank`, `uoc_fill` | at most 62.5 ps | BANK_SKEW, passes | sign-off `clocks` check |
-| Partition clocks against the top's registers | top | balanced | on the old layout, flat: banks -17.0 to +1.9 ps, `u_fill` +53.3 ps at SS; the closure build balances on the views' register latency and aims `u_fill` 40 ps late (inputs -82.4 ps and outputs +41.7 ps after the tree) | `make check-clock-balance`, run 20261221-views-against-flat |
-| Clock slew at TT | top | at most 60 ps | 71.6 ps in run 20261221-make-signoff; 12.5 ps behind the split clock gates after the tree in the trial (placement estimate) | runs 20261221-make-signoff, 20261221-klamath_uoc-islands |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 21.7 ps, passes, 12.9 ps | sign-off `clocks` check, run 20261221-closure |
+| Partition clocks against the top's registers | top | balanced | ECO stage on the extracted top: `u_bank0` -3.9, `u_bank1` -5.3, `u_bank2` -7.9, `u_bank3` -7.4 ps; `u_fill` +62.6 ps, aimed 40 ps late (its inputs missed by 82.4 ps with no skew, its outputs had 41.7 ps); CLOCK_BALANCE | run 20261221-closure |
+| Clock slew at TT | top | at most 60 ps | 31.1 ps (71.6 ps in run 20261221-make-signoff) | run 20261221-closure |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | bench, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8.000 | bench, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,740, 3,834, 121,774 um2 | sign-off `goals`, `design` |
@@ -28,10 +28,10 @@ Measured figures come from the runs named in the last column (records in `runs/`
 | Plain channels between partitions | top | at most 12 um | band 10.78 um; beside `u_fill` 1.42 and 1.33 um (no gap under 1.0 um) | `make check-floorplan-klamath_uoc` |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0% at every level (final layouts of run 20261221-make-signoff) | `make check-vt-LEVEL` |
-| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | BANK_IR, passes, 2.49% on VDD in run 20261221-make-signoff | sign-off `ir` check |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, passes, 1.85% on VDD and 1.56% on VSS (2.49% on VDD in run 20261221-make-signoff) | sign-off `ir` check, run 20261221-closure |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival` | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | BANK_DRC, clean; the top had 2 router violations, 4 DRC markers and 1 LVS short in run 20261221-make-signoff | runs 20261221-closure, 20261221-make-signoff |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 23 router violations (21 at the port edges of `u_bank0` and `u_bank2`), TOP_DRC | run 20261221-closure |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
