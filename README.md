@@ -14,37 +14,42 @@ Measured figures come from the runs named in the last column (records in `runs/`
 |---|---|---|---|---|
 | Sign-off verdict | `uoc_bank` | SIGNOFF PASS | FAIL, 27 checks pass; hold at FF misses by 3.7 ps on 3 endpoints, and the record is not updated (both open rows) | run 20261221-closure |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded with `--record` | run 20261221-closure |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | TOP_VERDICT | run 20261221-closure |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | not signed off: in the closure layout's whole sign-off run, every check read so far passes except slack (setup -12.9 ps), routing (23 router violations) and LVS (2 shorts), which are open rows; DRC and mutants were still running at this commit | run 20261221-closure |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.3 ps, +8.4 ps, -12.9 ps (1 endpoint, `evict_valid` into `u_fill`) on views timed as the top sees them | run 20261221-closure |
 | Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | -3.7 ps (3 port-buffer-to-register endpoints), +6.3 ps, +9.2 ps in both modes | run 20261221-closure |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
 | Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 21.7 ps, passes, 12.9 ps | sign-off `clocks` check, run 20261221-closure |
-| Partition clocks against the top's registers | top | balanced | ECO stage on the extracted top: `u_bank0` -3.9, `u_bank1` -5.3, `u_bank2` -7.9, `u_bank3` -7.4 ps; `u_fill` +62.6 ps, aimed 40 ps late (its inputs missed by 82.4 ps with no skew, its outputs had 41.7 ps); CLOCK_BALANCE | run 20261221-closure |
+| Partition clocks against the top's registers | top | balanced | ECO stage on the extracted top: `u_bank0` -3.9, `u_bank1` -5.3, `u_bank2` -7.9, `u_bank3` -7.4 ps; `u_fill` +62.6 ps, aimed 40 ps late (its inputs missed by 82.4 ps with no skew, its outputs had 41.7 ps); flat timing of the same layout: banks 29 to 32 ps before the top's registers, `u_fill` 33 ps after them, because the views' register latency carried the banks' 5% late derate (fixed in the view writer after this build) | run 20261221-closure |
 | Clock slew at TT | top | at most 60 ps | 31.1 ps (71.6 ps in run 20261221-make-signoff) | run 20261221-closure |
+| Slew at SS | every level | at most 320 ps | no pin over at any level; the top's worst 303.2 ps (2 pins over in run 20261221-make-signoff) | sign-off `electrical` check, run 20261221-closure |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | bench, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8.000 | bench, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,740, 3,834, 121,774 um2 | sign-off `goals`, `design` |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
 | Plain channels between partitions | top | at most 12 um | band 10.78 um; beside `u_fill` 1.42 and 1.33 um (no gap under 1.0 um) | `make check-floorplan-klamath_uoc` |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
-| SLVT cells | each level | at most 25% | 0% at every level (final layouts of run 20261221-make-signoff) | `make check-vt-LEVEL` |
+| SLVT cells | each level | at most 25% | 0% at every level | `make check-vt-LEVEL`, run 20261221-closure |
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, passes, 1.85% on VDD and 1.56% on VSS (2.49% on VDD in run 20261221-make-signoff) | sign-off `ir` check, run 20261221-closure |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival` | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 23 router violations (21 at the port edges of `u_bank0` and `u_bank2`), TOP_DRC | run 20261221-closure |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 23 router violations (21 at the port edges of `u_bank0` and `u_bank2`), 2 LVS shorts from them; DRC was still running at this commit | run 20261221-closure |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
-| Scan shift through every chain | each level | pass | pass on the final netlists of run 20261221-make-signoff | `make check-scan-LEVEL` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup -74.8 ps (fill port into `u_fill`), hold +12.3 ps; func FF +159.4 and +1.2 ps; shift SS and FF pass; on the layouts of run 20261221-make-signoff | `make check-flat-timing`, run 20261221-views-against-flat |
+| Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL`, run 20261221-closure |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup -15.3 ps (TNS -314.9 ps, the eviction and fill ports into `u_fill`), hold +22.2 ps; func FF, shift SS and shift FF pass (FF hold +3.9 and +6.3 ps); within 2.4 ps of sign-off's setup on the views | `make check-flat-timing`, run 20261221-closure |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Status
 
 Not signed off. The design counts as signed off only when one run of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass. This session changed the floorplan, the clock structure and the partitions' views for closure (doc/design_review.rst, rows C1 to C6) and rebuilt every level; `uoc_fill` passes its sign-off on the rebuilt layout. Every miss is a row of `signoff/pending` with its figure. Open:
 
-TOP_STATUS
+- `klamath_uoc`: not signed off. On the closure layout the clock slew (31.1 ps at TT), slew and IR drop (1.85% on VDD) checks now pass. Setup misses by 12.9 ps at SS on one endpoint, `evict_valid` into `u_fill`, about 270 um from the north edge to the south end of the spine, with `u_fill` clocked 40 ps late; flat timing reads -15.3 ps there. The partitions' old views had hidden 44 ps on these paths.
+- The router leaves 23 violations after 24 iterations, 21 of them M6 shorts and spacing inside the port edges of `u_bank0` and `u_bank2`, which give 2 LVS shorts. The wider port window, a free track beside each strap and the M7 pairs moved off those edges each took a few off, and none cleared them (three attempts, run 20261221-closure).
+- `uoc_bank`: hold at FF misses by 3.7 ps on 3 paths from a port buffer straight into a register; no cell on them can change flavor, and an ECO that buffered them rerouted the whole bank and was stopped for time. Every other check passes.
+- Flat timing fails at func SS by 15.3 ps on the same paths as sign-off; the other three runs pass.
+- The partitions' views now carry their registers' mean clock latency, but with the 5% late derate in it: the banks' registers stand 29 to 32 ps before the top's in flat timing on this layout. The view writer is fixed; the layouts were built before the fix.
 
 - The partitions' old views read the top's boundary paths 44 ps better than flat timing, and hid a setup miss on `u_fill`'s kill path into `u_bank1` (-21.8 ps); they also put `u_fill`'s registers 48 ps later than the top aimed. The views are now timed as the top sees them, and the figures of run 20261221-make-signoff on the old views no longer stand for that layout.
 - No `make signoff` from a fresh clone has run on the closure changes, and the release (hand-off views committed under `views/`, `--release`) has not been made.
