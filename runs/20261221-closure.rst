@@ -122,3 +122,84 @@ ends, and 2 at ``u_bank3``. Neither the wider port window, nor the free
 track beside each strap, nor the M7 pairs moved off those edges cleared
 them; each took a few off (61 to 45 at the 5th iteration, 40 to 32 at the
 10th).
+
+uoc_bank, second build
+----------------------
+
+Built again from placement with the 20 ps slew margin at commit dd398d6. The
+router finished clean after its 4th iteration, and the flow's ECO read
+-3.9 ps of hold at FF, on three paths from a port buffer straight into a
+register whose gated clock arrives 21 ps after the port budget's reference
+register. No cell on them can change flavor. An ECO that buffers such pins
+(``HOLD_ECO_BUFFERS``) stopped on a pin without access point of an untouched
+net (DRT-1231), as the tool notes warn, and on the second attempt rerouted
+the whole bank (3,630 violations at 60% of the first iteration); it was
+stopped for time, and the bank's layout is the one before it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL uoc_bank (not signed off): 27 passed; failed: slack, record
+   fail hold/func/FF: -0.003718 ns (at least 0), req_tag[26] to r_key[26]$_DFF_P_/D; 3 of 9459 endpoints miss
+
+Setup +2.3 ps at SS, slew, DRC, LVS, routing, IR drop (0.34%) and the rest
+pass. The two misses are rows of ``signoff/pending``.
+
+Sign-off and own checks of the closure layouts
+----------------------------------------------
+
+The top's layout of the third build was signed off whole (DRC and mutants
+still running when this was written), and the project's own checks ran on
+the three levels' final netlists and sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20261221-make-signoff
+     - This run
+   * - Top setup at SS (sign-off, views)
+     - -31.8 ps on old views (-72.7 ps on new ones)
+     - -12.9 ps, 1 endpoint (``evict_valid``)
+   * - Top hold at FF
+     - +1.2 ps
+     - +9.2 ps
+   * - Top clock slew at TT
+     - 71.6 ps, 51 pins over 60
+     - 31.1 ps
+   * - Top slew at SS
+     - 2 pins over 320 ps
+     - 0 (worst 303.2 ps)
+   * - Top IR drop, VDD and VSS
+     - 2.49% and under 2%
+     - 1.85% and 1.56%
+   * - Top port registers' skew at SS
+     - not read
+     - 12.9 ps
+   * - Router violations, LVS shorts
+     - 2, 1
+     - 23, 2
+   * - Flat timing, func SS setup
+     - -74.8 ps
+     - -15.3 ps (TNS -314.9)
+   * - Flat timing, hold at FF, func and shift
+     - +1.2 and +2.2 ps
+     - +3.9 and +6.3 ps
+
+Scan shift passed on every chain of every level, the four-state reset check
+passed, the SLVT share is 0% at every level, and the floorplan checks passed
+at every level (36 at the top, among them the gaps between partitions).
+
+The clock balance script read the banks' registers 29 to 32 ps before the
+top's at SS and ``u_fill``'s 33 ps after, where the ECO stage had put the
+banks within 8 ps on the views' register latency. That latency had the
+partitions' 5% late derate in it (13 ps of the banks' 271.6 ps), so the
+view writer now takes it without derates. The layouts were built before that
+fix.
+
+.. code-block:: text
+
+   level                registers      min     mean      max
+   top                       1046    486.1    503.4    516.3
+   u_bank0                   4009    460.8    474.2    495.0
+   u_fill                    2194    525.3    536.7    551.9
+   CLOCK func SS register means 471.2 to 536.7 ps, boundary skew -69.0 ps (u_fill to u_bank2) to 41.1 ps (u_bank2 to return)
