@@ -326,3 +326,21 @@ produce the figure.
      - not run
      - not run
      - not read
+   * - 20261221-closure
+     - ``uoc_bank``, slew margin 20 ps
+     - GDS and sign-off (SIGNOFF FAIL, hold)
+     - +2.3
+     - 0
+     - -3.7 (FF)
+     - not read
+     - 0
+     - 3,318.4 um2
+   * - 20261221-closure
+     - ``klamath_uoc``, third build, ``u_fill`` 40 ps late
+     - GDS and sign-off (not signed off)
+     - -12.9 (sign-off)
+     - -12.9
+     - +9.2 (FF)
+     - 10,209 (CUGR)
+     - 23 router violations, 2 LVS shorts
+     - not read
