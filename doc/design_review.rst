@@ -296,3 +296,18 @@ runs/.
      - Views are written with input setup and hold as tables over clock and
        input slew, with the partition's derates.
      - 20261221-views-against-flat.
+   * - C7
+     - The top's M7 supply pairs stood 2.0 um from the port edges of
+       ``u_bank0`` and ``u_bank2``, where most router leftovers sat, and 7.1
+       and 9.5 um from those of ``u_bank1`` and ``u_bank3``.
+     - The M7 pairs start at x 4.288 um, 4.5 um or more from every bank's
+       port edge.
+     - 20261221-closure (45 to 32 violations at the west banks' edges at
+       comparable iterations; 21 left after the 24th, so the row stays open).
+   * - C8
+     - With the views timed as the top sees them and no intended skew,
+       ``u_fill``'s inputs from the north and east ports missed by 82.4 ps
+       after the tree, while its outputs had 41.7 ps or more.
+     - ``u_fill``'s registers are clocked 40 ps after the others
+       (``PARTITION_CLOCK_SKEW``).
+     - 20261221-closure (-12.9 ps at sign-off on one endpoint).
