@@ -147,9 +147,18 @@ pass. The two misses are rows of ``signoff/pending``.
 Sign-off and own checks of the closure layouts
 ----------------------------------------------
 
-The top's layout of the third build was signed off whole (DRC and mutants
-still running when this was written), and the project's own checks ran on
-the three levels' final netlists and sign-off extraction.
+The top's layout of the third build was signed off whole, and the project's
+own checks ran on the three levels' final netlists and sign-off extraction.
+
+.. code-block:: text
+
+   SIGNOFF FAIL klamath_uoc (not signed off): 24 passed; failed: levels; open: routing, drc, lvs, slack, record
+   fail rule/M6.AUX.3: 6 of 'M6 may not bend' at (239.22, 98.43) in klamath_uoc, (150.93, 181.70) ...
+   fail uoc_bank: no run of its own has judged this GDS
+
+The DRC markers sit on the router's leftovers; the gap markers of the run
+before are gone. ``levels`` fails because the bank's own run of this GDS
+failed before its open rows were written.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ Measured figures come from the runs named in the last column (records in `runs/`
 |---|---|---|---|---|
 | Sign-off verdict | `uoc_bank` | SIGNOFF PASS | FAIL, 27 checks pass; hold at FF misses by 3.7 ps on 3 endpoints, and the record is not updated (both open rows) | run 20261221-closure |
 | Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded with `--record` | run 20261221-closure |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | not signed off: in the closure layout's whole sign-off run, every check read so far passes except slack (setup -12.9 ps), routing (23 router violations) and LVS (2 shorts), which are open rows; DRC and mutants were still running at this commit | run 20261221-closure |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (among them clocks, electrical, ir, mutants 2 of 2 items, coverage, gatesim, equivalence, crossings, goals); slack (setup -12.9 ps), routing (23 router violations), LVS (2 shorts), DRC (6 M6.AUX.3 markers at the same leftovers) and the record are open rows; `levels` fails because the bank's own run of this GDS failed before its open rows were written | run 20261221-closure |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.3 ps, +8.4 ps, -12.9 ps (1 endpoint, `evict_valid` into `u_fill`) on views timed as the top sees them | run 20261221-closure |
 | Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | -3.7 ps (3 port-buffer-to-register endpoints), +6.3 ps, +9.2 ps in both modes | run 20261221-closure |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | `signoff run`, `signoff run --early` in CI |
@@ -32,7 +32,7 @@ Measured figures come from the runs named in the last column (records in `runs/`
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% | 0.34%, passes, 1.85% on VDD and 1.56% on VSS (2.49% on VDD in run 20261221-make-signoff) | sign-off `ir` check, run 20261221-closure |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival` | `signoff run --early`, CI |
 | Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 | sign-off `size` check |
-| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 23 router violations (21 at the port edges of `u_bank0` and `u_bank2`), 2 LVS shorts from them; DRC was still running at this commit | run 20261221-closure |
+| DRC, LVS, routing | `uoc_bank`, `uoc_fill`, top | clean | clean, clean; the top has 23 router violations (21 at the port edges of `u_bank0` and `u_bank2`), 2 LVS shorts and 6 DRC markers (M6.AUX.3) from them; the M6.S.2 markers of the old 0.03 um gap are gone | run 20261221-closure |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | `signoff run signoff/LEVEL.toml` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | `signoff run --only coverage`, CI |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18), bank 28 (20), fill 29 (20) | `signoff run --only mutants`, CI |
