@@ -77,10 +77,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 export POST_CTS_TCL = $(LEVEL_SCRIPTS)/post_cts.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# u_fill's registers are clocked 40 ps after the others. With the partition views timed as the top sees them,
-# u_fill's inputs from the north and east ports missed setup by up to 82.4 ps after the tree's repair
-# (evict_valid, fill_valid, fill_data), while its outputs had 41.7 ps or more (kill_paddr into u_bank1).
-export PARTITION_CLOCK_SKEW = u_fill 40
+# Intended skews, in ps after the top's registers. u_fill's valid inputs take 111 to 149 ps of its view's setup
+# to reach their enables, so its inputs from the north and east ports missed setup by up to 82.4 ps with no
+# skew and by 12.9 ps at 40 ps (evict_valid, run 20261221-closure). Its outputs then had 12.5 ps, on the kill
+# and write ports of the north banks, which are clocked 20 ps late in turn. Their lookups had 30 ps or more,
+# their returns over 200 ps and their inputs' hold at FF over 20 ps.
+export PARTITION_CLOCK_SKEW = u_fill 60 u_bank0 20 u_bank1 20
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed

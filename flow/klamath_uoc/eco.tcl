@@ -6,9 +6,10 @@ source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 
 # PARTITION CLOCK BALANCE
 # A partition's registers stand at its clock pin's arrival plus its view's mean register latency (the view's
-# first line). Where that is more than 10 ps from the top registers' mean at SS on the extracted top, the
-# partition's clock leaf and delay buffers change flavor one at a time, RVT to LVT where it is late and LVT to
-# RVT where it is early, while the gap shrinks and no new setup or hold miss appears. This comes before the
+# first line). Where that is more than 10 ps from the top registers' mean at SS plus the partition's intended
+# skew on the extracted top, the partition's clock leaf and delay buffers change flavor one at a time, RVT to
+# LVT where it is late and LVT to RVT where it is early, while the gap shrinks and no new setup or hold miss
+# appears. This comes before the
 # hold swaps, which then see the final clocks. Same outline and pins, so the routing stays as it is.
 proc clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -43,9 +44,16 @@ proc partition_offsets {} {
   return [dict map {name arrival} $partitions {expr {$arrival - $mean}}]
 }
 
+# Offsets count from each partition's intended skew (PARTITION_CLOCK_SKEW).
+set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
+proc skew_of {skews name} {
+  return [expr {[dict exists $skews $name] ? [dict get $skews $name] : 0.0}]
+}
+
 set clock_swaps {}
 dict for {name offset} [partition_offsets] {
-  puts [format "eco: %s registers %+.1f ps from the top registers' mean at SS" $name $offset]
+  set offset [expr {$offset - [skew_of $skews $name]}]
+  puts [format "eco: %s registers %+.1f ps from the top registers' mean at SS plus its intended skew" $name $offset]
   if {abs($offset) <= 10.0} {
     continue
   }
@@ -63,7 +71,7 @@ dict for {name offset} [partition_offsets] {
     set setup [sta::worst_slack -corner slow -max]
     set hold [sta::worst_slack -corner fast -min]
     replace_cell $buffer [lindex $target 0]
-    set now [dict get [partition_offsets] $name]
+    set now [expr {[dict get [partition_offsets] $name] - [skew_of $skews $name]}]
     if {abs($now) >= abs($offset) || [sta::worst_slack -corner slow -max] < min(0, $setup)
         || [sta::worst_slack -corner fast -min] < min(0, $hold)} {
       replace_cell $buffer [lindex [get_lib_cells */$master] 0]

@@ -378,3 +378,96 @@ proc buffer_band_crossings {master_name} {
     puts "band repeaters: $placed nets buffered in the island from $island_x0 to $island_x1 um"
   }
 }
+
+# REPEATER CHAINS INTO THE PARTITIONS
+# repair_design buffers a long net from its load end, so a chain of repeaters into a partition's pin can end
+# in one long wire and one short one. The eviction's valid ran from its port buffer 48 um to a repeater, then
+# 140 um on M3 to a second repeater 6 um from u_fill's pin: 66 ps of wire delay and 201 ps of slew on the long
+# stretch, and the worst setup path of the top (-12.9 ps at SS, run 20261221-closure). The repeaters of each
+# chain of single-load buffers that ends on a partition's input pin are spread evenly on the straight line
+# from the chain's driver to the pin, where that line stays in free areas. Port buffers stay on their pins.
+proc spread_partition_chains {} {
+  set block [ord::get_db_block]
+  set areas [free_areas $block]
+  set min_length [ord::microns_to_dbu 100.0]
+  set spread 0
+  set repeaters 0
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
+    foreach load [[$block findInst $name] getITerms] {
+      set net [$load getNet]
+      if {$net eq "NULL" || ![$load isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      # Walk back from the pin through buffers that drive one load each.
+      set chain {}
+      set start {}
+      while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        # A driver with other loads, a port buffer or any other cell starts the chain.
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
+            || ![string match BUF* [[$inst getMaster] getName]] || [regexp {^(input|output)[0-9]+$} [$inst getName]]
+            || [$inst getPlacementStatus] ne "PLACED" || ![llength [buffer_ends $inst]]} {
+          set start [term_location $driver]
+          break
+        }
+        set chain [linsert $chain 0 $inst]
+        set net [[$inst findITerm A] getNet]
+      }
+      if {![llength $chain] || ![llength $start]} {
+        continue
+      }
+      # Lengths of the stretches from the driver through the repeaters to the pin
+      set points [list $start]
+      foreach inst $chain {
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      lappend points [term_location $load]
+      set total 0
+      set longest 0
+      foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set total [expr {$total + $length}]
+        set longest [expr {max($longest, $length)}]
+      }
+      set stretches [expr {[llength $chain] + 1}]
+      if {$total < $min_length || $longest < 1.5 * $total / $stretches} {
+        continue
+      }
+      lassign $start x0 y0
+      lassign [lindex $points end] x1 y1
+      set targets {}
+      for {set i 1} {$i <= [llength $chain]} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($stretches)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($stretches)}]
+        if {[area_of $areas $x $y] < 0} {
+          set targets {}
+          break
+        }
+        lappend targets [list $x $y]
+      }
+      if {![llength $targets]} {
+        continue
+      }
+      foreach inst $chain target $targets {
+        set box [$inst getBBox]
+        $inst setLocation [expr {int([lindex $target 0] - [$box getDX] / 2)}] \
+          [expr {int([lindex $target 1] - [$box getDY] / 2)}]
+      }
+      puts [format "repeater chains: %s/%s, %d repeaters over %.1f um, longest stretch %.1f um before" $name \
+        [[$load getMTerm] getName] [llength $chain] [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest]]
+      incr spread
+      incr repeaters [llength $chain]
+    }
+  }
+  puts "repeater chains: $repeaters repeaters of $spread chains into the partitions spread evenly"
+}

@@ -51,8 +51,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offs
 # u_bank0 and u_bank2, where the router left 45 of its 114 violations after the 5th iteration (M6 shorts
 # inside the banks' edges), against 7 at u_bank1 and u_bank3, whose nearest pairs stood 7.1 and 9.5 um away.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.56
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+# M8 and M9 pairs every 10.8 um. Each bank's 32 mW is drawn at its centre in the drop analysis, and with pairs
+# every 21.6 um the top's share read 2.16% on VDD at u_bank3 and 1.95% on VSS once the banks' power counted
+# (the closure layout, 1.85% without it). The bumps stay on every fourth VDD and VSS strap.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 # Two more M6 pairs feed the rows that had no M6 strap within 10 um: one above u_fill, where the south spine's
 # lowest strap stood 13 um up, and one through the band, whose rows at the spines' crossing and under the strip
 # dropped 4.3% and 7.3% on their M2 rails and M5 straps alone. The band's pair covers only the band's rows: its

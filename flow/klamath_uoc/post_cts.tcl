@@ -59,18 +59,32 @@ proc pin_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
-# Buffers in front of the input of a buffer until its output's arrival reaches a target
+# Buffers in front of the input of a buffer until its output's arrival reaches a target. A delay buffer adds
+# about 35 ps at SS, and the last one stays only if it lands nearer the target than the arrival without it:
+# taken whenever the arrival was more than 10 ps short, it put u_bank0 and u_bank1 44 ps after the other banks.
 proc delay_to {block buffer target x y prefix} {
   set output [$buffer getName]/Y
   set added 0
-  while {[pin_arrival $output] < $target - 10.0 && $added < 16} {
-    set input [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
+  set arrival [pin_arrival $output]
+  while {$arrival < $target - 10.0 && $added < 16} {
+    set first $buffer
+    set input [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
     set net [place_buffer $block BUFx4_ASAP7_75t_R ${prefix}_$added $input $x $y]
-    [$buffer findITerm A] connect $net
+    [$first findITerm A] connect $net
     set buffer [$block findInst ${prefix}_$added]
-    incr added
     estimate_parasitics -placement
+    set later [pin_arrival $output]
+    if {$later - $target > $target - $arrival} {
+      [$first findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      [$first findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $later
+    incr added
   }
   return $added
 }

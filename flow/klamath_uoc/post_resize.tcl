@@ -27,6 +27,7 @@ buffer_band_crossings BUFx4f_ASAP7_75t_L
 # fill bus took seven buffers and missed setup by 123 ps.
 estimate_parasitics -placement
 repair_design -max_wire_length 160 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+spread_partition_chains
 move_into_free_space
 size_band_drivers
 estimate_parasitics -placement

@@ -46,3 +46,23 @@ foreach box $edge_boxes {
   }
 }
 puts "pre_global_route: [llength $edge_boxes] partition edge strips obstructed on M1 to M6"
+
+# BANKS' PORT EDGES ON M7
+# A bank's view obstructs M1 to M6 over its whole outline, so the top's M7 runs freely over the bank's port
+# edge. The router reached ports there by a via up from the pin to M7 inside the bank's outline, and came down
+# again inside it, beside the ends of the bank's own M6 supply straps: 21 of the 23 leftovers of the closure
+# build were such shorts and spacing faults within 0.3 um of the port edges of u_bank0 and u_bank2 (run
+# 20261221-closure). M7 is obstructed over a 0.4 um strip inside each bank's port edge, so that every port is
+# reached on M6 from the spine and any via to M7 stands outside the bank.
+set depth [ord::microns_to_dbu 0.4]
+set m7 [$tech findLayer M7]
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set box [[$block findInst $name] getBBox]
+  # The west banks' ports face east, the east banks' west.
+  if {[$box xMin] < [$fill xMin]} {
+    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]
+  }
+}
+puts "pre_global_route: M7 obstructed over the port edges of the four banks"
