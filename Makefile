@@ -29,8 +29,9 @@ finish:
 test:
 	scripts/ci_checks.sh
 
-# The partitions are built, then signed off side by side while the top is built on their views, then the top
-# is signed off, whose levels check reads the partitions' runs. Every run goes ahead after a failure, and the
+# The partitions are built, then signed off side by side while the top is built on their views. The hand-off
+# views follow, which the top's rebuilt check compares with the committed ones, then the top is signed off,
+# whose levels check reads the partitions' runs. Every run goes ahead after a failure, and the
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 
@@ -41,6 +42,7 @@ signoff:
 	status=0; \
 	$(MAKE) finish-uoc_bank finish-uoc_fill || status=1; \
 	$(MAKE) -k -j 3 signoff-uoc_bank signoff-uoc_fill finish-klamath_uoc || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-klamath_uoc || status=1; \
 	$(MAKE) -k check-own || status=1; \
 	exit $$status
