@@ -33,6 +33,10 @@ estimate until the top is placed, and the top's flat timing checks the sums.
 Bank ports
 ----------
 
+The last two columns come from the top timed with the partitions' views at
+run 20261221-closure (see Layout against the budgets below). Each is the worst
+of the four banks over the ports of the row.
+
 .. list-table::
    :header-rows: 1
 
@@ -41,50 +45,68 @@ Bank ports
      - Outside the bank
      - Delay (ps)
      - Left in the bank (ps)
+     - Margin at SS (ps)
+     - Slack SS / FF (ps)
    * - ``req_*``
      - top P registers to R
      - P clock to output 70, bank select, conflict check and steering 330,
        120 um of wire 72, margin 128
      - in 600
      - 610
+     - -175.3
+     - 225.6 / 23.5
    * - ``res_*``
      - C to the top's X registers
      - 140 um of wire 84, crossbar into two slots 250, X setup 40,
        margin 226
      - out 600
      - 610
+     - -11.6
+     - 383.3 / 65.7
    * - ``wr_*``
      - ``u_fill`` F3 to the write queue
      - fill part 430, 200 um of wire 120
      - in 550
      - 660
+     - -289.1
+     - 34.2 / 107.6
    * - ``wr_ready``
      - queue to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
+     - -2.5
+     - 221.2 / 169.1
    * - ``kill_*``, ``flush``, ``inv_*``
      - ``u_fill`` engine to the queue and valid bits
      - fill part 380, 200 um of wire 120
      - in 500
      - 710
+     - -118.5
+     - 12.5 / 124.1
    * - ``walk_done``
      - walk to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
+     - 191.9
+     - 416.3 / 132.1
    * - ``rst_n``
      - top reset tree leaf to the bank's reset register
      - leaf clock to output 70, 250 um of wire 150, margin 380
      - in 600
      - 610
+     - 165.6
+     - 537.1 / 51.4
    * - ``scan_*``
      - scan ports, static in functional mode
      - a fifth of the period, as at the top
      - 250
      - 960
+     - -319.8
+     - 419.3 / 32.0
 
-The kill is the longest one-cycle path between partitions: the bank must
+The kill is the longest one-cycle path between partitions. The bank must
 compare the killed line with every queued entry, including the head between
 its two SRAM writes, and clear the head's valid bit in the same cycle, so the
 bank gets the larger share of it.
@@ -100,61 +122,85 @@ Fill partition ports
      - Outside ``u_fill``
      - Delay (ps)
      - Left in ``u_fill`` (ps)
+     - Margin at SS (ps)
+     - Slack SS / FF (ps)
    * - ``fill_*`` inputs
      - east pins to F1
      - specification 625, 275 um of wire from the strip 165, margin 30
      - in 820
      - 390
+     - -174.1
+     - 5.4 / 64.4
    * - ``fill_ready``
      - F1 control to the east pins
      - 275 um of wire 165, margin 30, specification 625
      - out 820
      - 390
+     - -87.1
+     - 117.1 / 185.6
    * - ``snoop_*``, ``evict_*`` inputs
      - north pins to the engine
      - specification 675, 260 um of wire down the spine 156, margin 29
      - in 860
      - 350
+     - -48.1
+     - -12.9 / 30.6
    * - ``snoop_ready``, ``evict_ready``
      - engine to the north pins
      - 260 um of wire 156, margin 29, specification 675
      - out 860
      - 350
+     - -100.6
+     - 71.5 / 229.7
    * - ``bank_wr_*``
      - F3 to the bank queues
      - 200 um of wire 120, bank part 660
      - out 780
      - 430
+     - -190.7
+     - 34.2 / 107.6
    * - ``bank_wr_ready``, ``bank_walk_done``
      - banks to the fill path and engine
      - bank part 510, 200 um of wire 120
      - in 630
      - 580
+     - 192.6
+     - 221.2 / 132.1
    * - ``bank_kill_*``, ``bank_flush``, ``bank_inv_*``
      - engine to the banks
      - 200 um of wire 120, bank part 710
      - out 830
      - 380
+     - -210.4
+     - 12.5 / 124.1
    * - ``flush_req``
      - top control register to the engine
      - register 70, 250 um of wire 150, margin 380
      - in 600
      - 610
+     - 428.0
+     - 434.0 / 35.9
    * - ``walk_busy``
      - engine to the top status register
      - 250 um of wire 150, register setup 40, margin 410
      - out 600
      - 610
+     - 87.6
+     - 499.6 / 300.9
    * - ``rst_n``
      - top reset tree leaf
      - as for the bank
      - in 600
      - 610
+     - 225.3
+     - 565.4 / 152.9
    * - ``scan_*``
      - scan ports
      - a fifth of the period
      - 250
      - 960
+     - -307.6
+     - 419.3 / 59.5
 
 Every fill port that continues a top pin gets the specification's budget plus
 the wire, which leaves ``u_fill`` about 350 to 390 ps. That is enough for a
@@ -166,11 +212,98 @@ Scan shift
 In ``shift`` both clocks run at 10 ns and every port of every level gets a
 fifth of the period (2,000 ps) each way, as the specification gives the top.
 
+Layout against the budgets
+--------------------------
+
+We measure the budgets on the top's layout timed with the partitions' views,
+with the same netlist, extraction, views and constraints as sign-off's timing
+of the top. Each partition's budgets count from its registers' mean clock
+arrival. At the top that is the arrival at the partition's clock pin, midway
+between early and late, plus the mean register latency that the view gives in
+its first line. The margin of a port is its budget less the time that the top
+actually takes outside the partition:
+
+* for an input, the budget less the data arrival at the pin after that
+  reference,
+* for an output, the required time at the pin less the one that the budget
+  sets, which is the reference plus the period, less the 40 ps setup
+  uncertainty and the budget.
+
+A negative margin means that the top takes more than the budget, and the path
+closes only on slack that the partition has left inside. The slack column is
+that of the whole path through the pins. It is about the margin plus the
+partition's own slack on the same pin, so a row whose margin is negative and
+whose slack is positive rests on the partition. Hold is checked against the
+minimum budgets of 0 ps at FF in the same way.
+
+The figures above are from run 20261221-closure and will be refreshed on the
+release run. What they show:
+
+* The top's wires take far more than the 0.6 ps per um that we allowed. The
+  write bus from ``u_fill`` to ``u_bank0`` arrives 289 ps later than its
+  550 ps budget, because ``u_fill``'s view drives about 29 fF through a weak
+  output and the first repeater sees 267 ps of slew. The fill, lookup and
+  kill buses miss their budgets by 100 to 210 ps.
+* ``u_fill``'s registers sit 59 to 63 ps after the banks' at SS (556.4 ps
+  against 493.4 to 497.5 ps), and that skew counts against every bank input
+  that ``u_fill`` drives.
+* Every path still closes except one. ``evict_valid`` into ``u_fill`` misses
+  setup by 12.9 ps at SS, where the top takes 9.1 ps more than the 860 ps
+  budget. Flat timing gives -15.3 ps on the same path.
+* Four hold margins are below zero at FF (``req_ppage`` of ``u_bank2``
+  -10.9 ps, ``scan_in`` of ``u_bank0`` -7.9 ps, ``evict_paddr`` -4.0 ps and
+  ``flush_req`` -3.9 ps of ``u_fill``). The partitions' own hold margin covers
+  them, and the worst path hold slack across a partition pin is 23.5 ps.
+
+Note that these margins rest on the views. The SRAMs have a typical view only,
+so figures through them are estimates.
+
 Checks
 ------
 
 The same numbers stand in ``flow/LEVEL/constraints/LEVEL.budgets.toml`` as the
 partition's own port limits, for its sign-off configuration to include beside
 the locked limits, so that an early run holds the constraints to them.
+
+``make report-budgets`` writes the table above for every partition and port
+group to ``build/checks/budgets/`` (``budgets.tsv`` and ``budgets.rpt``).
 Whether the sums close across the levels shows only in flat timing of the
-levels together.
+levels together. ``make report-flat-boundaries`` reports the worst flat path
+across each boundary to ``build/checks/boundaries/``, with the full path in
+each corner's ``paths.rpt``. At run 20261221-closure it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst setup endpoint
+   * - lookup into a bank
+     - 222.3 (``u_bank2``)
+     - 24.9 (``u_bank2``)
+     - ``u_bank2/r_key[30]``
+   * - bank to the return registers
+     - 351.3 (``u_bank3``)
+     - 53.2 (``u_bank3``)
+     - ``u_return0.uop_data[91]``
+   * - fill ports into ``u_fill``
+     - 2.8
+     - 65.4
+     - ``u_fill/u_path.u_f1.q[109]``
+   * - ``u_fill`` to a bank's write port
+     - 32.5 (``u_bank1``)
+     - 97.4 (``u_bank3``)
+     - ``u_bank1/u_queue.head_way[1]``
+   * - ``u_fill`` to a bank's kill port
+     - 11.3 (``u_bank1``)
+     - 115.8 (``u_bank2``)
+     - ``u_bank1/u_valid.valid_bits[7]``
+   * - snoop ports into ``u_fill``
+     - 31.7
+     - 31.7
+     - ``u_fill/u_engine.bank_kill_valid[1]``
+   * - eviction ports into ``u_fill``
+     - -15.3
+     - 42.9
+     - ``u_fill/u_engine.kill_paddr[42]``

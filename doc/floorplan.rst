@@ -9,14 +9,18 @@ spine above ``u_fill``, and the fill bus comes in from the strip beside
 written by the flow's scripts, which find macros by master name and ports by
 bus name.
 
+Measured figures are from the closure layouts (run 20261221-closure) unless
+they name another run.
+
 Sizes
 -----
 
 A partition's outline keeps one side fixed by its SRAMs and takes the other
 from its area: standard cells as synthesized, plus what the scan swap adds,
-plus the macros, over the starting utilization. The bank's numbers are from the
-first synthesis at its write-queue depth of 8, the fill partition's from its
-synthesis with the held fill's compare on registers.
+plus the macros, over the starting utilization. The bank's numbers are from its
+first synthesis at a write-queue depth of 8 (run 20261220-bank-depth), the fill
+partition's from its synthesis with the held fill's compare on registers (run
+20261221-uoc_fill-port-compare).
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +55,11 @@ synthesis with the held fill's compare on registers.
      - 390.150 x 312.120
 
 At the default depth of 4 the bank had 10,584 cells and an outline of
-141.966 um; depth 8 came nearest the planned 19,000 cells.
+141.966 um. Depth 8 came nearest the planned 19,000 cells.
 
 The fill partition is smaller than planned (8,215 cells against 18,000), so it
-is not as wide as the south spine. It stands flush with ``u_bank2`` and leaves
-a 2.7 um plain channel to ``u_bank3``.
+takes 85.5 um of the south spine's 88.3 um and 44.8 um of its height. The
+channels left on either side are given under Top.
 
 Bank
 ----
@@ -73,7 +77,9 @@ Bank
   ``u_xcheck`` east), nearest the port window and the result register. The
   data ways fill the two rows below (``u_data0`` and ``u_data1``, then
   ``u_data2`` and ``u_data3``).
-* The 9.7 um above the columns holds 36 rows of cells across the full width.
+* The 9.1 um between the columns' top and the core's edge holds 33 rows of
+  cells across the full width. The SRAMs' offsets take three of the 36 rows
+  that sized the outline.
 * All 784 signal ports lie on the east edge over the 100 um nearest the band,
   on M6, and cross the east SRAM column on M6. The window ends 5.8 um above
   ``u_fill``'s top edge at the top. From the band down: lookup,
@@ -128,13 +134,13 @@ Top
      - north edge
 
 * The partitions sit on the top's routing tracks of their pin layers, so the
-  north banks stand 0.024 um below the die's edge. The band is 10.776 um, the
-  only long plain channel, within the specification's 12 um.
+  north banks stand 0.024 um below the die's edge. The band is the only long
+  plain channel.
 * A partition's die has one spare row height above and below its core, so
   that the edge rails get their vias.
-* ``u_fill`` stands in the middle of the south spine, with channels of
-  1.422 um to ``u_bank2`` and 1.332 um to ``u_bank3``, obstructed on M1 to M6.
-  No partitions abut, and the floorplan check fails on a gap under 1.0 um.
+* ``u_fill`` stands in the middle of the south spine, and its channels to
+  ``u_bank2`` and ``u_bank3`` are obstructed on M1 to M6. No partitions abut,
+  and the floorplan check fails on a gap under 1.0 um.
   Snapped east from ``u_bank2``'s edge, ``u_fill`` had stood 0.03 um from it,
   and the two partitions' M6 shapes broke M6.S.2 there.
 * The band's rows are cut away except for 10 um at its west end, which holds
@@ -154,26 +160,25 @@ Top
 * The partitions' clock pins hang on a tree of their own, a root buffer at
   the clock port, a hub where the spines cross the band and a leaf at each
   pin. Delay buffers in front of the leaves and at the root of the top's own
-  tree put every level's registers at the same mean arrival at SS, with no
-  intended skew. A partition's registers are taken at its pin's arrival plus
-  the mean register latency that its view carries in its first line. The ECO
-  stage measures each partition against the top's registers on the extracted
-  top and swaps the flavor of its leaf and delay buffers where it is more
-  than 10 ps off.
+  tree put the banks' registers at the same mean arrival as the top's at SS,
+  and ``u_fill``'s 40 ps later (``PARTITION_CLOCK_SKEW``), because its inputs
+  from the north and east ports missed setup with no skew. A partition's
+  registers are taken at its pin's arrival plus the mean register latency that
+  its view carries in its first line. The ECO stage measures each partition
+  against the top's registers on the extracted top and swaps the flavor of its
+  leaf and delay buffers where it is more than 10 ps off its aim. The arrivals
+  that flat timing measures are under Clock arrival.
 * Each clock gate of the top is split into one per 25 um group of its
   registers, and the tree is built without obstruction awareness. The tree
   builder took the south spine for one obstruction and put the leaf buffers
   of ``u_return0``'s gate on the band's edge, up to 80 um from their
-  registers (71.6 ps of clock slew at TT against 60).
+  registers (71.6 ps of clock slew at TT against 60 in run
+  20261221-make-signoff, 31.1 ps in run 20261221-closure).
 * The west end's rows and the islands hold buffers and inverters only: logic
   that global placement puts there goes to the nearest other free area.
 * A buffer that drives a net along one of the band's plain stretches is at
   least a BUFx6f, which takes the 63 um between islands on M2 with well under
   100 ps of slew.
-* The keep-out covers the 24 x 24 um at the northeast corner, with a placement
-  blockage and routing obstructions on M1 to M7.
-* The north spine is 64.3 um wide and the south spine 88.3 um. The strip east
-  of ``u_bank1`` is 24 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +204,453 @@ Top
      - the north spine
      - M5
 
+Gaps and keep-out
+~~~~~~~~~~~~~~~~~
+
+The keep-out is a hard placement blockage with routing obstructions of the
+same outline on M1 to M7, at x 366.150 to 390.150 um and y 288.120 to
+312.120 um (24 x 24 um). ``u_bank1`` abuts its west side, so the top has no
+route between them.
+
+The gaps below are measured between the placed boxes of the partitions, the
+keep-out and the die edge. A pair is listed where the two face each other over
+a shared span that other boxes hide for less than half its length.
+
+.. list-table:: Gaps in run 20261221-closure (um)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Gap
+     - Shared span
+     - Area
+   * - ``u_bank2``
+     - ``u_fill``
+     - 1.422
+     - 44.820
+     - plain channel
+   * - ``u_fill``
+     - ``u_bank3``
+     - 1.332
+     - 44.820
+     - plain channel
+   * - ``u_bank0``
+     - ``u_bank2``
+     - 10.776
+     - 150.930
+     - band, west half
+   * - ``u_bank1``
+     - ``u_bank3``
+     - 10.776
+     - 126.930
+     - band, east half
+   * - ``u_bank0``
+     - ``u_bank1``
+     - 64.290
+     - 150.660
+     - north spine
+   * - ``u_bank2``
+     - ``u_bank3``
+     - 88.290
+     - 150.660
+     - south spine
+   * - ``u_fill``
+     - ``u_bank1``
+     - 116.616
+     - 22.668
+     - south spine above ``u_fill`` and the crossing
+   * - ``u_bank1``
+     - keep-out
+     - 0.000
+     - 23.976
+     - abutted
+   * - ``u_bank3``
+     - keep-out
+     - 137.460
+     - 24.000
+     - strip and band
+   * - ``u_bank1``
+     - east edge
+     - 24.000
+     - 150.660
+     - strip
+   * - ``u_bank0``, ``u_bank1``
+     - north edge
+     - 0.024
+     - 150.930
+     - track offset
+   * - ``u_bank0``, ``u_bank2``
+     - west edge
+     - 0.000
+     - 150.660
+     - abutted
+   * - ``u_bank2``, ``u_bank3``, ``u_fill``
+     - south edge
+     - 0.000
+     - 150.930, 150.930, 85.536
+     - abutted
+   * - ``u_bank3``
+     - east edge
+     - 0.000
+     - 150.660
+     - abutted
+   * - ``u_fill``
+     - north edge
+     - 267.300
+     - 85.536
+     - south and north spines
+
+The plain channels are the band and the two beside ``u_fill``, all within the
+specification's 12 um. The spines hold the top's own rows and are not plain
+channels.
+
+Lookup pipeline in the layout
+-----------------------------
+
+The workload run of the top-level testbench measures the latency from the edge
+that samples a lookup at the ports to the edge at which the micro-op queue
+samples the result. Sign-off's bench check ran it on the RTL, and its
+gate-level simulation check also passed the workload run.
+
+.. list-table:: Lookup to return latency, run 20261221-closure (cycles)
+   :header-rows: 1
+
+   * - Bank
+     - Mean
+     - Minimum
+     - Maximum
+     - Specification's limit
+   * - ``u_bank0``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - ``u_bank1``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - ``u_bank2``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - ``u_bank3``
+     - 5
+     - 5
+     - 5
+     - 5
+
+The pipeline's registers were found in the final layouts as follows. The bank's
+registers were read from its own layout and placed by each instance's origin
+and orientation, so R, A and C have one row per bank.
+
+* P is the lookup port registers of ``u_lookup`` (``valid0``, ``laddr0``,
+  ``ppage0`` and those of window 1).
+* R is the bank request (``r_valid``, ``r_set``, ``r_key``, ``r_ppage``).
+* A is the address register inside each of the bank's six SRAMs, and the
+  ``a_`` flops that carry the key, page and valid bits to the compare.
+* C is the bank result (``res_``).
+* X is every register that drives a return port, traced back through buffers.
+  ``u_return0``'s conflict bit was merged into its ``uop_forced`` flop, which
+  is therefore counted, while ``u_return1.uop_forced`` feeds only the event
+  counters in the north spine and is not.
+
+.. list-table:: Pipeline registers in top coordinates, run 20261221-closure (um)
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Registers
+     - x
+     - y
+     - Centroid
+   * - P
+     - top
+     - 178
+     - 151.0 to 179.9
+     - 148.0 to 168.5
+     - 161.1, 156.2
+   * - R
+     - ``u_bank0``
+     - 87
+     - 94.1 to 113.4
+     - 164.9 to 199.2
+     - 105.6, 177.0
+   * - R
+     - ``u_bank1``
+     - 87
+     - 252.8 to 272.0
+     - 164.9 to 199.2
+     - 260.6, 177.0
+   * - R
+     - ``u_bank2``
+     - 87
+     - 94.1 to 113.4
+     - 112.9 to 147.2
+     - 105.6, 135.1
+   * - R
+     - ``u_bank3``
+     - 87
+     - 276.8 to 296.0
+     - 112.9 to 147.2
+     - 284.6, 135.1
+   * - A
+     - ``u_bank0``
+     - 96 flops, 6 SRAMs
+     - 57.7 to 113.8 (SRAMs 0 to 150.9)
+     - 180.6 to 219.2 (SRAMs 170.8 to 311.8)
+     - 84.6, 203.1
+   * - A
+     - ``u_bank1``
+     - 96 flops, 6 SRAMs
+     - 252.3 to 308.4 (SRAMs 215.2 to 366.2)
+     - 180.6 to 219.2 (SRAMs 170.8 to 311.8)
+     - 281.5, 203.1
+   * - A
+     - ``u_bank2``
+     - 96 flops, 6 SRAMs
+     - 57.7 to 113.8 (SRAMs 0 to 150.9)
+     - 92.9 to 131.5 (SRAMs 0.3 to 141.3)
+     - 84.6, 109.0
+   * - A
+     - ``u_bank3``
+     - 96 flops, 6 SRAMs
+     - 276.3 to 332.4 (SRAMs 239.2 to 390.2)
+     - 92.9 to 131.5 (SRAMs 0.3 to 141.3)
+     - 305.5, 109.0
+   * - C
+     - ``u_bank0``
+     - 268
+     - 86.0 to 115.6
+     - 172.8 to 279.4
+     - 107.7, 234.7
+   * - C
+     - ``u_bank1``
+     - 268
+     - 250.6 to 280.2
+     - 172.8 to 279.4
+     - 258.5, 234.7
+   * - C
+     - ``u_bank2``
+     - 268
+     - 86.0 to 115.6
+     - 32.7 to 139.3
+     - 107.7, 77.4
+   * - C
+     - ``u_bank3``
+     - 268
+     - 274.6 to 304.2
+     - 32.7 to 139.3
+     - 282.5, 77.4
+   * - X
+     - top
+     - 536
+     - 162.1 to 221.7
+     - 91.0 to 159.0
+     - 193.3, 110.2
+
+The centroid of A is that of the flops. The distances between centroids, along
+x plus along y, show where each cycle's wire goes.
+
+.. list-table:: Centroid distances, run 20261221-closure (um)
+   :header-rows: 1
+
+   * - Bank
+     - P to R
+     - R to A
+     - A to C
+     - C to X
+   * - ``u_bank0``
+     - 76
+     - 47
+     - 55
+     - 210
+   * - ``u_bank1``
+     - 120
+     - 47
+     - 55
+     - 190
+   * - ``u_bank2``
+     - 77
+     - 47
+     - 55
+     - 118
+   * - ``u_bank3``
+     - 145
+     - 47
+     - 55
+     - 122
+
+* P stands at the crossing of the band and the spines, where the lookups
+  arrive from the west. The R registers stand in the logic column next to
+  the inner SRAM column, 38 to 57 um inside the port edge.
+* C is spread over 107 um of the logic column, along the data SRAMs whose
+  read data it selects.
+* The longest distance of the lookup pipeline is C to X from the north
+  banks, whose results cross the band into the south spine. The south banks'
+  results travel about 120 um.
+
+Clock arrival
+-------------
+
+The clock balance check reads every level's netlist and sign-off's extraction
+as one flat design in the functional mode and takes each register's arrival
+midway between its early and late arrival. SRAMs and clock gates are left out.
+At a boundary, skew is the capturing registers' mean less the launching
+registers' mean. The fill port has no launching register on the die and counts
+from the top registers' mean.
+
+.. list-table:: Mean clock arrival at the registers, run 20261221-closure (ps)
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - SS minimum
+     - SS mean
+     - SS maximum
+     - FF mean
+   * - top
+     - 1,046
+     - 486.1
+     - 503.4
+     - 516.3
+     - 296.6
+   * - ``u_bank0``
+     - 4,009
+     - 460.8
+     - 474.2
+     - 495.0
+     - 316.4
+   * - ``u_bank1``
+     - 4,009
+     - 459.3
+     - 472.7
+     - 493.5
+     - 315.0
+   * - ``u_bank2``
+     - 4,009
+     - 457.8
+     - 471.2
+     - 492.3
+     - 323.9
+   * - ``u_bank3``
+     - 4,009
+     - 458.3
+     - 471.7
+     - 492.8
+     - 324.2
+   * - ``u_fill``
+     - 2,194
+     - 525.3
+     - 536.7
+     - 551.9
+     - 351.5
+
+.. list-table:: Skew at the port registers, run 20261221-closure (ps)
+   :header-rows: 1
+
+   * - Boundary
+     - Launching, capturing registers
+     - SS skew
+     - SS range over pairs
+     - FF skew
+     - FF range over pairs
+   * - lookup into ``u_bank0``
+     - 179, 87
+     - -37.7
+     - -51.9 to -8.3
+     - +14.6
+     - +0.5 to +39.1
+   * - lookup into ``u_bank1``
+     - 179, 87
+     - -39.2
+     - -53.4 to -9.8
+     - +13.2
+     - -0.8 to +37.7
+   * - lookup into ``u_bank2``
+     - 179, 87
+     - -40.8
+     - -55.0 to -11.1
+     - +22.1
+     - +8.0 to +46.7
+   * - lookup into ``u_bank3``
+     - 179, 87
+     - -40.3
+     - -54.5 to -10.6
+     - +22.5
+     - +8.4 to +47.1
+   * - ``u_bank0`` to return
+     - 268, 535
+     - +38.0
+     - +1.8 to +51.7
+     - -11.8
+     - -42.5 to +0.7
+   * - ``u_bank1`` to return
+     - 268, 535
+     - +39.5
+     - +3.3 to +53.2
+     - -10.4
+     - -41.1 to +2.1
+   * - ``u_bank2`` to return
+     - 268, 535
+     - +41.1
+     - +4.5 to +54.7
+     - -19.3
+     - -50.1 to -6.8
+   * - ``u_bank3`` to return
+     - 268, 535
+     - +40.6
+     - +4.0 to +54.2
+     - -19.7
+     - -50.5 to -7.2
+   * - fill into ``u_fill``
+     - 1,046, 775
+     - +34.0
+     - +10.3 to +58.9
+     - +53.8
+     - +35.9 to +76.4
+   * - ``u_fill`` to ``u_bank0``
+     - 419, 3,186
+     - -66.0
+     - -88.0 to -36.7
+     - -35.7
+     - -55.0 to -14.0
+   * - ``u_fill`` to ``u_bank1``
+     - 419, 3,186
+     - -67.4
+     - -89.5 to -38.2
+     - -37.1
+     - -56.4 to -15.4
+   * - ``u_fill`` to ``u_bank2``
+     - 419, 3,186
+     - -69.0
+     - -91.0 to -39.4
+     - -28.2
+     - -47.5 to -6.4
+   * - ``u_fill`` to ``u_bank3``
+     - 419, 3,186
+     - -68.5
+     - -90.5 to -38.9
+     - -27.8
+     - -47.2 to -6.0
+
+* At SS the banks' registers stand 29 to 32 ps before the top's, where the ECO
+  stage had aimed them within 8 ps. The views' register latency that it
+  balanced on still had the partitions' 5% late derate in it. The view writer
+  now takes that latency without derates, and the closure layouts were built
+  before the fix. The lookups into the banks lose about 40 ps of setup, and
+  the bank results gain as much.
+* ``u_fill``'s registers stand 33 ps after the top's at SS, against the
+  intended 40 ps. The fill port gains 34 ps of setup, and ``u_fill``'s outputs
+  into the banks lose 66 to 69 ps, its own delay plus the banks' early
+  arrival.
+* At FF the banks' registers come 18 to 28 ps after the top's, and
+  ``u_fill``'s 55 ps after. Hold margin is then lost on the lookups into the
+  banks (13 to 23 ps) and on the fill port (54 ps), and gained on the bank
+  results and on ``u_fill``'s outputs.
+* The TT corner of the check was not run on these layouts.
+
 Power
 -----
 
@@ -220,65 +672,91 @@ Power
   with the band's plain stretches obstructed on M6, and the obstructions are
   taken away afterwards. Another pair lies just above ``u_fill``. Without
   them the band's rows at the strip's foot and at the crossing dropped 7.3%
-  and 4.3% on their rails and M5 straps alone.
+  and 4.3% on their rails and M5 straps alone (run
+  20261221-klamath_uoc-ports).
 * The band's pair runs past each island's end into the plain stretch as far
   as the next M7 strap, since the grid builder trims a strap back to the last
   strap that it connects to.
 * The band's rows reach that pair only through M5 straps. The end islands and
   the repeater islands get an M5 pair halfway between the regular ones, and
-  the crossing one at its east end (x 237.92 um). With the regular M5 pitch alone, the rows halfway between
-  the strip's pairs, among the fill port's buffers, dropped 3.23% and those
-  10 um past the crossing's last pair 2.66%.
+  the crossing one at its east end (x 237.92 um). With the regular M5 pitch
+  alone, the rows halfway between the strip's pairs, among the fill port's
+  buffers, dropped 3.23% and those 10 um past the crossing's last pair 2.66%
+  (run 20261221-klamath_uoc-band).
 * The micro-op ports on the south edge keep 0.2 um clear of the M7 straps
   over ``u_fill``, which stop 0.6 to 1.0 um short of the edge on its supply
   pins. Ports beside or under them forced their wires off M7 into
-  ``u_fill``, where the router left 560 violations.
+  ``u_fill``, where the router left 560 violations (run
+  20261220-klamath_uoc-final).
 
-At placement
-------------
+Utilization
+-----------
 
-Setup at SS with ideal clocks, after the flow's placement, setup repair and
-detailed placement. Congestion is a trial global route of the placed cells.
+The utilization script measures each level's placed and routed database.
+Fillers and tap cells are left out of the cell area. The row figure is the
+cell area over the rows that no macro or hard blockage covers, and the core
+figure is the cells and macros over the core, which compares with the starting
+utilization.
 
-.. list-table::
+.. list-table:: Utilization, run 20261221-closure
    :header-rows: 1
 
    * - Level
+     - Stage
      - Cells
-     - Flops, all scan
-     - Utilization
-     - Worst setup slack (ps)
-     - Total negative slack (ps)
-     - Global-route overflow
+     - Cell area (um2)
+     - Of free rows
+     - Macro area (um2)
+     - Of core
    * - ``uoc_bank``
-     - 14,687
-     - 4,009
-     - 52.6%
-     - -24.0
-     - -1,084
-     - none, 22.7% of the resources used
+     - placed
+     - 14,273
+     - 2,537.8
+     - 20.2%
+     - 9,336.6
+     - 52.4%
+   * - ``uoc_bank``
+     - routed
+     - 22,741
+     - 3,318.4
+     - 26.4%
+     - 9,336.6
+     - 55.9%
    * - ``uoc_fill``
-     - 8,838
-     - 2,148
-     - 55.1%
-     - +3.2
-     - 0
-     - none, 23.3% used
+     - placed
+     - 8,392
+     - 1,338.9
+     - 46.7%
+     - 702.2
+     - 53.9%
+   * - ``uoc_fill``
+     - routed
+     - 11,654
+     - 1,641.8
+     - 57.2%
+     - 702.2
+     - 61.9%
    * - ``klamath_uoc``
-     - 12,414
-     - 1,104, 1,099 scan
-     - 79.0%, partitions included
-     - -43.1
-     - -453
-     - overflow; the trial route was still in its extra iterations
+     - placed
+     - 12,989
+     - 1,822.7
+     - 8.5%
+     - 94,790.2
+     - 79.3%
+   * - ``klamath_uoc``
+     - routed
+     - 15,173
+     - 2,174.6
+     - 10.2%
+     - 94,790.2
+     - 79.6%
 
-The bank's worst path runs from ``kill_paddr`` through the compare with the
-queue head to the valid bits that W2 would set, so it is bound by the kill
-budget of 500 ps. The top's worst paths run from the fill pins on the east
-edge to ``u_fill`` at the south end of the spine: each is one buffer and
-about 330 um of wire, with 670 ps of slew at the partition pin, because the
-partition views carry no slew limit and repair leaves these nets alone. They
-need repeaters planned in the band.
+The top's macro area is the five partitions. The clock trees, hold buffers
+and repair after placement add 31% to the bank's cell area and 23% to the fill
+partition's. The bank's free rows are mostly the logic column between the SRAM
+columns, which its cells fill to 26%. The closure build of ``uoc_fill``
+started at the clock tree, so its placed database is the one of run
+20261221-uoc_fill-port-compare that the build continued from.
 
 Checks
 ------
@@ -287,3 +765,10 @@ Checks
 the flow settings to these targets: starting utilization, macro places and
 orientations, channel widths, the keep-out, port sides, windows and layers,
 routing and supply-pin layers, and the scan chains.
+
+``make report-floorplan`` writes the places of the pipeline edges, the gaps,
+the keep-out, the bench latencies and the utilization of a build to
+``build/checks/floorplan``. It reads sign-off's layouts where they exist and
+the flow's otherwise, from the folders in ``CHECK_SIGNOFF`` and
+``CHECK_FLOW``, and fails on a missing input. ``make check-clock-balance``
+writes the clock arrival tables for SS, FF and TT to ``build/checks/clocks``.

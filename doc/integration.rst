@@ -6,9 +6,12 @@ Klamath-UOC is delivered as one hard block, ``klamath_uoc``, of 390.15 x
 partition are hardened on their own and placed inside it as macros, and the
 chip sees only the top's pins. The ports, cycle rules and registers are
 specified in the interface specification (Klamath-UOC interface), and the
-floorplan and clocking in the plan (Klamath-UOC plan). Every view below is
-written from the final databases of the flow, and the figures that only the
-release run can give are left open at the end.
+floorplan and clocking in the plan (Klamath-UOC plan).
+
+Every figure below comes from the layouts of run 20261221-closure unless a
+different run is named. That layout is not signed off. What is still open is
+listed under "Open items" at the end, and the figures there will change with
+the final layouts.
 
 Hand-off views
 --------------
@@ -18,7 +21,8 @@ reads only the final stage of each level (the results of ``make finish``), and
 ``FLOW_BUILD`` may name the flow folder of another build, which is read and
 never written. The target stops when one of its inputs is missing. LEF,
 Liberty and SDC carry a first comment line that names the target which wrote
-them.
+them. ``make views`` copies the top's LEF and its three Liberty views
+unchanged into ``views/klamath_uoc/`` for committing.
 
 .. list-table::
    :header-rows: 1
@@ -27,50 +31,50 @@ them.
      - File
      - Corner
      - Mode
-     - Written by
+     - Make target
    * - layout
      - ``klamath_uoc.gds``
      - all
      - all
-     - ``make handoff``, from ``make finish``
+     - ``make handoff``, copied from ``make finish``
    * - abstract
      - ``klamath_uoc.lef``
      - all
      - all
-     - ``make handoff``, committed by ``make views``
+     - ``make handoff``, then ``make views``
    * - timing model
      - ``klamath_uoc_slow.lib``
      - SS, 0.63 V, 100 C
-     - ``func``
-     - ``make handoff``, committed by ``make views``
+     - ``func`` clocks
+     - ``make handoff``, then ``make views``
    * - timing model
      - ``klamath_uoc_typical.lib``
      - TT, 0.70 V, 25 C
-     - ``func``
-     - ``make handoff``, committed by ``make views``
+     - ``func`` clocks
+     - ``make handoff``, then ``make views``
    * - timing model
      - ``klamath_uoc_fast.lib``
      - FF, 0.77 V, 0 C
-     - ``func``
-     - ``make handoff``, committed by ``make views``
+     - ``func`` clocks
+     - ``make handoff``, then ``make views``
    * - netlist
      - ``klamath_uoc.v``
      - all
      - all
-     - ``make handoff``, from ``make finish``
+     - ``make handoff``, copied from ``make finish``
    * - parasitics
      - ``klamath_uoc.spef``
      - SS, TT and FF alike
      - all
-     - ``make handoff``, from ``make finish``
+     - ``make handoff``, copied from ``make finish``
    * - constraints
      - ``klamath_uoc.func.sdc``
-     - all
+     - SS and FF
      - ``func``
      - ``make handoff``
    * - constraints
      - ``klamath_uoc.shift.sdc``
-     - all
+     - SS and FF
      - ``shift``
      - ``make handoff``
 
@@ -80,46 +84,46 @@ the top's views. The partitions' views serve flat timing across the levels,
 where each partition's SPEF is read with the path of its instance (``u_bank0``
 to ``u_bank3``, ``u_fill``).
 
-* The GDS of the top has the partitions' layouts merged in. The kit's SRAMs
+* The top's GDS has the partitions' layouts merged in. The kit's SRAMs
   (``fakeram7_64x256``, 24 of them, and ``fakeram7_256x32``, 2) come as LEF
   and Liberty only, so the GDS holds them as empty cells of those names. The
   memories' own layouts must be merged in before tape-out.
 * The LEF obstructs every layer that the block uses over the whole die, with
   two exceptions. The keep-out is left open from M1 to M7, and M9 carries only
-  the supply pins, since all of the block's M9 metal is those pins. M8, which
-  holds the block's own mesh, is obstructed everywhere.
+  the supply pins, because all of the block's M9 metal is those pins. M8,
+  which holds the block's own mesh, is obstructed everywhere.
 * Each Liberty view is written in an OpenROAD session of its own corner, on
-  the final database with its extracted parasitics and the built clock trees.
-  It is constrained by the two clocks (``clk`` at 1.25 ns, ``hclk`` at
-  2.0 ns) and the 5% derates, without port delays, drivers or uncertainty,
-  which the chip adds itself. The top is timed on the partitions' views of the
-  same corner.
+  the final database with its extraction and the built clock trees. It is
+  constrained by the two clocks (``clk`` at 1.25 ns, ``hclk`` at 2.0 ns) and
+  the 5% derates, without port delays, drivers or uncertainty, which the chip
+  adds itself. ``scan_en`` and ``test_mode`` are not held, so the scan ports
+  have arcs too. The top is timed on the partitions' views of the same
+  corner.
 * The netlists are the final ones, with the scan chains stitched, without
   physical-only cells and supply ports. The top's netlist instantiates
   ``uoc_bank`` and ``uoc_fill``, which the partitions' netlists define.
 * The ASAP7 platform's extraction rules hold a single RC model, so the flow
   extracts each level once and the same SPEF goes with the SS, TT and FF
-  Liberty. There is no separate minimum or maximum RC corner. The SDC's 5%
-  derate on nets is the only margin on wires.
+  Liberty. The top's SPEF equals the extraction that sign-off read at all
+  three corners, its date line aside. There is no separate minimum or maximum
+  RC corner, and the SDC's 5% derate on nets is the only margin on wires.
 * Each mode's SDC is the one that sign-off reads, written out again on the
   final database with the slow and fast corners loaded. Every port budget then
   names its reference register, so the files no longer need the sign-off
-  command's SDC helpers, which the originals source.
-
-``make views`` copies the top's LEF and Liberty unchanged into
-``views/klamath_uoc/``, where they are committed. Sign-off compares the
-committed copies with those of a fresh ``make handoff``.
+  command's SDC procedures, which the originals source.
 
 Estimates from the typical-only SRAM model
 ------------------------------------------
 
-The SRAMs have one timing view, typical (0.7 V, 25 C), which sign-off derates
-by 10% at every corner. These figures rest on it and are estimates:
+The kit's SRAM Liberty has one corner, typical (0.70 V, 25 C). The
+partitions' constraints and their view writer derate its cell delays by 10%
+at every corner (0.90 early, 1.10 late). These figures rest on that model and
+are estimates:
 
 * setup and hold slack on every path into or out of an SRAM, all of them
-  inside the partitions,
-* the SRAMs' power and the static IR drop of every level, which take 2.5 mW
-  per ``fakeram7_64x256`` and 1 mW per ``fakeram7_256x32`` (62 mW in all),
+  inside the partitions, and so the partitions' Liberty views,
+* the SRAMs' power, and with it the power and the static IR drop of every
+  level (see "Power" below),
 * the SRAMs' outlines and pins, which come from the kit's abstract and have
   no layout behind them.
 
@@ -127,8 +131,8 @@ Pins
 ----
 
 The table gives the pin windows as coordinates along each edge from the die's
-lower left corner, read from the final database of run 20261221-make-signoff.
-The pins are placed by script from the banks' positions, so the windows hold
+lower left corner, read from the final layout of run 20261221-closure. The
+pins are placed by script from the partitions' positions, so the windows hold
 as long as the floorplan does. The LEF is the reference for each pin's exact
 shape.
 
@@ -151,10 +155,15 @@ shape.
      - M6
      - y 151.2 to 160.8, in the band
    * - south
-     - ``uop0_*``, ``uop1_*``
-     - 536
+     - ``uop0_*``
+     - 268
      - M7
-     - x 151.9 to 237.2, across ``u_fill``
+     - x 152.0 to 194.9, across ``u_fill``
+   * - south
+     - ``uop1_*``
+     - 268
+     - M7
+     - x 195.1 to 238.0, across ``u_fill``
    * - east
      - ``fill_data[255:0]``
      - 256
@@ -167,28 +176,41 @@ shape.
      - M6
      - y 161.9 to 201.1
    * - north
-     - ``snoop_*``, then ``evict_*``
-     - 115
+     - ``snoop_*``
+     - 58
      - M5
-     - x 151.9 to 179.3
+     - x 151.9 to 165.4
    * - north
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 52
+     - ``evict_*``
+     - 57
      - M5
-     - x 179.5 to 191.5
+     - x 165.6 to 178.9
+   * - north
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - M5
+     - x 179.1 to 179.8
+   * - north
+     - ``scan_in[23:0]``, then ``scan_out[23:0]``
+     - 48
+     - M5
+     - x 180.0 to 191.2
    * - north
      - ``hclk``, ``ahb_*``
      - 95
      - M5
-     - x 191.8 to 214.0
+     - x 191.5 to 214.0
    * - over the die
      - ``VDD``, ``VSS``
      - 18 straps each
      - M9
-     - the whole height, see Power
+     - the whole height, see "Supply hook-up"
 
-The signal pins add up to 1,340.
+The signal pins add up to 1,340, and the layout has 1,342 pins with the two
+supplies. The constraints assume that a ``BUFx2_ASAP7_75t_R`` drives every
+input, ``clk`` and ``hclk`` included, and that every output sees 10 fF. The
+chip must drive and load the pins no worse than that, or the port budgets
+below no longer hold.
 
 Keep-out
 --------
@@ -196,40 +218,151 @@ Keep-out
 The 24 x 24 um at the northeast corner (x 366.15 to 390.15, y 288.12 to
 312.12) are left to the core's thermal sensor and process monitor. The block
 holds a placement blockage and routing obstructions from M1 to M7 there, and
-its GDS has no shape on those layers inside the keep-out. The block's M8 and
-M9 straps do pass over it.
+no cell or wire of the block on those layers enters it. The block's M8 and M9
+straps do pass over it.
 
 The keep-out lies inside the block's rectangular outline. The LEF shows it
 open from M1 to M7, but its ``SIZE`` still covers it, and the ASAP7 technology
-LEF defines no overlap layer to cut it out. The chip's placer must therefore be
-told that the sensor may overlap the block there. The keep-out touches the
+LEF defines no overlap layer to cut it out. The chip's placer must therefore
+be told that the sensor may overlap the block there. The keep-out touches the
 north and east edges, so the chip reaches it from outside the block.
+
+Supply hook-up
+--------------
+
+The top's grid is an M8/M9 mesh over the whole die. M7 straps below it run
+north to south every 10.8 um and land on the partitions' M6 supply pins, and
+the top's own rows get M1/M2 rails and M5/M6 straps tied up to M7. The chip
+connects only to the M9 straps, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - VSS centres (um)
+     - VDD centres (um)
+     - Straps of each rail
+   * - M9
+     - north to south, full height
+     - 1.6
+     - 21.6
+     - x 4.0 + 21.6 k
+     - x 6.4 + 21.6 k
+     - 18 (k = 0 to 17)
+   * - M8
+     - east to west, full width
+     - 1.6
+     - 21.6
+     - y 4.0 + 21.6 k
+     - y 6.4 + 21.6 k
+     - 15 (k = 0 to 14)
+
+VSS and VDD thus stand in pairs 0.8 um apart. The LEF obstructs M8 over the
+whole block and leaves M9 free between the straps.
+
+Sign-off takes ideal supply points on the M9 straps, as flip-chip bumps would
+give them:
+
+* each rail on a grid of 43.2 um by 50 um, on every second strap of the rail,
+* VDD on the straps at x 6.4 + 43.2 k um and VSS on those at x 25.6 + 43.2 k
+  um (k = 0 to 8), so VSS lies one strap pitch east of VDD,
+* rows at y 25 + 50 j um (j = 0 to 5), each a 16 um pad that feeds its strap
+  at three points 6 um apart (162 points a rail).
+
+The chip must feed the M9 straps at least that densely. The drop of the
+chip's own grid and package up to these points is not part of the block's
+budget and is the chip's to carry.
+
+Static IR drop
+--------------
+
+The specification allows 3% of static drop per rail. We share it as 1.0%
+inside each partition and 2.0% at the top, because the drops add. Each
+partition is solved with ideal supplies on its M6 pins, and the top with the
+bump points above. The solver applies 0.70 V, and the percentages are of that
+voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Worst point
+   * - ``uoc_bank``
+     - 1.0%
+     - 0.336% (2.35 mV)
+     - 0.337% (2.36 mV)
+     - SRAM ``u_data1`` and the register clock buffers
+   * - ``uoc_fill``
+     - 1.0%
+     - 0.599% (4.19 mV)
+     - 0.606% (4.24 mV)
+     - the SRAMs' clock buffer near the partition's north edge
+   * - ``klamath_uoc``
+     - 2.0%
+     - 1.847% (12.9 mV)
+     - 1.561% (10.9 mV)
+     - VDD at x 154.2, y 47.3 above ``u_fill``, VSS at x 369.8, y 160.9 in the
+       band under the strip
+
+The top's figure leaves out the four banks' current. Sign-off counts a
+hardened partition at the top with the power of its own passing run, and the
+bank's run of this layout failed (see "Open items"), so each bank was taken
+at 0 mW. The last top solve with the banks' current in it, on the layouts of
+run 20261221-make-signoff before the closure changes, read 2.49% on VDD at
+x 366.8, y 159.0 in the band under the strip, which exceeds the top's share.
+The top's drop with the banks is therefore still open.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VSS and VDD in pairs, 1.6 um wide
-and 0.8 um apart, every 21.6 um, over the whole height of the die. The first
-VSS strap starts at x 3.2 um and the first VDD strap at x 5.6 um. Below them,
-M8 straps of the same width and pitch run east to west, and the top's M7
-straps land on the partitions' M6 supply pins. The chip connects its grid to
-the M9 straps. The LEF obstructs M8 over the whole block and leaves M9 free
-between the straps.
+Sign-off computes power at TT (0.70 V, 25 C) in the ``func`` mode, with the
+activity of the testbench's workload run (4,418 ns with ``clk`` at 1.25 ns and
+``hclk`` at 2.0 ns, sustained lookups at 8 micro-ops a cycle with concurrent
+fills). The activity comes from a simulation without cell delays, so glitch
+power is left out. Each partition's figure is that of its own run. The bank's
+activity is that of ``u_bank0``, and every copy counts with it.
 
-The specification allows 3% of static drop per rail. We share it as 1.0%
-inside each partition and 2.0% at the top, because the drops add. Sign-off
-takes ideal supply points on the M9 straps, as flip-chip bumps would give
-them:
+.. list-table::
+   :header-rows: 1
 
-* each rail on a grid of 43.2 um by 50 um, every second strap of the rail,
-* VDD on the straps at x 6.4 + 43.2 k um and VSS at x 25.6 + 43.2 k um
-  (k = 0 to 8),
-* rows at y 25 + 50 j um (j = 0 to 5), each a 16 um pad that feeds its strap
-  at three points 6 um apart.
+   * - Level
+     - Total (mW)
+     - SRAMs (mW)
+     - Logic and clock (mW)
+   * - ``uoc_bank``, each
+     - 32.29
+     - 29.14
+     - 3.15
+   * - ``uoc_fill``
+     - 10.08
+     - 6.57
+     - 3.51
+   * - top's own cells
+     - 11.01
+     - none
+     - 11.01, of which clock 1.84
+   * - ``klamath_uoc`` as signed off
+     - 21.09
+     - ``u_fill`` only
+     - banks taken at 0 mW
+   * - whole block (11.01 + 10.08 + 4 x 32.29)
+     - 150.2
+     - 123.1
+     - 27.1
 
-The chip must supply the M9 straps at least that densely. The drop of the
-chip's own grid and package up to these points is not part of the block's 3%
-and is the chip's to budget.
+The SRAM power is an estimate. Each SRAM is counted with the kit's typical
+Liberty at the workload's activity (2.29 to 2.41 mW per
+``fakeram7_64x256``, 2.29 mW per ``fakeram7_256x32``) and, added to that,
+with the specification's drop-analysis figure (2.5 mW per 64x256 and 1.0 mW per
+256x32, the ``power.macro_mw`` of each partition's sign-off limits). The drop
+analysis thus took 4.79 to 4.91 mW per 64x256 and 3.28 mW per 256x32, which
+is more than the specification asks for.
 
 Clocks
 ------
@@ -240,57 +373,99 @@ Clocks
    * - Clock
      - ``func``
      - ``shift``
+     - Uncertainty, setup and hold
      - Relation
    * - ``clk``
      - 1.25 ns (800 MHz)
      - 10 ns
+     - 40 ps, 10 ps
      - the core clock, reaches every level
    * - ``hclk``
      - 2.0 ns (500 MHz)
      - 10 ns
+     - 40 ps, 10 ps
      - AHB-Lite fabric clock, asynchronous to ``clk``, used at the top only
 
-Inside the block, ``clk`` drives the top's own tree and a separate tree to the
-partitions' clock pins. Each partition's pin is fed early by the latency of its
-own tree, so that the registers of every level are aimed at the mean arrival
-of the top's own registers. The port budgets count from that mean arrival,
-with 40 ps of setup and 10 ps of hold uncertainty, and the SDC applies them
-with a register at the mean as reference.
+Inside the block, ``clk`` drives the top's own tree and a separate trunk to
+the partitions' clock pins. Each partition's pin is fed early by the register
+latency of its own view, so that the registers of every level are aimed at
+the mean arrival of the top's own registers. ``u_fill`` is clocked 40 ps
+later on purpose, which gives its inputs from the north and east ports more
+time. The port budgets count from the mean arrival of the top's registers on
+the interface's clock, with a register at that mean as reference.
+
+The clock network delay from each pin to the registers is given below. The
+top's figures are sign-off's on the extracted top, and the partitions' come
+from the project's flat clock balance check on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to top registers, mean (min to max)
+     - ``hclk`` to top registers, mean (min to max)
+     - ``clk`` to bank registers, means
+     - ``clk`` to ``u_fill`` registers, mean
+   * - SS
+     - 503.4 ps (486.1 to 516.3)
+     - 75.3 ps (73.8 to 77.1)
+     - 471.2 to 474.2 ps
+     - 536.7 ps
+   * - TT
+     - 371.9 ps (356.1 to 383.9)
+     - 56.1 ps (54.6 to 58.0)
+     - 373.0 to 378.0 ps
+     - 421.4 ps
+   * - FF
+     - 296.6 ps (281.0 to 308.1)
+     - 45.2 ps (43.6 to 47.2)
+     - 315.0 to 324.2 ps
+     - 351.5 ps
+
+The top has 1,046 registers on ``clk`` and 58 on ``hclk``. At SS its port
+registers lie within 12.9 ps of the mean on ``clk`` (719 registers) and
+1.8 ps on ``hclk`` (54). The banks move from 29 to 32 ps before the top's
+registers at SS to 18 to 28 ps after them at FF, which flat timing covers
+inside the block.
 
 The chip must therefore:
 
-* clock the core's registers on each interface at the block's mean arrival,
-  that is, deliver ``clk`` to the pin earlier by the block's latency below,
-  and likewise ``hclk`` for the AHB-Lite fabric,
-* keep its own skew and jitter between those registers and the mean within
-  the uncertainty above,
-* drive ``clk`` and ``hclk`` at least as strongly as a ``BUFx2``, which the
-  SDC assumes at every input.
+* clock the core's registers on each interface at the block's reference
+  arrival, that is, deliver ``clk`` to the pin earlier than to those registers
+  by the top's mean latency above (503.4 ps at SS, 296.6 ps at FF), and
+  likewise ``hclk`` for the AHB-Lite fabric,
+* keep its own skew and jitter between those registers and the reference
+  within the uncertainty above, which the budgets already carry,
+* give the block both clocks with no phase relation. Every crossing inside
+  the block goes through two-flop synchronizers.
 
 The Liberty arcs are referred to the clock pins and already contain the
 block's internal latency, so timing the chip on them needs no extra latency
-setting. Clock-domain crossing inside the block goes through two-flop
-synchronizers, and the chip needs no phase relation between the two clocks.
+setting.
 
 Resets
 ------
 
-The two resets are independent, and either may be applied alone.
+The two resets are independent, and either may be applied alone. The
+testbench applies each alone in mid-traffic and accesses the block in the
+first cycle after each ends, and those runs passed on the RTL and on the
+netlists of run 20261221-closure.
 
 ``rst_n`` resets the ``clk`` domain:
 
 #. Keep ``clk`` running. The flops use their reset synchronously, so a reset
    without clock edges does nothing beyond the reset synchronizer.
 #. Drive ``rst_n`` low at any time. It asserts asynchronously into the
-   synchronizer. The micro-op valids and every ready of the ``clk`` domain are
-   0 from the fourth edge on, and the cache is empty.
+   synchronizer, and the constraints bound the pin to the synchronizer to one
+   ``clk`` period. The micro-op valids and every ready of the ``clk`` domain
+   are cleared by the third edge, and the cache is empty.
 #. Hold it low for at least three ``clk`` edges, by which the whole domain is
    cleared, then release it at any time. The synchronizer retimes the
    release, so the pin needs no timing to ``clk``.
 #. Lookups sampled from edge 6 on are served, edge 1 being the first edge that
-   samples ``rst_n`` high, and the other ports transfer once their ready is 1.
-   The interface specification (section "Clocks and resets") gives these
-   edges.
+   samples ``rst_n`` high. ``fill_ready``, ``snoop_ready`` and
+   ``evict_ready`` stay 0 up to edge 6. The interface specification (section
+   "Clocks and resets") gives these edges.
 
 While ``rst_n`` is low, and while the ``clk`` domain is still leaving reset,
 the AHB-Lite slave keeps running and answers every access with a two-cycle
@@ -311,9 +486,13 @@ order.
 Scan and test
 -------------
 
-Full scan has 24 chains of SDFH flops. The chains were stitched after
-placement and checked by a shift simulation on the final netlists of run
-20261221-make-signoff (``make check-scan-LEVEL``).
+Full scan has 24 chains of SDFH flops, 19,329 flops in all. The chains are
+stitched after placement, and no chain crosses between the clocks, so there is
+no lockup latch. The lengths and inversions below were traced on the final
+netlists of run 20261221-closure, whose shift simulation passed on every chain
+of every level (``make check-scan-LEVEL``). A chain is inverting when the bit
+at ``scan_out`` is the complement of the bit shifted in. The buffers between
+the top's ports and the partitions' scan pins do not invert.
 
 .. list-table::
    :header-rows: 1
@@ -322,29 +501,32 @@ placement and checked by a shift simulation on the final netlists of run
      - Level
      - Clock
      - Flops in each chain
-     - Inverting chains
+     - Inverting bits
    * - 4b+3 to 4b
      - ``u_bank<b>``, b = 0 to 3
      - ``clk``
      - 1,003, 1,002, 1,002, 1,002
-     - from the release run
+     - 0, 4, 8, 12
    * - 19 to 16
      - ``u_fill``
      - ``clk``
      - 549, 549, 548, 548
-     - from the release run
+     - 16, 17
    * - 22 to 20
      - top
      - ``clk``
-     - 348, 348, 347 (bits 20 to 22)
-     - from the release run
+     - 347, 348, 348 (bits 22 to 20)
+     - 22
    * - 23
      - top
      - ``hclk``
      - 56
-     - from the release run
+     - none
 
-No chain crosses between the clocks, so there is no lockup latch.
+A load takes 1,003 shift cycles, 10.03 us at 100 MHz. In ``shift`` mode every
+port, ``rst_n`` and the scan ports included, has a fifth of the 10 ns period
+(2,000 ps) as its input or output budget on its interface's clock, and chain
+23 is timed on ``hclk``. In ``func`` mode the scan ports are static.
 
 The tester drives the control pins in this order:
 
@@ -358,6 +540,12 @@ The tester drives the control pins in this order:
    ``ahb_hresetn``, set ``test_mode`` to 0 while ``rst_n`` is still low, and
    then release both resets as above.
 
+``scan_en`` and ``test_mode`` are constants in both modes' constraints, so no
+change of either is timed. The tester must change them only while both clocks
+are stopped. Switching ``test_mode`` with ``rst_n`` high on the way in, and
+with ``rst_n`` low on the way out, keeps the reset tree's input from
+glitching.
+
 Shifting overwrites the valid bits, queues and pipelines, so a functional reset
 must follow every scan test. The SRAMs have no built-in self-test and are not
 covered by scan. Their read data and the first stages of the synchronizers,
@@ -366,10 +554,13 @@ which are plain flops outside the chains, are not set by the chains.
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_haddr[11:0]``, a 4 KB window, and answers
-word accesses. ``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_hburst`` and
-``ahb_hprot`` are ignored. IDLE and BUSY transfers get a zero-wait OKAY, and
-every other access waits while it crosses to the ``clk`` domain and back.
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``, a 4 KB window, as word
+offsets (``ahb_haddr[11:2]``) and answers word accesses. ``ahb_haddr[1:0]``,
+``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored, and only
+``ahb_hwdata[2:0]`` is written anywhere. IDLE and BUSY transfers get a
+zero-wait OKAY, and every other access waits while it crosses to the ``clk``
+domain and back. The registers live in the ``clk`` domain and are reset by
+``rst_n``, not by ``ahb_hresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +574,9 @@ every other access waits while it crosses to the ``clk`` domain and back.
      - CTRL
      - RW
      - 0x00000001
-     - [0] ENABLE, [1] FLUSH (write 1 to flush all, reads 0), [2] CLEAR
-       (write 1 to clear every counter, reads 0)
+     - [0] ENABLE (at 0 every served lookup misses), [1] FLUSH (write 1 to
+       flush all, reads 0), [2] CLEAR (write 1 to clear every counter,
+       reads 0)
    * - 0x004
      - STATUS
      - RO
@@ -398,42 +590,42 @@ every other access waits while it crosses to the ``clk`` domain and back.
    * - 0x010
      - LOOKUPS
      - RO
-     - 0
+     - 0x00000000
      - served lookups, both slots
    * - 0x014
      - HITS
      - RO
-     - 0
+     - 0x00000000
      - returned hits
    * - 0x018
      - CONFLICTS
      - RO
-     - 0
+     - 0x00000000
      - results with ``conflict`` set, forced misses included
    * - 0x01C
      - FORCED
      - RO
-     - 0
+     - 0x00000000
      - forced misses
    * - 0x020
      - FILLS
      - RO
-     - 0
+     - 0x00000000
      - accepted fills, including those later killed or dropped
    * - 0x024
      - SNOOPS
      - RO
-     - 0
+     - 0x00000000
      - accepted line snoops
    * - 0x028
      - EVICTS
      - RO
-     - 0
+     - 0x00000000
      - accepted evictions
    * - 0x02C
      - PAGEINV
      - RO
-     - 0
+     - 0x00000000
      - accepted page invalidates
 
 The counters are 32 bits wide and wrap. Writes to read-only or unmapped
@@ -470,48 +662,53 @@ the views back:
 * OpenSTA reads the top's netlist, SPEF and ``func`` SDC with the kit's SS
   Liberty and the partitions' slow views without an unmatched object. It finds
   the three setup misses at the fill port into ``u_fill`` that sign-off
-  reports on that layout (-32.9 ps against sign-off's -31.8 ps), and +15.9 ps
+  reported on that layout (-32.9 ps against sign-off's -31.8 ps), and +15.9 ps
   of hold at SS.
 * The ``shift`` SDC gives the same untimed endpoints in that session as the
   original file, so writing it out changed nothing there.
 
-We did not compare the top's Liberty with flat timing of its layout, nor the
-LEF with the GDS.
+These checks have not been repeated on the views of run 20261221-closure. We
+did not compare the top's Liberty with flat timing of its layout, nor the LEF
+with the GDS.
 
-Figures from the release run
-----------------------------
+Open items
+----------
 
-These figures depend on the final layouts, and the release run of
-``make signoff`` gives them. They are left open here rather than taken from an
-earlier build.
+The testbench measures 5 cycles from lookup to micro-op return at every bank
+and 8.0 micro-ops a cycle in the workload run, on the RTL and the netlists.
+The sign-off state of each level in run 20261221-closure is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Level
-     - Value
-   * - static IR drop, VDD and VSS (limit 1.0%)
-     - each ``uoc_bank``
-     - from the release run
-   * - static IR drop, VDD and VSS (limit 1.0%)
-     - ``uoc_fill``
-     - from the release run
-   * - static IR drop, VDD and VSS (limit 2.0%)
-     - ``klamath_uoc``
-     - from the release run
-   * - power at the workload, logic and SRAMs
-     - ``klamath_uoc`` with the partitions
-     - from the release run
-   * - ``clk`` latency, pin to the registers' mean, SS, TT, FF
-     - ``klamath_uoc``
-     - from the release run
-   * - ``hclk`` latency, pin to the registers' mean, SS, TT, FF
-     - ``klamath_uoc``
-     - from the release run
-   * - lookup to micro-op return, each bank (5 cycles by design)
-     - ``klamath_uoc``
-     - from the release run
-   * - inverting scan chains
-     - every level
-     - from the release run
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Open
+   * - ``uoc_fill``
+     - SIGNOFF PASS
+     - +8.4 ps
+     - +6.3 ps
+     - none
+   * - ``uoc_bank``
+     - SIGNOFF FAIL
+     - +2.3 ps
+     - -3.7 ps
+     - hold on 3 endpoints, a port buffer straight into a register
+   * - ``klamath_uoc``
+     - SIGNOFF FAIL
+     - -12.9 ps
+     - +9.2 ps
+     - setup on ``evict_valid`` into ``u_fill``, 23 router violations,
+       2 LVS shorts and 6 DRC markers (M6.AUX.3) at the banks' port edges,
+       and the levels check, which needs the bank's passing run
+
+Flat timing across the levels reads -15.3 ps of setup at SS (TNS -314.9 ps)
+on the eviction and fill ports into ``u_fill``, and hold passes in both modes.
+
+These figures are still to come from the final layouts:
+
+* the top's static IR drop and power with the banks' current in them,
+* the hand-off views of the final layouts, read back as above, and their
+  copies under ``views/klamath_uoc/``, which do not exist yet.

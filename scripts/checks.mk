@@ -57,3 +57,62 @@ check-clock-balance-%:
 	  >$(BUILD)/checks/clocks/$*/sta.log 2>&1; \
 	  grep -E "^(clock balance|CLOCK)" $(BUILD)/checks/clocks/$*/sta.log; \
 	  grep -q "^CLOCK func $* " $(BUILD)/checks/clocks/$*/sta.log
+
+# FLOORPLAN REPORT
+# Figures for the floorplan note, not a check: where the pipeline edges stand, the gaps around the partitions
+# and the keep-out, the bench latencies, and the utilization of every placed and routed level.
+FLOORPLAN_OUT ?= $(BUILD)/checks/floorplan
+floorplan_routed = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)/layout/final.odb) \
+	$(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/6_final.odb)
+FLOORPLAN_DATABASES = $(foreach level,$(CHECK_LEVELS),$(CHECK_FLOW)/$(level)/results/asap7/$(level)/base/3_place.odb \
+	$(call floorplan_routed,$(level)))
+
+.PHONY: report-floorplan
+
+report-floorplan:
+	@mkdir -p $(FLOORPLAN_OUT)
+	@FLOORPLAN_SIGNOFF=$(CHECK_SIGNOFF) FLOORPLAN_FLOW=$(CHECK_FLOW) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/floorplan_report.tcl \
+	  >$(FLOORPLAN_OUT)/floorplan.log 2>&1; \
+	  grep -E "^(floorplan report|FLOORPLAN)" $(FLOORPLAN_OUT)/floorplan.log; \
+	  grep -q "^FLOORPLAN [0-9]" $(FLOORPLAN_OUT)/floorplan.log
+	@UTILIZATION_DATABASES="$(FLOORPLAN_DATABASES)" \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/utilization.tcl >$(FLOORPLAN_OUT)/utilization.log 2>&1; \
+	  grep -E "^(Error|level|uoc_|klamath_uoc)" $(FLOORPLAN_OUT)/utilization.log; \
+	  test $$(grep -cE "^(uoc_bank|uoc_fill|klamath_uoc) " $(FLOORPLAN_OUT)/utilization.log) -eq $(words $(FLOORPLAN_DATABASES))
+
+# BUDGETS AND BOUNDARIES
+# Reports, not checks: each fails only on a missing input or a report it cannot write. SS gives setup and FF
+# hold, one sta session each, and a last session joins them into one table.
+CHECK_PARTITION_CONSTRAINTS ?= flow
+CHECK_REPORT_CORNERS := SS FF
+
+.PHONY: report-budgets report-flat-boundaries
+
+report-budgets: $(addprefix report-budgets-,$(CHECK_REPORT_CORNERS))
+	@BUDGET_CORNER=table BUDGET_OUT=$(BUILD)/checks/budgets \
+	  sta -no_init -threads 1 -exit scripts/budget_slack.tcl >$(BUILD)/checks/budgets/table.log 2>&1; \
+	  grep -E "^(budget slack|BUDGET)" $(BUILD)/checks/budgets/table.log; \
+	  grep -q "^BUDGET table " $(BUILD)/checks/budgets/table.log
+
+report-budgets-%:
+	@mkdir -p $(BUILD)/checks/budgets
+	@BUDGET_CORNER=$* BUDGET_SIGNOFF=$(CHECK_SIGNOFF) BUDGET_FLOW=$(CHECK_FLOW) BUDGET_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	  BUDGET_PARTITION_CONSTRAINTS=$(CHECK_PARTITION_CONSTRAINTS) BUDGET_OUT=$(BUILD)/checks/budgets \
+	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/budget_slack.tcl >$(BUILD)/checks/budgets/$*.log 2>&1; \
+	  grep -E "^(budget slack|BUDGET)" $(BUILD)/checks/budgets/$*.log; \
+	  grep -q "^BUDGET $* " $(BUILD)/checks/budgets/$*.log
+
+report-flat-boundaries: $(addprefix report-flat-boundaries-,$(CHECK_REPORT_CORNERS))
+	@BOUNDARY_CORNER=table BOUNDARY_OUT=$(BUILD)/checks/boundaries \
+	  sta -no_init -threads 1 -exit scripts/flat_boundaries.tcl >$(BUILD)/checks/boundaries/table.log 2>&1; \
+	  grep -E "^(flat boundaries|BOUNDARY)" $(BUILD)/checks/boundaries/table.log; \
+	  grep -q "^BOUNDARY func table" $(BUILD)/checks/boundaries/table.log && cat $(BUILD)/checks/boundaries/func.rpt
+
+report-flat-boundaries-%:
+	@mkdir -p $(BUILD)/checks/boundaries
+	@BOUNDARY_CORNER=$* BOUNDARY_SIGNOFF=$(CHECK_SIGNOFF) BOUNDARY_FLOW=$(CHECK_FLOW) BOUNDARY_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	  BOUNDARY_OUT=$(BUILD)/checks/boundaries \
+	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/flat_boundaries.tcl >$(BUILD)/checks/boundaries/$*.log 2>&1; \
+	  grep -E "^(flat boundaries|BOUNDARY func)" $(BUILD)/checks/boundaries/$*.log; \
+	  grep -q "^BOUNDARY func $* " $(BUILD)/checks/boundaries/$*.log

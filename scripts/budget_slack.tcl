@@ -1,0 +1,388 @@
+# Run as: BUDGET_CORNER=SS sta -no_init -threads 2 -exit scripts/budget_slack.tcl
+# SS gives setup and FF hold, one corner per session as sign-off times the top. BUDGET_CORNER=table then joins
+# the two corners' rows into one table.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "budget slack: $message"
+  puts "BUDGET FAIL"
+  exit 1
+}
+
+proc need {file} {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+  return $file
+}
+
+set corner [setting BUDGET_CORNER SS]
+set signoff_source [setting BUDGET_SIGNOFF build/signoff]
+set flow_source [setting BUDGET_FLOW build/flow]
+set constraints [setting BUDGET_CONSTRAINTS flow/klamath_uoc/constraints]
+set partition_constraints [setting BUDGET_PARTITION_CONSTRAINTS flow]
+set out [setting BUDGET_OUT build/checks/budgets]
+set blocks {u_bank0 uoc_bank u_bank1 uoc_bank u_bank2 uoc_bank u_bank3 uoc_bank u_fill uoc_fill}
+file mkdir $out
+
+# PARTITION BUDGETS
+# The partition's functional SDC is evaluated in a safe interpreter that records the port delays, the period
+# and the uncertainties and ignores every other command. A later delay on a port replaces an earlier one.
+proc record {kind args} {
+  lappend ::records [list $kind $args]
+}
+
+proc port_budgets {cell} {
+  set sdc [need $::partition_constraints/$cell/constraints/$cell.func.sdc]
+  set ::records {}
+  set reader [interp create -safe]
+  $reader eval {
+    proc unknown {args} {
+      return ""
+    }
+    proc get_ports {patterns} {
+      return $patterns
+    }
+    proc get_clocks {patterns} {
+      return $patterns
+    }
+  }
+  foreach command {set_input_delay set_output_delay create_clock set_clock_uncertainty} {
+    $reader alias $command record $command
+  }
+  if {[catch {$reader invokehidden source $sdc} message]} {
+    interp delete $reader
+    fail "$sdc: $message"
+  }
+  interp delete $reader
+
+  set budgets [dict create period {} setup_uncertainty {} hold_uncertainty {} input {} output {}]
+  foreach entry $::records {
+    lassign $entry kind arguments
+    switch -- $kind {
+      create_clock {
+        dict set budgets period [lindex $arguments [expr {[lsearch -exact $arguments -period] + 1}]]
+      }
+      set_clock_uncertainty {
+        foreach side {setup hold} {
+          if {[lsearch -exact $arguments -$side] >= 0} {
+            dict set budgets ${side}_uncertainty [lindex $arguments [expr {[lsearch -exact $arguments -$side] + 1}]]
+          }
+        }
+      }
+      set_input_delay -
+      set_output_delay {
+        set side [expr {[lsearch -exact $arguments -max] >= 0 ? "max" : "min"}]
+        set value [lindex $arguments [expr {[lsearch -exact $arguments -$side] + 1}]]
+        set direction [expr {$kind eq "set_input_delay" ? "input" : "output"}]
+        foreach pattern [lindex $arguments end] {
+          dict set budgets $direction $pattern $side $value
+        }
+      }
+    }
+  }
+  foreach key {period setup_uncertainty hold_uncertainty} {
+    if {![string is double -strict [dict get $budgets $key]]} {
+      fail "no $key in $sdc"
+    }
+  }
+  return $budgets
+}
+
+# The budget of one port: the last pattern that matches it, as SDC reads them
+proc port_budget {budgets direction port side} {
+  set found {}
+  dict for {pattern sides} [dict get $budgets $direction] {
+    if {[string match $pattern $port] && [dict exists $sides $side]} {
+      set found [dict get $sides $side]
+    }
+  }
+  return $found
+}
+
+proc bus_name {port} {
+  regsub {\[[0-9]+\]$} $port "" name
+  return $name
+}
+
+# TABLE OF BOTH CORNERS
+if {$corner eq "table"} {
+  set rows {}
+  foreach {side file} [list setup $out/SS.tsv hold $out/FF.tsv] {
+    set handle [open [need $file]]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line \t] instance group direction pins budget slack slack_pin margin margin_pin
+      dict set rows [list $instance $group $direction] pins $pins
+      dict set rows [list $instance $group $direction] $side [list $budget $slack $margin $slack_pin]
+    }
+  }
+
+  set unit ps
+  set tsv [open $out/budgets.tsv w]
+  puts $tsv [join {partition group direction pins budget_max budget_min setup_slack_ss setup_margin_ss
+    hold_slack_ff hold_margin_ff setup_pin hold_pin} \t]
+  set report [open $out/budgets.rpt w]
+  puts $report "Port budgets of the partitions and the slack of the top timed with their views ($unit)"
+  puts $report "Setup at SS, hold at FF. Margin is the budget less the time the top takes outside the partition.\n"
+  set previous ""
+  set worst {}
+  foreach key [lsort -dictionary [dict keys $rows]] {
+    lassign $key instance group direction
+    set row [dict get $rows $key]
+    if {![dict exists $row setup] || ![dict exists $row hold]} {
+      fail "$instance/$group is in only one corner's table"
+    }
+    lassign [dict get $row setup] budget_max setup_slack setup_margin setup_pin
+    lassign [dict get $row hold] budget_min hold_slack hold_margin hold_pin
+    puts $tsv [join [list $instance $group $direction [dict get $row pins] $budget_max $budget_min $setup_slack \
+      $setup_margin $hold_slack $hold_margin $setup_pin $hold_pin] \t]
+    if {$instance ne $previous} {
+      puts $report "\n$instance"
+      puts $report [format "  %-18s %-4s %5s %7s %7s %9s %9s %9s %9s" group dir pins max min \
+        "setup" "margin" "hold" "margin"]
+      set previous $instance
+    }
+    puts $report [format "  %-18s %-4s %5s %7s %7s %9s %9s %9s %9s" $group [string range $direction 0 2] \
+      [dict get $row pins] $budget_max $budget_min $setup_slack $setup_margin $hold_slack $hold_margin]
+    foreach {side value} [list setup $setup_slack hold $hold_slack] {
+      if {[string is double -strict $value] && (![dict exists $worst $side] || $value < [lindex [dict get $worst $side] 0])} {
+        dict set worst $side [list $value $instance/$group]
+      }
+    }
+  }
+  close $tsv
+  close $report
+  if {![dict exists $worst setup] || ![dict exists $worst hold]} {
+    fail "no timed port group in $out/SS.tsv or $out/FF.tsv"
+  }
+  puts [format "BUDGET table %d groups, worst setup %s %s (%s), worst hold %s %s (%s)" [dict size $rows] \
+    [lindex [dict get $worst setup] 0] $unit [lindex [dict get $worst setup] 1] \
+    [lindex [dict get $worst hold] 0] $unit [lindex [dict get $worst hold] 1]]
+  exit 0
+}
+
+# SOURCE FILES
+# Sign-off's final netlist and extraction come first, the flow's 6_final.v and 6_final.spef after. The
+# partitions are timed by their flow views, as sign-off times the top.
+if {$corner ni {SS FF}} {
+  fail "corner $corner is neither SS nor FF"
+}
+set role [dict get {SS slow FF fast} $corner]
+set top klamath_uoc
+if {[file exists $signoff_source/$top/layout/final.v]} {
+  set netlist $signoff_source/$top/layout/final.v
+  set spef [need $signoff_source/$top/parasitics/$corner.spef]
+} else {
+  set netlist [need $flow_source/$top/results/asap7/$top/base/6_final.v]
+  set spef [need $flow_source/$top/results/asap7/$top/base/6_final.spef]
+}
+set sdc [need $constraints/$top.func.sdc]
+foreach cell {uoc_bank uoc_fill} {
+  set view($cell) [need $flow_source/$cell/results/asap7/$cell/base/${cell}_$role.lib]
+  set budgets($cell) [port_budgets $cell]
+}
+
+# LIBRARIES
+suppress_msg 1212
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty [need $libraries/asap7sc7p5t_[format $group $flavour $corner]]
+  }
+}
+read_liberty [need $libraries/fakeram7_64x256.lib]
+read_liberty [need $libraries/fakeram7_256x32.lib]
+
+# The view's first line gives its registers' mean clock latency, against which its budgets count.
+foreach cell {uoc_bank uoc_fill} {
+  set handle [open $view($cell)]
+  set first [gets $handle]
+  close $handle
+  if {![regexp {register clock latency: ([0-9.]+) ps} $first -> view_latency($cell)]} {
+    fail "no register clock latency in the first line of $view($cell)"
+  }
+  read_liberty $view($cell)
+}
+
+# DESIGN
+if {[catch {read_verilog $netlist} message]} {
+  fail "netlist $netlist: $message"
+}
+if {[catch {link_design $top} message]} {
+  fail "link: $message"
+}
+foreach {instance cell} $blocks {
+  if {[get_cells -quiet $instance] eq ""} {
+    fail "no instance $instance in $top"
+  }
+  if {[get_property [get_cells $instance] ref_name] ne $cell} {
+    fail "$instance is not a $cell"
+  }
+}
+if {[catch {read_spef $spef} message]} {
+  fail "extraction $spef: $message"
+}
+
+# CONSTRAINTS
+# sta has no database, so the SDC would count the views' clock pins among the registers, which sign-off
+# leaves out as blocks. The leaf buffers in front of them are cut while the SDC is read.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) $role
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+
+set clock_drivers {}
+foreach {instance cell} $blocks {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/clk]] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    fail "no single driver of $instance/clk"
+  }
+  lappend clock_drivers $driver
+}
+set_disable_timing $clock_drivers
+if {[catch {read_sdc $sdc} message]} {
+  fail "sdc: $message"
+}
+unset_disable_timing $clock_drivers
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC asked for clock arrivals, after which the port loads reach the nets only when the extraction is read
+# again.
+if {[catch {read_spef $spef} message]} {
+  fail "extraction $spef: $message"
+}
+foreach name [array names ::clock_arrival::chosen] {
+  puts "budget slack: reference $name"
+}
+
+# PORT GROUPS
+# Each partition's budgets count from its registers' mean clock arrival, which at the top is the arrival at its
+# clock pin, midway between early and late, plus the view's latency. An input's margin is the budget less the
+# arrival at the pin after that reference. An output's is its required time at the pin less the one that its
+# budget sets, which is the reference plus the period less the setup uncertainty and the budget. Hold takes the
+# minimum budgets the same way, with the hold uncertainty.
+set side [dict get {SS max FF min} $corner]
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+sta::worst_slack_cmd max
+set rows {}
+set references {}
+foreach {instance cell} $blocks {
+  set clock_arrival [::clock_arrival::at_vertex [lindex [[get_pins $instance/clk] vertices] 0] rise]
+  if {![dict exists $clock_arrival clk]} {
+    fail "no clk arrival at $instance/clk"
+  }
+  set pin_arrival [sta::time_sta_ui [lindex [dict get $clock_arrival clk] 1]]
+  set reference [expr {$pin_arrival + $view_latency($cell)}]
+  lappend references $instance $pin_arrival $view_latency($cell) $reference
+  set period [dict get $budgets($cell) period]
+  set setup_uncertainty [dict get $budgets($cell) setup_uncertainty]
+  set hold_uncertainty [dict get $budgets($cell) hold_uncertainty]
+
+  set groups {}
+  foreach pin [get_pins $instance/*] {
+    set direction [get_property $pin direction]
+    set port [get_property $pin lib_pin_name]
+    # The views list their supply pins as plain inputs.
+    if {$direction ni {input output} || $port in {clk VDD VSS}} {
+      continue
+    }
+    set group [bus_name $port]
+    set budget [port_budget $budgets($cell) $direction $port $side]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [dict create direction $direction budgets {} pins 0]
+    }
+    dict set groups $group budgets [lsort -unique [concat [dict get $groups $group budgets] [list $budget]]]
+    dict set groups $group pins [expr {[dict get $groups $group pins] + 1}]
+    foreach edge {rise fall} {
+      set slack [get_property $pin slack_${side}_$edge]
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if {![finite $slack] || ![finite $arrival]} {
+        continue
+      }
+      if {$budget eq ""} {
+        set margin {}
+      } elseif {$direction eq "input" && $side eq "max"} {
+        set margin [expr {$reference + $budget - $arrival}]
+      } elseif {$direction eq "input"} {
+        set margin [expr {$arrival - $reference - $budget}]
+      } elseif {$side eq "max"} {
+        set margin [expr {$arrival + $slack - ($reference + $period - $setup_uncertainty - $budget)}]
+      } else {
+        set margin [expr {$reference + $hold_uncertainty - $budget - ($arrival - $slack)}]
+      }
+      if {![dict exists $groups $group slack] || $slack < [dict get $groups $group slack]} {
+        dict set groups $group slack $slack
+        dict set groups $group pin [get_full_name $pin]
+      }
+      if {$margin ne "" && (![dict exists $groups $group margin] || $margin < [dict get $groups $group margin])} {
+        dict set groups $group margin $margin
+        dict set groups $group margin_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {![dict size $groups]} {
+    fail "no pins on $instance"
+  }
+  dict for {group values} $groups {
+    set budget [dict get $values budgets]
+    if {[llength $budget] > 1} {
+      fail "$instance/$group has several budgets: $budget"
+    }
+    set row [list $instance $group [dict get $values direction] [dict get $values pins] \
+      [expr {$budget eq "" ? "-" : $budget}]]
+    foreach {key pin_key} {slack pin margin margin_pin} {
+      lappend row [expr {[dict exists $values $key] ? [format %.1f [dict get $values $key]] : "-"}]
+      lappend row [expr {[dict exists $values $pin_key] ? [dict get $values $pin_key] : "-"}]
+    }
+    lappend rows $row
+  }
+}
+
+# REPORTS
+set handle [open $out/$corner.tsv w]
+puts $handle [join [list partition group direction pins budget_$side slack slack_pin margin margin_pin] \t]
+foreach row $rows {
+  puts $handle [join $row \t]
+}
+close $handle
+
+set handle [open $out/$corner.references.tsv w]
+puts $handle [join {partition clock_pin view_latency reference} \t]
+foreach {instance pin_arrival latency reference} $references {
+  puts $handle [join [list $instance [format %.1f $pin_arrival] $latency [format %.1f $reference]] \t]
+}
+close $handle
+
+sta::redirect_file_begin $out/$corner.paths.rpt
+foreach {instance cell} $blocks {
+  foreach {through} {input output} {
+    set pins [get_pins $instance/* -filter "direction==$through"]
+    report_checks -path_delay $side -through $pins -fields {slew cap input_pins} -digits 1
+  }
+}
+sta::redirect_file_end
+
+set timed [llength [lsearch -all -not -exact -index 5 $rows -]]
+if {!$timed} {
+  fail "no port group of any partition is timed"
+}
+set worst [lindex [lsort -real -index 5 [lsearch -all -inline -not -exact -index 5 $rows -]] 0]
+puts [format "BUDGET %s %s %d of %d groups timed, worst %s slack %s ps at %s/%s" $corner \
+  [dict get {max setup min hold} $side] $timed [llength $rows] [dict get {max setup min hold} $side] \
+  [lindex $worst 5] [lindex $worst 0] [lindex $worst 1]]
