@@ -389,7 +389,7 @@ proc buffer_band_crossings {master_name} {
 proc spread_partition_chains {} {
   set block [ord::get_db_block]
   set areas [free_areas $block]
-  set min_length [ord::microns_to_dbu 100.0]
+  set min_length [ord::microns_to_dbu 60.0]
   set spread 0
   set repeaters 0
   foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} {
@@ -425,48 +425,55 @@ proc spread_partition_chains {} {
       if {![llength $chain] || ![llength $start]} {
         continue
       }
-      # Lengths of the stretches from the driver through the repeaters to the pin
+      # Points of the driver, the repeaters and the pin. Where the straight line from the driver leaves the free
+      # areas (the fill bus turns from the band into the spine), the chain's tail from a later repeater is
+      # spread instead.
       set points [list $start]
       foreach inst $chain {
         set box [$inst getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
       lappend points [term_location $load]
-      set total 0
-      set longest 0
-      foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-        set total [expr {$total + $length}]
-        set longest [expr {max($longest, $length)}]
-      }
-      set stretches [expr {[llength $chain] + 1}]
-      if {$total < $min_length || $longest < 1.5 * $total / $stretches} {
-        continue
-      }
-      lassign $start x0 y0
-      lassign [lindex $points end] x1 y1
-      set targets {}
-      for {set i 1} {$i <= [llength $chain]} {incr i} {
-        set x [expr {$x0 + ($x1 - $x0) * $i / double($stretches)}]
-        set y [expr {$y0 + ($y1 - $y0) * $i / double($stretches)}]
-        if {[area_of $areas $x $y] < 0} {
-          set targets {}
+      for {set first 0} {$first < [llength $chain]} {incr first} {
+        set tail [lrange $chain $first end]
+        set tail_points [lrange $points $first end]
+        set total 0
+        set longest 0
+        foreach from [lrange $tail_points 0 end-1] to [lrange $tail_points 1 end] {
+          set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+          set total [expr {$total + $length}]
+          set longest [expr {max($longest, $length)}]
+        }
+        set stretches [expr {[llength $tail] + 1}]
+        if {$total < $min_length || $longest < 1.5 * $total / $stretches} {
           break
         }
-        lappend targets [list $x $y]
+        lassign [lindex $tail_points 0] x0 y0
+        lassign [lindex $tail_points end] x1 y1
+        set targets {}
+        for {set i 1} {$i <= [llength $tail]} {incr i} {
+          set x [expr {$x0 + ($x1 - $x0) * $i / double($stretches)}]
+          set y [expr {$y0 + ($y1 - $y0) * $i / double($stretches)}]
+          if {[area_of $areas $x $y] < 0} {
+            set targets {}
+            break
+          }
+          lappend targets [list $x $y]
+        }
+        if {![llength $targets]} {
+          continue
+        }
+        foreach inst $tail target $targets {
+          set box [$inst getBBox]
+          $inst setLocation [expr {int([lindex $target 0] - [$box getDX] / 2)}] \
+            [expr {int([lindex $target 1] - [$box getDY] / 2)}]
+        }
+        puts [format "repeater chains: %s/%s, %d repeaters over %.1f um, longest stretch %.1f um before" $name \
+          [[$load getMTerm] getName] [llength $tail] [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest]]
+        incr spread
+        incr repeaters [llength $tail]
+        break
       }
-      if {![llength $targets]} {
-        continue
-      }
-      foreach inst $chain target $targets {
-        set box [$inst getBBox]
-        $inst setLocation [expr {int([lindex $target 0] - [$box getDX] / 2)}] \
-          [expr {int([lindex $target 1] - [$box getDY] / 2)}]
-      }
-      puts [format "repeater chains: %s/%s, %d repeaters over %.1f um, longest stretch %.1f um before" $name \
-        [[$load getMTerm] getName] [llength $chain] [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest]]
-      incr spread
-      incr repeaters [llength $chain]
     }
   }
   puts "repeater chains: $repeaters repeaters of $spread chains into the partitions spread evenly"

@@ -130,12 +130,17 @@ foreach leaf $leaves {
   set latest [expr {max($latest, [pin_arrival $inst_name/$pin_name] + $latency)}]
 }
 # PARTITION_CLOCK_SKEW names partitions whose registers are clocked later than the others on purpose, in ps.
+# The partitions' long clock wires are routed on M7 and estimated here at M5's resistance, so on the extracted
+# top every partition's registers came earlier against the top's than this estimate put them: 22 to 32 ps
+# (run 20261221-closure) and 27 to 35 ps (run 20261221-release, first build). PARTITION_CLOCK_CORRECTION
+# adds that back to each partition's target.
 set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
+set correction $::env(PARTITION_CLOCK_CORRECTION)
 foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency pin_x pin_y
   set skew [expr {[dict exists $skews $inst_name] ? [dict get $skews $inst_name] : 0.0}]
-  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] [expr {$latest - $latency + $skew}] \
-    $pin_x $pin_y ${inst_name}_clock_delay]
+  set target [expr {$latest - $latency + $skew + $correction}]
+  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] $target $pin_x $pin_y ${inst_name}_clock_delay]
   puts [format "post_cts: %s/%s at %.1f ps with %d delay buffers, registers at %.1f ps (view %.1f)" $inst_name \
     $pin_name [pin_arrival $inst_name/$pin_name] $added [expr {[pin_arrival $inst_name/$pin_name] + $latency}] $latency]
 }

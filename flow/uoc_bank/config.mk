@@ -53,5 +53,7 @@ export MAX_ROUTING_LAYER = M6
 # Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
 # -3.9 ps after the tree's 10 ps margin.
 export HOLD_ECO_MARGIN = 8
-# Its last hold misses were port buffers straight into registers, with no cell to swap: those get a buffer.
-export HOLD_ECO_BUFFERS = 1
+# Its last hold misses are port buffers straight into registers, with no cell to swap. Buffering their data
+# pins (HOLD_ECO_BUFFERS = 1) rerouted the whole bank and left 97 router markers, so their clock gates are
+# swapped instead (eco_clock_hold.tcl).
+export HOLD_ECO_BUFFERS = 0

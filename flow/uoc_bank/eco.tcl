@@ -1,3 +1,4 @@
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
+source $::env(LEVEL_SCRIPTS)/eco_clock_hold.tcl
