@@ -311,3 +311,38 @@ runs/.
      - ``u_fill``'s registers are clocked 40 ps after the others
        (``PARTITION_CLOCK_SKEW``).
      - 20261221-closure (-12.9 ps at sign-off on one endpoint).
+   * - C9
+     - 21 of the top's 23 router leftovers were vias from a bank's M6 port
+       up to M7 inside the bank's outline, landing beside the ends of the
+       bank's own M6 supply straps (shorts and spacing faults, 2 LVS shorts).
+     - M7 is obstructed over a 0.4 um strip inside each bank's port edge, so
+       that every port is reached on M6 from the spine.
+     - 20261221-release (router clean after its 5th iteration in both builds).
+   * - C10
+     - With the banks' 32 mW each counted, the top's drop read 2.16% on VDD at
+       the centre of ``u_bank3`` and 1.95% on VSS against the 2.0% share.
+     - The M8 and M9 pairs stand every 10.8 um instead of 21.6 um. The bumps
+       stay on every fourth strap of each rail.
+     - 20261221-release.
+   * - C11
+     - Repair left a 140 um M3 stretch between two repeaters on the
+       eviction's valid into ``u_fill`` (66 ps of wire, -12.9 ps at SS), and
+       similar tails on the fill bus.
+     - The repeaters of every chain into a partition's pin are spread evenly
+       on the straight line from its driver, or from a later repeater where
+       that line leaves the free areas.
+     - 20261221-release.
+   * - C12
+     - ``u_fill``'s valid inputs take 111 to 149 ps of its view's setup, and
+       its outputs into the north banks had 12.5 ps at a 40 ps skew.
+     - ``u_fill`` is clocked 60 ps after the top's registers and the north
+       banks 20 ps after them (``PARTITION_CLOCK_SKEW``); the ECO stage's
+       clock balance aims at these.
+     - 20261221-release.
+   * - C13
+     - On the extracted top every partition's registers came 22 to 35 ps
+       earlier against the top's than the placement estimate put them, since
+       their long clock wires are routed on M7 and estimated at M5.
+     - The partition clock targets add 30 ps (``PARTITION_CLOCK_CORRECTION``),
+       and a delay buffer stays only where it lands nearer its target.
+     - 20261221-release (second build).
