@@ -102,6 +102,12 @@ check-floorplan-%:
 # PICTURES
 # doc/img/LEVEL.png is written here from the level's final database, or from PICTURE_STAGE.
 PICTURE_STAGE ?= 6_final
+# The README's picture: the top's merged GDS, partitions drawn, without the supply mesh
+PICTURE_LEFS := $(foreach macro,fakeram7_64x256 fakeram7_256x32,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+picture-gds:
+	$(or $(PYTHON_EXE),python3) scripts/gds_picture.py $(FLOW_BUILD)/klamath_uoc/results/asap7/klamath_uoc/base/6_final.gds \
+	  doc/img/klamath_uoc.png $(PICTURE_LEFS) --width 800
+
 picture-%:
 	PICTURE_ODB=$(FLOW_BUILD)/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb PICTURE_PNG=doc/img/$*.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/picture.tcl

@@ -34,6 +34,15 @@ sdc = ["flow/klamath_uoc/constraints/klamath_uoc.func.sdc"]
 name = "shift"
 sdc = ["flow/klamath_uoc/constraints/klamath_uoc.shift.sdc"]
 
+# The top's committed hand-off views, written by make views from make handoff's output
+[[rebuilt]]
+committed = "views/klamath_uoc/klamath_uoc.lef"
+built = "build/handoff/klamath_uoc.lef"
+
+[[rebuilt]]
+committed = "views/klamath_uoc/klamath_uoc_*.lib"
+built = "build/handoff/klamath_uoc_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
