@@ -54,7 +54,7 @@ route-%: grt-%
 
 # The top's and the bank's ECO add hold swaps to the common one.
 ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
-FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN
+FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN SETUP_ECO_MARGIN
 ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/uoc_bank/eco.tcl
 FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
 

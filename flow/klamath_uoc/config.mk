@@ -110,6 +110,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ECO
 # Hold swaps (LVT to RVT) in the top's ECO stage aim for this much hold at FF, in ps.
 export HOLD_ECO_MARGIN = 5
+# Setup at SS that the ECO stage's flavor swaps aim for, in ps
+export SETUP_ECO_MARGIN = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl

@@ -85,5 +85,53 @@ dict for {name offset} [partition_offsets] {
 }
 apply_swaps $swap_file $clock_swaps
 
+# SETUP MARGIN
+# This session's extraction read the worst setup path 0.9 ps better than sign-off's (fill_data[244] into
+# u_fill, +0.5 against -0.4 ps, run 20261221-release). Cells on paths with less than SETUP_ECO_MARGIN at SS go
+# from RVT to LVT, one at a time, and a swap stays only if hold at FF stays as it was or positive.
+set setup_margin $::env(SETUP_ECO_MARGIN)
+set margin_swaps {}
+for {set round 0} {$round < 3} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 5 \
+                  -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]} {
+        lappend candidates [get_full_name $cell]
+      }
+    }
+  }
+  set swapped_now 0
+  foreach name [lsort -unique $candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
+    if {![llength $faster]} {
+      continue
+    }
+    set hold [sta::worst_slack -corner fast -min]
+    replace_cell $cell [lindex $faster 0]
+    if {[sta::worst_slack -corner fast -min] < min(0, $hold)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend margin_swaps [list [[sta::sta_to_db_inst $cell] getName] [get_name [lindex $faster 0]]]
+    incr swapped_now
+  }
+  if {!$swapped_now || [sta::worst_slack -corner slow -max] >= $setup_margin} {
+    break
+  }
+}
+foreach corner $::env(CORNERS) {
+  puts [format "eco: after %d margin swaps, %s setup %.1f ps (tns %.1f), hold %.1f ps" [llength $margin_swaps] \
+    $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+apply_swaps $swap_file $margin_swaps
+
 # HOLD
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
