@@ -344,3 +344,30 @@ produce the figure.
      - 10,209 (CUGR)
      - 23 router violations, 2 LVS shorts
      - not read
+   * - 20261221-release
+     - ``uoc_bank``, hold buffers in the ECO stage
+     - ECO stage, whole-bank reroute
+     - +1.8 (flow)
+     - 0
+     - not read
+     - not run
+     - 97 router markers after 64 iterations; dropped
+     - not read
+   * - 20261221-release
+     - ``uoc_bank``, capture-clock swaps in the ECO stage
+     - GDS and sign-off (SIGNOFF PASS, recorded; PASS with ``--release``)
+     - +2.4
+     - 0
+     - +2.8 (FF)
+     - not read
+     - 0
+     - 3,318.4 um2
+   * - 20261221-release
+     - ``klamath_uoc``, first build, M7 kept off the banks' port edges
+     - ECO stage
+     - -20.1 (ECO stage)
+     - -32.2
+     - +6.0 (FF)
+     - 8,656 (CUGR)
+     - 0 after the 5th iteration
+     - not read

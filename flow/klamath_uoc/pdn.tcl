@@ -80,6 +80,10 @@ foreach {x0 x1} [list 0.0 $::env(BAND_PORT_BUFFERS) {*}$::env(BAND_ISLANDS) \
   }
 }
 lappend band_m5 [expr {[ord::dbu_to_microns [[[$block findInst u_bank3] getBBox] xMin]] - 1.0 - 0.3}]
+# The rows above u_fill's north-west corner hold the return's port buffers and reached the nearest M5 pair 10 um
+# east of u_bank2's halo: 2.26% on VDD there, against 1.97% or less elsewhere (run 20261221-release). A pair
+# halfway between the regular ones runs up the south spine's west side, 7.7 um from the banks' port edges.
+lappend band_m5 [expr {2.0 + 5.4 + 10.8 * 14}]
 foreach x $band_m5 {
   puts [format "pdn: extra M5 pair at x %.3f um" $x]
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $x -number_of_straps 1
