@@ -34,7 +34,7 @@ Bank ports
 ----------
 
 The last two columns come from the top timed with the partitions' views at
-run 20261221-closure (see Layout against the budgets below). Each is the worst
+run 20261221-release (see Layout against the budgets below). Each is the worst
 of the four banks over the ports of the row.
 
 .. list-table::
@@ -53,58 +53,58 @@ of the four banks over the ports of the row.
        120 um of wire 72, margin 128
      - in 600
      - 610
-     - -175.3
-     - 225.6 / 23.5
+     - -132.5
+     - 277.2 / 42.4
    * - ``res_*``
      - C to the top's X registers
      - 140 um of wire 84, crossbar into two slots 250, X setup 40,
        margin 226
      - out 600
      - 610
-     - -11.6
-     - 383.3 / 65.7
+     - -126.7
+     - 247.2 / 87.3
    * - ``wr_*``
      - ``u_fill`` F3 to the write queue
      - fill part 430, 200 um of wire 120
      - in 550
      - 660
-     - -289.1
-     - 34.2 / 107.6
+     - -190.0
+     - 52.4 / 103.2
    * - ``wr_ready``
      - queue to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
-     - -2.5
-     - 221.2 / 169.1
+     - 1.8
+     - 213.7 / 193.3
    * - ``kill_*``, ``flush``, ``inv_*``
      - ``u_fill`` engine to the queue and valid bits
      - fill part 380, 200 um of wire 120
      - in 500
      - 710
-     - -118.5
-     - 12.5 / 124.1
+     - -140.6
+     - 35.8 / 117.2
    * - ``walk_done``
      - walk to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
-     - 191.9
-     - 416.3 / 132.1
+     - 215.4
+     - 434.6 / 157.9
    * - ``rst_n``
      - top reset tree leaf to the bank's reset register
      - leaf clock to output 70, 250 um of wire 150, margin 380
      - in 600
      - 610
-     - 165.6
-     - 537.1 / 51.4
+     - 170.4
+     - 565.1 / 42.8
    * - ``scan_*``
      - scan ports, static in functional mode
      - a fifth of the period, as at the top
      - 250
      - 960
-     - -319.8
-     - 419.3 / 32.0
+     - -321.3
+     - 385.7 / 40.5
 
 The kill is the longest one-cycle path between partitions. The bank must
 compare the killed line with every queued entry, including the head between
@@ -129,78 +129,78 @@ Fill partition ports
      - specification 625, 275 um of wire from the strip 165, margin 30
      - in 820
      - 390
-     - -174.1
-     - 5.4 / 64.4
+     - -172.9
+     - 4.2 / 78.0
    * - ``fill_ready``
      - F1 control to the east pins
      - 275 um of wire 165, margin 30, specification 625
      - out 820
      - 390
-     - -87.1
-     - 117.1 / 185.6
+     - -116.3
+     - 70.5 / 240.5
    * - ``snoop_*``, ``evict_*`` inputs
      - north pins to the engine
      - specification 675, 260 um of wire down the spine 156, margin 29
      - in 860
      - 350
-     - -48.1
-     - -12.9 / 30.6
+     - -70.1
+     - 5.2 / 20.6
    * - ``snoop_ready``, ``evict_ready``
      - engine to the north pins
      - 260 um of wire 156, margin 29, specification 675
      - out 860
      - 350
-     - -100.6
-     - 71.5 / 229.7
+     - -80.8
+     - 85.3 / 229.4
    * - ``bank_wr_*``
      - F3 to the bank queues
      - 200 um of wire 120, bank part 660
      - out 780
      - 430
-     - -190.7
-     - 34.2 / 107.6
+     - -184.7
+     - 52.4 / 103.2
    * - ``bank_wr_ready``, ``bank_walk_done``
      - banks to the fill path and engine
      - bank part 510, 200 um of wire 120
      - in 630
      - 580
-     - 192.6
-     - 221.2 / 132.1
+     - 176.5
+     - 213.7 / 157.9
    * - ``bank_kill_*``, ``bank_flush``, ``bank_inv_*``
      - engine to the banks
      - 200 um of wire 120, bank part 710
      - out 830
      - 380
-     - -210.4
-     - 12.5 / 124.1
+     - -160.9
+     - 35.8 / 117.2
    * - ``flush_req``
      - top control register to the engine
      - register 70, 250 um of wire 150, margin 380
      - in 600
      - 610
-     - 428.0
-     - 434.0 / 35.9
+     - 324.2
+     - 320.8 / 124.3
    * - ``walk_busy``
      - engine to the top status register
      - 250 um of wire 150, register setup 40, margin 410
      - out 600
      - 610
-     - 87.6
-     - 499.6 / 300.9
+     - -3.0
+     - 399.1 / 317.4
    * - ``rst_n``
      - top reset tree leaf
      - as for the bank
      - in 600
      - 610
-     - 225.3
-     - 565.4 / 152.9
+     - 302.1
+     - 654.8 / 107.5
    * - ``scan_*``
      - scan ports
      - a fifth of the period
      - 250
      - 960
-     - -307.6
-     - 419.3 / 59.5
+     - -347.5
+     - 382.3 / 53.2
 
 Every fill port that continues a top pin gets the specification's budget plus
 the wire, which leaves ``u_fill`` about 350 to 390 ps. That is enough for a
@@ -236,24 +236,24 @@ partition's own slack on the same pin, so a row whose margin is negative and
 whose slack is positive rests on the partition. Hold is checked against the
 minimum budgets of 0 ps at FF in the same way.
 
-The figures above are from run 20261221-closure and will be refreshed on the
-release run. What they show:
+The figures above are from run 20261221-release. What they show:
 
 * The top's wires take far more than the 0.6 ps per um that we allowed. The
-  write bus from ``u_fill`` to ``u_bank0`` arrives 289 ps later than its
-  550 ps budget, because ``u_fill``'s view drives about 29 fF through a weak
-  output and the first repeater sees 267 ps of slew. The fill, lookup and
-  kill buses miss their budgets by 100 to 210 ps.
-* ``u_fill``'s registers sit 59 to 63 ps after the banks' at SS (556.4 ps
-  against 493.4 to 497.5 ps), and that skew counts against every bank input
-  that ``u_fill`` drives.
-* Every path still closes except one. ``evict_valid`` into ``u_fill`` misses
-  setup by 12.9 ps at SS, where the top takes 9.1 ps more than the 860 ps
-  budget. Flat timing gives -15.3 ps on the same path.
-* Four hold margins are below zero at FF (``req_ppage`` of ``u_bank2``
-  -10.9 ps, ``scan_in`` of ``u_bank0`` -7.9 ps, ``evict_paddr`` -4.0 ps and
-  ``flush_req`` -3.9 ps of ``u_fill``). The partitions' own hold margin covers
-  them, and the worst path hold slack across a partition pin is 23.5 ps.
+  write bus from ``u_fill`` to ``u_bank0`` arrives 190 ps later than its
+  550 ps budget, and the fill, lookup and kill buses miss theirs by 130 to
+  175 ps. The result's control bits of ``u_bank3`` miss by up to 127 ps.
+* ``u_fill``'s registers sit 54 to 61 ps after the banks' at SS (553.7 ps
+  against 492.7 to 500.0 ps), where the intended partition skews give 40 to
+  60 ps. That skew counts against every bank input that ``u_fill`` drives.
+* Every path closes. The closest are ``fill_data[106]`` into ``u_fill`` with
+  4.2 ps of setup at SS and ``evict_paddr[35]`` with 5.2 ps. Both rest on
+  ``u_fill``, because the top takes up to 172.9 ps more than the fill port's
+  budget (``fill_data[33]``) and 51.6 ps more on ``evict_paddr[35]``. Flat
+  timing gives 1.8 ps and 2.7 ps on the same boundaries.
+* Two hold margins are below zero at FF, both of ``u_fill``
+  (``evict_paddr`` -5.9 ps and ``snoop_valid`` -0.2 ps). The partition's own
+  hold margin covers them, and the worst path hold slack across a partition
+  pin is 20.6 ps, on ``snoop_valid``.
 
 Note that these margins rest on the views. The SRAMs have a typical view only,
 so figures through them are estimates.
@@ -270,7 +270,8 @@ group to ``build/checks/budgets/`` (``budgets.tsv`` and ``budgets.rpt``).
 Whether the sums close across the levels shows only in flat timing of the
 levels together. ``make report-flat-boundaries`` reports the worst flat path
 across each boundary to ``build/checks/boundaries/``, with the full path in
-each corner's ``paths.rpt``. At run 20261221-closure it gave the following.
+each corner's ``paths.rpt``. At run 20261221-release it gave the following,
+with the worst of the four banks where a boundary has one per bank.
 
 .. list-table::
    :header-rows: 1
@@ -280,30 +281,30 @@ each corner's ``paths.rpt``. At run 20261221-closure it gave the following.
      - Hold at FF (ps)
      - Worst setup endpoint
    * - lookup into a bank
-     - 222.3 (``u_bank2``)
-     - 24.9 (``u_bank2``)
-     - ``u_bank2/r_key[30]``
+     - 272.3 (``u_bank3``)
+     - 44.8 (``u_bank1``)
+     - ``u_bank3/r_ppage[21]``
    * - bank to the return registers
-     - 351.3 (``u_bank3``)
-     - 53.2 (``u_bank3``)
-     - ``u_return0.uop_data[91]``
+     - 251.6 (``u_bank3``)
+     - 75.3 (``u_bank1``)
+     - ``u_return0.uop_data[162]``
    * - fill ports into ``u_fill``
-     - 2.8
-     - 65.4
-     - ``u_fill/u_path.u_f1.q[109]``
+     - 1.8
+     - 78.9
+     - ``u_fill/u_path.u_f1.q[106]``
    * - ``u_fill`` to a bank's write port
-     - 32.5 (``u_bank1``)
-     - 97.4 (``u_bank3``)
-     - ``u_bank1/u_queue.head_way[1]``
+     - 51.1 (``u_bank1``)
+     - 94.3 (``u_bank2``)
+     - ``u_bank1/u_queue.entry_valid[5]``
    * - ``u_fill`` to a bank's kill port
-     - 11.3 (``u_bank1``)
-     - 115.8 (``u_bank2``)
-     - ``u_bank1/u_valid.valid_bits[7]``
+     - 34.2 (``u_bank0``)
+     - 109.9 (``u_bank2``)
+     - ``u_bank0/u_valid.valid_bits[7]``
    * - snoop ports into ``u_fill``
-     - 31.7
-     - 31.7
-     - ``u_fill/u_engine.bank_kill_valid[1]``
+     - 49.8
+     - 21.5
+     - ``u_fill/u_engine.kill_paddr[17]``
    * - eviction ports into ``u_fill``
-     - -15.3
-     - 42.9
-     - ``u_fill/u_engine.kill_paddr[42]``
+     - 2.7
+     - 37.2
+     - ``u_fill/u_engine.kill_paddr[35]``

@@ -9,7 +9,7 @@ spine above ``u_fill``, and the fill bus comes in from the strip beside
 written by the flow's scripts, which find macros by master name and ports by
 bus name.
 
-Measured figures are from the closure layouts (run 20261221-closure) unless
+Measured figures are from the release layouts (run 20261221-release) unless
 they name another run.
 
 Sizes
@@ -160,9 +160,14 @@ Top
 * The partitions' clock pins hang on a tree of their own, a root buffer at
   the clock port, a hub where the spines cross the band and a leaf at each
   pin. Delay buffers in front of the leaves and at the root of the top's own
-  tree put the banks' registers at the same mean arrival as the top's at SS,
-  and ``u_fill``'s 40 ps later (``PARTITION_CLOCK_SKEW``), because its inputs
-  from the north and east ports missed setup with no skew. A partition's
+  tree aim each partition's registers at an intended skew after the top's
+  mean arrival at SS (``PARTITION_CLOCK_SKEW``). ``u_fill`` gets 60 ps,
+  because its inputs from the north and east ports missed setup by 12.9 ps
+  at 40 ps. ``u_bank0`` and ``u_bank1`` get 20 ps, which gives back the
+  setup that ``u_fill``'s later clock takes from its kill and write ports
+  into them, and the south banks get none. The placement estimate puts the
+  partitions' clocks 22 to 35 ps later than the extracted top does, so every
+  target is moved 30 ps later (``PARTITION_CLOCK_CORRECTION``). A partition's
   registers are taken at its pin's arrival plus the mean register latency that
   its view carries in its first line. The ECO stage measures each partition
   against the top's registers on the extracted top and swaps the flavor of its
@@ -173,7 +178,7 @@ Top
   builder took the south spine for one obstruction and put the leaf buffers
   of ``u_return0``'s gate on the band's edge, up to 80 um from their
   registers (71.6 ps of clock slew at TT against 60 in run
-  20261221-make-signoff, 31.1 ps in run 20261221-closure).
+  20261221-make-signoff, 29.7 ps in run 20261221-release).
 * The west end's rows and the islands hold buffers and inverters only: logic
   that global placement puts there goes to the nearest other free area.
 * A buffer that drives a net along one of the band's plain stretches is at
@@ -216,7 +221,7 @@ The gaps below are measured between the placed boxes of the partitions, the
 keep-out and the die edge. A pair is listed where the two face each other over
 a shared span that other boxes hide for less than half its length.
 
-.. list-table:: Gaps in run 20261221-closure (um)
+.. list-table:: Gaps in run 20261221-release (um)
    :header-rows: 1
 
    * - From
@@ -312,7 +317,7 @@ that samples a lookup at the ports to the edge at which the micro-op queue
 samples the result. Sign-off's bench check ran it on the RTL, and its
 gate-level simulation check also passed the workload run.
 
-.. list-table:: Lookup to return latency, run 20261221-closure (cycles)
+.. list-table:: Lookup to return latency, run 20261221-release (cycles)
    :header-rows: 1
 
    * - Bank
@@ -356,7 +361,7 @@ and orientation, so R, A and C have one row per bank.
   is therefore counted, while ``u_return1.uop_forced`` feeds only the event
   counters in the north spine and is not.
 
-.. list-table:: Pipeline registers in top coordinates, run 20261221-closure (um)
+.. list-table:: Pipeline registers in top coordinates, run 20261221-release (um)
    :header-rows: 1
 
    * - Edge
@@ -368,9 +373,9 @@ and orientation, so R, A and C have one row per bank.
    * - P
      - top
      - 178
-     - 151.0 to 179.9
-     - 148.0 to 168.5
-     - 161.1, 156.2
+     - 151.0 to 175.7
+     - 148.8 to 166.1
+     - 159.2, 156.4
    * - R
      - ``u_bank0``
      - 87
@@ -446,14 +451,14 @@ and orientation, so R, A and C have one row per bank.
    * - X
      - top
      - 536
-     - 162.1 to 221.7
-     - 91.0 to 159.0
-     - 193.3, 110.2
+     - 163.0 to 223.6
+     - 97.2 to 280.8
+     - 192.5, 116.0
 
 The centroid of A is that of the flops. The distances between centroids, along
 x plus along y, show where each cycle's wire goes.
 
-.. list-table:: Centroid distances, run 20261221-closure (um)
+.. list-table:: Centroid distances, run 20261221-release (um)
    :header-rows: 1
 
    * - Bank
@@ -462,25 +467,25 @@ x plus along y, show where each cycle's wire goes.
      - A to C
      - C to X
    * - ``u_bank0``
-     - 76
+     - 74
      - 47
      - 55
-     - 210
+     - 204
    * - ``u_bank1``
-     - 120
-     - 47
-     - 55
-     - 190
-   * - ``u_bank2``
-     - 77
-     - 47
-     - 55
-     - 118
-   * - ``u_bank3``
-     - 145
-     - 47
-     - 55
      - 122
+     - 47
+     - 55
+     - 185
+   * - ``u_bank2``
+     - 75
+     - 47
+     - 55
+     - 123
+   * - ``u_bank3``
+     - 147
+     - 47
+     - 55
+     - 129
 
 * P stands at the crossing of the band and the spines, where the lookups
   arrive from the west. The R registers stand in the logic column next to
@@ -489,7 +494,12 @@ x plus along y, show where each cycle's wire goes.
   read data it selects.
 * The longest distance of the lookup pipeline is C to X from the north
   banks, whose results cross the band into the south spine. The south banks'
-  results travel about 120 um.
+  results travel about 125 um.
+* Four X registers stand in the north spine, at y 182 to 281 um: the
+  conflict, hit and valid bits of slot 1 (``u_return1.uop_conflict``,
+  ``uop_hit`` and ``uop_valid``) and ``u_return0.uop_forced``, which drives
+  ``uop0_conflict``. Their ports on the south edge are reached through
+  repeaters, and sign-off's output setup at SS still has 70.5 ps or more.
 
 Clock arrival
 -------------
@@ -501,7 +511,7 @@ At a boundary, skew is the capturing registers' mean less the launching
 registers' mean. The fill port has no launching register on the die and counts
 from the top registers' mean.
 
-.. list-table:: Mean clock arrival at the registers, run 20261221-closure (ps)
+.. list-table:: Mean clock arrival at the registers, run 20261221-release (ps)
    :header-rows: 1
 
    * - Level
@@ -509,45 +519,52 @@ from the top registers' mean.
      - SS minimum
      - SS mean
      - SS maximum
+     - TT mean
      - FF mean
    * - top
      - 1,046
-     - 486.1
-     - 503.4
-     - 516.3
-     - 296.6
+     - 461.6
+     - 472.6
+     - 484.5
+     - 349.0
+     - 278.2
    * - ``u_bank0``
      - 4,009
-     - 460.8
-     - 474.2
-     - 495.0
-     - 316.4
+     - 462.6
+     - 483.8
+     - 504.8
+     - 379.1
+     - 317.8
    * - ``u_bank1``
      - 4,009
-     - 459.3
-     - 472.7
-     - 493.5
-     - 315.0
+     - 460.9
+     - 482.1
+     - 503.1
+     - 377.5
+     - 316.5
    * - ``u_bank2``
      - 4,009
-     - 457.8
-     - 471.2
-     - 492.3
-     - 323.9
+     - 468.2
+     - 489.4
+     - 510.5
+     - 387.9
+     - 328.7
    * - ``u_bank3``
      - 4,009
-     - 458.3
-     - 471.7
-     - 492.8
-     - 324.2
+     - 468.0
+     - 489.2
+     - 510.2
+     - 387.6
+     - 328.4
    * - ``u_fill``
      - 2,194
-     - 525.3
-     - 536.7
-     - 551.9
-     - 351.5
+     - 532.9
+     - 544.3
+     - 559.4
+     - 420.5
+     - 347.0
 
-.. list-table:: Skew at the port registers, run 20261221-closure (ps)
+.. list-table:: Skew at the port registers, run 20261221-release (ps)
    :header-rows: 1
 
    * - Boundary
@@ -558,98 +575,98 @@ from the top registers' mean.
      - FF range over pairs
    * - lookup into ``u_bank0``
      - 179, 87
-     - -37.7
-     - -51.9 to -8.3
-     - +14.6
-     - +0.5 to +39.1
+     - -11.9
+     - -20.4 to +28.7
+     - +28.2
+     - +18.1 to +53.8
    * - lookup into ``u_bank1``
      - 179, 87
-     - -39.2
-     - -53.4 to -9.8
-     - +13.2
-     - -0.8 to +37.7
+     - -13.5
+     - -22.1 to +27.0
+     - +26.8
+     - +16.7 to +52.4
    * - lookup into ``u_bank2``
      - 179, 87
-     - -40.8
-     - -55.0 to -11.1
-     - +22.1
-     - +8.0 to +46.7
+     - -6.2
+     - -14.8 to +34.4
+     - +39.0
+     - +28.9 to +64.7
    * - lookup into ``u_bank3``
      - 179, 87
-     - -40.3
-     - -54.5 to -10.6
-     - +22.5
-     - +8.4 to +47.1
+     - -6.5
+     - -15.0 to +34.1
+     - +38.7
+     - +28.6 to +64.3
    * - ``u_bank0`` to return
      - 268, 535
-     - +38.0
-     - +1.8 to +51.7
-     - -11.8
-     - -42.5 to +0.7
+     - -9.8
+     - -42.1 to +10.1
+     - -36.7
+     - -61.9 to -23.0
    * - ``u_bank1`` to return
      - 268, 535
-     - +39.5
-     - +3.3 to +53.2
-     - -10.4
-     - -41.1 to +2.1
+     - -8.2
+     - -40.4 to +11.8
+     - -35.3
+     - -60.5 to -21.6
    * - ``u_bank2`` to return
      - 268, 535
-     - +41.1
-     - +4.5 to +54.7
-     - -19.3
-     - -50.1 to -6.8
+     - -15.5
+     - -47.8 to +4.4
+     - -47.6
+     - -72.7 to -33.8
    * - ``u_bank3`` to return
      - 268, 535
-     - +40.6
-     - +4.0 to +54.2
-     - -19.7
-     - -50.5 to -7.2
+     - -15.2
+     - -47.5 to +4.7
+     - -47.2
+     - -72.4 to -33.5
    * - fill into ``u_fill``
      - 1,046, 775
-     - +34.0
-     - +10.3 to +58.9
-     - +53.8
-     - +35.9 to +76.4
+     - +72.3
+     - +49.7 to +90.9
+     - +67.7
+     - +52.9 to +81.6
    * - ``u_fill`` to ``u_bank0``
      - 419, 3,186
-     - -66.0
-     - -88.0 to -36.7
-     - -35.7
-     - -55.0 to -14.0
+     - -63.7
+     - -85.7 to -34.4
+     - -29.6
+     - -48.9 to -7.9
    * - ``u_fill`` to ``u_bank1``
      - 419, 3,186
-     - -67.4
-     - -89.5 to -38.2
-     - -37.1
-     - -56.4 to -15.4
+     - -65.4
+     - -87.4 to -36.1
+     - -31.0
+     - -50.3 to -9.3
    * - ``u_fill`` to ``u_bank2``
      - 419, 3,186
-     - -69.0
-     - -91.0 to -39.4
-     - -28.2
-     - -47.5 to -6.4
+     - -58.1
+     - -80.1 to -28.8
+     - -18.8
+     - -38.1 to +2.9
    * - ``u_fill`` to ``u_bank3``
      - 419, 3,186
-     - -68.5
-     - -90.5 to -38.9
-     - -27.8
-     - -47.2 to -6.0
+     - -58.3
+     - -80.4 to -29.0
+     - -19.1
+     - -38.4 to +2.6
 
-* At SS the banks' registers stand 29 to 32 ps before the top's, where the ECO
-  stage had aimed them within 8 ps. The views' register latency that it
-  balanced on still had the partitions' 5% late derate in it. The view writer
-  now takes that latency without derates, and the closure layouts were built
-  before the fix. The lookups into the banks lose about 40 ps of setup, and
-  the bank results gain as much.
-* ``u_fill``'s registers stand 33 ps after the top's at SS, against the
-  intended 40 ps. The fill port gains 34 ps of setup, and ``u_fill``'s outputs
-  into the banks lose 66 to 69 ps, its own delay plus the banks' early
-  arrival.
-* At FF the banks' registers come 18 to 28 ps after the top's, and
-  ``u_fill``'s 55 ps after. Hold margin is then lost on the lookups into the
-  banks (13 to 23 ps) and on the fill port (54 ps), and gained on the bank
-  results and on ``u_fill``'s outputs.
-* The TT corner of the check was not run on these layouts.
+* At SS the north banks' registers stand 9.5 and 11.2 ps after the top's and
+  the south banks' 16.6 and 16.8 ps after them, against intended skews of
+  20 ps and 0. The lookups into the banks lose 6 to 14 ps of setup and the
+  bank results 8 to 16 ps, because at both boundaries the capturing
+  registers sit earlier than the launching ones (R against P, X against C).
+* ``u_fill``'s registers stand 71.7 ps after the top's at SS, against the
+  intended 60 ps. The fill port gains 72 ps of setup, and ``u_fill``'s
+  outputs into the banks lose 58 to 65 ps.
+* At FF the banks' registers come 38 to 51 ps after the top's, and
+  ``u_fill``'s 69 ps after. Hold margin is then lost on the lookups into the
+  banks (27 to 39 ps) and on the fill port (68 ps), and gained on the bank
+  results and on ``u_fill``'s outputs. Only a few pairs from ``u_fill`` into
+  the south banks lose hold, by up to 2.9 ps.
+* TT lies between the two, with the banks 29 to 39 ps and ``u_fill`` 71 ps
+  after the top's registers.
 
 Power
 -----
@@ -664,8 +681,9 @@ Power
   edges: one pair 2.0 um from the port edges of ``u_bank0`` and ``u_bank2``
   had most of the router's leftovers beside it. The top's M5 and M6 straps
   stop 3 um short of a partition's sides and 1 um short of its top and
-  bottom. An M8/M9 mesh every
-  21.6 um carries the supply, with its pins on M9.
+  bottom. An M8/M9 mesh with pairs every 10.8 um carries the supply, with
+  its pins on M9. At 21.6 um the top's share read 2.16% on VDD over
+  ``u_bank3`` once the banks' power was counted.
 * The regular M6 straps keep out of the band, whose M6 tracks carry the
   lookup and fill buses. One more M6 pair runs through the band's rows only
   (its west end, the spines' crossing and the strip's foot): the grid is built
@@ -688,6 +706,14 @@ Power
   pins. Ports beside or under them forced their wires off M7 into
   ``u_fill``, where the router left 560 violations (run
   20261220-klamath_uoc-final).
+* The rows above ``u_fill``'s north-west corner, beside ``u_bank2``, are the
+  weak point of the grid. They hold the return's port buffers and are fed
+  mostly through their M1 and M2 rails, because the partitions' halos stop
+  the top's M5 and M6 straps short of the corner. Their VDD drop of 2.26%
+  (x 154.2, y 47.3) exceeds the top's 2.0% share in run 20261221-release.
+  The grid script now adds an M5 pair halfway between the regular ones up
+  the south spine's west side (x 158.6 um) for these rows. The release layout
+  was built without it, so its effect has not been measured.
 
 Utilization
 -----------
@@ -698,7 +724,7 @@ cell area over the rows that no macro or hard blockage covers, and the core
 figure is the cells and macros over the core, which compares with the starting
 utilization.
 
-.. list-table:: Utilization, run 20261221-closure
+.. list-table:: Utilization, run 20261221-release
    :header-rows: 1
 
    * - Level
@@ -738,25 +764,25 @@ utilization.
      - 61.9%
    * - ``klamath_uoc``
      - placed
-     - 12,989
-     - 1,822.7
-     - 8.5%
+     - 12,912
+     - 1,836.2
+     - 8.6%
      - 94,790.2
      - 79.3%
    * - ``klamath_uoc``
      - routed
-     - 15,173
-     - 2,174.6
-     - 10.2%
+     - 15,164
+     - 2,088.6
+     - 9.8%
      - 94,790.2
      - 79.6%
 
 The top's macro area is the five partitions. The clock trees, hold buffers
 and repair after placement add 31% to the bank's cell area and 23% to the fill
 partition's. The bank's free rows are mostly the logic column between the SRAM
-columns, which its cells fill to 26%. The closure build of ``uoc_fill``
-started at the clock tree, so its placed database is the one of run
-20261221-uoc_fill-port-compare that the build continued from.
+columns, which its cells fill to 26%. The build of ``uoc_fill`` in run
+20261221-closure started at the clock tree, so its placed database is the one
+of run 20261221-uoc_fill-port-compare that the build continued from.
 
 Checks
 ------

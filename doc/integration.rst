@@ -8,10 +8,10 @@ chip sees only the top's pins. The ports, cycle rules and registers are
 specified in the interface specification (Klamath-UOC interface), and the
 floorplan and clocking in the plan (Klamath-UOC plan).
 
-Every figure below comes from the layouts of run 20261221-closure unless a
-different run is named. That layout is not signed off. What is still open is
-listed under "Open items" at the end, and the figures there will change with
-the final layouts.
+Every figure below comes from the layouts of run 20261221-release unless a
+different run is named. Both partitions are signed off on these layouts. The
+top passes every sign-off check except static IR drop on VDD, so it is not
+signed off. What is still open is listed under "Open items" at the end.
 
 Hand-off views
 --------------
@@ -131,7 +131,7 @@ Pins
 ----
 
 The table gives the pin windows as coordinates along each edge from the die's
-lower left corner, read from the final layout of run 20261221-closure. The
+lower left corner, read from the final layout of run 20261221-release. The
 pins are placed by script from the partitions' positions, so the windows hold
 as long as the floorplan does. The LEF is the reference for each pin's exact
 shape.
@@ -202,7 +202,7 @@ shape.
      - x 191.5 to 214.0
    * - over the die
      - ``VDD``, ``VSS``
-     - 18 straps each
+     - 36 straps each
      - M9
      - the whole height, see "Supply hook-up"
 
@@ -248,17 +248,17 @@ connects only to the M9 straps, which are the block's supply pins.
    * - M9
      - north to south, full height
      - 1.6
-     - 21.6
-     - x 4.0 + 21.6 k
-     - x 6.4 + 21.6 k
-     - 18 (k = 0 to 17)
+     - 10.8
+     - x 4.0 + 10.8 k
+     - x 6.4 + 10.8 k
+     - 36 (k = 0 to 35)
    * - M8
      - east to west, full width
      - 1.6
-     - 21.6
-     - y 4.0 + 21.6 k
-     - y 6.4 + 21.6 k
-     - 15 (k = 0 to 14)
+     - 10.8
+     - y 4.0 + 10.8 k
+     - y 6.4 + 10.8 k
+     - 29 (k = 0 to 28)
 
 VSS and VDD thus stand in pairs 0.8 um apart. The LEF obstructs M8 over the
 whole block and leaves M9 free between the straps.
@@ -266,9 +266,9 @@ whole block and leaves M9 free between the straps.
 Sign-off takes ideal supply points on the M9 straps, as flip-chip bumps would
 give them:
 
-* each rail on a grid of 43.2 um by 50 um, on every second strap of the rail,
+* each rail on a grid of 43.2 um by 50 um, on every fourth strap of the rail,
 * VDD on the straps at x 6.4 + 43.2 k um and VSS on those at x 25.6 + 43.2 k
-  um (k = 0 to 8), so VSS lies one strap pitch east of VDD,
+  um (k = 0 to 8), so VSS lies 19.2 um east of VDD,
 * rows at y 25 + 50 j um (j = 0 to 5), each a 16 um pad that feeds its strap
   at three points 6 um apart (162 points a rail).
 
@@ -305,18 +305,26 @@ voltage.
      - the SRAMs' clock buffer near the partition's north edge
    * - ``klamath_uoc``
      - 2.0%
-     - 1.847% (12.9 mV)
-     - 1.561% (10.9 mV)
-     - VDD at x 154.2, y 47.3 above ``u_fill``, VSS at x 369.8, y 160.9 in the
-       band under the strip
+     - 2.257% (15.8 mV), fails
+     - 1.478% (10.3 mV)
+     - VDD at x 154.2, y 47.3 and VSS at x 154.6, y 47.5, in the rows above
+       the north-west corner of ``u_fill`` beside ``u_bank2``
 
-The top's figure leaves out the four banks' current. Sign-off counts a
-hardened partition at the top with the power of its own passing run, and the
-bank's run of this layout failed (see "Open items"), so each bank was taken
-at 0 mW. The last top solve with the banks' current in it, on the layouts of
-run 20261221-make-signoff before the closure changes, read 2.49% on VDD at
-x 366.8, y 159.0 in the band under the strip, which exceeds the top's share.
-The top's drop with the banks is therefore still open.
+The top's solve counts each partition with the power of its own passing run,
+32.29 mW for each bank and 10.08 mW for ``u_fill``, drawn at its centre. On
+VDD the centres read 1.37 to 1.56% for the banks and 1.66% for ``u_fill``,
+and on VSS 1.24 to 1.47% and 1.20%.
+
+VDD exceeds the top's share only in one row of the top's own cells, 53 points
+between x 154.0 and 159.4 um at y 47.3 um. Those rows hold the return's port
+buffers and are fed mostly through their M1 and M2 rails, because the
+partitions' halos stop the top's M5 and M6 straps short of the corner. The
+M8/M9 pairs every 10.8 um brought the banks' centres down from 2.16%, read
+with pairs every 21.6 um (run 20261221-closure), but did not reach this
+corner. No partition lies under it, so the drop there is the whole drop of
+those cells. The top's share is still missed, and the top is not signed off.
+The grid script now adds an M5 pair up the south spine's west side
+(x 158.6 um) for these rows, but the top has not been built with it.
 
 Power
 -----
@@ -344,17 +352,13 @@ activity is that of ``u_bank0``, and every copy counts with it.
      - 6.57
      - 3.51
    * - top's own cells
-     - 11.01
+     - 10.38
      - none
-     - 11.01, of which clock 1.84
-   * - ``klamath_uoc`` as signed off
-     - 21.09
-     - ``u_fill`` only
-     - banks taken at 0 mW
-   * - whole block (11.01 + 10.08 + 4 x 32.29)
-     - 150.2
+     - 10.38, of which clock 1.79
+   * - ``klamath_uoc`` as signed off (10.38 + 10.08 + 4 x 32.29)
+     - 149.6
      - 123.1
-     - 27.1
+     - 26.5
 
 The SRAM power is an estimate. Each SRAM is counted with the kit's typical
 Liberty at the workload's activity (2.29 to 2.41 mW per
@@ -389,50 +393,54 @@ Clocks
 Inside the block, ``clk`` drives the top's own tree and a separate trunk to
 the partitions' clock pins. Each partition's pin is fed early by the register
 latency of its own view, so that the registers of every level are aimed at
-the mean arrival of the top's own registers. ``u_fill`` is clocked 40 ps
-later on purpose, which gives its inputs from the north and east ports more
-time. The port budgets count from the mean arrival of the top's registers on
-the interface's clock, with a register at that mean as reference.
+the mean arrival of the top's own registers. Some partitions are clocked later
+on purpose: ``u_fill`` by 60 ps, which gives its inputs from the north and
+east ports more time, and ``u_bank0`` and ``u_bank1`` by 20 ps, which gives
+back the time that ``u_fill``'s late clock takes from its outputs into them.
+The south banks have no intended skew. The port budgets count from the mean
+arrival of the top's registers on the interface's clock, with a register at
+that mean as reference.
 
 The clock network delay from each pin to the registers is given below. The
-top's figures are sign-off's on the extracted top, and the partitions' come
-from the project's flat clock balance check on the same layouts.
+top's means are sign-off's on the extracted top, and the ranges and the
+partitions' figures come from the project's flat clock balance check on the
+same layouts, which gives the same means for the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` to top registers, mean (min to max)
-     - ``hclk`` to top registers, mean (min to max)
+     - ``hclk`` to top registers, mean
      - ``clk`` to bank registers, means
      - ``clk`` to ``u_fill`` registers, mean
    * - SS
-     - 503.4 ps (486.1 to 516.3)
-     - 75.3 ps (73.8 to 77.1)
-     - 471.2 to 474.2 ps
-     - 536.7 ps
+     - 472.6 ps (461.6 to 484.5)
+     - 76.3 ps
+     - 482.1 to 489.4 ps
+     - 544.3 ps
    * - TT
-     - 371.9 ps (356.1 to 383.9)
-     - 56.1 ps (54.6 to 58.0)
-     - 373.0 to 378.0 ps
-     - 421.4 ps
+     - 349.0 ps (340.9 to 358.2)
+     - 56.9 ps
+     - 377.5 to 387.9 ps
+     - 420.5 ps
    * - FF
-     - 296.6 ps (281.0 to 308.1)
-     - 45.2 ps (43.6 to 47.2)
-     - 315.0 to 324.2 ps
-     - 351.5 ps
+     - 278.2 ps (271.3 to 286.6)
+     - 45.8 ps
+     - 316.5 to 328.7 ps
+     - 347.0 ps
 
 The top has 1,046 registers on ``clk`` and 58 on ``hclk``. At SS its port
-registers lie within 12.9 ps of the mean on ``clk`` (719 registers) and
-1.8 ps on ``hclk`` (54). The banks move from 29 to 32 ps before the top's
-registers at SS to 18 to 28 ps after them at FF, which flat timing covers
-inside the block.
+registers lie within 11.9 ps of the mean on ``clk`` (719 registers) and
+2.0 ps on ``hclk`` (54). The banks' registers stand 9.5 to 16.8 ps after the
+top's at SS and 38 to 51 ps after them at FF, and ``u_fill``'s 71.7 ps and
+69 ps after them. Flat timing covers these offsets inside the block.
 
 The chip must therefore:
 
 * clock the core's registers on each interface at the block's reference
   arrival, that is, deliver ``clk`` to the pin earlier than to those registers
-  by the top's mean latency above (503.4 ps at SS, 296.6 ps at FF), and
+  by the top's mean latency above (472.6 ps at SS, 278.2 ps at FF), and
   likewise ``hclk`` for the AHB-Lite fabric,
 * keep its own skew and jitter between those registers and the reference
   within the uncertainty above, which the budgets already carry,
@@ -449,7 +457,7 @@ Resets
 The two resets are independent, and either may be applied alone. The
 testbench applies each alone in mid-traffic and accesses the block in the
 first cycle after each ends, and those runs passed on the RTL and on the
-netlists of run 20261221-closure.
+netlists of run 20261221-release.
 
 ``rst_n`` resets the ``clk`` domain:
 
@@ -489,7 +497,7 @@ Scan and test
 Full scan has 24 chains of SDFH flops, 19,329 flops in all. The chains are
 stitched after placement, and no chain crosses between the clocks, so there is
 no lockup latch. The lengths and inversions below were traced on the final
-netlists of run 20261221-closure, whose shift simulation passed on every chain
+netlists of run 20261221-release, whose shift simulation passed on every chain
 of every level (``make check-scan-LEVEL``). A chain is inverting when the bit
 at ``scan_out`` is the complement of the bit shifted in. The buffers between
 the top's ports and the partitions' scan pins do not invert.
@@ -652,31 +660,30 @@ in ``uopN_next``. Every valid/ready port holds its payload until the transfer.
 Checks of the views
 -------------------
 
-We ran ``make handoff`` on the layouts of run 20261221-make-signoff and read
-the views back:
+We ran ``make handoff`` on the layouts of run 20261221-release and read the
+views back:
 
 * The partitions' LEF and Liberty equal those of the flow's abstract stage,
   first comment line aside, at every corner.
-* OpenROAD reads the top's LEF (1,342 pins) with the ASAP7 technology LEF and
-  the three Liberty views of the top.
+* The top's LEF and three Liberty views under ``views/klamath_uoc/`` equal
+  those in ``build/handoff/``, and sign-off's rebuilt check, which compares
+  them with the views of a fresh hand-off, passed.
+* OpenROAD reads the top's LEF (390.15 x 312.12 um, 1,342 pins) with the
+  ASAP7 technology LEF and the three Liberty views of the top.
 * OpenSTA reads the top's netlist, SPEF and ``func`` SDC with the kit's SS
-  Liberty and the partitions' slow views without an unmatched object. It finds
-  the three setup misses at the fill port into ``u_fill`` that sign-off
-  reported on that layout (-32.9 ps against sign-off's -31.8 ps), and +15.9 ps
-  of hold at SS.
-* The ``shift`` SDC gives the same untimed endpoints in that session as the
-  original file, so writing it out changed nothing there.
+  Liberty and the partitions' slow views without an unmatched object. It
+  reads +3.8 ps of setup at SS on ``fill_data[106]`` into ``u_fill``, against
+  sign-off's +4.2 ps on the same path, and +10.8 ps of hold at SS.
 
-These checks have not been repeated on the views of run 20261221-closure. We
-did not compare the top's Liberty with flat timing of its layout, nor the LEF
-with the GDS.
+The ``shift`` SDC was not read back on these views. We did not compare the
+top's Liberty with flat timing of its layout, nor the LEF with the GDS.
 
 Open items
 ----------
 
 The testbench measures 5 cycles from lookup to micro-op return at every bank
 and 8.0 micro-ops a cycle in the workload run, on the RTL and the netlists.
-The sign-off state of each level in run 20261221-closure is:
+The sign-off state of each level in run 20261221-release is:
 
 .. list-table::
    :header-rows: 1
@@ -690,25 +697,27 @@ The sign-off state of each level in run 20261221-closure is:
      - SIGNOFF PASS
      - +8.4 ps
      - +6.3 ps
-     - none
+     - none (the layout of run 20261221-closure, unchanged, passed again
+       with ``--release``)
    * - ``uoc_bank``
-     - SIGNOFF FAIL
-     - +2.3 ps
-     - -3.7 ps
-     - hold on 3 endpoints, a port buffer straight into a register
+     - SIGNOFF PASS
+     - +2.4 ps
+     - +2.8 ps
+     - none
    * - ``klamath_uoc``
      - SIGNOFF FAIL
-     - -12.9 ps
-     - +9.2 ps
-     - setup on ``evict_valid`` into ``u_fill``, 23 router violations,
-       2 LVS shorts and 6 DRC markers (M6.AUX.3) at the banks' port edges,
-       and the levels check, which needs the bank's passing run
+     - +4.2 ps
+     - +5.1 ps
+     - static IR drop on VDD, 2.26% against the top's 2.0% share (see
+       "Static IR drop"). Every other check passes, LVS, DRC, routing and
+       the levels check included.
 
-Flat timing across the levels reads -15.3 ps of setup at SS (TNS -314.9 ps)
-on the eviction and fill ports into ``u_fill``, and hold passes in both modes.
+The top's worst setup path is ``fill_data[106]`` into ``u_fill``. Flat timing
+across the levels passes in both modes. In ``func`` it reads setup +1.8 ps
+and hold +10.4 ps at SS and hold +3.9 ps at FF, and in ``shift`` it reads
+hold +32.0 ps at SS and +6.3 ps at FF.
 
-These figures are still to come from the final layouts:
-
-* the top's static IR drop and power with the banks' current in them,
-* the hand-off views of the final layouts, read back as above, and their
-  copies under ``views/klamath_uoc/``, which do not exist yet.
+The VDD drop at the corner above ``u_fill`` is the last open item. The extra
+M5 pair for it changes the top's grid, so the top must be built again from
+the floorplan and signed off. The top's figures in these notes will then
+change with the new layout.
