@@ -371,3 +371,12 @@ produce the figure.
      - 8,656 (CUGR)
      - 0 after the 5th iteration
      - not read
+   * - 20261221-release
+     - ``klamath_uoc``, second build, partition clock correction, ECO setup margin
+     - GDS and sign-off (SIGNOFF FAIL on the drop on VDD alone, 29 checks pass)
+     - +4.2 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 8,695 (CUGR)
+     - 0 after the 4th iteration
+     - 2,088.6 um2
