@@ -111,7 +111,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Hold swaps (LVT to RVT) in the top's ECO stage aim for this much hold at FF, in ps.
 export HOLD_ECO_MARGIN = 5
 # Setup at SS that the ECO stage's flavor swaps aim for, in ps
-export SETUP_ECO_MARGIN = 5
+export SETUP_ECO_MARGIN = 12
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl

@@ -87,8 +87,10 @@ apply_swaps $swap_file $clock_swaps
 
 # SETUP MARGIN
 # This session's extraction read the worst setup path 0.9 ps better than sign-off's (fill_data[244] into
-# u_fill, +0.5 against -0.4 ps, run 20261221-release). Cells on paths with less than SETUP_ECO_MARGIN at SS go
-# from RVT to LVT, one at a time, and a swap stays only if hold at FF stays as it was or positive.
+# u_fill, +0.5 against -0.4 ps, run 20261221-release), and flat timing read the fill bus into u_fill a few
+# ps worse than sign-off on the partition's view (-1.5 ps on fill_data[49] where sign-off passed, same run),
+# so the margin covers both. Cells on paths with less than SETUP_ECO_MARGIN at SS go from RVT to LVT, one at
+# a time, and a swap stays only if hold at FF stays as it was or positive.
 set setup_margin $::env(SETUP_ECO_MARGIN)
 set margin_swaps {}
 for {set round 0} {$round < 3} {incr round} {
