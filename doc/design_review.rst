@@ -346,3 +346,12 @@ runs/.
      - The partition clock targets add 30 ps (``PARTITION_CLOCK_CORRECTION``),
        and a delay buffer stays only where it lands nearer its target.
      - 20261221-release (second build).
+   * - C14
+     - The top's drop on VDD read 2.26% in the first rows above ``u_fill``'s
+       north-west corner, beside ``u_bank2``, where the return's port
+       buffers stand 10 um from the nearest M5 pair (the next one west stops
+       at ``u_bank2``'s halo). The rest of the die read 1.97% or less.
+     - An M5 pair halfway between the regular ones (x 158.6 um) runs up the
+       south spine's west side, 7.7 um from the banks' port edges.
+     - 20261221-release, third build (1.66% on VDD, 1.53% on VSS; the router
+       clean after its 4th iteration).

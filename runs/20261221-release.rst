@@ -178,3 +178,66 @@ hold the return's port buffers and are fed only by M1 and M2 rails from an M5
 pair 10 um east and an M6 strap 11 um north, both stopped by the partitions'
 halos. A strap into that corner changes the floorplan and rebuilds the top,
 which this session did not do.
+
+Top, third build
+----------------
+
+Built again from the floorplan with one more M5 pair, halfway between the
+regular ones at x 158.6 um, up the south spine's west side. The router was
+clean after its 4th iteration (3,990, 856, 726, 90, 0), the third build in a
+row, and the ECO stage read setup +6.8 ps at SS and hold +8.4 ps at FF after
+17 margin swaps.
+
+Its sign-off passed every check, the drop included (1.66% on VDD and 1.53%
+on VSS, from 2.26% and 1.48%), and was recorded. Flat timing then read the
+fill bus into ``u_fill`` 1.5 ps short at SS on ``fill_data[49]``, where
+sign-off on the partition's view had passed:
+
+.. code-block:: text
+
+   FLAT func  SS setup WNS     -1.5 TNS       -1.5  hold WNS     25.8 TNS        0.0  (ps)
+
+The path crosses five RVT repeaters, and inside ``u_fill`` two hold buffers
+that its own hold repair put there. The top's ECO margin went from 5 to
+12 ps, which swapped 36 cells to LVT on the routed database (flow setup
++12.3 ps at SS, hold +8.4 ps at FF, same routing). On that layout:
+
+.. code-block:: text
+
+   FLAT func  SS setup WNS      3.8 TNS        0.0  hold WNS     25.8 TNS        0.0  (ps)
+   FLAT func  FF setup WNS    222.7 TNS        0.0  hold WNS      3.9 TNS        0.0  (ps)
+   FLAT shift SS setup WNS    592.1 TNS        0.0  hold WNS     32.0 TNS        0.0  (ps)
+   FLAT shift FF setup WNS    923.4 TNS        0.0  hold WNS      6.3 TNS        0.0  (ps)
+
+and ``make check-own`` passed whole. Its clock balance at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mean at SS (ps)
+     - Against the top's
+     - Aim
+   * - top
+     - 478.8
+     - 0
+     - 0
+   * - ``u_bank0``, ``u_bank1``
+     - 481.6, 479.9
+     - +2.8, +1.1
+     - +20
+   * - ``u_bank2``, ``u_bank3``
+     - 482.8, 482.5
+     - +4.0, +3.7
+     - 0
+   * - ``u_fill``
+     - 536.5
+     - +57.7
+     - +60
+
+The north banks landed 17 to 19 ps before their aim in this build, where the
+second build had them 9 to 11 ps before it; the delay buffers' 35 to 55 ps
+steps leave that much. Their lookups and the kill paths from ``u_fill`` still
+close.
+
+The sign-off of the layout after the ECO round was run with ``--release``.
