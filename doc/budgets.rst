@@ -33,9 +33,10 @@ estimate until the top is placed, and the top's flat timing checks the sums.
 Bank ports
 ----------
 
-The last two columns come from the top timed with the partitions' views at
-run 20261221-release (see Layout against the budgets below). Each is the worst
-of the four banks over the ports of the row.
+The last two columns come from the top timed with the partitions' views on
+the layout of run 20261221-release, third build of the top (commit 779a817).
+Layout against the budgets below explains them. Each is the worst of the four
+banks over the ports of the row.
 
 .. list-table::
    :header-rows: 1
@@ -53,58 +54,58 @@ of the four banks over the ports of the row.
        120 um of wire 72, margin 128
      - in 600
      - 610
-     - -132.5
-     - 277.2 / 42.4
+     - -113.9
+     - 316.3 / 41.8
    * - ``res_*``
      - C to the top's X registers
      - 140 um of wire 84, crossbar into two slots 250, X setup 40,
        margin 226
      - out 600
      - 610
-     - -126.7
-     - 247.2 / 87.3
+     - -142.3
+     - 242.1 / 74.2
    * - ``wr_*``
      - ``u_fill`` F3 to the write queue
      - fill part 430, 200 um of wire 120
      - in 550
      - 660
-     - -190.0
-     - 52.4 / 103.2
+     - -201.3
+     - 58.0 / 104.9
    * - ``wr_ready``
      - queue to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
-     - 1.8
-     - 213.7 / 193.3
+     - -2.4
+     - 205.3 / 194.1
    * - ``kill_*``, ``flush``, ``inv_*``
      - ``u_fill`` engine to the queue and valid bits
      - fill part 380, 200 um of wire 120
      - in 500
      - 710
-     - -140.6
-     - 35.8 / 117.2
+     - -98.4
+     - 26.7 / 108.9
    * - ``walk_done``
      - walk to ``u_fill``
      - 200 um of wire 120, fill part 580
      - out 700
      - 510
-     - 215.4
-     - 434.6 / 157.9
+     - 164.7
+     - 395.6 / 159.1
    * - ``rst_n``
      - top reset tree leaf to the bank's reset register
      - leaf clock to output 70, 250 um of wire 150, margin 380
      - in 600
      - 610
-     - 170.4
-     - 565.1 / 42.8
+     - 162.9
+     - 553.0 / 57.5
    * - ``scan_*``
      - scan ports, static in functional mode
      - a fifth of the period, as at the top
      - 250
      - 960
-     - -321.3
-     - 385.7 / 40.5
+     - -351.8
+     - 394.5 / 38.7
 
 The kill is the longest one-cycle path between partitions. The bank must
 compare the killed line with every queued entry, including the head between
@@ -129,78 +130,78 @@ Fill partition ports
      - specification 625, 275 um of wire from the strip 165, margin 30
      - in 820
      - 390
-     - -172.9
-     - 4.2 / 78.0
+     - -192.8
+     - 0.8 / 71.7
    * - ``fill_ready``
      - F1 control to the east pins
      - 275 um of wire 165, margin 30, specification 625
      - out 820
      - 390
-     - -116.3
-     - 70.5 / 240.5
+     - -73.7
+     - 120.4 / 227.1
    * - ``snoop_*``, ``evict_*`` inputs
      - north pins to the engine
      - specification 675, 260 um of wire down the spine 156, margin 29
      - in 860
      - 350
-     - -70.1
-     - 5.2 / 20.6
+     - -92.0
+     - 18.1 / 19.6
    * - ``snoop_ready``, ``evict_ready``
      - engine to the north pins
      - 260 um of wire 156, margin 29, specification 675
      - out 860
      - 350
-     - -80.8
-     - 85.3 / 229.4
+     - -71.5
+     - 80.9 / 234.4
    * - ``bank_wr_*``
      - F3 to the bank queues
      - 200 um of wire 120, bank part 660
      - out 780
      - 430
-     - -184.7
-     - 52.4 / 103.2
+     - -164.8
+     - 58.0 / 104.9
    * - ``bank_wr_ready``, ``bank_walk_done``
      - banks to the fill path and engine
      - bank part 510, 200 um of wire 120
      - in 630
      - 580
-     - 176.5
-     - 213.7 / 157.9
+     - 161.2
+     - 205.3 / 159.1
    * - ``bank_kill_*``, ``bank_flush``, ``bank_inv_*``
      - engine to the banks
      - 200 um of wire 120, bank part 710
      - out 830
      - 380
-     - -160.9
-     - 35.8 / 117.2
+     - -152.2
+     - 26.7 / 108.9
    * - ``flush_req``
      - top control register to the engine
      - register 70, 250 um of wire 150, margin 380
      - in 600
      - 610
-     - 324.2
-     - 320.8 / 124.3
+     - 312.5
+     - 325.4 / 117.6
    * - ``walk_busy``
      - engine to the top status register
      - 250 um of wire 150, register setup 40, margin 410
      - out 600
      - 610
-     - -3.0
-     - 399.1 / 317.4
+     - 55.9
+     - 458.9 / 305.9
    * - ``rst_n``
      - top reset tree leaf
      - as for the bank
      - in 600
      - 610
-     - 302.1
-     - 654.8 / 107.5
+     - 225.5
+     - 582.0 / 144.5
    * - ``scan_*``
      - scan ports
      - a fifth of the period
      - 250
      - 960
-     - -347.5
-     - 382.3 / 53.2
+     - -329.1
+     - 421.8 / 65.7
 
 Every fill port that continues a top pin gets the specification's budget plus
 the wire, which leaves ``u_fill`` about 350 to 390 ps. That is enough for a
@@ -236,24 +237,27 @@ partition's own slack on the same pin, so a row whose margin is negative and
 whose slack is positive rests on the partition. Hold is checked against the
 minimum budgets of 0 ps at FF in the same way.
 
-The figures above are from run 20261221-release. What they show:
+The figures above are from run 20261221-release, third build of the top
+(commit 779a817). What they show:
 
 * The top's wires take far more than the 0.6 ps per um that we allowed. The
-  write bus from ``u_fill`` to ``u_bank0`` arrives 190 ps later than its
-  550 ps budget, and the fill, lookup and kill buses miss theirs by 130 to
-  175 ps. The result's control bits of ``u_bank3`` miss by up to 127 ps.
-* ``u_fill``'s registers sit 54 to 61 ps after the banks' at SS (553.7 ps
-  against 492.7 to 500.0 ps), where the intended partition skews give 40 to
+  write bus from ``u_fill`` to ``u_bank0`` arrives 201 ps later than its
+  550 ps budget, and the fill, lookup and kill buses miss theirs by 98 to
+  193 ps. The result's control bits of ``u_bank3`` miss by up to 142 ps.
+* ``u_fill``'s registers sit 53 to 56 ps after the banks' at SS (546.0 ps
+  against 490.5 to 493.3 ps), where the intended partition skews give 40 to
   60 ps. That skew counts against every bank input that ``u_fill`` drives.
-* Every path closes. The closest are ``fill_data[106]`` into ``u_fill`` with
-  4.2 ps of setup at SS and ``evict_paddr[35]`` with 5.2 ps. Both rest on
-  ``u_fill``, because the top takes up to 172.9 ps more than the fill port's
-  budget (``fill_data[33]``) and 51.6 ps more on ``evict_paddr[35]``. Flat
-  timing gives 1.8 ps and 2.7 ps on the same boundaries.
-* Two hold margins are below zero at FF, both of ``u_fill``
-  (``evict_paddr`` -5.9 ps and ``snoop_valid`` -0.2 ps). The partition's own
-  hold margin covers them, and the worst path hold slack across a partition
-  pin is 20.6 ps, on ``snoop_valid``.
+* Every path closes on the views. The closest are ``fill_data[49]`` into
+  ``u_fill`` with 0.8 ps of setup at SS and ``evict_paddr[43]`` with 18.1 ps.
+  Both rest on ``u_fill``, because the top takes up to 192.8 ps more than the
+  fill port's budget (on ``fill_laddr``) and 38.1 ps more on
+  ``evict_paddr``. Flat timing gave -1.5 ps and 15.3 ps on the same
+  boundaries of this build. The last ECO round of the release layout
+  (commit de833c7, flavor swaps on the same routing) took the fill port's
+  flat setup to +3.8 ps.
+* No hold margin is below zero at FF. The smallest is 0.7 ps, on
+  ``snoop_valid`` of ``u_fill``, and the worst path hold slack across a
+  partition pin is 19.6 ps, on the same pin.
 
 Note that these margins rest on the views. The SRAMs have a typical view only,
 so figures through them are estimates.
@@ -270,8 +274,9 @@ group to ``build/checks/budgets/`` (``budgets.tsv`` and ``budgets.rpt``).
 Whether the sums close across the levels shows only in flat timing of the
 levels together. ``make report-flat-boundaries`` reports the worst flat path
 across each boundary to ``build/checks/boundaries/``, with the full path in
-each corner's ``paths.rpt``. At run 20261221-release it gave the following,
-with the worst of the four banks where a boundary has one per bank.
+each corner's ``paths.rpt``. On the layout of run 20261221-release, third
+build of the top (commit 779a817), it gave the following, with the worst of
+the four banks where a boundary has one per bank.
 
 .. list-table::
    :header-rows: 1
@@ -281,30 +286,30 @@ with the worst of the four banks where a boundary has one per bank.
      - Hold at FF (ps)
      - Worst setup endpoint
    * - lookup into a bank
-     - 272.3 (``u_bank3``)
-     - 44.8 (``u_bank1``)
-     - ``u_bank3/r_ppage[21]``
+     - 311.9 (``u_bank3``)
+     - 43.7 (``u_bank1``)
+     - ``u_bank3/r_key[2]``
    * - bank to the return registers
-     - 251.6 (``u_bank3``)
-     - 75.3 (``u_bank1``)
-     - ``u_return0.uop_data[162]``
+     - 246.7 (``u_bank3``)
+     - 62.0 (``u_bank2``)
+     - ``u_return0.uop_data[225]``
    * - fill ports into ``u_fill``
-     - 1.8
-     - 78.9
-     - ``u_fill/u_path.u_f1.q[106]``
+     - -1.5
+     - 72.8
+     - ``u_fill/u_path.u_f1.q[49]``
    * - ``u_fill`` to a bank's write port
-     - 51.1 (``u_bank1``)
-     - 94.3 (``u_bank2``)
+     - 59.2 (``u_bank1``)
+     - 96.0 (``u_bank2``)
      - ``u_bank1/u_queue.entry_valid[5]``
    * - ``u_fill`` to a bank's kill port
-     - 34.2 (``u_bank0``)
-     - 109.9 (``u_bank2``)
-     - ``u_bank0/u_valid.valid_bits[7]``
+     - 27.3 (``u_bank3``)
+     - 100.7 (``u_bank2``)
+     - ``u_bank3/u_valid.valid_bits[7]``
    * - snoop ports into ``u_fill``
-     - 49.8
-     - 21.5
-     - ``u_fill/u_engine.kill_paddr[17]``
+     - 33.5
+     - 20.7
+     - ``u_fill/u_engine.kill_paddr[26]``
    * - eviction ports into ``u_fill``
-     - 2.7
-     - 37.2
-     - ``u_fill/u_engine.kill_paddr[35]``
+     - 15.3
+     - 44.4
+     - ``u_fill/u_engine.kill_paddr[43]``

@@ -9,8 +9,10 @@ spine above ``u_fill``, and the fill bus comes in from the strip beside
 written by the flow's scripts, which find macros by master name and ports by
 bus name.
 
-Measured figures are from the release layouts (run 20261221-release) unless
-they name another run.
+Measured figures are from the release layouts of run 20261221-release unless
+they name another run. The top's layout is its third build in that run (commit
+779a817), built again from the floorplan with an extra M5 pair in the grid
+(see Power).
 
 Sizes
 -----
@@ -178,7 +180,8 @@ Top
   builder took the south spine for one obstruction and put the leaf buffers
   of ``u_return0``'s gate on the band's edge, up to 80 um from their
   registers (71.6 ps of clock slew at TT against 60 in run
-  20261221-make-signoff, 29.7 ps in run 20261221-release).
+  20261221-make-signoff, 23.5 ps in the third build of the top in run
+  20261221-release).
 * The west end's rows and the islands hold buffers and inverters only: logic
   that global placement puts there goes to the nearest other free area.
 * A buffer that drives a net along one of the band's plain stretches is at
@@ -221,7 +224,7 @@ The gaps below are measured between the placed boxes of the partitions, the
 keep-out and the die edge. A pair is listed where the two face each other over
 a shared span that other boxes hide for less than half its length.
 
-.. list-table:: Gaps in run 20261221-release (um)
+.. list-table:: Gaps in run 20261221-release, third build of the top (um)
    :header-rows: 1
 
    * - From
@@ -317,7 +320,7 @@ that samples a lookup at the ports to the edge at which the micro-op queue
 samples the result. Sign-off's bench check ran it on the RTL, and its
 gate-level simulation check also passed the workload run.
 
-.. list-table:: Lookup to return latency, run 20261221-release (cycles)
+.. list-table:: Lookup to return latency, run 20261221-release, third build of the top (cycles)
    :header-rows: 1
 
    * - Bank
@@ -361,7 +364,7 @@ and orientation, so R, A and C have one row per bank.
   is therefore counted, while ``u_return1.uop_forced`` feeds only the event
   counters in the north spine and is not.
 
-.. list-table:: Pipeline registers in top coordinates, run 20261221-release (um)
+.. list-table:: Pipeline registers in top coordinates, run 20261221-release, third build of the top (um)
    :header-rows: 1
 
    * - Edge
@@ -373,9 +376,9 @@ and orientation, so R, A and C have one row per bank.
    * - P
      - top
      - 178
-     - 151.0 to 175.7
-     - 148.8 to 166.1
-     - 159.2, 156.4
+     - 151.0 to 177.0
+     - 148.5 to 168.5
+     - 161.8, 156.6
    * - R
      - ``u_bank0``
      - 87
@@ -451,14 +454,14 @@ and orientation, so R, A and C have one row per bank.
    * - X
      - top
      - 536
-     - 163.0 to 223.6
-     - 97.2 to 280.8
-     - 192.5, 116.0
+     - 160.6 to 224.5
+     - 100.7 to 278.4
+     - 193.2, 117.6
 
 The centroid of A is that of the flops. The distances between centroids, along
 x plus along y, show where each cycle's wire goes.
 
-.. list-table:: Centroid distances, run 20261221-release (um)
+.. list-table:: Centroid distances, run 20261221-release, third build of the top (um)
    :header-rows: 1
 
    * - Bank
@@ -467,22 +470,22 @@ x plus along y, show where each cycle's wire goes.
      - A to C
      - C to X
    * - ``u_bank0``
-     - 74
+     - 77
      - 47
      - 55
-     - 204
+     - 203
    * - ``u_bank1``
-     - 122
+     - 119
      - 47
      - 55
-     - 185
+     - 182
    * - ``u_bank2``
-     - 75
+     - 78
      - 47
      - 55
-     - 123
+     - 126
    * - ``u_bank3``
-     - 147
+     - 144
      - 47
      - 55
      - 129
@@ -494,12 +497,11 @@ x plus along y, show where each cycle's wire goes.
   read data it selects.
 * The longest distance of the lookup pipeline is C to X from the north
   banks, whose results cross the band into the south spine. The south banks'
-  results travel about 125 um.
-* Four X registers stand in the north spine, at y 182 to 281 um: the
-  conflict, hit and valid bits of slot 1 (``u_return1.uop_conflict``,
-  ``uop_hit`` and ``uop_valid``) and ``u_return0.uop_forced``, which drives
-  ``uop0_conflict``. Their ports on the south edge are reached through
-  repeaters, and sign-off's output setup at SS still has 70.5 ps or more.
+  results travel 126 and 129 um.
+* Two X registers stand in the north spine, at y 188 and 278 um: the
+  conflict and hit bits of slot 1 (``u_return1.uop_conflict`` and
+  ``uop_hit``). Their ports on the south edge are reached through repeaters,
+  and sign-off's output setup at SS still has 80.9 ps or more.
 
 Clock arrival
 -------------
@@ -511,7 +513,7 @@ At a boundary, skew is the capturing registers' mean less the launching
 registers' mean. The fill port has no launching register on the die and counts
 from the top registers' mean.
 
-.. list-table:: Mean clock arrival at the registers, run 20261221-release (ps)
+.. list-table:: Mean clock arrival at the registers, run 20261221-release, third build of the top (ps)
    :header-rows: 1
 
    * - Level
@@ -523,48 +525,48 @@ from the top registers' mean.
      - FF mean
    * - top
      - 1,046
-     - 461.6
-     - 472.6
-     - 484.5
-     - 349.0
-     - 278.2
+     - 449.4
+     - 478.8
+     - 494.7
+     - 353.8
+     - 282.2
    * - ``u_bank0``
      - 4,009
-     - 462.6
-     - 483.8
-     - 504.8
-     - 379.1
-     - 317.8
+     - 460.4
+     - 481.6
+     - 502.6
+     - 377.2
+     - 316.0
    * - ``u_bank1``
      - 4,009
-     - 460.9
-     - 482.1
-     - 503.1
-     - 377.5
-     - 316.5
+     - 458.7
+     - 479.9
+     - 500.9
+     - 375.6
+     - 314.6
    * - ``u_bank2``
      - 4,009
-     - 468.2
-     - 489.4
-     - 510.5
-     - 387.9
-     - 328.7
+     - 461.5
+     - 482.8
+     - 503.8
+     - 381.9
+     - 323.0
    * - ``u_bank3``
      - 4,009
-     - 468.0
-     - 489.2
-     - 510.2
-     - 387.6
-     - 328.4
+     - 461.3
+     - 482.5
+     - 503.5
+     - 381.6
+     - 322.7
    * - ``u_fill``
      - 2,194
-     - 532.9
-     - 544.3
-     - 559.4
-     - 420.5
-     - 347.0
+     - 525.1
+     - 536.5
+     - 551.7
+     - 413.7
+     - 340.8
 
-.. list-table:: Skew at the port registers, run 20261221-release (ps)
+.. list-table:: Skew at the port registers, run 20261221-release, third build of the top (ps)
    :header-rows: 1
 
    * - Boundary
@@ -575,97 +577,97 @@ from the top registers' mean.
      - FF range over pairs
    * - lookup into ``u_bank0``
      - 179, 87
-     - -11.9
-     - -20.4 to +28.7
-     - +28.2
-     - +18.1 to +53.8
+     - -18.7
+     - -31.9 to +27.0
+     - +22.8
+     - +13.1 to +50.8
    * - lookup into ``u_bank1``
      - 179, 87
-     - -13.5
-     - -22.1 to +27.0
-     - +26.8
-     - +16.7 to +52.4
+     - -20.4
+     - -33.6 to +25.3
+     - +21.4
+     - +11.7 to +49.4
    * - lookup into ``u_bank2``
      - 179, 87
-     - -6.2
-     - -14.8 to +34.4
-     - +39.0
-     - +28.9 to +64.7
+     - -17.5
+     - -30.8 to +28.1
+     - +29.8
+     - +20.1 to +57.8
    * - lookup into ``u_bank3``
      - 179, 87
-     - -6.5
-     - -15.0 to +34.1
-     - +38.7
-     - +28.6 to +64.3
+     - -17.8
+     - -31.0 to +27.8
+     - +29.5
+     - +19.8 to +57.5
    * - ``u_bank0`` to return
      - 268, 535
-     - -9.8
-     - -42.1 to +10.1
-     - -36.7
-     - -61.9 to -23.0
+     - +3.0
+     - -40.1 to +22.5
+     - -28.7
+     - -59.4 to -15.5
    * - ``u_bank1`` to return
      - 268, 535
-     - -8.2
-     - -40.4 to +11.8
-     - -35.3
-     - -60.5 to -21.6
+     - +4.7
+     - -38.4 to +24.2
+     - -27.3
+     - -58.0 to -14.1
    * - ``u_bank2`` to return
      - 268, 535
-     - -15.5
-     - -47.8 to +4.4
-     - -47.6
-     - -72.7 to -33.8
+     - +1.9
+     - -41.3 to +21.3
+     - -35.7
+     - -66.4 to -22.5
    * - ``u_bank3`` to return
      - 268, 535
-     - -15.2
-     - -47.5 to +4.7
-     - -47.2
-     - -72.4 to -33.5
+     - +2.1
+     - -41.0 to +21.6
+     - -35.4
+     - -66.1 to -22.2
    * - fill into ``u_fill``
      - 1,046, 775
-     - +72.3
-     - +49.7 to +90.9
-     - +67.7
-     - +52.9 to +81.6
+     - +58.4
+     - +31.7 to +95.4
+     - +57.5
+     - +41.7 to +85.5
    * - ``u_fill`` to ``u_bank0``
      - 419, 3,186
-     - -63.7
-     - -85.7 to -34.4
-     - -29.6
-     - -48.9 to -7.9
+     - -58.2
+     - -80.2 to -28.9
+     - -25.3
+     - -44.6 to -3.6
    * - ``u_fill`` to ``u_bank1``
      - 419, 3,186
-     - -65.4
-     - -87.4 to -36.1
-     - -31.0
-     - -50.3 to -9.3
+     - -59.9
+     - -81.9 to -30.6
+     - -26.7
+     - -46.0 to -5.0
    * - ``u_fill`` to ``u_bank2``
      - 419, 3,186
-     - -58.1
-     - -80.1 to -28.8
-     - -18.8
-     - -38.1 to +2.9
+     - -57.1
+     - -79.0 to -27.7
+     - -18.3
+     - -37.6 to +3.4
    * - ``u_fill`` to ``u_bank3``
      - 419, 3,186
-     - -58.3
-     - -80.4 to -29.0
-     - -19.1
-     - -38.4 to +2.6
+     - -57.3
+     - -79.3 to -28.0
+     - -18.6
+     - -38.0 to +3.0
 
-* At SS the north banks' registers stand 9.5 and 11.2 ps after the top's and
-  the south banks' 16.6 and 16.8 ps after them, against intended skews of
-  20 ps and 0. The lookups into the banks lose 6 to 14 ps of setup and the
-  bank results 8 to 16 ps, because at both boundaries the capturing
-  registers sit earlier than the launching ones (R against P, X against C).
-* ``u_fill``'s registers stand 71.7 ps after the top's at SS, against the
-  intended 60 ps. The fill port gains 72 ps of setup, and ``u_fill``'s
-  outputs into the banks lose 58 to 65 ps.
-* At FF the banks' registers come 38 to 51 ps after the top's, and
-  ``u_fill``'s 69 ps after. Hold margin is then lost on the lookups into the
-  banks (27 to 39 ps) and on the fill port (68 ps), and gained on the bank
+* At SS the north banks' registers stand 2.8 and 1.1 ps after the top's and
+  the south banks' 4.0 and 3.7 ps after them, against intended skews of
+  20 ps and 0. The lookups into the banks lose 18 to 20 ps of setup, because
+  the R registers sit that much earlier than the P registers. The bank
+  results gain 2 to 5 ps.
+* ``u_fill``'s registers stand 57.7 ps after the top's at SS, against the
+  intended 60 ps. The fill port gains 58 ps of setup, and ``u_fill``'s
+  outputs into the banks lose 57 to 60 ps.
+* At FF the banks' registers come 32 to 41 ps after the top's, and
+  ``u_fill``'s 59 ps after. Hold margin is then lost on the lookups into the
+  banks (21 to 30 ps) and on the fill port (58 ps), and gained on the bank
   results and on ``u_fill``'s outputs. Only a few pairs from ``u_fill`` into
-  the south banks lose hold, by up to 2.9 ps.
-* TT lies between the two, with the banks 29 to 39 ps and ``u_fill`` 71 ps
+  the south banks lose hold, by up to 3.4 ps.
+* TT lies between the two, with the banks 22 to 28 ps and ``u_fill`` 60 ps
   after the top's registers.
 
 Power
@@ -706,14 +708,14 @@ Power
   pins. Ports beside or under them forced their wires off M7 into
   ``u_fill``, where the router left 560 violations (run
   20261220-klamath_uoc-final).
-* The rows above ``u_fill``'s north-west corner, beside ``u_bank2``, are the
-  weak point of the grid. They hold the return's port buffers and are fed
-  mostly through their M1 and M2 rails, because the partitions' halos stop
-  the top's M5 and M6 straps short of the corner. Their VDD drop of 2.26%
-  (x 154.2, y 47.3) exceeds the top's 2.0% share in run 20261221-release.
-  The grid script now adds an M5 pair halfway between the regular ones up
-  the south spine's west side (x 158.6 um) for these rows. The release layout
-  was built without it, so its effect has not been measured.
+* The rows above ``u_fill``'s north-west corner, beside ``u_bank2``, hold
+  the return's port buffers and are fed mostly through their M1 and M2 rails,
+  because the partitions' halos stop the top's M5 and M6 straps short of the
+  corner. An M5 pair halfway between the regular ones runs up the south
+  spine's west side (x 158.6 um) for them. Without it their VDD drop was
+  2.26% (x 154.2, y 47.3, second build of the top in run 20261221-release),
+  over the top's 2.0% share. With it they read 1.10%, and the worst VDD point
+  of the top is the centre of ``u_fill`` at 1.66%.
 
 Utilization
 -----------
@@ -724,7 +726,7 @@ cell area over the rows that no macro or hard blockage covers, and the core
 figure is the cells and macros over the core, which compares with the starting
 utilization.
 
-.. list-table:: Utilization, run 20261221-release
+.. list-table:: Utilization, run 20261221-release, third build of the top
    :header-rows: 1
 
    * - Level
@@ -771,8 +773,8 @@ utilization.
      - 79.3%
    * - ``klamath_uoc``
      - routed
-     - 15,164
-     - 2,088.6
+     - 15,054
+     - 2,095.1
      - 9.8%
      - 94,790.2
      - 79.6%

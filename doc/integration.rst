@@ -9,9 +9,12 @@ specified in the interface specification (Klamath-UOC interface), and the
 floorplan and clocking in the plan (Klamath-UOC plan).
 
 Every figure below comes from the layouts of run 20261221-release unless a
-different run is named. Both partitions are signed off on these layouts. The
-top passes every sign-off check except static IR drop on VDD, so it is not
-signed off. What is still open is listed under "Open items" at the end.
+different run is named. The top's figures come from its third build in that
+run (commit 779a817), which gives SIGNOFF PASS. Flat timing across the levels
+read setup 1.5 ps short on one fill port of that build, and a last ECO round
+of flavor swaps on the same routing (commit de833c7) took it to +3.8 ps. The
+release layout is the one after that round. What is still open is listed
+under "Open items" at the end.
 
 Hand-off views
 --------------
@@ -131,10 +134,13 @@ Pins
 ----
 
 The table gives the pin windows as coordinates along each edge from the die's
-lower left corner, read from the final layout of run 20261221-release. The
-pins are placed by script from the partitions' positions, so the windows hold
-as long as the floorplan does. The LEF is the reference for each pin's exact
-shape.
+lower left corner, read from the final layout of run 20261221-release, third
+build of the top (commit 779a817). The pins are placed by script from the
+partitions' positions and keep clear of the top's straps on their layer, so
+the windows hold as long as the floorplan and the grid do. The north windows
+lie up to 0.6 um further east than in the second build, because the ports now
+keep clear of the extra M5 pair at x 158.6 um. The LEF is the reference for
+each pin's exact shape.
 
 .. list-table::
    :header-rows: 1
@@ -179,27 +185,27 @@ shape.
      - ``snoop_*``
      - 58
      - M5
-     - x 151.9 to 165.4
+     - x 151.9 to 166.0
    * - north
      - ``evict_*``
      - 57
      - M5
-     - x 165.6 to 178.9
+     - x 166.2 to 179.3
    * - north
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 4
      - M5
-     - x 179.1 to 179.8
+     - x 179.5 to 180.2
    * - north
      - ``scan_in[23:0]``, then ``scan_out[23:0]``
      - 48
      - M5
-     - x 180.0 to 191.2
+     - x 180.4 to 191.5
    * - north
      - ``hclk``, ``ahb_*``
      - 95
      - M5
-     - x 191.5 to 214.0
+     - x 191.7 to 214.0
    * - over the die
      - ``VDD``, ``VSS``
      - 36 straps each
@@ -305,26 +311,28 @@ voltage.
      - the SRAMs' clock buffer near the partition's north edge
    * - ``klamath_uoc``
      - 2.0%
-     - 2.257% (15.8 mV), fails
-     - 1.478% (10.3 mV)
-     - VDD at x 154.2, y 47.3 and VSS at x 154.6, y 47.5, in the rows above
-       the north-west corner of ``u_fill`` beside ``u_bank2``
+     - 1.657% (11.6 mV)
+     - 1.533% (10.7 mV)
+     - VDD at the centre of ``u_fill`` (x 195.1, y 22.8), VSS at x 369.7,
+       y 162.0 in the band's rows under the strip
 
-The top's solve counts each partition with the power of its own passing run,
-32.29 mW for each bank and 10.08 mW for ``u_fill``, drawn at its centre. On
-VDD the centres read 1.37 to 1.56% for the banks and 1.66% for ``u_fill``,
-and on VSS 1.24 to 1.47% and 1.20%.
+These are the figures of run 20261221-release, third build of the top
+(commit 779a817). The top's solve counts each partition with the power of its
+own passing run, 32.29 mW for each bank and 10.08 mW for ``u_fill``, drawn at
+its centre. On VDD the centres read 1.38 to 1.56% for the banks and 1.66% for
+``u_fill``, which is the worst point of the rail, and on VSS 1.24 to 1.47% and
+1.20%.
 
-VDD exceeds the top's share only in one row of the top's own cells, 53 points
-between x 154.0 and 159.4 um at y 47.3 um. Those rows hold the return's port
-buffers and are fed mostly through their M1 and M2 rails, because the
-partitions' halos stop the top's M5 and M6 straps short of the corner. The
-M8/M9 pairs every 10.8 um brought the banks' centres down from 2.16%, read
-with pairs every 21.6 um (run 20261221-closure), but did not reach this
-corner. No partition lies under it, so the drop there is the whole drop of
-those cells. The top's share is still missed, and the top is not signed off.
-The grid script now adds an M5 pair up the south spine's west side
-(x 158.6 um) for these rows, but the top has not been built with it.
+The rows above the north-west corner of ``u_fill``, beside ``u_bank2``, were
+the weak point of the grid. They hold the return's port buffers and are fed
+mostly through their M1 and M2 rails, because the partitions' halos stop the
+top's M5 and M6 straps short of the corner. In the second build of the top
+(commit d95915b) they read 2.26% on VDD, over the top's share. The third build
+adds an M5 pair halfway between the regular ones up the south spine's west
+side (x 158.6 um), and the same rows now read 1.10%. The M8/M9 pairs every
+10.8 um had earlier brought the banks' centres down from 2.16%, read with
+pairs every 21.6 um (run 20261221-closure). Both rails are now within the
+top's 2.0% share.
 
 Power
 -----
@@ -352,13 +360,13 @@ activity is that of ``u_bank0``, and every copy counts with it.
      - 6.57
      - 3.51
    * - top's own cells
-     - 10.38
+     - 10.49
      - none
-     - 10.38, of which clock 1.79
-   * - ``klamath_uoc`` as signed off (10.38 + 10.08 + 4 x 32.29)
-     - 149.6
+     - 10.49, of which clock 1.84
+   * - ``klamath_uoc`` as signed off (10.49 + 10.08 + 4 x 32.29)
+     - 149.7
      - 123.1
-     - 26.5
+     - 26.6
 
 The SRAM power is an estimate. Each SRAM is counted with the kit's typical
 Liberty at the workload's activity (2.29 to 2.41 mW per
@@ -415,32 +423,32 @@ same layouts, which gives the same means for the top.
      - ``clk`` to bank registers, means
      - ``clk`` to ``u_fill`` registers, mean
    * - SS
-     - 472.6 ps (461.6 to 484.5)
-     - 76.3 ps
-     - 482.1 to 489.4 ps
-     - 544.3 ps
+     - 478.8 ps (449.4 to 494.7)
+     - 74.6 ps
+     - 479.9 to 482.8 ps
+     - 536.5 ps
    * - TT
-     - 349.0 ps (340.9 to 358.2)
-     - 56.9 ps
-     - 377.5 to 387.9 ps
-     - 420.5 ps
+     - 353.8 ps (329.8 to 365.7)
+     - 55.8 ps
+     - 375.6 to 381.9 ps
+     - 413.7 ps
    * - FF
-     - 278.2 ps (271.3 to 286.6)
-     - 45.8 ps
-     - 316.5 to 328.7 ps
-     - 347.0 ps
+     - 282.2 ps (261.2 to 291.6)
+     - 45.1 ps
+     - 314.6 to 323.0 ps
+     - 340.8 ps
 
 The top has 1,046 registers on ``clk`` and 58 on ``hclk``. At SS its port
-registers lie within 11.9 ps of the mean on ``clk`` (719 registers) and
-2.0 ps on ``hclk`` (54). The banks' registers stand 9.5 to 16.8 ps after the
-top's at SS and 38 to 51 ps after them at FF, and ``u_fill``'s 71.7 ps and
-69 ps after them. Flat timing covers these offsets inside the block.
+registers lie within 17.4 ps of the mean on ``clk`` (719 registers) and
+1.0 ps on ``hclk`` (55). The banks' registers stand 1.1 to 4.0 ps after the
+top's at SS and 32 to 41 ps after them at FF, and ``u_fill``'s 57.7 ps and
+58.6 ps after them. Flat timing covers these offsets inside the block.
 
 The chip must therefore:
 
 * clock the core's registers on each interface at the block's reference
   arrival, that is, deliver ``clk`` to the pin earlier than to those registers
-  by the top's mean latency above (472.6 ps at SS, 278.2 ps at FF), and
+  by the top's mean latency above (478.8 ps at SS, 282.2 ps at FF), and
   likewise ``hclk`` for the AHB-Lite fabric,
 * keep its own skew and jitter between those registers and the reference
   within the uncertainty above, which the budgets already carry,
@@ -457,7 +465,7 @@ Resets
 The two resets are independent, and either may be applied alone. The
 testbench applies each alone in mid-traffic and accesses the block in the
 first cycle after each ends, and those runs passed on the RTL and on the
-netlists of run 20261221-release.
+netlists of run 20261221-release, the top's from its third build.
 
 ``rst_n`` resets the ``clk`` domain:
 
@@ -497,8 +505,9 @@ Scan and test
 Full scan has 24 chains of SDFH flops, 19,329 flops in all. The chains are
 stitched after placement, and no chain crosses between the clocks, so there is
 no lockup latch. The lengths and inversions below were traced on the final
-netlists of run 20261221-release, whose shift simulation passed on every chain
-of every level (``make check-scan-LEVEL``). A chain is inverting when the bit
+netlists of run 20261221-release, the top's from its third build (commit
+779a817), and the shift simulation passed on every chain of every level
+(``make check-scan-LEVEL``). A chain is inverting when the bit
 at ``scan_out`` is the complement of the bit shifted in. The buffers between
 the top's ports and the partitions' scan pins do not invert.
 
@@ -660,8 +669,8 @@ in ``uopN_next``. Every valid/ready port holds its payload until the transfer.
 Checks of the views
 -------------------
 
-We ran ``make handoff`` on the layouts of run 20261221-release and read the
-views back:
+We ran ``make handoff`` on the layouts of run 20261221-release, with the
+third build of the top (commit 779a817), and read the views back:
 
 * The partitions' LEF and Liberty equal those of the flow's abstract stage,
   first comment line aside, at every corner.
@@ -672,8 +681,9 @@ views back:
   ASAP7 technology LEF and the three Liberty views of the top.
 * OpenSTA reads the top's netlist, SPEF and ``func`` SDC with the kit's SS
   Liberty and the partitions' slow views without an unmatched object. It
-  reads +3.8 ps of setup at SS on ``fill_data[106]`` into ``u_fill``, against
-  sign-off's +4.2 ps on the same path, and +10.8 ps of hold at SS.
+  reads +0.8 ps of setup at SS on ``fill_data[49]`` into ``u_fill``, against
+  sign-off's +0.8 ps on the same path, and +28.6 ps of hold at SS, as
+  sign-off does.
 
 The ``shift`` SDC was not read back on these views. We did not compare the
 top's Liberty with flat timing of its layout, nor the LEF with the GDS.
@@ -683,7 +693,8 @@ Open items
 
 The testbench measures 5 cycles from lookup to micro-op return at every bank
 and 8.0 micro-ops a cycle in the workload run, on the RTL and the netlists.
-The sign-off state of each level in run 20261221-release is:
+The sign-off state of each level in run 20261221-release, with the third
+build of the top (commit 779a817), is:
 
 .. list-table::
    :header-rows: 1
@@ -705,19 +716,21 @@ The sign-off state of each level in run 20261221-release is:
      - +2.8 ps
      - none
    * - ``klamath_uoc``
-     - SIGNOFF FAIL
-     - +4.2 ps
-     - +5.1 ps
-     - static IR drop on VDD, 2.26% against the top's 2.0% share (see
-       "Static IR drop"). Every other check passes, LVS, DRC, routing and
-       the levels check included.
+     - SIGNOFF PASS
+     - +0.8 ps
+     - +11.8 ps
+     - none in sign-off, which ran without ``--release``. Every check
+       passes, static IR drop (1.66% on VDD), LVS, DRC, routing and the
+       levels check included.
 
-The top's worst setup path is ``fill_data[106]`` into ``u_fill``. Flat timing
-across the levels passes in both modes. In ``func`` it reads setup +1.8 ps
-and hold +10.4 ps at SS and hold +3.9 ps at FF, and in ``shift`` it reads
-hold +32.0 ps at SS and +6.3 ps at FF.
-
-The VDD drop at the corner above ``u_fill`` is the last open item. The extra
-M5 pair for it changes the top's grid, so the top must be built again from
-the floorplan and signed off. The top's figures in these notes will then
-change with the new layout.
+The top's worst setup path is ``fill_data[49]`` into ``u_fill``, and its
+worst hold path at FF is ``scan_in[22]`` into ``u_lookup``. On this build,
+flat timing across the levels read setup -1.5 ps at SS in ``func`` on the
+same path into ``u_fill/u_path.u_f1.q[49]``, since sign-off times the top on
+the partitions' views, which give this path 2.3 ps more slack. The top's ECO
+stage then swapped 36 more cells from RVT to LVT on paths with less than
+12 ps of setup, on the same routing. On that release layout flat timing
+passes in both modes: setup +3.8 ps and hold +25.8 ps at SS and hold +3.9 ps
+at FF in ``func``, and hold +32.0 ps at SS and +6.3 ps at FF in ``shift``
+(run 20261221-release). Its sign-off ran with ``--release``, whose verdict
+the README gives.
