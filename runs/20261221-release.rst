@@ -241,3 +241,19 @@ steps leave that much. Their lookups and the kill paths from ``u_fill`` still
 close.
 
 The sign-off of the layout after the ECO round was run with ``--release``.
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults
+
+The three lines are the ``--release`` runs. The top's reads setup +6.3 ps at
+SS (``fill_valid`` into ``u_fill``), hold +11.8 ps at FF, the drop 1.66% on
+VDD and 1.53% on VSS, clock slew 23.5 ps at TT and 149.7 mW at TT on the
+workload run. Its ``record`` check compared the figures with the row that the
+run before the last ECO round wrote, within 2%.
+
+Not run: ``make signoff`` from a fresh clone at the release commit, and the
+budgets, boundaries and floorplan reports on the layout after the last ECO
+round (the notes carry those of the layout before it).

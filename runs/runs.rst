@@ -380,3 +380,21 @@ produce the figure.
      - 8,695 (CUGR)
      - 0 after the 4th iteration
      - 2,088.6 um2
+   * - 20261221-release
+     - ``klamath_uoc``, third build, extra M5 pair
+     - GDS and sign-off (SIGNOFF PASS, 30 checks, recorded)
+     - +0.8 (sign-off)
+     - 0
+     - +11.8 (FF)
+     - not read
+     - 0 after the 4th iteration
+     - 2,095.1 um2
+   * - 20261221-release
+     - ``klamath_uoc``, third build after an ECO round at a 12 ps margin
+     - sign-off with ``--release`` (SIGNOFF PASS, 31 checks)
+     - +6.3 (sign-off)
+     - 0
+     - +11.8 (FF)
+     - not read
+     - 0
+     - 2,095.1 um2

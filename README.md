@@ -4,19 +4,61 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Merged layout of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*@PICTURE@*
+*The merged layout of the top (run 20261221-release, the release layout built at commit de833c7), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch, and the return crosses `u_fill` on M7. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
 
 ## Targets and results
 
-Every figure comes from the run in the last column (records in `runs/`), on the layouts of run 20261221-release: `uoc_bank` at commit 8412bad, `uoc_fill` at commit 3320475 (views at 964b733), the top at commit 8412bad. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (views at 964b733), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-@TABLE@
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; PASS with `--release` (29 checks) | run 20261221-release |
+| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 20261221-closure, same GDS); PASS with `--release` (29 checks) | runs 20261221-closure, 20261221-release |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record included; the same layout before its last ECO round gave SIGNOFF PASS (30 checks) and was recorded | run 20261221-release |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.4 ps, +8.4 ps, +6.3 ps (`fill_valid` into `u_fill`) | sign-off `slack` |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.8 ps, +6.3 ps, +11.8 ps in both modes | sign-off `slack` |
+| Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | sign-off `sdc` |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 21.9 ps, passes, 17.4 ps | sign-off `clocks` |
+| Clock slew at TT | every level | at most 60 ps | 38.3 ps, passes, 23.5 ps | sign-off `clocks` |
+| Slew at SS | every level | at most 320 ps | no pin over; the top's worst 278 ps | sign-off `electrical` |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34%, passes, 1.66% on VDD and 1.53% on VSS with the banks' and `u_fill`'s power counted (2.26% on VDD in the second build, before the extra M5 pair) | sign-off `ir` |
+| Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.29 mW, 10.08 mW, 149.7 mW in all (10.5 mW in the top's own cells, 1.84 mW of it clock; 139.2 mW in the partitions) | sign-off `power` |
+| Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, `u_bank0` and `u_bank1` +20 ps, the others 0 | `u_fill` +57.7 ps; `u_bank0` to `u_bank3` +2.8, +1.1, +4.0, +3.7 ps | `make check-clock-balance` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +32.0 and +6.3 ps) | `make check-flat-timing` |
+| Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
+| Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
+| Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals` |
+| Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
+| Plain channels between partitions | top | at most 12 um | band 10.78 um; beside `u_fill` 1.42 and 1.33 um | `make check-floorplan-klamath_uoc` |
+| Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
+| SLVT cells | each level | at most 25% | 0% at every level | `make check-vt-LEVEL` |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; every partition port group has positive slack on the top (`make report-budgets`) | sign-off `sdc`, doc/budgets.rst |
+| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 (59,839 at every level) | sign-off `size` |
+| DRC, LVS, routing | every level | clean | clean at every level; the top's router finished clean after its 4th or 5th iteration in all three builds of the run | sign-off `drc`, `lvs`, `routing` |
+| Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
+| Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
+| Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | sign-off `coverage` |
+| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 28 (18), bank 29 (20), fill 29 (20) | sign-off `mutants` |
+| Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
+| Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
+| Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release.
+
+Klamath-UOC is signed off at this release. `signoff run --release` gives SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' own passing runs, the committed views and the recorded figures included), and `signoff/pending` is empty. What stays open is listed under Known weaknesses, and the rebuild from a fresh clone, which was not run, is described below.
+
+What was run for the release, in this build folder and not from a fresh clone:
+
+- `signoff run` of every level, recorded with `--record`, and `signoff run --release` of every level.
+- `make handoff` and `make views`; sign-off's `rebuilt` check finds the committed LEF and Liberty equal to the hand-off's.
+- `make check-own CHECK_SIGNOFF=build/signoff_release` on the release layouts (sign-off's `--release` output folders): four-state reset, scan shift through every chain of every level, flat timing in both modes at SS and FF, the clock balance at SS, FF and TT, the SLVT share and the floorplan checks all pass.
+- `make report-budgets`, `make report-flat-boundaries` and `make report-floorplan`, whose figures are in the budgets, floorplan and integration notes.
+
+What was not run: `make signoff` from a fresh clone at the release commit. Each level was built stage by stage in one build folder during run 20261221-release, with stages rerun by make whenever their inputs' content changed, so a fresh clone rebuilds the same stages from the committed files; that rebuild and its run of about four hours has not been made. The notes' layout figures come from the top's third build before its last ECO round (commit 779a817, flavor swaps only); the table above comes from the release runs.
+
+To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below.
 
 ## Known weaknesses
 
@@ -31,6 +73,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
+- `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
