@@ -257,3 +257,8 @@ run before the last ECO round wrote, within 2%.
 Not run: ``make signoff`` from a fresh clone at the release commit, and the
 budgets, boundaries and floorplan reports on the layout after the last ECO
 round (the notes carry those of the layout before it).
+
+The three new reports (``make report-budgets``, ``make report-flat-boundaries``
+and ``make report-floorplan``) were each seen to fail with a message on a
+missing input: a missing SPEF of the top, a missing partition constraint file
+and a missing sign-off report of the top.

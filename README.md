@@ -8,7 +8,7 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ## Targets and results
 
-Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (views at 964b733), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (its views written again in this run by the view writer of 56c684d), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
