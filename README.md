@@ -73,9 +73,9 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
-- `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
+- `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
-- The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
+- The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
 ## Building
 
