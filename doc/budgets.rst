@@ -34,7 +34,7 @@ Bank ports
 ----------
 
 The last two columns come from the top timed with the partitions' views on
-the layout of run 20261221-release, third build of the top (commit 779a817).
+the release layout of run 20261221-release (the top's flow at commit de833c7).
 Layout against the budgets below explains them. Each is the worst of the four
 banks over the ports of the row.
 
@@ -131,7 +131,7 @@ Fill partition ports
      - in 820
      - 390
      - -192.8
-     - 0.8 / 71.7
+     - 6.3 / 71.7
    * - ``fill_ready``
      - F1 control to the east pins
      - 275 um of wire 165, margin 30, specification 625
@@ -237,8 +237,10 @@ partition's own slack on the same pin, so a row whose margin is negative and
 whose slack is positive rests on the partition. Hold is checked against the
 minimum budgets of 0 ps at FF in the same way.
 
-The figures above are from run 20261221-release, third build of the top
-(commit 779a817). What they show:
+The figures above are from the release layout of run 20261221-release (the
+top's flow at commit de833c7), read with ``make report-budgets``. The last ECO
+round of that layout (flavor swaps on the same routing) changed only the fill
+port's row against the top's third build (commit 779a817). What they show:
 
 * The top's wires take far more than the 0.6 ps per um that we allowed. The
   write bus from ``u_fill`` to ``u_bank0`` arrives 201 ps later than its
@@ -247,14 +249,13 @@ The figures above are from run 20261221-release, third build of the top
 * ``u_fill``'s registers sit 53 to 56 ps after the banks' at SS (546.0 ps
   against 490.5 to 493.3 ps), where the intended partition skews give 40 to
   60 ps. That skew counts against every bank input that ``u_fill`` drives.
-* Every path closes on the views. The closest are ``fill_data[49]`` into
-  ``u_fill`` with 0.8 ps of setup at SS and ``evict_paddr[43]`` with 18.1 ps.
+* Every path closes on the views. The closest are ``fill_valid`` into
+  ``u_fill`` with 6.3 ps of setup at SS and ``evict_paddr`` with 18.1 ps.
   Both rest on ``u_fill``, because the top takes up to 192.8 ps more than the
   fill port's budget (on ``fill_laddr``) and 38.1 ps more on
-  ``evict_paddr``. Flat timing gave -1.5 ps and 15.3 ps on the same
-  boundaries of this build. The last ECO round of the release layout
-  (commit de833c7, flavor swaps on the same routing) took the fill port's
-  flat setup to +3.8 ps.
+  ``evict_paddr``. Flat timing gives 3.8 ps and 15.3 ps on the same
+  boundaries. In the top's third build, before the last ECO round, the fill
+  port had 0.8 ps on the views and -1.5 ps in flat timing.
 * No hold margin is below zero at FF. The smallest is 0.7 ps, on
   ``snoop_valid`` of ``u_fill``, and the worst path hold slack across a
   partition pin is 19.6 ps, on the same pin.
@@ -274,8 +275,8 @@ group to ``build/checks/budgets/`` (``budgets.tsv`` and ``budgets.rpt``).
 Whether the sums close across the levels shows only in flat timing of the
 levels together. ``make report-flat-boundaries`` reports the worst flat path
 across each boundary to ``build/checks/boundaries/``, with the full path in
-each corner's ``paths.rpt``. On the layout of run 20261221-release, third
-build of the top (commit 779a817), it gave the following, with the worst of
+each corner's ``paths.rpt``. On the release layout of run 20261221-release
+(the top's flow at commit de833c7), it gave the following, with the worst of
 the four banks where a boundary has one per bank.
 
 .. list-table::
@@ -294,9 +295,9 @@ the four banks where a boundary has one per bank.
      - 62.0 (``u_bank2``)
      - ``u_return0.uop_data[225]``
    * - fill ports into ``u_fill``
-     - -1.5
+     - 3.8
      - 72.8
-     - ``u_fill/u_path.u_f1.q[49]``
+     - ``u_fill/u_path.u_skid.u_gate.u_icg/ENA``
    * - ``u_fill`` to a bank's write port
      - 59.2 (``u_bank1``)
      - 96.0 (``u_bank2``)

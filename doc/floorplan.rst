@@ -10,9 +10,13 @@ written by the flow's scripts, which find macros by master name and ports by
 bus name.
 
 Measured figures are from the release layouts of run 20261221-release unless
-they name another run. The top's layout is its third build in that run (commit
-779a817), built again from the floorplan with an extra M5 pair in the grid
-(see Power).
+they name another run, read with ``make report-floorplan`` and ``make
+check-clock-balance-SS`` (and ``-TT``, ``-FF``) on those layouts. The top's
+release layout (its flow at commit de833c7) is its third build in that run
+(commit 779a817), built again from the floorplan with an extra M5 pair in the
+grid (see Power), and a last ECO round of flavor swaps on the same routing.
+The places, gaps, utilization and clock arrivals below read the same before
+and after that round.
 
 Sizes
 -----
@@ -180,7 +184,7 @@ Top
   builder took the south spine for one obstruction and put the leaf buffers
   of ``u_return0``'s gate on the band's edge, up to 80 um from their
   registers (71.6 ps of clock slew at TT against 60 in run
-  20261221-make-signoff, 23.5 ps in the third build of the top in run
+  20261221-make-signoff, 23.5 ps on the release layout of run
   20261221-release).
 * The west end's rows and the islands hold buffers and inverters only: logic
   that global placement puts there goes to the nearest other free area.
@@ -224,7 +228,7 @@ The gaps below are measured between the placed boxes of the partitions, the
 keep-out and the die edge. A pair is listed where the two face each other over
 a shared span that other boxes hide for less than half its length.
 
-.. list-table:: Gaps in run 20261221-release, third build of the top (um)
+.. list-table:: Gaps in run 20261221-release, release layout (um)
    :header-rows: 1
 
    * - From
@@ -320,7 +324,7 @@ that samples a lookup at the ports to the edge at which the micro-op queue
 samples the result. Sign-off's bench check ran it on the RTL, and its
 gate-level simulation check also passed the workload run.
 
-.. list-table:: Lookup to return latency, run 20261221-release, third build of the top (cycles)
+.. list-table:: Lookup to return latency, run 20261221-release, release layout (cycles)
    :header-rows: 1
 
    * - Bank
@@ -364,7 +368,7 @@ and orientation, so R, A and C have one row per bank.
   is therefore counted, while ``u_return1.uop_forced`` feeds only the event
   counters in the north spine and is not.
 
-.. list-table:: Pipeline registers in top coordinates, run 20261221-release, third build of the top (um)
+.. list-table:: Pipeline registers in top coordinates, run 20261221-release, release layout (um)
    :header-rows: 1
 
    * - Edge
@@ -461,7 +465,7 @@ and orientation, so R, A and C have one row per bank.
 The centroid of A is that of the flops. The distances between centroids, along
 x plus along y, show where each cycle's wire goes.
 
-.. list-table:: Centroid distances, run 20261221-release, third build of the top (um)
+.. list-table:: Centroid distances, run 20261221-release, release layout (um)
    :header-rows: 1
 
    * - Bank
@@ -513,7 +517,7 @@ At a boundary, skew is the capturing registers' mean less the launching
 registers' mean. The fill port has no launching register on the die and counts
 from the top registers' mean.
 
-.. list-table:: Mean clock arrival at the registers, run 20261221-release, third build of the top (ps)
+.. list-table:: Mean clock arrival at the registers, run 20261221-release, release layout (ps)
    :header-rows: 1
 
    * - Level
@@ -566,7 +570,7 @@ from the top registers' mean.
      - 413.7
      - 340.8
 
-.. list-table:: Skew at the port registers, run 20261221-release, third build of the top (ps)
+.. list-table:: Skew at the port registers, run 20261221-release, release layout (ps)
    :header-rows: 1
 
    * - Boundary
@@ -726,7 +730,7 @@ cell area over the rows that no macro or hard blockage covers, and the core
 figure is the cells and macros over the core, which compares with the starting
 utilization.
 
-.. list-table:: Utilization, run 20261221-release, third build of the top
+.. list-table:: Utilization, run 20261221-release, release layout
    :header-rows: 1
 
    * - Level
