@@ -13,8 +13,11 @@ different run is named. The top's figures come from its third build in that
 run (commit 779a817), which gives SIGNOFF PASS. Flat timing across the levels
 read setup 1.5 ps short on one fill port of that build, and a last ECO round
 of flavor swaps on the same routing (commit de833c7) took it to +3.8 ps. The
-release layout is the one after that round. What is still open is listed
-under "Open items" at the end.
+release layout is the one after that round. ``make signoff`` from a fresh
+clone at commit 3679733 (run 20261222-make-signoff) built the same release
+layouts again: sign-off's figures at every level equal those of run
+20261221-release. What is still open is listed under "Open items" at the
+end.
 
 Hand-off views
 --------------
@@ -685,6 +688,12 @@ third build of the top (commit 779a817), and read the views back:
   sign-off's +0.8 ps on the same path, and +28.6 ps of hold at SS, as
   sign-off does.
 
+From a fresh clone at commit 3679733, ``make signoff`` ran ``make handoff``
+on the rebuilt layouts before the top's sign-off, and the top's ``rebuilt``
+check found the committed LEF and the three Liberty views equal to that
+hand-off's (4 of 4 items, run 20261222-make-signoff). The read-back above was
+not repeated on that hand-off.
+
 The ``shift`` SDC was not read back on these views. We did not compare the
 top's Liberty with flat timing of its layout, nor the LEF with the GDS.
 
@@ -693,8 +702,9 @@ Open items
 
 The testbench measures 5 cycles from lookup to micro-op return at every bank
 and 8.0 micro-ops a cycle in the workload run, on the RTL and the netlists.
-The sign-off state of each level in run 20261221-release, with the third
-build of the top (commit 779a817), is:
+The sign-off state of each level on the release layouts, with
+``signoff run --release`` in run 20261221-release and ``make signoff`` from a
+fresh clone at commit 3679733 in run 20261222-make-signoff, is:
 
 .. list-table::
    :header-rows: 1
@@ -705,32 +715,29 @@ build of the top (commit 779a817), is:
      - Hold at FF
      - Open
    * - ``uoc_fill``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, with and without ``--release``
      - +8.4 ps
      - +6.3 ps
-     - none (the layout of run 20261221-closure, unchanged, passed again
-       with ``--release``)
+     - none
    * - ``uoc_bank``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, with and without ``--release``
      - +2.4 ps
      - +2.8 ps
      - none
    * - ``klamath_uoc``
-     - SIGNOFF PASS
-     - +0.8 ps
+     - SIGNOFF PASS, with and without ``--release``
+     - +6.3 ps
      - +11.8 ps
-     - none in sign-off, which ran without ``--release``. Every check
-       passes, static IR drop (1.66% on VDD), LVS, DRC, routing and the
-       levels check included.
+     - none. Every check passes, static IR drop (1.66% on VDD), LVS, DRC,
+       routing, the committed views and the levels check included.
 
-The top's worst setup path is ``fill_data[49]`` into ``u_fill``, and its
-worst hold path at FF is ``scan_in[22]`` into ``u_lookup``. On this build,
-flat timing across the levels read setup -1.5 ps at SS in ``func`` on the
-same path into ``u_fill/u_path.u_f1.q[49]``, since sign-off times the top on
-the partitions' views, which give this path 2.3 ps more slack. The top's ECO
-stage then swapped 36 more cells from RVT to LVT on paths with less than
-12 ps of setup, on the same routing. On that release layout flat timing
-passes in both modes: setup +3.8 ps and hold +25.8 ps at SS and hold +3.9 ps
-at FF in ``func``, and hold +32.0 ps at SS and +6.3 ps at FF in ``shift``
-(run 20261221-release). Its sign-off ran with ``--release``, whose verdict
-the README gives.
+The top's worst setup path on the views is ``fill_valid`` into ``u_fill``,
+and its worst hold path at FF is ``scan_in[22]`` into ``u_lookup``. In the
+top's third build (commit 779a817), before its last ECO round, flat timing
+across the levels read setup -1.5 ps at SS in ``func`` on the fill port into
+``u_fill/u_path.u_f1.q[49]``, where sign-off on the partitions' views read
++0.8 ps. The top's ECO stage then swapped 36 more cells from RVT to LVT on
+paths with less than 12 ps of setup, on the same routing. On that release
+layout flat timing passes in both modes: setup +3.8 ps and hold +25.8 ps at
+SS and hold +3.9 ps at FF in ``func``, and hold +32.0 ps at SS and +6.3 ps at
+FF in ``shift`` (runs 20261221-release and 20261222-make-signoff).

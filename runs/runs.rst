@@ -398,3 +398,30 @@ produce the figure.
      - not read
      - 0
      - 2,095.1 um2
+   * - 20261222-make-signoff
+     - ``uoc_bank``, fresh clone at 3679733
+     - GDS and sign-off (SIGNOFF PASS, 29 checks; PASS with ``--release``)
+     - +2.4
+     - 0
+     - +2.8 (FF)
+     - not read
+     - 0
+     - 3,318.4 um2
+   * - 20261222-make-signoff
+     - ``uoc_fill``, fresh clone at 3679733
+     - GDS and sign-off (SIGNOFF PASS, 29 checks; PASS with ``--release``)
+     - +8.4
+     - 0
+     - +6.3 (FF)
+     - not read
+     - 0
+     - 1,641.8 um2
+   * - 20261222-make-signoff
+     - ``klamath_uoc``, fresh clone at 3679733
+     - GDS, hand-off and sign-off (SIGNOFF PASS, 31 checks; PASS with ``--release``); ``make check-own`` passes
+     - +6.3 (sign-off)
+     - 0
+     - +11.8 (FF)
+     - not read
+     - 0
+     - 2,095.1 um2

@@ -1,0 +1,113 @@
+Make signoff from a fresh clone at the release commit
+=====================================================
+
+``make signoff`` at commit 3679733 (release 1.0), in a fresh clone of the
+repository with ``build/`` a link to an empty folder. It rebuilt every level
+from its committed files, from synthesis to GDS with the ECO stages, wrote the
+hand-off views, ran ``signoff`` at every level and then ``make check-own``.
+It was started as ``make -j2 signoff SIGNOFF_JOBS=5``, so that the two
+partitions are built side by side, on the flow's default of 4 threads a level.
+Afterwards ``signoff run --release`` ran at every level on the same layouts,
+each into a folder of its own (``--out build/signoff_release/LEVEL``).
+
+The clone's stage hashes differ from those of the main build folder only in
+the checkout's path, which every stage hashes with its files (listed in the
+README under Known weaknesses), so every stage ran.
+
+Times
+-----
+
+From the stage stamps and the reports' dates in the clone's build folder
+(UTC, 2026-12-22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+   * - ``uoc_bank``, synthesis to GDS
+     - 01:54
+     - 02:42 (detailed routing 35 minutes)
+   * - ``uoc_fill``, synthesis to GDS
+     - 01:54
+     - 02:24
+   * - both partitions' ``signoff run``, side by side with the views
+     - 02:42
+     - 02:52
+   * - ``klamath_uoc``, synthesis to GDS, on the partitions' views
+     - 02:48
+     - 03:27
+   * - ``make handoff``
+     - 03:27
+     - 03:31
+   * - ``klamath_uoc`` ``signoff run`` (DRC 2,270 s, mutants 1,462 s)
+     - 03:31
+     - 04:09
+   * - ``make check-own``
+     - 04:09
+     - 04:11
+
+The whole target took 137 minutes (``real 137m27.787s``) and ended with
+status 0.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults
+
+The top's figures line:
+
+.. code-block:: text
+
+   figures: ... synth_cells=5271 die_area_um2=1.2177e+05 core_area_um2=1.2177e+05 cell_area_um2=2095.1
+   wire_length_um=5.385e+05 power_mw=149.71 period_ns=1.25 setup_slack_ns=0.006295 hold_slack_ns=0.011786
+   timed_endpoints=10713 exceptions=15 excepted_endpoints=287 max_delays_ns=1.25
+
+``make check-own``:
+
+.. code-block:: text
+
+   XPROP PASS
+   SCAN PASS   (uoc_bank chains 0 to 3, uoc_fill chains 0 to 3, klamath_uoc chains 20 to 23)
+   FLAT func  SS setup WNS      3.8 TNS        0.0  hold WNS     25.8 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT func  FF setup WNS    222.7 TNS        0.0  hold WNS      3.9 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT shift SS setup WNS    592.1 TNS        0.0  hold WNS     32.0 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT shift FF setup WNS    923.4 TNS        0.0  hold WNS      6.3 TNS        0.0  (ps), 0 drivers unannotated
+   CLOCK func SS register means 478.8 to 536.5 ps, boundary skew -59.9 ps (u_fill to u_bank1) to 58.4 ps (fill into u_fill)
+   check_floorplan: uoc_bank, 26 passed, 0 failed
+   check_floorplan: uoc_fill, 22 passed, 0 failed
+   check_floorplan: klamath_uoc, 36 passed, 0 failed
+   VT PASS     (SLVT 0.00% at every level)
+
+Release bars
+------------
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults
+
+Against run 20261221-release
+----------------------------
+
+The layouts are the same as those of run 20261221-release, which were built
+stage by stage in the main build folder:
+
+* The flow's metrics files of all 16 steps that write one, from synthesis to
+  the final report, equal those of the main build folder at every level, run
+  times and memory left out.
+* Sign-off's figures are equal at every level, 95 for each partition and 103
+  for the top, except the RTL simulation's run time.
+* ``make picture-gds`` on the clone's merged GDS writes a PNG equal byte for
+  byte to the committed ``doc/img/klamath_uoc.png``.
+
+So the README's table, which names run 20261221-release, holds for this run
+too.

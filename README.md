@@ -8,13 +8,13 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ## Targets and results
 
-Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (its views written again in this run by the view writer of 56c684d), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (its views written again in this run by the view writer of 56c684d), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. `make signoff` from a fresh clone at commit 3679733 (run 20261222-make-signoff) built the same layouts again from the committed files: its sign-off figures equal these at every level (all 95 of each partition and 103 of the top, the RTL simulation's run time aside), as do its own checks and the layout picture. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; PASS with `--release` (29 checks) | run 20261221-release |
-| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 20261221-closure, same GDS); PASS with `--release` (29 checks) | runs 20261221-closure, 20261221-release |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record included; the same layout before its last ECO round gave SIGNOFF PASS (30 checks) and was recorded | run 20261221-release |
+| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; PASS with `--release` (29 checks); from a fresh clone, SIGNOFF PASS (29) and PASS with `--release` | runs 20261221-release, 20261222-make-signoff |
+| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 20261221-closure, same GDS); PASS with `--release` (29 checks); from a fresh clone, SIGNOFF PASS (29) and PASS with `--release` | runs 20261221-closure, 20261221-release, 20261222-make-signoff |
+| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record included; the same layout before its last ECO round gave SIGNOFF PASS (30 checks) and was recorded; from a fresh clone, SIGNOFF PASS (31) and PASS with `--release` (31) | runs 20261221-release, 20261222-make-signoff |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.4 ps, +8.4 ps, +6.3 ps (`fill_valid` into `u_fill`) | sign-off `slack` |
 | Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.8 ps, +6.3 ps, +11.8 ps in both modes | sign-off `slack` |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | sign-off `sdc` |
@@ -45,20 +45,16 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release.
+Release 1.0 is commit 3679733. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release; the flow files did not change after those commits. Commits after 3679733 change the notes, the run records and this README only.
 
-Klamath-UOC is signed off at this release. `signoff run --release` gives SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' own passing runs, the committed views and the recorded figures included), and `signoff/pending` is empty. What stays open is listed under Known weaknesses, and the rebuild from a fresh clone, which was not run, is described below.
+Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty.
 
-What was run for the release, in this build folder and not from a fresh clone:
+What was run for the release:
 
-- `signoff run` of every level, recorded with `--record`, and `signoff run --release` of every level.
-- `make handoff` and `make views`; sign-off's `rebuilt` check finds the committed LEF and Liberty equal to the hand-off's.
-- `make check-own CHECK_SIGNOFF=build/signoff_release` on the release layouts (sign-off's `--release` output folders): four-state reset, scan shift through every chain of every level, flat timing in both modes at SS and FF, the clock balance at SS, FF and TT, the SLVT share and the floorplan checks all pass.
-- `make report-budgets`, `make report-flat-boundaries` and `make report-floorplan`, whose figures are in the budgets, floorplan and integration notes.
+- In the main build folder (run 20261221-release): `signoff run` of every level, recorded with `--record`, and `signoff run --release` of every level; `make handoff` and `make views`; `make check-own CHECK_SIGNOFF=build/signoff_release` on the release layouts; `make report-budgets`, `make report-flat-boundaries` and `make report-floorplan`, whose figures are in the budgets, floorplan and integration notes.
+- From a fresh clone at commit 3679733 (run 20261222-make-signoff): `make -j2 signoff SIGNOFF_JOBS=5`, then `signoff run --release` of every level into folders of their own, and `make picture-gds`. The flow's metrics at every step, sign-off's figures at every level and the layout picture equal those of run 20261221-release.
 
-What was not run: `make signoff` from a fresh clone at the release commit. Each level was built stage by stage in one build folder during run 20261221-release, with stages rerun by make whenever their inputs' content changed, so a fresh clone rebuilds the same stages from the committed files; that rebuild and its run of about four hours has not been made. The notes' layout figures come from the top's third build before its last ECO round (commit 779a817, flavor swaps only); the table above comes from the release runs.
-
-To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below.
+To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it is empty at this release.
 
 ## Known weaknesses
 
@@ -75,6 +71,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
+- A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
 ## Building
@@ -85,7 +82,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 | `make test` | the checks that CI runs (`.ci/run` calls it) |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make finish` | every level through routing and its ECO stage to GDS |
-| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (about four hours of stages on this machine's 15 cores) |
+| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (137 minutes as `make -j2 signoff SIGNOFF_JOBS=5` on this machine's 15 cores, run 20261222-make-signoff; `-j2` builds the two partitions side by side) |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
