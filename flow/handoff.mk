@@ -5,7 +5,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(foreach level,$(FLOW_LEVELS),$(addprefix $(HANDOFF)/$(level), \
-	.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=.%.sdc)))
+	.gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=.$(mode).%.sdc))))
 
 .PHONY: handoff views
 
@@ -54,11 +55,14 @@ handoff_liberty = $(call handoff_session,$(1),$(1)-$(2)) CORNERS=$(2) RUN_SCRIPT
 	$(call handoff_copy,$(1),$(1)-$(2),$(1)_$(2).lib)
 
 # MODE CONSTRAINTS
-# Each mode's SDC as sign-off reads it, written out on the final database at the slow and fast corners with
-# every port budget resolved to its reference register, so that it reads without the sign-off command's helpers.
-handoff_sdc = $(call handoff_session,$(1),$(1)-$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
-	  HANDOFF_SDC=$(CURDIR)/flow/$(1)/constraints/$(1).$(2).sdc && \
-	$(call handoff_copy,$(1),$(1)-$(2),$(1).$(2).sdc)
+# Each mode's SDC as sign-off reads it, written out on the final database with every port budget resolved to
+# its reference register, so that it reads without the sign-off command's helpers. One session a corner, as
+# sign-off reads them: the reference is the register nearest the mean clock arrival of the corners loaded.
+# Written with slow and fast loaded together, the func SDC read hold at FF 0.9 ps off sign-off's, and equal
+# one corner a session (make check-handoff, run 20261222-make-signoff).
+handoff_sdc = $(call handoff_session,$(1),$(1)-$(2)-$(3)) CORNERS=$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
+	  HANDOFF_SDC=$(CURDIR)/flow/$(1)/constraints/$(1).$(2).sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(3))" && \
+	$(call handoff_copy,$(1),$(1)-$(2)-$(3),$(1).$(2).sdc)
 
 # RULES OF A LEVEL
 define handoff_rules
@@ -82,13 +86,18 @@ $(HANDOFF)/$(1)_%.lib: $(call handoff_final,$(1),odb) $(call handoff_final,$(1),
 $(HANDOFF)/$(1).lef: $(HANDOFF)/$(1)_slow.lib
 	$$(call handoff_copy,$(1),$(1)-slow,$(1).lef)
 
-$(HANDOFF)/$(1).%.sdc: $(call handoff_final,$(1),odb) $(call handoff_final,$(1),spef) \
-		$(if $(filter-out $(FLOW_PARTITIONS),$(1)),$(call partition_views,slow) $(call partition_views,fast)) \
-		flow/$(1)/constraints/$(1).%.sdc flow/scripts/handoff_views.tcl
-	$$(call handoff_sdc,$(1),$$*)
+endef
+
+# One mode's SDC of a level, at each corner
+define handoff_sdc_rules
+$(HANDOFF)/$(1).$(2).%.sdc: $(call handoff_final,$(1),odb) $(call handoff_final,$(1),spef) \
+		$(if $(filter-out $(FLOW_PARTITIONS),$(1)),$(call partition_views,%)) \
+		flow/$(1)/constraints/$(1).$(2).sdc flow/scripts/handoff_views.tcl
+	$$(call handoff_sdc,$(1),$(2),$$*)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
 # COMMITTED VIEWS
 # The top's LEF and Liberty are kept under views/klamath_uoc, and sign-off compares them with a fresh hand-off,

@@ -190,16 +190,8 @@ foreach cell {uoc_bank uoc_fill} {
 }
 
 # LIBRARIES
-suppress_msg 1212
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [need $libraries/asap7sc7p5t_[format $group $flavour $corner]]
-  }
-}
-read_liberty [need $libraries/fakeram7_64x256.lib]
-read_liberty [need $libraries/fakeram7_256x32.lib]
+source [file join [file dirname [info script]] kit_liberty.tcl]
+read_kit_liberty $corner
 
 # The view's first line gives its registers' mean clock latency, against which its budgets count.
 foreach cell {uoc_bank uoc_fill} {

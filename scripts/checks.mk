@@ -58,6 +58,25 @@ check-clock-balance-%:
 	  grep -E "^(clock balance|CLOCK)" $(BUILD)/checks/clocks/$*/sta.log; \
 	  grep -q "^CLOCK func $* " $(BUILD)/checks/clocks/$*/sta.log
 
+# HAND-OFF READ-BACK
+# The top's hand-off in build/handoff (make handoff) read as integration would, one sta session for each mode
+# and corner, after make handoff. It fails on a missing view, a link or SPEF error, an SDC line that matches
+# nothing, a loaded driver without parasitics or negative slack.
+CHECK_HANDOFF ?= $(BUILD)/handoff
+CHECK_READBACK := func-SS func-FF shift-SS shift-FF
+
+.PHONY: check-handoff
+
+check-handoff: $(addprefix check-handoff-,$(CHECK_READBACK))
+
+check-handoff-%:
+	@mkdir -p $(BUILD)/checks/readback/$*
+	@READBACK_MODE=$(word 1,$(subst -, ,$*)) READBACK_CORNER=$(word 2,$(subst -, ,$*)) READBACK_HANDOFF=$(CHECK_HANDOFF) \
+	  READBACK_OUT=$(BUILD)/checks/readback/$* sta -no_init -threads $(CHECK_THREADS) -exit scripts/handoff_readback.tcl \
+	  >$(BUILD)/checks/readback/$*/sta.log 2>&1; \
+	  grep -E "^(handoff readback|READBACK)" $(BUILD)/checks/readback/$*/sta.log; \
+	  grep -qx "READBACK PASS" $(BUILD)/checks/readback/$*/sta.log
+
 # FLOORPLAN REPORT
 # Figures for the floorplan note, not a check: where the pipeline edges stand, the gaps around the partitions
 # and the keep-out, the bench latencies, and the utilization of every placed and routed level.

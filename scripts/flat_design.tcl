@@ -32,16 +32,8 @@ if {![file exists $sdc]} {
 if {$corner ni $corners} {
   fail "corner $corner is none of [join $corners {, }]"
 }
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $libraries/asap7sc7p5t_[format $group $flavour $corner]
-  }
-}
-# The SRAMs have only a typical view, which serves every corner.
-read_liberty $libraries/fakeram7_64x256.lib
-read_liberty $libraries/fakeram7_256x32.lib
+source [file join [file dirname [info script]] kit_liberty.tcl]
+read_kit_liberty $corner
 
 # NETLISTS
 # The partitions are read after the top, so that their netlists replace any empty module the top may carry.
@@ -131,58 +123,7 @@ foreach cell {uoc_bank uoc_fill} {
 }
 
 # PARASITICS REPORT
-# A driver whose net reaches no load, such as an unread input port, an SRAM's unused read bit or a clock
-# tree's dummy load, has nothing to annotate. Every other listed driver counts.
-sta::redirect_file_begin $out/annotation.rpt
-report_parasitic_annotation -report_unannotated
-sta::redirect_file_end
-set handle [open $out/annotation.rpt]
-set annotation [read $handle]
-close $handle
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]
-    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
-  fail "unparsed annotation report $out/annotation.rpt"
-}
-set unannotated 0
-set loadless 0
-set names {}
-set in_list 0
-foreach line [split $annotation \n] {
-  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
-    set in_list 1
-  } elseif {[regexp {^Found [0-9]+ partially} $line]} {
-    set in_list 0
-  } elseif {$in_list && [string trim $line] ne ""} {
-    lappend names [string trim $line]
-  }
-}
-if {[llength $names] != $listed} {
-  fail "annotation report lists [llength $names] drivers, its count says $listed"
-}
-foreach name $names {
-  # A port's net carries its name in the linked netlist; get_nets takes no port in -of_objects.
-  if {[string first / $name] < 0} {
-    if {![llength [get_ports -quiet $name]]} {
-      fail "annotation report names $name, which is no port"
-    }
-    set net [get_nets -quiet $name]
-  } else {
-    if {![llength [get_pins -quiet $name]]} {
-      fail "annotation report names $name, which is no pin"
-    }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  }
-  set loads 0
-  if {[llength $net]} {
-    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
-  }
-  if {$loads} {
-    incr unannotated
-  } else {
-    incr loadless
-  }
-}
+source [file join [file dirname [info script]] annotation.tcl]
 
 # CONSTRAINTS
 # The SDC reads these: a built tree, no free scan enable, and the mode and corner as sign-off names them.
