@@ -74,18 +74,18 @@ unchanged into ``views/klamath_uoc/`` for committing.
      - all
      - ``make handoff``, copied from ``make finish``
    * - constraints
-     - ``klamath_uoc.func.sdc``
-     - SS and FF
+     - ``klamath_uoc.func.slow.sdc``, ``.func.typical.sdc``, ``.func.fast.sdc``
+     - SS, TT, FF, one file each
      - ``func``
      - ``make handoff``
    * - constraints
-     - ``klamath_uoc.shift.sdc``
-     - SS and FF
+     - ``klamath_uoc.shift.slow.sdc``, ``.shift.typical.sdc``, ``.shift.fast.sdc``
+     - SS, TT, FF, one file each
      - ``shift``
      - ``make handoff``
 
 The partitions get the same set under their own names (``uoc_bank.gds`` to
-``uoc_bank.shift.sdc``, and likewise for ``uoc_fill``). The chip needs only
+``uoc_bank.shift.fast.sdc``, and likewise for ``uoc_fill``). The chip needs only
 the top's views. The partitions' views serve flat timing across the levels,
 where each partition's SPEF is read with the path of its instance (``u_bank0``
 to ``u_bank3``, ``u_fill``).
@@ -114,9 +114,13 @@ to ``u_bank3``, ``u_fill``).
   three corners, its date line aside. There is no separate minimum or maximum
   RC corner, and the SDC's 5% derate on nets is the only margin on wires.
 * Each mode's SDC is the one that sign-off reads, written out again on the
-  final database with the slow and fast corners loaded. Every port budget then
-  names its reference register, so the files no longer need the sign-off
-  command's SDC procedures, which the originals source.
+  final database once for each corner, with that corner alone loaded as in
+  sign-off. Every port budget then names its reference register, the register
+  nearest the mean clock arrival at that corner, so the files no longer need
+  the sign-off command's SDC procedures, which the originals source. Use the
+  file of the corner that is timed. Written once with SS and FF loaded
+  together, as up to commit 3679733, the ``func`` SDC took another reference
+  register at FF and read hold 0.9 ps off sign-off's there.
 
 Estimates from the typical-only SRAM model
 ------------------------------------------
@@ -691,11 +695,56 @@ third build of the top (commit 779a817), and read the views back:
 From a fresh clone at commit 3679733, ``make signoff`` ran ``make handoff``
 on the rebuilt layouts before the top's sign-off, and the top's ``rebuilt``
 check found the committed LEF and the three Liberty views equal to that
-hand-off's (4 of 4 items, run 20261222-make-signoff). The read-back above was
-not repeated on that hand-off.
+hand-off's (4 of 4 items, run 20261222-make-signoff).
 
-The ``shift`` SDC was not read back on these views. We did not compare the
-top's Liberty with flat timing of its layout, nor the LEF with the GDS.
+``make check-handoff`` now reads the top's hand-off back in OpenSTA for each
+mode at SS and FF: the top's netlist, SPEF and the mode's SDC of that corner,
+the kit's Liberty of the corner and the partitions' handed-over views. It
+fails on a missing view, a link or SPEF error, an SDC line that matches no
+object, a loaded driver without parasitics, or negative slack, and it failed
+on a hand-off with a missing SDC and on one with an SDC line naming no port.
+On the fresh clone's hand-off, with the SDC written one corner a session:
+
+.. list-table:: Read-back of the top's hand-off against sign-off, run 20261222-make-signoff (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, read back
+     - Setup, sign-off
+     - Hold, read back
+     - Hold, sign-off
+   * - ``func``, SS
+     - 6.3 (``fill_valid`` into ``u_fill``)
+     - 6.3
+     - 28.6 (``u_lookup.laddr1[5]``)
+     - 28.6
+   * - ``func``, FF
+     - 222.5
+     - 222.5
+     - 11.8 (``u_lookup.ppage0[6]``)
+     - 11.8
+   * - ``shift``, SS
+     - 592.1
+     - 592.1
+     - 53.8 (``u_lookup.valid0``)
+     - 28.6
+   * - ``shift``, FF
+     - 923.4
+     - 923.4
+     - 18.2 (``u_fill``)
+     - 11.8
+
+In ``func`` the hand-off reads the same as sign-off at both corners. In
+``shift``, setup agrees, but sign-off's worst hold paths are the same ones
+as in ``func`` (``lookup1_laddr[5]`` into ``u_lookup.laddr1[5]`` at SS,
+``scan_in[22]`` into ``u_lookup.ppage0[6]`` at FF), and the read-back of the
+``shift`` SDC does not report them: it reads hold 25.2 ps better at SS and
+6.4 ps better at FF. We have not found the cause. Until it is found, take
+hold in ``shift`` from sign-off's figures or from flat timing (+32.0 ps at
+SS, +6.3 ps at FF), not from the handed-over ``shift`` SDC alone.
+
+We did not compare the top's Liberty with flat timing of its layout, nor the
+LEF with the GDS.
 
 Open items
 ----------

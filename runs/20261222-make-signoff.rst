@@ -111,3 +111,49 @@ stage by stage in the main build folder:
 
 So the README's table, which names run 20261221-release, holds for this run
 too.
+
+Hand-off read back, and its SDC one corner a session
+----------------------------------------------------
+
+The top's hand-off of this run was then read back in OpenSTA as integration
+would read it (``make check-handoff``, ``scripts/handoff_readback.tcl``): the
+top's netlist and SPEF, the kit's Liberty of the corner, the partitions'
+handed-over views of the corner, and the mode's SDC. With the SDC as commit
+3679733 writes it, one file a mode written with SS and FF loaded together,
+``func`` read hold at FF 0.9 ps off sign-off's (10.9 against 11.8 ps) and
+setup at FF 219.6 against 222.5 ps. The SDC procedure that resolves each
+port budget takes the register nearest the mean clock arrival over the
+corners loaded, so that session chose another reference register for the
+core clock (``u_lookup.laddr1[41]`` in place of ``u_return1.uop_data[93]``,
+which the budget report finds at FF alone).
+
+Commit 0a69468 writes each mode's SDC once for each corner, in a session of
+its own (``klamath_uoc.func.slow.sdc`` and so on). From a fresh clone at that
+commit, ``make -j 6 handoff FLOW_BUILD=<this run's flow folder>`` wrote all
+39 views in 88 s; the committed LEF and Liberty equal them byte for byte,
+``signoff run --only rebuilt`` passed (4 of 4 items), and ``make
+check-handoff`` gave:
+
+.. code-block:: text
+
+   READBACK func  SS setup     6.3 at u_fill, hold    28.6 at u_lookup.laddr1[5]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK func  FF setup   222.5 at evict_ready, hold    11.8 at u_lookup.ppage0[6]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK shift SS setup   592.1 at u_csr.read_data[12]$_SDFFCE_PN0P_, hold    53.8 at u_lookup.valid0$_SDFF_PN0_ (ps), 0 drivers unannotated
+   READBACK shift FF setup   923.4 at u_csr.read_data[0]$_SDFFCE_PN0P_, hold    18.2 at u_fill (ps), 0 drivers unannotated
+
+``func`` now equals sign-off at both corners. In ``shift``, sign-off's worst
+hold paths are those of ``func`` (28.6 ps at SS, 11.8 ps at FF), and the
+read-back does not find them: it reads hold 25.2 ps better at SS and 6.4 ps
+better at FF. The cause is not found, and the README lists it.
+
+The check was seen to fail on bad inputs: a hand-off with an SDC line that
+names no port (``Warning 366: ... port 'no_such_port' not found``, then
+``READBACK FAIL``), one without ``klamath_uoc.shift.fast.sdc`` (``missing
+.../klamath_uoc.shift.fast.sdc``), and a kit folder that does not exist
+(``missing .../asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz``).
+
+The same commit moves the kit Liberty list and the parasitic annotation count
+into scripts of their own, which flat timing, the clock balance, the budget
+report and the read-back source. On this run's layouts ``make
+check-flat-timing`` and ``make report-budgets`` gave the figures above again
+(flat func SS +3.8 ps, worst budget setup 6.3 ps).

@@ -45,14 +45,15 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 
 ## Release 1.0
 
-Release 1.0 is commit 3679733. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release; the flow files did not change after those commits. Commits after 3679733 change the notes, the run records and this README only.
+Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. Since commit 3679733 the flow has changed in `flow/handoff.mk` alone: from commit 0a69468 on, `make handoff` writes each mode's SDC once for each corner. The other later commits add `make check-handoff`, share two pieces of the project's timing scripts, and change the notes, run records and this README.
 
-Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty.
+Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 0a69468, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), and `make check-handoff` passed in both modes at SS and FF.
 
 What was run for the release:
 
 - In the main build folder (run 20261221-release): `signoff run` of every level, recorded with `--record`, and `signoff run --release` of every level; `make handoff` and `make views`; `make check-own CHECK_SIGNOFF=build/signoff_release` on the release layouts; `make report-budgets`, `make report-flat-boundaries` and `make report-floorplan`, whose figures are in the budgets, floorplan and integration notes.
 - From a fresh clone at commit 3679733 (run 20261222-make-signoff): `make -j2 signoff SIGNOFF_JOBS=5`, then `signoff run --release` of every level into folders of their own, and `make picture-gds`. The flow's metrics at every step, sign-off's figures at every level and the layout picture equal those of run 20261221-release.
+- From a fresh clone at commit 0a69468 (same run): `make handoff` with `FLOW_BUILD` naming the first clone's flow folder, `signoff run --only rebuilt` and `make check-handoff`.
 
 To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it is empty at this release.
 
@@ -72,6 +73,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
 - A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
+- Read back in OpenSTA (`make check-handoff`), the top's hand-off agrees with sign-off in `func` at SS and FF and on setup in `shift`, but its `shift` SDC reads hold 25.2 ps better at SS and 6.4 ps better at FF than sign-off, which finds the same worst hold paths in `shift` as in `func`. The cause is not found; until it is, hold in `shift` should be taken from sign-off or flat timing.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
 ## Building
@@ -83,13 +85,14 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 | `make place` | synthesis, floorplan and placement of every level |
 | `make finish` | every level through routing and its ECO stage to GDS |
 | `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (137 minutes as `make -j2 signoff SIGNOFF_JOBS=5` on this machine's 15 cores, run 20261222-make-signoff; `-j2` builds the two partitions side by side) |
-| `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs into `build/handoff/` |
+| `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and each mode's SDC at SS, TT and FF into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
 | `make check-clock-balance` | clock insertion delay to every level's registers and skew at the port registers across each boundary, at SS, FF and TT |
 | `make report-budgets` | every partition port group's slack on the top against the partition's own budget |
 | `make report-flat-boundaries` | the worst flat path across each boundary at SS and FF |
 | `make report-floorplan` | where the pipeline edges stand, the gaps and channels, and the utilization of every level |
+| `make check-handoff` | reads the top's hand-off back in OpenSTA for each mode at SS and FF (netlist, SPEF, the mode's SDC of the corner, the kit's Liberty and the partitions' views), after `make handoff` |
 | `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets |
 | `make signoff-LEVEL` | `signoff run` of one level |
 | `make picture-LEVEL` | the layout picture `doc/img/LEVEL.png` from the level's final database |
