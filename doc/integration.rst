@@ -701,9 +701,22 @@ hand-off's (4 of 4 items, run 20261222-make-signoff).
 mode at SS and FF: the top's netlist, SPEF and the mode's SDC of that corner,
 the kit's Liberty of the corner and the partitions' handed-over views. It
 fails on a missing view, a link or SPEF error, an SDC line that matches no
-object, a loaded driver without parasitics, or negative slack, and it failed
-on a hand-off with a missing SDC and on one with an SDC line naming no port.
-On the fresh clone's hand-off, with the SDC written one corner a session:
+object, a loaded driver without parasitics, a register clock pin that no
+clock edge reaches, or negative slack. It failed on a hand-off with a missing
+SDC, on one with an SDC line naming no port, and on the ``shift`` SDC as
+handed over (962 of the top's 1,109 register clock pins without a clock
+edge, see below).
+
+OpenSTA passes no clock edge through a clock gate (ICG) whose ``SE`` is held
+at 1, and leaves every register behind it untimed without a message. The
+``shift`` SDC holds ``scan_en`` at 1, which reaches the gates' ``SE``. Read
+in OpenSTA as it stands, it therefore times only the registers on ungated
+clocks; sign-off times them all. To time ``shift`` in OpenSTA, take the case
+analysis off the ``scan_en`` port after reading the SDC and put it on the
+``SE`` pins of the scan flops (``SDFH*``), which leaves the gates free to
+pass the clock. The read-back and flat timing both do so
+(``scripts/clock_edges.tcl``). On the fresh clone's hand-off, with the SDC
+written one corner a session:
 
 .. list-table:: Read-back of the top's hand-off against sign-off, run 20261222-make-signoff (ps)
    :header-rows: 1
@@ -726,22 +739,23 @@ On the fresh clone's hand-off, with the SDC written one corner a session:
    * - ``shift``, SS
      - 592.1
      - 592.1
-     - 53.8 (``u_lookup.valid0``)
+     - 22.7 (``u_lookup.laddr1[5]``)
      - 28.6
    * - ``shift``, FF
      - 923.4
      - 923.4
-     - 18.2 (``u_fill``)
+     - 10.4 (``u_lookup.ppage0[6]``)
      - 11.8
 
 In ``func`` the hand-off reads the same as sign-off at both corners. In
-``shift``, setup agrees, but sign-off's worst hold paths are the same ones
-as in ``func`` (``lookup1_laddr[5]`` into ``u_lookup.laddr1[5]`` at SS,
-``scan_in[22]`` into ``u_lookup.ppage0[6]`` at FF), and the read-back of the
-``shift`` SDC does not report them: it reads hold 25.2 ps better at SS and
-6.4 ps better at FF. We have not found the cause. Until it is found, take
-hold in ``shift`` from sign-off's figures or from flat timing (+32.0 ps at
-SS, +6.3 ps at FF), not from the handed-over ``shift`` SDC alone.
+``shift`` the read-back finds sign-off's worst hold paths but reads them
+5.9 ps worse at SS and 1.4 ps worse at FF. The SDC procedure that resolves a
+port budget takes the register nearest the mean clock arrival, and when the
+hand-off writes the ``shift`` SDC, OpenSTA has no clock edge at the gated
+registers, so the mean and its register come from the ungated ones
+(``u_csr.read_data[11]`` at SS, against ``u_lookup.laddr1[41]`` in
+``func``). The ``shift`` SDC's budgets therefore count from a register other
+than sign-off's, which here makes the hand-off the stricter of the two.
 
 We did not compare the top's Liberty with flat timing of its layout, nor the
 LEF with the GDS.
@@ -788,5 +802,10 @@ across the levels read setup -1.5 ps at SS in ``func`` on the fill port into
 +0.8 ps. The top's ECO stage then swapped 36 more cells from RVT to LVT on
 paths with less than 12 ps of setup, on the same routing. On that release
 layout flat timing passes in both modes: setup +3.8 ps and hold +25.8 ps at
-SS and hold +3.9 ps at FF in ``func``, and hold +32.0 ps at SS and +6.3 ps at
-FF in ``shift`` (runs 20261221-release and 20261222-make-signoff).
+SS and hold +3.9 ps at FF in ``func`` (runs 20261221-release and
+20261222-make-signoff), and hold +22.7 ps at SS and +3.9 ps at FF in
+``shift``, with every register clocked (``scripts/clock_edges.tcl``, run
+20261222-make-signoff). Both runs' ``make check-own`` had read +32.0 ps
+and +6.3 ps in ``shift`` from the registers on ungated clocks alone: 17,117
+of the 19,360 flat registers got no clock edge there (see "Checks of the
+views").

@@ -132,7 +132,7 @@ its own (``klamath_uoc.func.slow.sdc`` and so on). From a fresh clone at that
 commit, ``make -j 6 handoff FLOW_BUILD=<this run's flow folder>`` wrote all
 39 views in 88 s; the committed LEF and Liberty equal them byte for byte,
 ``signoff run --only rebuilt`` passed (4 of 4 items), and ``make
-check-handoff`` gave:
+check-handoff`` gave, before the change of the next section:
 
 .. code-block:: text
 
@@ -142,9 +142,9 @@ check-handoff`` gave:
    READBACK shift FF setup   923.4 at u_csr.read_data[0]$_SDFFCE_PN0P_, hold    18.2 at u_fill (ps), 0 drivers unannotated
 
 ``func`` now equals sign-off at both corners. In ``shift``, sign-off's worst
-hold paths are those of ``func`` (28.6 ps at SS, 11.8 ps at FF), and the
-read-back does not find them: it reads hold 25.2 ps better at SS and 6.4 ps
-better at FF. The cause is not found, and the README lists it.
+hold paths are those of ``func`` (28.6 ps at SS, 11.8 ps at FF), and this
+first read-back did not find them: it read hold 25.2 ps better at SS and
+6.4 ps better at FF. The next section gives the cause.
 
 The check was seen to fail on bad inputs: a hand-off with an SDC line that
 names no port (``Warning 366: ... port 'no_such_port' not found``, then
@@ -156,4 +156,56 @@ The same commit moves the kit Liberty list and the parasitic annotation count
 into scripts of their own, which flat timing, the clock balance, the budget
 report and the read-back source. On this run's layouts ``make
 check-flat-timing`` and ``make report-budgets`` gave the figures above again
-(flat func SS +3.8 ps, worst budget setup 6.3 ps).
+(flat func SS +3.8 ps, worst budget setup 6.3 ps). That commit is 0a69468;
+the next section's change came after it.
+
+Registers without a clock edge in shift
+---------------------------------------
+
+The first read-back of the ``shift`` SDC read hold 25.2 ps better at SS than
+sign-off and did not report sign-off's worst hold paths. A probe of the same
+session found no path from ``scan_in[22]`` to ``u_lookup.ppage0[6]/SI`` at
+all, and no clock arrival at 962 of the top's 1,109 register clock pins.
+OpenSTA passes no clock edge through an ICG whose ``SE`` is held at 1, and
+the ``shift`` SDC holds ``scan_en``, which reaches every gate's ``SE``, at 1.
+The project's flat timing reads the same SDC, and the same probe on the flat
+design found 17,117 of 19,360 register clock pins without an edge in
+``shift`` (0 in ``func``). So every ``shift`` figure of flat timing up to
+this point, in the release runs' ``make check-own`` and in this run's (hold
++32.0 ps at SS, +6.3 ps at FF), came from the registers on ungated clocks
+alone, and passed without a message.
+
+``scripts/clock_edges.tcl`` now moves the case analysis from the ``scan_en``
+port to the ``SE`` pins of the scan flops in ``shift`` (19,329 flat, 1,099 at
+the top), which leaves the gates free to pass the clock, and fails when any
+register clock pin sees no rising edge. Flat timing and the read-back source
+it. The read-back first failed on the ``shift`` SDC with the port held, as it
+should:
+
+.. code-block:: text
+
+   handoff readback: 962 of 1109 register clock pins see no clock edge, such as u_csr.u_conflicts.count[0]$_SDFF_PP0_/CLK, ...
+   READBACK FAIL
+
+With the change, on this run's layouts and hand-off:
+
+.. code-block:: text
+
+   flat design: scan_en held at 19329 scan flops' SE pins in place of the port
+   flat design: 19360 register clock pins clocked
+   FLAT shift SS setup WNS    592.1 TNS        0.0  hold WNS     22.7 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT shift FF setup WNS    923.4 TNS        0.0  hold WNS      3.9 TNS        0.0  (ps), 0 drivers unannotated
+   READBACK shift SS setup   592.1 at u_csr.read_data[12]$_SDFFCE_PN0P_, hold    22.7 at u_lookup.laddr1[5]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK shift FF setup   923.4 at u_csr.read_data[0]$_SDFFCE_PN0P_, hold    10.4 at u_lookup.ppage0[6]$_DFF_P_ (ps), 0 drivers unannotated
+
+``func`` is unchanged (every register was clocked there). ``make check-own``
+with the change passed in full on this run's layouts (status 0: four-state
+reset, scan shift, flat timing in both modes at SS and FF, clock balance,
+floorplan checks and SLVT share).
+
+The read-back's ``shift`` hold is 5.9 ps (SS) and 1.4 ps (FF) below
+sign-off's on the same paths. The ``shift`` SDC's port budgets count from the
+register nearest the mean clock arrival, which the hand-off session took
+among the ungated registers for the same reason (``u_csr.read_data[11]`` at
+SS, where the ``func`` SDC has ``u_lookup.laddr1[41]``). That is listed in
+the README; it leaves the hand-off the stricter of the two.

@@ -155,6 +155,16 @@ if {[catch {read_sdc $sdc} message]} {
 unset_disable_timing $partition_clock_pins
 set_propagated_clock [all_clocks]
 
+# CLOCKED REGISTERS
+# In shift, the case analysis on scan_en moves to the scan flops, so that OpenSTA passes the clock through the
+# clock gates, and every register clock pin must then see a rising edge (see clock_edges.tcl).
+source [file join [file dirname [info script]] clock_edges.tcl]
+if {$mode eq "shift"} {
+  puts "flat design: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
+}
+set registers [require_clock_edges]
+puts "flat design: $registers register clock pins clocked"
+
 # The top's SDC sees the partitions as views and derates no SRAM. Their typical-only model takes 10% here,
 # as in the partitions' own SDCs.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]

@@ -1,7 +1,8 @@
 # Run as: READBACK_MODE=func READBACK_CORNER=SS sta -no_init -threads 4 -exit scripts/handoff_readback.tcl
 # Reads the top's hand-off as integration would: its netlist, SPEF and mode SDC from build/handoff, the kit's
 # Liberty of one corner and the partitions' handed-over views of the same corner. It fails on a missing file,
-# a link or SPEF error, an SDC line that matches no object, an unannotated driver, or negative slack.
+# a link or SPEF error, an SDC line that matches no object, an unannotated driver, a register that no clock
+# edge reaches, or negative slack.
 # One mode and one corner per session, as for flat timing.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -83,6 +84,15 @@ if {$sdc_log ne ""} {
   fail "the SDC read with messages ($out/sdc.log):\n[join [lrange [split $sdc_log \n] 0 9] \n]"
 }
 
+# CLOCKED REGISTERS
+# In shift, the case analysis on scan_en moves to the scan flops, so that OpenSTA passes the clock through the
+# clock gates, and every register clock pin must then see a rising edge (see clock_edges.tcl).
+source [file join [file dirname [info script]] clock_edges.tcl]
+if {$mode eq "shift"} {
+  puts "handoff readback: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
+}
+set registers [require_clock_edges]
+
 # SLACK
 # The worst path of every path group, setup and hold each in a report of its own, read back for the worst.
 set number {(-?[0-9]+(?:\.[0-9]+)?)}
@@ -109,7 +119,7 @@ foreach {check delay} {setup max hold min} {
 set unit [sta::unit_scale_abbreviation time][sta::unit_suffix time]
 lassign $worst(setup) setup setup_endpoint
 lassign $worst(hold) hold hold_endpoint
-puts "handoff readback: $listed drivers without parasitics, $loadless of them with no load"
+puts "handoff readback: $listed drivers without parasitics, $loadless of them with no load, $registers register clock pins clocked"
 puts [format "READBACK %-5s %s setup %7s at %s, hold %7s at %s (%s), %d drivers unannotated" \
   $mode $corner $setup $setup_endpoint $hold $hold_endpoint $unit [expr {$unannotated + $partial}]]
 if {$setup < 0 || $hold < 0 || $unannotated + $partial > 0} {

@@ -24,7 +24,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34%, passes, 1.66% on VDD and 1.53% on VSS with the banks' and `u_fill`'s power counted (2.26% on VDD in the second build, before the extra M5 pair) | sign-off `ir` |
 | Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.29 mW, 10.08 mW, 149.7 mW in all (10.5 mW in the top's own cells, 1.84 mW of it clock; 139.2 mW in the partitions) | sign-off `power` |
 | Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, `u_bank0` and `u_bank1` +20 ps, the others 0 | `u_fill` +57.7 ps; `u_bank0` to `u_bank3` +2.8, +1.1, +4.0, +3.7 ps | `make check-clock-balance` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +32.0 and +6.3 ps) | `make check-flat-timing` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +22.7 and +3.9 ps, every register clocked; `make check-own` of the release and fresh-clone runs read +32.0 and +6.3 ps with 17,117 of 19,360 registers unclocked in OpenSTA, see Known weaknesses) | `make check-flat-timing` |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals` |
@@ -73,7 +73,8 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
 - A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
-- Read back in OpenSTA (`make check-handoff`), the top's hand-off agrees with sign-off in `func` at SS and FF and on setup in `shift`, but its `shift` SDC reads hold 25.2 ps better at SS and 6.4 ps better at FF than sign-off, which finds the same worst hold paths in `shift` as in `func`. The cause is not found; until it is, hold in `shift` should be taken from sign-off or flat timing.
+- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing and `make check-handoff` now move the case analysis to the scan flops' `SE` pins and fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff.
+- The hand-off's `shift` SDC takes its port budgets' reference register from the ungated registers alone, for the same reason, when `make handoff` writes it. Read back with the flops' `SE` held (`make check-handoff`), it reads hold in `shift` 5.9 ps (SS) and 1.4 ps (FF) below sign-off's, the stricter side; `func` reads back equal to sign-off at SS and FF.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
 ## Building
