@@ -121,6 +121,15 @@ to ``u_bank3``, ``u_fill``).
   file of the corner that is timed. Written once with SS and FF loaded
   together, as up to commit 3679733, the ``func`` SDC took another reference
   register at FF and read hold 0.9 ps off sign-off's there.
+* One change against sign-off's ``shift`` SDC: it holds ``scan_en`` at 1 on
+  the port, and the handed-over one holds the scan flops' ``SE`` pins at 1
+  instead (1,099 pins at the top), with the port left free. OpenSTA passes no
+  clock edge through a clock gate whose ``SE`` is held at 1 and leaves every
+  register behind it untimed without a message, so with the port held, 962 of
+  the top's 1,109 registers had no clock in ``shift``, and the port budgets
+  took their reference register from the ungated ones alone. The logic that
+  ``scan_en`` drives besides the flops and gates, such as the SRAM enables, is
+  timed with it free, which can only add paths.
 
 Estimates from the typical-only SRAM model
 ------------------------------------------
@@ -703,20 +712,20 @@ the kit's Liberty of the corner and the partitions' handed-over views. It
 fails on a missing view, a link or SPEF error, an SDC line that matches no
 object, a loaded driver without parasitics, a register clock pin that no
 clock edge reaches, or negative slack. It failed on a hand-off with a missing
-SDC, on one with an SDC line naming no port, and on the ``shift`` SDC as
-handed over (962 of the top's 1,109 register clock pins without a clock
-edge, see below).
+SDC, on one with an SDC line naming no port, and on a ``shift`` SDC that holds
+the ``scan_en`` port (962 of the top's 1,109 register clock pins without a
+clock edge, see below).
 
 OpenSTA passes no clock edge through a clock gate (ICG) whose ``SE`` is held
-at 1, and leaves every register behind it untimed without a message. The
-``shift`` SDC holds ``scan_en`` at 1, which reaches the gates' ``SE``. Read
-in OpenSTA as it stands, it therefore times only the registers on ungated
-clocks; sign-off times them all. To time ``shift`` in OpenSTA, take the case
-analysis off the ``scan_en`` port after reading the SDC and put it on the
-``SE`` pins of the scan flops (``SDFH*``), which leaves the gates free to
-pass the clock. The read-back and flat timing both do so
-(``scripts/clock_edges.tcl``). On the fresh clone's hand-off, with the SDC
-written one corner a session:
+at 1, and leaves every register behind it untimed without a message.
+Sign-off times them. The ``shift`` SDC that sign-off reads holds the
+``scan_en`` port at 1, which reaches the gates' ``SE``, so ``make handoff``
+writes the hand-off's ``shift`` SDC with the scan flops' ``SE`` pins held in
+its place (see the view list above), and flat timing moves the case analysis
+the same way before it times ``shift`` (``scripts/clock_edges.tcl``). The
+read-back fails when any register clock pin sees no clock edge, and it failed
+so on the ``shift`` SDC as written before this change (962 of 1,109). On the
+fresh clone's layouts, with the hand-off of the final commit:
 
 .. list-table:: Read-back of the top's hand-off against sign-off, run 20261222-make-signoff (ps)
    :header-rows: 1
@@ -739,23 +748,15 @@ written one corner a session:
    * - ``shift``, SS
      - 592.1
      - 592.1
-     - 22.7 (``u_lookup.laddr1[5]``)
+     - 28.6 (``u_lookup.laddr1[5]``)
      - 28.6
    * - ``shift``, FF
      - 923.4
      - 923.4
-     - 10.4 (``u_lookup.ppage0[6]``)
+     - 11.8 (``u_lookup.ppage0[6]``)
      - 11.8
 
-In ``func`` the hand-off reads the same as sign-off at both corners. In
-``shift`` the read-back finds sign-off's worst hold paths but reads them
-5.9 ps worse at SS and 1.4 ps worse at FF. The SDC procedure that resolves a
-port budget takes the register nearest the mean clock arrival, and when the
-hand-off writes the ``shift`` SDC, OpenSTA has no clock edge at the gated
-registers, so the mean and its register come from the ungated ones
-(``u_csr.read_data[11]`` at SS, against ``u_lookup.laddr1[41]`` in
-``func``). The ``shift`` SDC's budgets therefore count from a register other
-than sign-off's, which here makes the hand-off the stricter of the two.
+The hand-off reads the same as sign-off in both modes at both corners.
 
 We did not compare the top's Liberty with flat timing of its layout, nor the
 LEF with the GDS.

@@ -207,5 +207,24 @@ The read-back's ``shift`` hold is 5.9 ps (SS) and 1.4 ps (FF) below
 sign-off's on the same paths. The ``shift`` SDC's port budgets count from the
 register nearest the mean clock arrival, which the hand-off session took
 among the ungated registers for the same reason (``u_csr.read_data[11]`` at
-SS, where the ``func`` SDC has ``u_lookup.laddr1[41]``). That is listed in
-the README; it leaves the hand-off the stricter of the two.
+SS, where the ``func`` SDC has ``u_lookup.laddr1[41]``).
+
+``make handoff`` now writes the ``shift`` SDC with the scan flops' ``SE``
+pins held at 1 in place of the ``scan_en`` port (``handoff_views:
+scan_en held at 1 on 1099 scan flops' SE pins in place of the port``; 4,009
+in ``uoc_bank``, 2,194 in ``uoc_fill``), and the read-back no longer moves
+anything itself. Its reference registers are then those of the ``func`` SDC
+at every corner, the top's LEF and Liberty written again in the same run
+equal the committed ones byte for byte, and the read-back equals sign-off in
+both modes:
+
+.. code-block:: text
+
+   READBACK func  SS setup     6.3 at u_fill, hold    28.6 at u_lookup.laddr1[5]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK func  FF setup   222.5 at evict_ready, hold    11.8 at u_lookup.ppage0[6]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK shift SS setup   592.1 at u_csr.read_data[12]$_SDFFCE_PN0P_, hold    28.6 at u_lookup.laddr1[5]$_DFF_P_ (ps), 0 drivers unannotated
+   READBACK shift FF setup   923.4 at u_csr.read_data[0]$_SDFFCE_PN0P_, hold    11.8 at u_lookup.ppage0[6]$_DFF_P_ (ps), 0 drivers unannotated
+
+The read-back of a hand-off whose ``shift`` SDC holds the port (the one
+written at 0a69468) fails: ``962 of 1109 register clock pins see no clock
+edge``.

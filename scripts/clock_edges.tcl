@@ -3,7 +3,8 @@
 # OpenSTA passes no clock edge through an ICG cell whose ENA or SE is held at 1, and every register behind it is
 # then left untimed without a message. The shift SDC holds scan_en at 1, which reaches every clock gate's SE, so
 # read as it is, OpenSTA times only the registers on ungated clocks in shift mode (17,117 of 19,360 flat
-# registers had no clock edge). Sign-off times them.
+# registers had no clock edge). Sign-off times them. The hand-off's shift SDC holds the scan flops' SE pins
+# instead (flow/scripts/handoff_views.tcl); the project's own shift SDCs, which sign-off reads, hold the port.
 
 # Moves the shift SDC's case analysis on scan_en from the port to the scan flops' SE pins. The flops then
 # shift as the SDC intends, and the clock gates, whose SE is left free, pass the clock. Logic that scan_en

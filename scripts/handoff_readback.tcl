@@ -85,12 +85,10 @@ if {$sdc_log ne ""} {
 }
 
 # CLOCKED REGISTERS
-# In shift, the case analysis on scan_en moves to the scan flops, so that OpenSTA passes the clock through the
-# clock gates, and every register clock pin must then see a rising edge (see clock_edges.tcl).
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1. The hand-off's shift SDC holds the
+# scan flops' SE pins rather than the scan_en port for that reason, and every register clock pin must see a
+# rising edge (see clock_edges.tcl).
 source [file join [file dirname [info script]] clock_edges.tcl]
-if {$mode eq "shift"} {
-  puts "handoff readback: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
-}
 set registers [require_clock_edges]
 
 # SLACK

@@ -73,8 +73,8 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
 - A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
-- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing and `make check-handoff` now move the case analysis to the scan flops' `SE` pins and fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff.
-- The hand-off's `shift` SDC takes its port budgets' reference register from the ungated registers alone, for the same reason, when `make handoff` writes it. Read back with the flops' `SE` held (`make check-handoff`), it reads hold in `shift` 5.9 ps (SS) and 1.4 ps (FF) below sign-off's, the stricter side; `func` reads back equal to sign-off at SS and FF.
+- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing now moves the case analysis to the scan flops' `SE` pins, and flat timing and `make check-handoff` fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff.
+- For the same reason the hand-off's `shift` SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port that sign-off's `shift` SDC holds, and so differs from it in form; read back in OpenSTA (`make check-handoff`) it gives the same setup and hold as sign-off in both modes at SS and FF. Logic that `scan_en` drives besides the flops and gates, such as the SRAM enables, is timed in `shift` with it free there.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
 ## Building
