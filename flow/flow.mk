@@ -94,9 +94,10 @@ report-final-%:
 	  REPORT_STAGE=6_final RUN_LOG_NAME_STEM=report_final
 
 # CHECKS
+# The databases come from CHECK_FLOW, as for the other checks of check-own.
 check-floorplan-%:
-	CHECK_LEVEL=$* CHECK_FLOORPLAN=$(FLOW_BUILD)/$*/results/asap7/$*/base/2_floorplan.odb \
-	  CHECK_PLACED=$(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb \
+	CHECK_LEVEL=$* CHECK_FLOORPLAN=$(CHECK_FLOW)/$*/results/asap7/$*/base/2_floorplan.odb \
+	  CHECK_PLACED=$(CHECK_FLOW)/$*/results/asap7/$*/base/3_place.odb \
 	  openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
 
 # PICTURES

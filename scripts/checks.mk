@@ -1,7 +1,7 @@
 # PROJECT'S OWN CHECKS
 # Each fails when its input is missing. make signoff runs check-own after every level is built.
 CHECK_LEVELS := uoc_bank uoc_fill klamath_uoc
-CHECK_FLOW ?= $(BUILD)/flow
+CHECK_FLOW ?= $(FLOW_BUILD)
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_CONSTRAINTS ?= flow/klamath_uoc/constraints
 CHECK_THREADS ?= 4
