@@ -228,3 +228,21 @@ both modes:
 The read-back of a hand-off whose ``shift`` SDC holds the port (the one
 written at 0a69468) fails: ``962 of 1109 register clock pins see no clock
 edge``.
+
+Last code commit, from a fresh clone
+------------------------------------
+
+Commit 368cca9, the last that changes code, was cloned afresh with
+``build/`` a link to an empty folder, and run on the layouts of this run
+(``FLOW_BUILD`` and ``CHECK_SIGNOFF`` naming the first clone's flow and
+sign-off folders):
+
+.. code-block:: text
+
+   make -j 6 handoff FLOW_BUILD=...                      handoff=0
+   signoff run signoff/klamath_uoc.toml --only rebuilt   PASS  rebuilt      4 of 4 items passed, 1 s
+   make -k check-handoff                                 readback=0 (the four READBACK lines above, equal to sign-off)
+   make -k check-own FLOW_BUILD=... CHECK_SIGNOFF=...    checkown=0
+     XPROP PASS, SCAN PASS (3 levels)
+     FLAT func  SS setup 3.8 hold 25.8, func FF hold 3.9, shift SS hold 22.7, shift FF hold 3.9 (ps), FLAT PASS (4)
+     check_floorplan: 26, 22 and 36 passed, 0 failed; VT PASS (3 levels)

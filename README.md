@@ -45,15 +45,15 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. Since commit 3679733 the flow has changed in `flow/handoff.mk` alone: from commit 0a69468 on, `make handoff` writes each mode's SDC once for each corner. The other later commits add `make check-handoff`, share two pieces of the project's timing scripts, and change the notes, run records and this README.
+Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. No flow stage's input has changed since commit 3679733. The later commits change how `make handoff` writes the mode SDCs (one corner a session; in `shift`, the scan flops' `SE` pins held in place of the `scan_en` port), add `make check-handoff`, make the project's flat timing clock every register in `shift`, and change the notes, run records and this README; the last of them that changes code is 368cca9.
 
-Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 0a69468, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), and `make check-handoff` passed in both modes at SS and FF.
+Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 368cca9, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), `make check-handoff` passed in both modes at SS and FF with the same setup and hold as sign-off, and `make check-own` passed in full.
 
 What was run for the release:
 
 - In the main build folder (run 20261221-release): `signoff run` of every level, recorded with `--record`, and `signoff run --release` of every level; `make handoff` and `make views`; `make check-own CHECK_SIGNOFF=build/signoff_release` on the release layouts; `make report-budgets`, `make report-flat-boundaries` and `make report-floorplan`, whose figures are in the budgets, floorplan and integration notes.
 - From a fresh clone at commit 3679733 (run 20261222-make-signoff): `make -j2 signoff SIGNOFF_JOBS=5`, then `signoff run --release` of every level into folders of their own, and `make picture-gds`. The flow's metrics at every step, sign-off's figures at every level and the layout picture equal those of run 20261221-release.
-- From a fresh clone at commit 0a69468 (same run): `make handoff` with `FLOW_BUILD` naming the first clone's flow folder, `signoff run --only rebuilt` and `make check-handoff`.
+- From a fresh clone at commit 368cca9 (same run): `make handoff`, `make check-handoff` and `make check-own`, with `FLOW_BUILD` (and `CHECK_SIGNOFF`) naming the first clone's flow and sign-off folders, and `signoff run --only rebuilt`.
 
 To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it is empty at this release.
 
@@ -73,7 +73,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
 - `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
 - A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
-- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing now moves the case analysis to the scan flops' `SE` pins, and flat timing and `make check-handoff` fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff.
+- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing now moves the case analysis to the scan flops' `SE` pins, and flat timing and `make check-handoff` fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff (at commit 368cca9).
 - For the same reason the hand-off's `shift` SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port that sign-off's `shift` SDC holds, and so differs from it in form; read back in OpenSTA (`make check-handoff`) it gives the same setup and hold as sign-off in both modes at SS and FF. Logic that `scan_en` drives besides the flops and gates, such as the SRAM enables, is timed in `shift` with it free there.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 
