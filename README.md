@@ -47,7 +47,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 
 Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. No flow stage's input has changed since commit 3679733. The later commits change how `make handoff` writes the mode SDCs (one corner a session; in `shift`, the scan flops' `SE` pins held in place of the `scan_en` port), add `make check-handoff`, make the project's flat timing clock every register in `shift`, and change the notes, run records and this README; the last of them that changes code is 368cca9.
 
-Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed; the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 368cca9, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), `make check-handoff` passed in both modes at SS and FF with the same setup and hold as sign-off, and `make check-own` passed in full.
+Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed (its flat timing in `shift` then timed the ungated registers only, see Known weaknesses); the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 368cca9, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), `make check-handoff` passed in both modes at SS and FF with the same setup and hold as sign-off, and `make check-own` passed in full.
 
 What was run for the release:
 
