@@ -24,7 +24,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34%, passes, 1.66% on VDD and 1.53% on VSS with the banks' and `u_fill`'s power counted (2.26% on VDD in the second build, before the extra M5 pair) | sign-off `ir` |
 | Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.29 mW, 10.08 mW, 149.7 mW in all (10.5 mW in the top's own cells, 1.84 mW of it clock; 139.2 mW in the partitions) | sign-off `power` |
 | Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, `u_bank0` and `u_bank1` +20 ps, the others 0 | `u_fill` +57.7 ps; `u_bank0` to `u_bank3` +2.8, +1.1, +4.0, +3.7 ps | `make check-clock-balance` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +22.7 and +3.9 ps, every register clocked; `make check-own` of the release and fresh-clone runs read +32.0 and +6.3 ps with 17,117 of 19,360 registers unclocked in OpenSTA, see Known weaknesses) | `make check-flat-timing` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +22.7 and +3.9 ps, every register clocked; `make check-own` of the release and fresh-clone runs read +32.0 and +6.3 ps with 17,117 of 19,360 registers unclocked in OpenSTA, see Known weaknesses) | `make check-flat-timing`, run 20261222-make-signoff at commit 368cca9 |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals` |
