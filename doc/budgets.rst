@@ -263,6 +263,63 @@ port's row against the top's third build (commit 779a817). What they show:
 Note that these margins rest on the views. The SRAMs have a typical view only,
 so figures through them are estimates.
 
+Budgets from the routed top
+---------------------------
+
+The budgets above are those of release 1.0, split by estimate before the top
+was placed. The partitions' SDCs now carry budgets taken from the routed,
+extracted top instead, written by ``scripts/write_budgets.py`` from the
+tables of ``make report-budgets``:
+
+* The time outside the partition is the budget at which a pin's margin would
+  be zero, the latest of a group's pins at SS and the earliest at FF, over
+  every instance of the partition, in each mode.
+* At SS the reference of each instance is moved from where its clock landed
+  to its aim (the top registers' mean plus its intended skew). At FF it stays
+  where it landed.
+* The maximum budget is the outside time plus 25 ps and the minimum budget
+  the outside time less 15 ps, each rounded outward to 5 ps. The 25 ps cover
+  the top's next build and a partition clock up to 10 ps from its aim. The
+  15 ps cover the next build and the partitions' clocks moving at FF.
+
+They were derived from release 1.0 rebuilt at commit 83761b0 (run
+20261222-budget-derivation, which lists every group before and after). The
+largest moves are on the buses that missed their budgets most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Maximum before / after (ps)
+     - Minimum before / after (ps)
+   * - ``wr_data`` into a bank
+     - 550 / 770
+     - 0 / 55
+   * - ``req_tag`` into a bank
+     - 600 / 735
+     - 0 / -5
+   * - ``kill_page`` into a bank
+     - 500 / 620
+     - 0 / 110
+   * - ``res_data`` out of a bank
+     - 600 / 385
+     - 0 / 20
+   * - ``fill_laddr`` into ``u_fill``
+     - 820 / 1,045
+     - 0 / 40
+   * - ``fill_data`` into ``u_fill``
+     - 820 / 1,025
+     - 0 / 20
+   * - ``evict_paddr`` into ``u_fill``
+     - 860 / 935
+     - 0 / -10
+   * - ``bank_kill_paddr`` out of ``u_fill``
+     - 830 / 1,000
+     - 0 / 60
+
+No partition has yet been built against these budgets, so the margins of the
+previous section still describe the release 1.0 layouts.
+
 Checks
 ------
 
@@ -271,7 +328,9 @@ partition's own port limits, for its sign-off configuration to include beside
 the locked limits, so that an early run holds the constraints to them.
 
 ``make report-budgets`` writes the table above for every partition and port
-group to ``build/checks/budgets/`` (``budgets.tsv`` and ``budgets.rpt``).
+group, in both modes, to ``build/checks/budgets/`` (``budgets.tsv`` and
+``budgets.rpt``), with each group's outside time in the tables of each mode
+and corner (``func.SS.tsv`` and so on).
 Whether the sums close across the levels shows only in flat timing of the
 levels together. ``make report-flat-boundaries`` reports the worst flat path
 across each boundary to ``build/checks/boundaries/``, with the full path in

@@ -355,3 +355,13 @@ runs/.
        south spine's west side, 7.7 um from the banks' port edges.
      - 20261221-release, third build (1.66% on VDD, 1.53% on VSS; the router
        clean after its 4th iteration).
+   * - C15
+     - The partitions' port budgets were estimates made before the top was
+       placed (0.6 ps per um), and the routed top took up to 201 ps more than
+       the maximum budgets, with minimum budgets of 0 ps that made
+       ``u_fill`` pad every fill input for hold.
+     - Every partition port group's budgets are derived from the routed,
+       extracted top, 25 ps above the latest outside time at SS and 15 ps
+       below the earliest at FF (``scripts/write_budgets.py``).
+     - 20261222-budget-derivation (derived; the partitions are not yet
+       built against them).

@@ -35,19 +35,35 @@ STAGES = {
 }
 
 
-def digest_file(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
-
-
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)")
 # A script of the repository's that a hashed script runs in a session of its own (exec openroad ... SCRIPT)
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT_PATH = re.compile(r"(\$(?:::)?env\(\w+\)/[\w./-]+\.tcl)")
 ENV_NAME = re.compile(r"\$(?:::)?env\((\w+)\)")
+
+
+def checkout_places(work):
+    # Longest first, so that a build folder inside the repository is replaced whole
+    build = os.path.dirname(os.path.dirname(os.path.abspath(work)))
+    places = {}
+    for path, mark in ((REPOSITORY, "<repo>"), (os.path.realpath(REPOSITORY), "<repo>"),
+                       (build, "<build>"), (os.path.realpath(build), "<build>")):
+        places.setdefault(path, mark)
+    return sorted(places.items(), key=lambda place: -len(place[0]))
+
+
+def relocated(text, places):
+    for path, mark in places:
+        text = text.replace(path, mark)
+    return text
+
+
+def digest_file(path, places):
+    # The whole file is read at once, so that no path is split between two blocks
+    with open(path, "rb") as handle:
+        content = handle.read()
+    content = relocated(content, [(os.fsencode(place), mark.encode()) for place, mark in places])
+    return hashlib.sha256(content).hexdigest()
 
 
 def sourced_files(path, lookup, work, seen):
@@ -134,10 +150,13 @@ def main():
 
     # INPUTS
     # A stage depends on the values of the variables it reads, the content of every file they name,
-    # the outputs of the stage before it and the tool versions. Dates play no part.
+    # the outputs of the stage before it and the tool versions. Dates play no part. The checkout's and the build
+    # folder's paths are replaced by <repo> and <build>, in file contents too, so that a clone elsewhere reruns nothing.
     names = stage_variables(flow_home, orfs_stage) + args.vars.split()
     values = variable_values(make, names)
-    inputs = {"command": " ".join(make), "tools": tool_versions()}
+    places = checkout_places(args.work)
+    inputs = {"command": relocated(" ".join(make), places),
+              "tools": [relocated(version, places) for version in tool_versions()]}
     extra = {}
 
     def lookup(name):
@@ -152,17 +171,17 @@ def main():
     work = os.path.abspath(args.work)
     seen = set()
     for name in sorted(values):
-        inputs["var " + name] = values[name]
+        inputs["var " + name] = relocated(values[name], places)
         for word in values[name].split():
             if os.path.isfile(word):
-                inputs["file " + word] = digest_file(word)
+                inputs["file " + relocated(word, places)] = digest_file(word, places)
                 for path in sourced_files(word, lookup, work, seen):
-                    inputs["source " + path] = digest_file(path)
+                    inputs["source " + relocated(path, places)] = digest_file(path, places)
     for name in upstream:
         path = os.path.join(results, name)
         if not os.path.isfile(path):
             sys.exit(f"{args.level} {args.stage}: {path} is missing; run the stage before it")
-        inputs["upstream " + name] = digest_file(path)
+        inputs["upstream " + name] = digest_file(path, places)
     digest = hashlib.sha256(json.dumps(inputs, sort_keys=True).encode()).hexdigest()
 
     # COMPARE WITH THE LAST RUN
@@ -198,7 +217,7 @@ def main():
         if not os.path.isfile(os.path.join(results, name)):
             sys.exit(f"{args.level} {args.stage}: {name} was not written")
     os.makedirs(os.path.dirname(stamp_path), exist_ok=True)
-    outputs_digest = {name: digest_file(os.path.join(results, name)) for name in outputs}
+    outputs_digest = {name: digest_file(os.path.join(results, name), places) for name in outputs}
     with open(stamp_path, "w") as handle:
         json.dump({"digest": digest, "inputs": inputs, "outputs": outputs_digest}, handle, indent=1)
 

@@ -425,3 +425,12 @@ produce the figure.
      - not read
      - 0
      - 2,095.1 um2
+   * - 20261222-budget-derivation
+     - ``klamath_uoc``, release 1.0 rebuilt at 83761b0
+     - GDS (no sign-off); port budgets of both partitions derived from it
+     - +6.3 (views, ``make report-budgets``)
+     - not read
+     - +19.6 (FF, at a partition pin)
+     - not read
+     - not read
+     - not read

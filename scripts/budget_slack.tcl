@@ -1,6 +1,6 @@
-# Run as: BUDGET_CORNER=SS sta -no_init -threads 2 -exit scripts/budget_slack.tcl
-# SS gives setup and FF hold, one corner per session as sign-off times the top. BUDGET_CORNER=table then joins
-# the two corners' rows into one table.
+# Run as: BUDGET_MODE=func BUDGET_CORNER=SS sta -no_init -threads 2 -exit scripts/budget_slack.tcl
+# SS gives setup and FF hold, one mode and corner per session as sign-off times the top. BUDGET_CORNER=table
+# then joins the rows of both modes and corners into one table.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -22,6 +22,7 @@ proc need {file} {
 }
 
 set corner [setting BUDGET_CORNER SS]
+set mode [setting BUDGET_MODE func]
 set signoff_source [setting BUDGET_SIGNOFF build/signoff]
 set flow_source [setting BUDGET_FLOW build/flow]
 set constraints [setting BUDGET_CONSTRAINTS flow/klamath_uoc/constraints]
@@ -38,7 +39,7 @@ proc record {kind args} {
 }
 
 proc port_budgets {cell} {
-  set sdc [need $::partition_constraints/$cell/constraints/$cell.func.sdc]
+  set sdc [need $::partition_constraints/$cell/constraints/$cell.$::mode.sdc]
   set ::records {}
   set reader [interp create -safe]
   $reader eval {
@@ -113,47 +114,49 @@ proc bus_name {port} {
 # TABLE OF BOTH CORNERS
 if {$corner eq "table"} {
   set rows {}
-  foreach {side file} [list setup $out/SS.tsv hold $out/FF.tsv] {
-    set handle [open [need $file]]
-    set lines [split [string trim [read $handle]] \n]
-    close $handle
-    foreach line [lrange $lines 1 end] {
-      lassign [split $line \t] instance group direction pins budget slack slack_pin margin margin_pin
-      dict set rows [list $instance $group $direction] pins $pins
-      dict set rows [list $instance $group $direction] $side [list $budget $slack $margin $slack_pin]
+  foreach mode {func shift} {
+    foreach {side file} [list setup $out/$mode.SS.tsv hold $out/$mode.FF.tsv] {
+      set handle [open [need $file]]
+      set lines [split [string trim [read $handle]] \n]
+      close $handle
+      foreach line [lrange $lines 1 end] {
+        lassign [split $line \t] instance group direction pins budget slack slack_pin margin margin_pin
+        dict set rows [list $mode $instance $group $direction] pins $pins
+        dict set rows [list $mode $instance $group $direction] $side [list $budget $slack $margin $slack_pin]
+      }
     }
   }
 
   set unit ps
   set tsv [open $out/budgets.tsv w]
-  puts $tsv [join {partition group direction pins budget_max budget_min setup_slack_ss setup_margin_ss
+  puts $tsv [join {mode partition group direction pins budget_max budget_min setup_slack_ss setup_margin_ss
     hold_slack_ff hold_margin_ff setup_pin hold_pin} \t]
   set report [open $out/budgets.rpt w]
   puts $report "Port budgets of the partitions and the slack of the top timed with their views ($unit)"
-  puts $report "Setup at SS, hold at FF. Margin is the budget less the time the top takes outside the partition.\n"
+  puts $report "Setup at SS, hold at FF. Margin is the budget less the time the top takes outside the partition."
   set previous ""
   set worst {}
   foreach key [lsort -dictionary [dict keys $rows]] {
-    lassign $key instance group direction
+    lassign $key mode instance group direction
     set row [dict get $rows $key]
     if {![dict exists $row setup] || ![dict exists $row hold]} {
-      fail "$instance/$group is in only one corner's table"
+      fail "$mode $instance/$group is in only one corner's table"
     }
     lassign [dict get $row setup] budget_max setup_slack setup_margin setup_pin
     lassign [dict get $row hold] budget_min hold_slack hold_margin hold_pin
-    puts $tsv [join [list $instance $group $direction [dict get $row pins] $budget_max $budget_min $setup_slack \
+    puts $tsv [join [list $mode $instance $group $direction [dict get $row pins] $budget_max $budget_min $setup_slack \
       $setup_margin $hold_slack $hold_margin $setup_pin $hold_pin] \t]
-    if {$instance ne $previous} {
-      puts $report "\n$instance"
+    if {"$mode $instance" ne $previous} {
+      puts $report "\n$mode $instance"
       puts $report [format "  %-18s %-4s %5s %7s %7s %9s %9s %9s %9s" group dir pins max min \
         "setup" "margin" "hold" "margin"]
-      set previous $instance
+      set previous "$mode $instance"
     }
     puts $report [format "  %-18s %-4s %5s %7s %7s %9s %9s %9s %9s" $group [string range $direction 0 2] \
       [dict get $row pins] $budget_max $budget_min $setup_slack $setup_margin $hold_slack $hold_margin]
-    foreach {side value} [list setup $setup_slack hold $hold_slack] {
+    foreach {side value} [list setup $setup_slack hold $hold_slack setup_margin $setup_margin hold_margin $hold_margin] {
       if {[string is double -strict $value] && (![dict exists $worst $side] || $value < [lindex [dict get $worst $side] 0])} {
-        dict set worst $side [list $value $instance/$group]
+        dict set worst $side [list $value "$mode $instance/$group"]
       }
     }
   }
@@ -165,6 +168,12 @@ if {$corner eq "table"} {
   puts [format "BUDGET table %d groups, worst setup %s %s (%s), worst hold %s %s (%s)" [dict size $rows] \
     [lindex [dict get $worst setup] 0] $unit [lindex [dict get $worst setup] 1] \
     [lindex [dict get $worst hold] 0] $unit [lindex [dict get $worst hold] 1]]
+  foreach side {setup_margin hold_margin} {
+    if {[dict exists $worst $side]} {
+      puts [format "BUDGET table worst %s %s %s (%s)" [string map {_ " "} $side] \
+        [lindex [dict get $worst $side] 0] $unit [lindex [dict get $worst $side] 1]]
+    }
+  }
   exit 0
 }
 
@@ -183,7 +192,7 @@ if {[file exists $signoff_source/$top/layout/final.v]} {
   set netlist [need $flow_source/$top/results/asap7/$top/base/6_final.v]
   set spef [need $flow_source/$top/results/asap7/$top/base/6_final.spef]
 }
-set sdc [need $constraints/$top.func.sdc]
+set sdc [need $constraints/$top.$mode.sdc]
 foreach cell {uoc_bank uoc_fill} {
   set view($cell) [need $flow_source/$cell/results/asap7/$cell/base/${cell}_$role.lib]
   set budgets($cell) [port_budgets $cell]
@@ -228,7 +237,7 @@ if {[catch {read_spef $spef} message]} {
 # leaves out as blocks. The leaf buffers in front of them are cut while the SDC is read.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) $role
 unset -nocomplain ::env(FLOW_SCAN_FREE)
@@ -246,6 +255,11 @@ if {[catch {read_sdc $sdc} message]} {
   fail "sdc: $message"
 }
 unset_disable_timing $clock_drivers
+# In shift, the case analysis on scan_en moves to the scan flops, so that the top's clock gates pass the clock.
+source [file join [file dirname [info script]] clock_edges.tcl]
+if {$mode eq "shift"} {
+  puts "budget slack: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
+}
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -265,7 +279,8 @@ foreach name [array names ::clock_arrival::chosen] {
 # clock pin, midway between early and late, plus the view's latency. An input's margin is the budget less the
 # arrival at the pin after that reference. An output's is its required time at the pin less the one that its
 # budget sets, which is the reference plus the period less the setup uncertainty and the budget. Hold takes the
-# minimum budgets the same way, with the hold uncertainty.
+# minimum budgets the same way, with the hold uncertainty. The time outside is the budget at which the margin
+# would be zero, the worst of the group's pins (the latest for setup, the earliest for hold).
 set side [dict get {SS max FF min} $corner]
 proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
@@ -274,6 +289,31 @@ proc finite {value} {
 sta::worst_slack_cmd max
 set rows {}
 set references {}
+
+# Mean clock arrival of the top's own registers, midway between early and late, for the partitions' offsets
+set top_sum 0.0
+set top_count 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match uoc_* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} {
+    continue
+  }
+  set top_sum [expr {$top_sum + [sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
+  incr top_count
+}
+if {!$top_count} {
+  fail "no clocked register of the top's own"
+}
+set top_mean [expr {$top_sum / $top_count}]
 foreach {instance cell} $blocks {
   set clock_arrival [::clock_arrival::at_vertex [lindex [[get_pins $instance/clk] vertices] 0] rise]
   if {![dict exists $clock_arrival clk]} {
@@ -307,6 +347,18 @@ foreach {instance cell} $blocks {
       if {![finite $slack] || ![finite $arrival]} {
         continue
       }
+      if {$direction eq "input"} {
+        set outside [expr {$arrival - $reference}]
+      } elseif {$side eq "max"} {
+        set outside [expr {$reference + $period - $setup_uncertainty - ($arrival + $slack)}]
+      } else {
+        set outside [expr {$reference + $hold_uncertainty - ($arrival - $slack)}]
+      }
+      if {![dict exists $groups $group outside]
+          || ($side eq "max" ? $outside > [dict get $groups $group outside] : $outside < [dict get $groups $group outside])} {
+        dict set groups $group outside $outside
+        dict set groups $group outside_pin [get_full_name $pin]
+      }
       if {$budget eq ""} {
         set margin {}
       } elseif {$direction eq "input" && $side eq "max"} {
@@ -338,7 +390,7 @@ foreach {instance cell} $blocks {
     }
     set row [list $instance $group [dict get $values direction] [dict get $values pins] \
       [expr {$budget eq "" ? "-" : $budget}]]
-    foreach {key pin_key} {slack pin margin margin_pin} {
+    foreach {key pin_key} {slack pin margin margin_pin outside outside_pin} {
       lappend row [expr {[dict exists $values $key] ? [format %.1f [dict get $values $key]] : "-"}]
       lappend row [expr {[dict exists $values $pin_key] ? [dict get $values $pin_key] : "-"}]
     }
@@ -347,21 +399,23 @@ foreach {instance cell} $blocks {
 }
 
 # REPORTS
-set handle [open $out/$corner.tsv w]
-puts $handle [join [list partition group direction pins budget_$side slack slack_pin margin margin_pin] \t]
+set handle [open $out/$mode.$corner.tsv w]
+puts $handle [join [list partition group direction pins budget_$side slack slack_pin margin margin_pin outside \
+  outside_pin] \t]
 foreach row $rows {
   puts $handle [join $row \t]
 }
 close $handle
 
-set handle [open $out/$corner.references.tsv w]
-puts $handle [join {partition clock_pin view_latency reference} \t]
+set handle [open $out/$mode.$corner.references.tsv w]
+puts $handle [join {partition clock_pin view_latency reference top_mean offset} \t]
 foreach {instance pin_arrival latency reference} $references {
-  puts $handle [join [list $instance [format %.1f $pin_arrival] $latency [format %.1f $reference]] \t]
+  puts $handle [join [list $instance [format %.1f $pin_arrival] $latency [format %.1f $reference] \
+    [format %.1f $top_mean] [format %.1f [expr {$reference - $top_mean}]]] \t]
 }
 close $handle
 
-sta::redirect_file_begin $out/$corner.paths.rpt
+sta::redirect_file_begin $out/$mode.$corner.paths.rpt
 foreach {instance cell} $blocks {
   foreach {through} {input output} {
     set pins [get_pins $instance/* -filter "direction==$through"]
@@ -375,6 +429,6 @@ if {!$timed} {
   fail "no port group of any partition is timed"
 }
 set worst [lindex [lsort -real -index 5 [lsearch -all -inline -not -exact -index 5 $rows -]] 0]
-puts [format "BUDGET %s %s %d of %d groups timed, worst %s slack %s ps at %s/%s" $corner \
+puts [format "BUDGET %s %s %s %d of %d groups timed, worst %s slack %s ps at %s/%s" $mode $corner \
   [dict get {max setup min hold} $side] $timed [llength $rows] [dict get {max setup min hold} $side] \
   [lindex $worst 5] [lindex $worst 0] [lindex $worst 1]]

@@ -108,7 +108,9 @@ CHECK_REPORT_CORNERS := SS FF
 
 .PHONY: report-budgets report-flat-boundaries
 
-report-budgets: $(addprefix report-budgets-,$(CHECK_REPORT_CORNERS))
+CHECK_BUDGET_RUNS := func.SS func.FF shift.SS shift.FF
+
+report-budgets: $(addprefix report-budgets-,$(CHECK_BUDGET_RUNS))
 	@BUDGET_CORNER=table BUDGET_OUT=$(BUILD)/checks/budgets \
 	  sta -no_init -threads 1 -exit scripts/budget_slack.tcl >$(BUILD)/checks/budgets/table.log 2>&1; \
 	  grep -E "^(budget slack|BUDGET)" $(BUILD)/checks/budgets/table.log; \
@@ -116,11 +118,12 @@ report-budgets: $(addprefix report-budgets-,$(CHECK_REPORT_CORNERS))
 
 report-budgets-%:
 	@mkdir -p $(BUILD)/checks/budgets
-	@BUDGET_CORNER=$* BUDGET_SIGNOFF=$(CHECK_SIGNOFF) BUDGET_FLOW=$(CHECK_FLOW) BUDGET_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	@BUDGET_MODE=$(basename $*) BUDGET_CORNER=$(subst .,,$(suffix $*)) BUDGET_SIGNOFF=$(CHECK_SIGNOFF) \
+	  BUDGET_FLOW=$(CHECK_FLOW) BUDGET_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
 	  BUDGET_PARTITION_CONSTRAINTS=$(CHECK_PARTITION_CONSTRAINTS) BUDGET_OUT=$(BUILD)/checks/budgets \
 	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/budget_slack.tcl >$(BUILD)/checks/budgets/$*.log 2>&1; \
 	  grep -E "^(budget slack|BUDGET)" $(BUILD)/checks/budgets/$*.log; \
-	  grep -q "^BUDGET $* " $(BUILD)/checks/budgets/$*.log
+	  grep -q "^BUDGET $(basename $*) $(subst .,,$(suffix $*)) " $(BUILD)/checks/budgets/$*.log
 
 report-flat-boundaries: $(addprefix report-flat-boundaries-,$(CHECK_REPORT_CORNERS))
 	@BOUNDARY_CORNER=table BOUNDARY_OUT=$(BUILD)/checks/boundaries \

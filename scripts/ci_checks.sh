@@ -30,6 +30,9 @@ results() {
   echo "build/flow/$1/results/asap7/$1/base/$2"
 }
 
+# FLOW SCRIPTS
+step "stage-digest" python3 tests/test_stage_digest.py
+
 # FLOW THROUGH PLACEMENT, IN THE BACKGROUND
 # The partitions are placed side by side on eight cores while the function checks use the rest.
 mkdir -p "$log_dir"

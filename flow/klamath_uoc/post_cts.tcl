@@ -155,54 +155,16 @@ puts [format "post_cts: top registers' mean %.1f ps with %d delay buffers at the
 report_checks -path_delay max -to [get_pins u_bank2/req_valid] -format full_clock_expanded -digits 1
 global_connect
 size_band_drivers
-estimate_parasitics -placement
 
-foreach corner {slow fast} {
-  puts [format "post_cts: before repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
-
-# TIMING REPAIR
-repair_timing_helper -max_buffer_percent 50
-move_into_free_space
-detailed_placement
-
-# Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
-# paths that the first pass repaired.
-estimate_parasitics -placement
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-if {[sta::worst_slack -corner slow -max] < $setup_margin} {
-  repair_timing_helper -setup
+# Repair's cells that land on a partition are moved to free space before legalizing, and repair may have
+# sized the band's drivers down again.
+proc legalize_repair {} {
   move_into_free_space
+  detailed_placement
+}
+proc after_repair {} {
+  size_band_drivers
   detailed_placement
   estimate_parasitics -placement
 }
-# Repair may have sized the band's drivers down again.
-size_band_drivers
-detailed_placement
-estimate_parasitics -placement
-check_placement -verbose
-# Partition clock arrivals against the registers' mean, at each corner
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set pin [get_pins $inst_name/$pin_name]
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals clk]} {
-    puts "post_cts: $inst_name/$pin_name has no arrival of clk"
-    continue
-  }
-  dict for {corner seconds} [dict get $arrivals clk] {
-    puts [format "post_cts: %s/%s clock arrival %s %.1f ps, registers' mean %.1f ps" $inst_name $pin_name $corner \
-      [sta::time_sta_ui $seconds] [mean_clock_arrival clk $corner]]
-  }
-}
-
-foreach corner {slow fast} {
-  puts [format "post_cts: after repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
+source $::env(FLOW_SCRIPTS)/post_cts_repair.tcl

@@ -89,40 +89,4 @@ global_connect
 # so that each port delay takes a reference pin, which removes the false hold misses at the port registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts [format "post_cts: before repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
-
-# TIMING REPAIR
-repair_timing_helper -max_buffer_percent 50
-detailed_placement
-
-# Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
-# paths that the first pass repaired.
-estimate_parasitics -placement
-if {[sta::worst_slack -corner slow -max] < 0} {
-  repair_timing_helper -setup
-  detailed_placement
-  estimate_parasitics -placement
-}
-check_placement -verbose
-# SRAM clock arrivals against the registers' mean, at each corner
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set pin [get_pins $inst_name/$pin_name]
-  dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-    puts [format "post_cts: %s/%s clock arrival %s %.1f ps, registers' mean %.1f ps" $inst_name $pin_name $corner \
-      [sta::time_sta_ui $seconds] [mean_clock_arrival clk $corner]]
-  }
-}
-
-foreach corner {slow fast} {
-  puts [format "post_cts: after repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
+source $::env(FLOW_SCRIPTS)/post_cts_repair.tcl

@@ -38,9 +38,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs' clock comes from a copy of the root's buffer, which puts it 0 to 20 ps ahead of the registers'
 # mean arrival at SS. A copy of a leaf buffer arrived 50 ps after it at FF, and the SRAMs need 50 ps of hold.
 export SRAM_CLOCK_LEVELS = 2
-# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and 6 ps left +2.6 ps at
-# FF. 15 ps sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, so repair after the tree
+# aims 10 ps past the 10 ps that every level keeps at FF. With 0 ps minimum budgets, 15 ps sent hold repair
+# past its buffer limit (RSZ-0060) at the scan and port inputs.
+export HOLD_SLACK_MARGIN = 20
 # Setup passed sign-off by 2.0 ps with no margin.
 export SETUP_SLACK_MARGIN = 10
 
@@ -51,9 +52,8 @@ export MAX_ROUTING_LAYER = M6
 
 # ECO
 # Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
-# -3.9 ps after the tree's 10 ps margin.
-export HOLD_ECO_MARGIN = 8
-# Its last hold misses are port buffers straight into registers, with no cell to swap. Buffering their data
-# pins (HOLD_ECO_BUFFERS = 1) rerouted the whole bank and left 97 router markers, so their clock gates are
-# swapped instead (eco_clock_hold.tcl).
+# -3.9 ps after a 10 ps margin after the tree, and every level keeps 10 ps at FF.
+export HOLD_ECO_MARGIN = 12
+# Buffering data pins in the routed bank (HOLD_ECO_BUFFERS = 1) rerouted the whole bank and left 97 router
+# markers, so hold is repaired before routing and the ECO only swaps data cells.
 export HOLD_ECO_BUFFERS = 0

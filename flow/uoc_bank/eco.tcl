@@ -1,4 +1,3 @@
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
-source $::env(LEVEL_SCRIPTS)/eco_clock_hold.tcl

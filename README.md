@@ -33,7 +33,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0% at every level | `make check-vt-LEVEL` |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; every partition port group has positive slack on the top (`make report-budgets`) | sign-off `sdc`, doc/budgets.rst |
-| Cells at synthesis (bar 1.5 times the plan) | `uoc_bank`, `uoc_fill`, top | 38,000, 36,000, 28,000 planned | 13,216, 8,215, 5,271 (59,839 at every level) | sign-off `size` |
+| Cells at synthesis | `uoc_bank`, `uoc_fill`, top | at most 38,000, 36,000, 28,000 (the ceilings of the specification's limits) | 13,216, 8,215, 5,271 (59,839 at every level) | sign-off `size` |
 | DRC, LVS, routing | every level | clean | clean at every level; the top's router finished clean after its 4th or 5th iteration in all three builds of the run | sign-off `drc`, `lvs`, `routing` |
 | Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
@@ -45,7 +45,7 @@ Every figure comes from the run in the last column (records in `runs/`), on the 
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. No flow stage's input has changed since commit 3679733. The later commits change how `make handoff` writes the mode SDCs (one corner a session; in `shift`, the scan flops' `SE` pins held in place of the `scan_en` port), add `make check-handoff`, make the project's flat timing clock every register in `shift`, and change the notes, run records and this README; the last of them that changes code is 368cca9.
+Release 1.0 is commit 83761b0. Its layouts were built by the flow at commit de833c7 (the top) and 8412bad (`uoc_bank`; `uoc_fill` at 3320475), and its committed views at 2257335, all in run 20261221-release, and built again from a fresh clone at commit 3679733 in run 20261222-make-signoff. No flow stage's input changed between commit 3679733 and 83761b0. The commits in between change how `make handoff` writes the mode SDCs (one corner a session; in `shift`, the scan flops' `SE` pins held in place of the `scan_en` port), add `make check-handoff`, make the project's flat timing clock every register in `shift`, and change the notes, run records and this README; the last of them that changes code is 368cca9.
 
 Klamath-UOC is signed off at this release. From a fresh clone at commit 3679733 with an empty build folder, `make signoff` (run 20261222-make-signoff) rebuilt every level from synthesis to GDS, ECO stages included, wrote the hand-off views and gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29 checks) and `klamath_uoc` (31 checks, the partitions' runs, the committed views against the fresh hand-off and the recorded figures included), and `make check-own` passed (its flat timing in `shift` then timed the ungated registers only, see Known weaknesses); the target ended with status 0 after 137 minutes. `signoff run --release` on those layouts gave SIGNOFF PASS at every level: `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31). `signoff/pending` is empty. From a fresh clone at commit 368cca9, `make handoff` on that run's layouts wrote every view, the committed LEF and Liberty equal them (`signoff run --only rebuilt`, 4 of 4), `make check-handoff` passed in both modes at SS and FF with the same setup and hold as sign-off, and `make check-own` passed in full.
 
@@ -56,6 +56,18 @@ What was run for the release:
 - From a fresh clone at commit 368cca9 (same run): `make handoff`, `make check-handoff` and `make check-own`, with `FLOW_BUILD` (and `CHECK_SIGNOFF`) naming the first clone's flow and sign-off folders, and `signoff run --only rebuilt`.
 
 To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it is empty at this release.
+
+## Release 1.1, in progress
+
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository, whose partitions have not been built.
+
+- The partitions' port budgets are now derived from the routed, extracted top (`scripts/write_budgets.py`, from the tables of `make report-budgets`), 25 ps above the latest time outside the partition at SS and 15 ps below the earliest at FF, in both modes. They come from release 1.0 rebuilt at commit 83761b0 (run 20261222-budget-derivation). The write bus into the banks goes from 550 to 770 ps, the fill port into `u_fill` from 820 to 1,045 ps, and most minimum budgets from 0 ps to 20 to 180 ps (doc/budgets.rst).
+- `make report-budgets` reports both modes and each group's time outside the partition.
+- The bank repairs hold after the clock tree with 20 ps of margin, and its ECO no longer swaps the flavor of capture clock cells. The ECO's data-cell hold swaps aim for 12 ps.
+- The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
+- A stage's hash no longer depends on the checkout's path or the build folder's. File contents are hashed with those paths replaced (`tests/test_stage_digest.py`, in CI). Every stage runs once more after this change.
+
+Open for 1.1: the partitions, the top and sign-off have not run with the derived budgets. A trial of both partitions was started and had not reached the clock tree when this README was written. The top's clock balance still uses the 30 ps `PARTITION_CLOCK_CORRECTION`, and the intended skews have not been checked on a new layout. The hand-off's shift SDC still differs from sign-off's. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF without capture-clock flavor swaps, partition clocks within 10 ps of their aim) are not yet measured.
 
 ## Known weaknesses
 
@@ -71,8 +83,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - `u_fill`'s own hold repair puts up to four hold buffers on each fill input against its budget's minimum input delay of 0 ps, up to about 140 ps that the top's fill bus, the closest boundary in setup, could use. A minimum delay taken from the top's layout would change the partition's constraints and rebuild it.
-- `flow/klamath_uoc/post_cts.tcl` repeats the repair steps of `flow/scripts/post_cts.tcl`. Sharing one script would rebuild both partitions from the tree, which this release did not do.
-- A stage's hash includes the absolute paths of its files along with their content, so a checkout at another path than the build folder's runs every stage again (run 20261222-make-signoff ran every stage for that reason, and gave the same layouts). A stage is never skipped on a stale input, only redone without need.
+- At release 1.0, a stage's hash included the checkout's absolute path, so run 20261222-make-signoff ran every stage. The head hashes paths relative to the repository.
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1, so with the `shift` SDC as written (case analysis on the `scan_en` port) it leaves every register behind a clock gate untimed, without a message. The project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked; hold +32.0 and +6.3 ps). Flat timing now moves the case analysis to the scan flops' `SE` pins, and flat timing and `make check-handoff` fail if any register clock pin sees no edge; flat `shift` hold then reads +22.7 ps at SS and +3.9 ps at FF, both passing. `make check-own` with this change passes in full on the layouts of run 20261222-make-signoff (at commit 368cca9).
 - For the same reason the hand-off's `shift` SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port that sign-off's `shift` SDC holds, and so differs from it in form; read back in OpenSTA (`make check-handoff`) it gives the same setup and hold as sign-off in both modes at SS and FF. Logic that `scan_en` drives besides the flops and gates, such as the SRAM enables, is timed in `shift` with it free there.
 - The ECO stage's own variables are hashed for the bank (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
