@@ -158,7 +158,18 @@ What was not run
 ----------------
 
 The partitions, the top and sign-off have not run with these budgets. A
-trial of both partitions with them (``FLOW_BUILD=build/flow11``) was started
-at 17:05 and had not reached the clock tree when this record was written.
-Whether ``u_fill`` closes setup on the fill port with 165 to 185 ps left
-inside it, and how many hold buffers each level then needs, is still open.
+trial of both partitions with them (``FLOW_BUILD=build/flow11``) reached
+placement and then stopped at the clock tree stage, because its copy of the
+checkout lacked the new ``flow/scripts/post_cts_repair.tcl``:
+
+.. code-block:: text
+
+   stage.py: /work/run11/flow/scripts/post_cts_repair.tcl, sourced in /work/run11/flow/scripts/post_cts.tcl, is missing
+
+That is a fault of the copy, not of the committed flow, but the shared
+post-CTS script has therefore not run yet. CI at commit f4ca292 placed both
+partitions with the derived budgets, synthesized the top on their views, and
+passed the early sign-off runs of every level (constraints against the
+partitions' ``budgets.toml``), 13 of 13 steps in all. Whether ``u_fill``
+closes setup on the fill port with 165 to 185 ps left inside it, and how many
+hold buffers each level then needs, is still open.
