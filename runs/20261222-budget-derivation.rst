@@ -170,6 +170,30 @@ That is a fault of the copy, not of the committed flow, but the shared
 post-CTS script has therefore not run yet. CI at commit f4ca292 placed both
 partitions with the derived budgets, synthesized the top on their views, and
 passed the early sign-off runs of every level (constraints against the
-partitions' ``budgets.toml``), 13 of 13 steps in all. Whether ``u_fill``
-closes setup on the fill port with 165 to 185 ps left inside it, and how many
-hold buffers each level then needs, is still open.
+partitions' ``budgets.toml``), 13 of 13 steps in all. The trial was then restarted from its placed databases with the script in
+place. ``u_fill``'s clock tree stage finished, and its repair after the tree
+gave the following (the bank's repair was still running when the session
+ended):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_fill`` after the tree
+     - Release 1.0 (rebuilt, 83761b0)
+     - Derived budgets (trial)
+   * - Before repair, SS setup / FF hold (ps)
+     - -86.7 / -34.7
+     - -95.2 / -31.7
+   * - Hold buffers inserted (``RSZ-0032``)
+     - 503
+     - 838
+   * - After repair, SS setup / FF setup / FF hold (ps)
+     - +0.1 / +175.2 / +9.1
+     - +0.1 / +81.5 / +9.8
+
+The derived budgets did not reduce ``u_fill``'s hold buffers at the tree.
+Repair inserted 335 more, and the cause has not been read from the paths. The
+eviction and snoop ports now have minimum budgets of -10 to 15 ps, below the
+0 ps they had, and the trial has not been routed. For comparison, at release
+1.0 the bank's repair after the tree inserted 6,942 hold buffers and the top's
+44.

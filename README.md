@@ -67,7 +67,7 @@ Release 1.1 is to make each level's sign-off hold at the other. The work so far 
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
 - A stage's hash no longer depends on the checkout's path or the build folder's. File contents are hashed with those paths replaced (`tests/test_stage_digest.py`, in CI). Every stage runs once more after this change.
 
-Open for 1.1: the partitions, the top and sign-off have not run with the derived budgets. A trial of both partitions reached placement and stopped at the clock tree stage because its copy of the checkout lacked the new post-CTS script, so that script has not run yet. CI from a fresh clone at commit f4ca292 passed 13 of 13 steps, placing both partitions with the derived budgets and passing the early sign-off runs of every level. The top's clock balance still uses the 30 ps `PARTITION_CLOCK_CORRECTION`, and the intended skews have not been checked on a new layout. The hand-off's shift SDC still differs from sign-off's. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF without capture-clock flavor swaps, partition clocks within 10 ps of their aim) are not yet measured.
+Open for 1.1: the partitions, the top and sign-off have not run with the derived budgets. A trial of both partitions reached placement and first stopped at the clock tree stage because its copy of the checkout lacked the new post-CTS script. Restarted, `u_fill`'s repair after the tree inserted 838 hold buffers, against 503 at release 1.0, and ended at +0.1 ps setup at SS and +9.8 ps hold at FF. The cause has not yet been read from the paths, and the bank had not finished its tree stage (run 20261222-budget-derivation). CI from a fresh clone at commit f4ca292 passed 13 of 13 steps, placing both partitions with the derived budgets and passing the early sign-off runs of every level. The top's clock balance still uses the 30 ps `PARTITION_CLOCK_CORRECTION`, and the intended skews have not been checked on a new layout. The hand-off's shift SDC still differs from sign-off's. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF without capture-clock flavor swaps, partition clocks within 10 ps of their aim) are not yet measured.
 
 ## Known weaknesses
 
