@@ -58,12 +58,23 @@ def relocated(text, places):
     return text
 
 
+# A database or netlist keeps the path of the checkout that wrote it, in the RTL's source attributes, and a
+# later stage may read it from another checkout that shares the build folder. Such a checkout is found by the
+# path of its RTL or of a level's flow folder and counts as the repository too, its build folder as the build
+# folder.
+OTHER_CHECKOUT = re.compile(rb"(/[\w.+-]+(?:/[\w.+-]+)*?)(?:/build)?/(?:rtl/(?:klamath_uoc|uoc_)\w*\.sv|"
+                            rb"flow/(?:uoc_bank|uoc_fill|klamath_uoc)/)")
+
+
 def digest_file(path, places):
     # The whole file is read at once, so that no path is split between two blocks
     with open(path, "rb") as handle:
         content = handle.read()
-    content = relocated(content, [(os.fsencode(place), mark.encode()) for place, mark in places])
-    return hashlib.sha256(content).hexdigest()
+    pairs = [(os.fsencode(place), mark.encode()) for place, mark in places]
+    for root in set(OTHER_CHECKOUT.findall(content)):
+        pairs += [(root + b"/build", b"<build>"), (root, b"<repo>")]
+    pairs.sort(key=lambda pair: -len(pair[0]))
+    return hashlib.sha256(relocated(content, pairs)).hexdigest()
 
 
 def sourced_files(path, lookup, work, seen):

@@ -77,14 +77,18 @@ class StageDigest(unittest.TestCase):
             write(os.path.join(self.tools, tool), f"#!/bin/sh\necho '{version}'\n")
             os.chmod(os.path.join(self.tools, tool), 0o755)
 
-    def checkout(self, name):
-        # Each checkout's build folder is a link to a cache folder of its own, as in the real setup
+    def checkout(self, name, shared=None):
+        # Each checkout's build folder is a link to a cache folder of its own, as in the real setup, or to that
+        # of the checkout named by shared, whose outputs then stay as that checkout wrote them.
         repository = os.path.join(self.root, name, "klamath-uoc")
         write(os.path.join(repository, "flow", "uoc_fill", "config.mk"), CONFIG)
         shutil.copy(STAGE_SCRIPT, os.path.join(repository, "flow", "stage.py"))
         write(os.path.join(repository, "flow", "uoc_fill", "pins.tcl"), "place_pins -hor_layers M4\n")
         write(os.path.join(repository, "flow", "scripts", "outline.tcl"), "source $::env(FLOW_SCRIPTS)/grid.tcl\n")
         write(os.path.join(repository, "flow", "scripts", "grid.tcl"), "make_tracks\n")
+        if shared:
+            os.symlink(os.path.realpath(os.path.join(shared, "build")), os.path.join(repository, "build"))
+            return repository
         cache = os.path.join(self.root, "cache", name, "build")
         os.makedirs(cache)
         os.symlink(cache, os.path.join(repository, "build"))
@@ -117,6 +121,13 @@ class StageDigest(unittest.TestCase):
         first = self.checkout("first")
         second = self.checkout(os.path.join("second", "deeper"))
         self.assertEqual(self.digest(first), self.digest(second))
+        self.assertIn("uoc_fill floorplan: up to date", self.run_stage(second))
+
+    def test_shared_build(self):
+        # The upstream database names the first checkout's RTL; the second reads it from the same build folder.
+        first = self.checkout("first")
+        self.run_stage(first)
+        second = self.checkout("second", shared=first)
         self.assertIn("uoc_fill floorplan: up to date", self.run_stage(second))
 
     def test_content(self):
