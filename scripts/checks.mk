@@ -43,7 +43,8 @@ check-flat-timing-%:
 	  grep -qx "FLAT PASS" $(BUILD)/checks/flat/$*/sta.log
 
 # CLOCK BALANCE
-# One sta session for each corner. It fails on a missing input or a report it cannot read back.
+# One sta session for each corner. It fails on a missing input, a report it cannot read back, or a partition
+# more than CLOCK_TOLERANCE (10 ps) from its aim at SS.
 CHECK_CLOCK_CORNERS := SS FF TT
 
 .PHONY: check-clock-balance
@@ -56,7 +57,8 @@ check-clock-balance-%:
 	  CLOCK_OUT=$(BUILD)/checks/clocks/$* sta -no_init -threads $(CHECK_THREADS) -exit scripts/clock_balance.tcl \
 	  >$(BUILD)/checks/clocks/$*/sta.log 2>&1; \
 	  grep -E "^(clock balance|CLOCK)" $(BUILD)/checks/clocks/$*/sta.log; \
-	  grep -q "^CLOCK func $* " $(BUILD)/checks/clocks/$*/sta.log
+	  ! grep -q "^CLOCK FAIL" $(BUILD)/checks/clocks/$*/sta.log && \
+	  grep -q "^CLOCK func $* register means" $(BUILD)/checks/clocks/$*/sta.log
 
 # HAND-OFF READ-BACK
 # The top's hand-off in build/handoff (make handoff) read as integration would, one sta session for each mode

@@ -19,10 +19,28 @@ set signoff_source [setting CLOCK_SIGNOFF build/signoff]
 set flow_source [setting CLOCK_FLOW build/flow]
 set constraints [setting CLOCK_CONSTRAINTS flow/klamath_uoc/constraints]
 set out [setting CLOCK_OUT build/checks/clocks/$corner]
+# The top's tree aims each partition's register mean at the top registers' mean plus the partition's intended
+# skew (PARTITION_CLOCK_SKEW in the top's flow configuration), at SS. At that corner a partition further than
+# CLOCK_TOLERANCE ps from its aim fails the check.
+set flow_config [setting CLOCK_FLOW_CONFIG flow/klamath_uoc/config.mk]
+set tolerance [setting CLOCK_TOLERANCE 10.0]
 set corners {SS FF TT}
 source [file join [file dirname [info script]] flat_design.tcl]
 if {$unannotated + $partial} {
   fail "[expr {$unannotated + $partial}] loaded drivers without parasitics, see $out/annotation.rpt"
+}
+
+# INTENDED SKEWS
+set handle [open $flow_config]
+set aims {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*export\s+PARTITION_CLOCK_SKEW\s*=\s*(.*)$} $line -> value]} {
+    set aims [string trim $value]
+  }
+}
+close $handle
+if {![llength $aims] || [llength $aims] % 2} {
+  fail "no PARTITION_CLOCK_SKEW pairs in $flow_config"
 }
 
 # REGISTERS BY LEVEL
@@ -151,6 +169,22 @@ foreach {boundary launch capture} $boundaries {
   lappend skews [list $skew $boundary]
 }
 set skews [lsort -real -index 0 $skews]
+# AIM
+# Each partition's register mean less the top registers' mean, against its intended skew
+set top_mean [lindex $means 0]
+set misses 0
+foreach level {u_bank0 u_bank1 u_bank2 u_bank3 u_fill} mean [lrange $means 1 end] {
+  set aim [expr {[dict exists $aims $level] ? [dict get $aims $level] : 0.0}]
+  set offset [expr {$mean - $top_mean - $aim}]
+  puts [format "CLOCK %s %s %s registers %+.1f ps after the top's, aim %+.1f, off by %+.1f" $mode $corner $level \
+    [expr {$mean - $top_mean}] $aim $offset]
+  if {$corner eq "SS" && abs($offset) > $tolerance} {
+    incr misses
+  }
+}
 puts [format "CLOCK %s %s register means %.1f to %.1f ps, boundary skew %s ps (%s) to %s ps (%s)" $mode $corner \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [lindex $skews 0 0] [lindex $skews 0 1] \
   [lindex $skews end 0] [lindex $skews end 1]]
+if {$misses} {
+  fail "$misses partitions more than $tolerance ps from their aim at SS"
+}

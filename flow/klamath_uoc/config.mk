@@ -83,8 +83,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and write ports of the north banks, which are clocked 20 ps late in turn. Their lookups had 30 ps or more,
 # their returns over 200 ps and their inputs' hold at FF over 20 ps.
 export PARTITION_CLOCK_SKEW = u_fill 60 u_bank0 20 u_bank1 20
-# The extracted top's partition clocks against the placement estimate, in ps (post_cts.tcl)
-export PARTITION_CLOCK_CORRECTION = 30
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed

@@ -59,13 +59,30 @@ proc pin_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
+# TRUNK WIRES
+# The partitions take every layer up to M6, so the trunk's long wires from the root over the hub to the leaves
+# cross them on M7, while the top's own tree runs on M4 and M5. A pin on the trunk is timed with M7's RC for
+# every clock wire and the top's registers with M5's. Timed at M5's alone, the partitions' registers came 22
+# to 35 ps earlier on the extracted top than this estimate put them (runs 20261221-closure and
+# 20261221-release), which release 1.0 added back as a constant.
+proc estimate_clock_wires {layer} {
+  set_wire_rc -clock -layer $layer
+  estimate_parasitics -placement
+}
+proc trunk_arrival {pin} {
+  estimate_clock_wires M7
+  set arrival [pin_arrival $pin]
+  estimate_clock_wires M5
+  return $arrival
+}
+
 # Buffers in front of the input of a buffer until its output's arrival reaches a target. A delay buffer adds
 # about 35 ps at SS, and the last one stays only if it lands nearer the target than the arrival without it:
 # taken whenever the arrival was more than 10 ps short, it put u_bank0 and u_bank1 44 ps after the other banks.
-proc delay_to {block buffer target x y prefix} {
+proc delay_to {block buffer target x y prefix {timer pin_arrival}} {
   set output [$buffer getName]/Y
   set added 0
-  set arrival [pin_arrival $output]
+  set arrival [$timer $output]
   while {$arrival < $target - 10.0 && $added < 16} {
     set first $buffer
     set input [[$first findITerm A] getNet]
@@ -74,7 +91,7 @@ proc delay_to {block buffer target x y prefix} {
     [$first findITerm A] connect $net
     set buffer [$block findInst ${prefix}_$added]
     estimate_parasitics -placement
-    set later [pin_arrival $output]
+    set later [$timer $output]
     if {$later - $target > $target - $arrival} {
       [$first findITerm A] disconnect
       odb::dbInst_destroy $buffer
@@ -127,22 +144,19 @@ estimate_parasitics -placement
 set latest 0.0
 foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency
-  set latest [expr {max($latest, [pin_arrival $inst_name/$pin_name] + $latency)}]
+  set latest [expr {max($latest, [trunk_arrival $inst_name/$pin_name] + $latency)}]
 }
 # PARTITION_CLOCK_SKEW names partitions whose registers are clocked later than the others on purpose, in ps.
-# The partitions' long clock wires are routed on M7 and estimated here at M5's resistance, so on the extracted
-# top every partition's registers came earlier against the top's than this estimate put them: 22 to 32 ps
-# (run 20261221-closure) and 27 to 35 ps (run 20261221-release, first build). PARTITION_CLOCK_CORRECTION
-# adds that back to each partition's target.
 set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
-set correction $::env(PARTITION_CLOCK_CORRECTION)
 foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency pin_x pin_y
   set skew [expr {[dict exists $skews $inst_name] ? [dict get $skews $inst_name] : 0.0}]
-  set target [expr {$latest - $latency + $skew + $correction}]
-  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] $target $pin_x $pin_y ${inst_name}_clock_delay]
-  puts [format "post_cts: %s/%s at %.1f ps with %d delay buffers, registers at %.1f ps (view %.1f)" $inst_name \
-    $pin_name [pin_arrival $inst_name/$pin_name] $added [expr {[pin_arrival $inst_name/$pin_name] + $latency}] $latency]
+  set target [expr {$latest - $latency + $skew}]
+  set added [delay_to $block [$block findInst ${inst_name}_clock_leaf] $target $pin_x $pin_y ${inst_name}_clock_delay \
+    trunk_arrival]
+  set arrival [trunk_arrival $inst_name/$pin_name]
+  puts [format "post_cts: %s/%s at %.1f ps with %d delay buffers, registers at %.1f ps (view %.1f, target %.1f)" \
+    $inst_name $pin_name $arrival $added [expr {$arrival + $latency}] $latency [expr {$target + $latency}]]
 }
 
 # The top's registers are delayed by the difference between their mean and the partitions' latest.
