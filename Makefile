@@ -34,9 +34,11 @@ test:
 # whose levels check reads the partitions' runs. Every run goes ahead after a failure, and the
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
+# Flags for every level's run, e.g. SIGNOFF_FLAGS="--release --record" for a release
+SIGNOFF_FLAGS ?=
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \

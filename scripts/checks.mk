@@ -140,3 +140,23 @@ report-flat-boundaries-%:
 	  sta -no_init -threads $(CHECK_THREADS) -exit scripts/flat_boundaries.tcl >$(BUILD)/checks/boundaries/$*.log 2>&1; \
 	  grep -E "^(flat boundaries|BOUNDARY func)" $(BUILD)/checks/boundaries/$*.log; \
 	  grep -q "^BOUNDARY func $* " $(BUILD)/checks/boundaries/$*.log
+
+# HOLD BUFFERS
+# A report, not a check: the hold buffers of each level after the tree stage's repair and in the final layout,
+# by what they feed, with the level's cells and their area. It fails only on a missing database or an unread
+# line.
+HOLD_STAGES := 4_cts 6_final
+HOLD_RUNS := $(foreach level,$(CHECK_LEVELS),$(addprefix $(level).,$(HOLD_STAGES)))
+
+.PHONY: report-hold-buffers
+
+report-hold-buffers: $(addprefix report-hold-buffers-,$(HOLD_RUNS))
+
+report-hold-buffers-%:
+	@mkdir -p $(BUILD)/checks/hold
+	@HOLD_LEVEL=$(basename $*) HOLD_STAGE=$(subst .,,$(suffix $*)) \
+	  HOLD_ODB=$(CHECK_FLOW)/$(basename $*)/results/asap7/$(basename $*)/base/$(subst .,,$(suffix $*)).odb \
+	  openroad -no_init -exit scripts/hold_buffers.tcl >$(BUILD)/checks/hold/$*.log 2>&1; \
+	  grep -E "^(hold buffers|HOLD)" $(BUILD)/checks/hold/$*.log; \
+	  ! grep -q "^HOLD FAIL" $(BUILD)/checks/hold/$*.log && \
+	  grep -q "^HOLD $(basename $*) $(subst .,,$(suffix $*)) " $(BUILD)/checks/hold/$*.log

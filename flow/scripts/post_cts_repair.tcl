@@ -13,7 +13,12 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
-repair_timing_helper -max_buffer_percent 50
+# HOLD_REPAIR_ITERATIONS caps repair's iterations where hold repair is seen to loop short of its margin.
+set repair_args {-max_buffer_percent 50}
+if {[info exists ::env(HOLD_REPAIR_ITERATIONS)] && $::env(HOLD_REPAIR_ITERATIONS) ne ""} {
+  lappend repair_args -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
+}
+repair_timing_helper {*}$repair_args
 legalize_repair
 
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the

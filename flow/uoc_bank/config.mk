@@ -42,6 +42,10 @@ export SRAM_CLOCK_LEVELS = 2
 # aims 10 ps past the 10 ps that every level keeps at FF. With 0 ps minimum budgets, 15 ps sent hold repair
 # past its buffer limit (RSZ-0060) at the scan and port inputs.
 export HOLD_SLACK_MARGIN = 20
+# With the derived budgets, repair reached 0.04 ps short of that margin at one scan input (u_valid's
+# valid_bits[249]/SI) after about 4,730 iterations, then added 2,400 buffers without moving it and stopped at
+# its buffer limit (RSZ-0060, run 20261222-release-1.1). Its iterations are capped.
+export HOLD_REPAIR_ITERATIONS = 5000
 # Setup passed sign-off by 2.0 ps with no margin.
 export SETUP_SLACK_MARGIN = 10
 
