@@ -15,29 +15,7 @@ if {[env_var_exists_and_non_empty HANDOFF_SDC]} {
   # copy leaves scan_en and test_mode free, which the hand-off must not.
   unset -nocomplain ::env(FLOW_SCAN_FREE)
   set ::clock_tree_built 1
-  # SCAN ENABLE HELD AT 1
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so with scan_en held at the port, as
-  # the shift SDC does, every register behind a gate is left untimed, and the port budgets take their reference
-  # register from the ungated ones alone. A value of 1 on scan_en is therefore put on the scan flops' SE pins
-  # instead, while the SDC is read, and written so: the flops shift and the gates pass the clock.
-  rename set_case_analysis handoff_set_case_analysis
-  proc set_case_analysis {value objects} {
-    if {$value eq "1" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"
-        && [llength [get_ports -quiet scan_en]]} {
-      set objects {}
-      foreach cell [get_cells -hierarchical -filter "ref_name=~SDFH*"] {
-        lappend objects [get_pins [get_full_name $cell]/SE]
-      }
-      if {![llength $objects]} {
-        error "handoff_views: scan_en held at 1, and no scan flop SDFH* to hold instead"
-      }
-      puts "handoff_views: scan_en held at 1 on [llength $objects] scan flops' SE pins in place of the port"
-    }
-    handoff_set_case_analysis $value $objects
-  }
   read_sdc $::env(HANDOFF_SDC)
-  rename set_case_analysis {}
-  rename handoff_set_case_analysis set_case_analysis
   write_sdc -no_timestamp $::env(RESULTS_DIR)/[file tail $::env(HANDOFF_SDC)]
 } else {
   # TIMING VIEW OF ONE CORNER

@@ -32,9 +32,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs' clock comes from a copy of the root's buffer, which puts it 50 ps ahead of the registers' mean
 # arrival at SS. The SRAMs need 50 ps of hold, and their read path gains what the inputs give up.
 export SRAM_CLOCK_LEVELS = 2
-# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and 6 ps left +2.2 ps at
-# FF. 15 ps sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and the routed partition
+# read 6 ps less than the tree's estimate: with 10 ps, a scan shift path (QN straight into SI) kept +3.9 ps at
+# FF after routing (run 20261222-release-1.1). Repair aims 20 ps at the tree. With 0 ps minimum budgets, 15 ps
+# sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths, as it did in the bank, so its
+# iterations are capped: it needed 1,850 for 10 ps with the derived budgets.
+export HOLD_SLACK_MARGIN = 20
+export HOLD_REPAIR_ITERATIONS = 3000
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

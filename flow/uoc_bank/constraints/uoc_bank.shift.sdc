@@ -6,8 +6,15 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # MODE
-# Scan shift: every flop takes SI, SRAM chip enables are held off.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flop takes SI. The value 1 of scan_en is held on the scan flops' SE pins and the port
+# is left free: OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so held at the port,
+# scan_en left every register behind a gate unclocked (962 of the top's 1,109 registers). With the port free,
+# the logic that scan_en drives besides the flops, such as the SRAM chip enables, is timed with both values.
+set scan_se {}
+foreach scan_flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+  lappend scan_se [get_pins [get_full_name $scan_flop]/SE]
+}
+set_case_analysis 1 $scan_se
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
