@@ -24,7 +24,7 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 FLOW_VARS_synth := FLOW_SCAN_FREE
 FLOW_VARS_floorplan := OUTLINE_SIDE OUTLINE_UTILIZATION SCAN_EXCLUDE SUPPLY_PIN_LAYER PIN_PLACEMENT_TCL PLACE_PORTS_TCL PORT_STRAP_TRACKS
 FLOW_VARS_place := SCAN_CHAINS SCAN_FIRST_PORT SCAN_BUFFER
-FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE SRAM_CLOCK_LEVELS HOLD_REPAIR_ITERATIONS
+FLOW_VARS_cts := FLOW_SDC_FILE FLOW_SCAN_FREE SRAM_CLOCK_LEVELS HOLD_REPAIR_BUFFERS
 FLOW_VARS_eco := RUN_SCRIPT
 FLOW_VARS_abstract := RUN_SCRIPT VIEWS_SDC
 FLOW_VARS_floorplan_klamath_uoc := BAND_PORT_BUFFERS BAND_ISLANDS
@@ -52,11 +52,13 @@ grt-%: cts-%
 route-%: grt-%
 	$(call flow_stage,$*,route)
 
-# The top's and the bank's ECO add hold swaps to the common one.
+# The ECO of the top and of the partitions adds hold swaps and hold buffers to the common one.
 ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
 FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN SETUP_ECO_MARGIN
-ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/uoc_bank/eco.tcl
+ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/scripts/eco_partition.tcl
 FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
+ECO_SCRIPT_uoc_fill = $(CURDIR)/flow/scripts/eco_partition.tcl
+FLOW_VARS_eco_uoc_fill := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
 
 eco-%: route-%
 	$(call flow_stage,$*,eco) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco

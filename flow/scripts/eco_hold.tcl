@@ -54,16 +54,17 @@ apply_swaps $swap_file $hold_swaps
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # HOLD BUFFERS
-# Where HOLD_ECO_BUFFERS is 1, data pins that still miss hold at FF get a buffer and a route of their own
-# (eco_hold_buffers.tcl, on the routed database after the swaps).
+# Where HOLD_ECO_BUFFERS is 1, data pins still short of HOLD_ECO_MARGIN at FF get a buffer and a route of their
+# own (eco_hold_buffers.tcl, on the routed database after the swaps), such as a scan flop's SI fed straight by
+# the QN of its neighbour, where no data cell can be swapped.
 if {[info exists ::env(HOLD_ECO_BUFFERS)] && $::env(HOLD_ECO_BUFFERS)} {
   set hold_pins {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
-                  -slack_max 0] {
+                  -slack_max $margin] {
     lappend hold_pins [get_full_name [get_property $path endpoint]]
   }
   set hold_pins [lsort -unique $hold_pins]
-  puts "eco: [llength $hold_pins] data pins still miss hold at FF: $hold_pins"
+  puts "eco: [llength $hold_pins] data pins still short of the hold margin at FF: $hold_pins"
   if {[llength $hold_pins]} {
     set handle [open $::env(OBJECTS_DIR)/5_4_eco_hold_pins.tcl w]
     puts $handle [list set hold_pins $hold_pins]

@@ -13,12 +13,26 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
-# HOLD_REPAIR_ITERATIONS caps repair's iterations where hold repair is seen to loop short of its margin.
-set repair_args {-max_buffer_percent 50}
-if {[info exists ::env(HOLD_REPAIR_ITERATIONS)] && $::env(HOLD_REPAIR_ITERATIONS) ne ""} {
-  lappend repair_args -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
+# HOLD_REPAIR_BUFFERS sets repair's buffer limit, in percent of the instances, where hold repair is seen to
+# loop on an endpoint that no buffer moves: repair then stops at the limit (RSZ-0060), which is reported and
+# passed over, and the endpoints still short of the margin are listed. repair_timing's -max_iterations does
+# not bound hold repair.
+set buffer_percent 50
+set tolerate_limit [expr {[info exists ::env(HOLD_REPAIR_BUFFERS)] && $::env(HOLD_REPAIR_BUFFERS) ne ""}]
+if {$tolerate_limit} {
+  set buffer_percent $::env(HOLD_REPAIR_BUFFERS)
 }
-repair_timing_helper {*}$repair_args
+if {[catch {repair_timing_helper -max_buffer_percent $buffer_percent} message]} {
+  if {!$tolerate_limit || ![regexp {RSZ-0060|Max buffer count} $message]} {
+    error $message
+  }
+  puts "post_cts: hold repair stopped at its limit of $buffer_percent% buffers (RSZ-0060)"
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 \
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]] {
+    puts [format "post_cts: hold %.3f ps at %s" [sta::time_sta_ui [get_property $path slack]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 legalize_repair
 
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the

@@ -42,10 +42,13 @@ export SRAM_CLOCK_LEVELS = 2
 # aims 10 ps past the 10 ps that every level keeps at FF. With 0 ps minimum budgets, 15 ps sent hold repair
 # past its buffer limit (RSZ-0060) at the scan and port inputs.
 export HOLD_SLACK_MARGIN = 20
-# With the derived budgets, repair reached 0.04 ps short of that margin at one scan input (u_valid's
-# valid_bits[249]/SI) after about 4,730 iterations, then added 2,400 buffers without moving it and stopped at
-# its buffer limit (RSZ-0060, run 20261222-release-1.1). Its iterations are capped.
-export HOLD_REPAIR_ITERATIONS = 5000
+# With the derived budgets, repair brought every endpoint to that margin but one scan input (u_valid's
+# valid_bits[249]/SI, -0.04 ps) with 6,173 buffers, then added 2,400 more without moving it and stopped at its
+# limit of 50% (RSZ-0060, run 20261222-release-1.1). The limit is set at 37% (about 6,340 buffers), where
+# repair stops and the flow goes on; the stock repair after global routing, which would loop the same way, is
+# skipped, and the routed ECO repairs what is left.
+export HOLD_REPAIR_BUFFERS = 37
+export SKIP_INCREMENTAL_REPAIR = 1
 # Setup passed sign-off by 2.0 ps with no margin.
 export SETUP_SLACK_MARGIN = 10
 
@@ -58,6 +61,7 @@ export MAX_ROUTING_LAYER = M6
 # Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
 # -3.9 ps after a 10 ps margin after the tree, and every level keeps 10 ps at FF.
 export HOLD_ECO_MARGIN = 12
-# Buffering data pins in the routed bank (HOLD_ECO_BUFFERS = 1) rerouted the whole bank and left 97 router
-# markers, so hold is repaired before routing and the ECO only swaps data cells.
-export HOLD_ECO_BUFFERS = 0
+# Data pins still short of that margin after the swaps get a buffer, routed incrementally. At release 1.0 this
+# rerouted the whole bank and left 97 router markers; the script now routes again the nets of any pin that the
+# router finds no access point for (DRT-1231). Hold is repaired before routing, so few pins should be left.
+export HOLD_ECO_BUFFERS = 1

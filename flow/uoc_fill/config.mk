@@ -32,14 +32,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs' clock comes from a copy of the root's buffer, which puts it 50 ps ahead of the registers' mean
 # arrival at SS. The SRAMs need 50 ps of hold, and their read path gains what the inputs give up.
 export SRAM_CLOCK_LEVELS = 2
-# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top, and the routed partition
-# read 6 ps less than the tree's estimate: with 10 ps, a scan shift path (QN straight into SI) kept +3.9 ps at
-# FF after routing (run 20261222-release-1.1). Repair aims 20 ps at the tree. With 0 ps minimum budgets, 15 ps
-# sent hold repair past its buffer limit (RSZ-0060) on the scan shift paths, as it did in the bank, so its
-# iterations are capped: it needed 1,850 for 10 ps with the derived budgets.
-export HOLD_SLACK_MARGIN = 20
-export HOLD_REPAIR_ITERATIONS = 3000
+# Hold inside a partition reads 4 to 6 ps better than in flat timing with the top. 15 ps sent hold repair past
+# its buffer limit (RSZ-0060) on the scan shift paths at release 1.0, and 20 ps with the derived budgets took
+# 2,339 buffers (+11.5% area) in 3,000 iterations and still missed hold by 11.7 ps at FF (run
+# 20261222-release-1.1). The routed partition then kept +3.9 ps on a scan shift path (QN straight into SI), so
+# the ECO buffers what is short of 12 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ECO
+# Data cells on hold paths short of this margin at FF go from LVT to RVT, and data pins still short of it get a
+# buffer routed incrementally (flow/scripts/eco_partition.tcl), in ps.
+export HOLD_ECO_MARGIN = 12
+export HOLD_ECO_BUFFERS = 1
