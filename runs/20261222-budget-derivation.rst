@@ -197,3 +197,20 @@ eviction and snoop ports now have minimum budgets of -10 to 15 ps, below the
 0 ps they had, and the trial has not been routed. For comparison, at release
 1.0 the bank's repair after the tree inserted 6,942 hold buffers and the top's
 44.
+
+Correction
+----------
+
+``RSZ-0032``'s figure is not the number of hold buffers that repair leaves.
+Counted in the databases after the tree with ``make report-hold-buffers``
+(``scripts/hold_buffers.tcl``, cells named ``hold*``), run
+20261222-release-1.1 read for ``u_fill``:
+
+.. code-block:: text
+
+   HOLD uoc_fill 4_cts 2675 hold buffers (scan 1017, input 1204, output 0, data 454), 11329 cells, 1617.9 um2   (release 1.0, 83761b0)
+   HOLD uoc_fill 4_cts 1850 hold buffers (scan 990, input 459, output 0, data 401), 10527 cells, 1560.9 um2    (derived budgets)
+
+So the derived budgets did reduce ``u_fill``'s hold buffers at the tree, by
+825 (31%), and those behind its input ports by 745 (62%). The statement
+above that they did not is wrong.

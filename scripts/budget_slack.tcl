@@ -291,25 +291,10 @@ set rows {}
 set references {}
 
 # Mean clock arrival of the top's own registers, midway between early and late, for the partitions' offsets
-set top_sum 0.0
-set top_count 0
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match uoc_* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
-    continue
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$early eq "NULL" || $late eq "NULL"} {
-    continue
-  }
-  set top_sum [expr {$top_sum + [sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
-  incr top_count
-}
+source [file join [file dirname [info script]] register_arrivals.tcl]
+set top_arrivals [dict values [clk_register_arrivals {uoc_* ICG*}]]
+set top_count [llength $top_arrivals]
+set top_sum [expr {$top_count ? [tcl::mathop::+ {*}$top_arrivals] : 0.0}]
 if {!$top_count} {
   fail "no clocked register of the top's own"
 }

@@ -46,7 +46,6 @@ if {![llength $aims] || [llength $aims] % 2} {
 # REGISTERS BY LEVEL
 # A register's arrival is midway between its early and late arrival of the rising edge, as the port budgets
 # take it. SRAMs and clock gates are left out.
-sta::worst_slack_cmd max
 proc level_of {name} {
   if {[regexp {^(u_bank[0-3]|u_fill)/} $name -> instance]} {
     return $instance
@@ -54,24 +53,10 @@ proc level_of {name} {
   return top
 }
 
-set arrival {}
+source [file join [file dirname [info script]] register_arrivals.tcl]
+set arrival [clk_register_arrivals {fakeram* ICG*}]
 set level_pins {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match fakeram* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
-    continue
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$early eq "NULL" || $late eq "NULL"} {
-    continue
-  }
-  set name [get_full_name $cell]
-  dict set arrival $name [expr {[sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
+foreach name [dict keys $arrival] {
   dict lappend level_pins [level_of $name] $name
 }
 
