@@ -14,7 +14,10 @@ set scan_se {}
 foreach scan_flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
   lappend scan_se [get_pins [get_full_name $scan_flop]/SE]
 }
-set_case_analysis 1 $scan_se
+# The synthesized netlist has no scan flops yet: they are swapped in after the floorplan.
+if {[llength $scan_se]} {
+  set_case_analysis 1 $scan_se
+}
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,97 @@
+Release 1.1 build: partitions on the derived budgets, hold before routing, trunk without a constant
+==================================================================================================
+
+The build of release 1.1 in the main build folder, from commit 4add598 on:
+both partitions against the budgets that ``scripts/write_budgets.py`` derived
+from the routed release 1.0 top (run 20261222-budget-derivation), then the
+top on their routed views. Every stage ran through ``flow/stage.py`` with
+``FLOW_CORES`` = 4, the two partitions side by side. Attempts that failed are
+listed first, since each changed the flow.
+
+Attempts that failed
+--------------------
+
+**Bank tree stage, hold margin 20 ps (twice).** Repair after the tree brought
+every endpoint to the margin but one scan input, then added buffers that did
+not move it until its limit of 50% of the instances:
+
+.. code-block:: text
+
+   post_cts: before repair, slow setup -97.8 ps (tns -3885.5), hold -41.5 ps
+   [INFO RSZ-0046] Found 4574 endpoints with hold violations.
+        4730 |       0 |    6173 |            0 |    +3.7% |  -0.043 |  -0.043 | u_valid.valid_bits[249]$_SDFF_PN0_/SI
+        6650 |       0 |    8555 |            0 |    +5.1% |  -0.043 |  -0.043 | u_valid.valid_bits[249]$_SDFF_PN0_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The second attempt passed ``-max_iterations 5000`` to ``repair_timing`` and
+ended the same way at iteration 6,650: that option does not bound hold
+repair. The flow now sets the bank's buffer limit at 37% (about 6,340
+buffers, past the 6,173 at which every other endpoint had its margin), where
+the shared post-CTS repair stops, reports the limit and lists the endpoints
+still short (``HOLD_REPAIR_BUFFERS``). The stock repair after global routing,
+which would loop on the same pin, is skipped in the bank
+(``SKIP_INCREMENTAL_REPAIR``), and the routed ECO buffers the pins still
+short of 12 ps.
+
+**u_fill, hold margin 10 ps (the budget trial of run 20261222-budget-derivation,
+routed here).** After the ECO's setup swaps the routed partition read:
+
+.. code-block:: text
+
+   eco: after 9 swaps, slow setup 1.4 ps (tns 0.0), hold 19.5 ps
+   eco: after 9 swaps, fast setup 83.5 ps (tns 0.0), hold 3.9 ps
+
+The worst hold path at FF is a scan shift path, one flop's ``QN`` straight
+into the next one's ``SI`` (``u_path.u_rr.pointer[186][1]`` to
+``pointer[18][1]``, 0.3 ps of wire), which has no data cell to swap.
+
+**u_fill, hold margin 20 ps.** Repair after the tree stopped with 2,339 buffers
+(+11.5% area) at 3,000 iterations, and left FF hold at -11.7 ps and SS setup
+at -6.1 ps. The margin went back to 10 ps; the ECO now buffers data pins
+short of 12 ps (``HOLD_ECO_BUFFERS``, ``flow/scripts/eco_partition.tcl``).
+
+**Top on placed views.** A trial of the top's tree stage on views of the
+placed partitions ran the new trunk balance (below) without error, but views
+of placed partitions carry no built tree, and the top's repair stopped at its
+buffer limit from -452.8 ps of setup. It checked the script only.
+
+**A second checkout on the same build folder.** Run from ``/work/main`` on a
+build made from another checkout, every partition stage after synthesis ran
+again (``changed: upstream 1_synth.odb``), since the synthesized database
+names the RTL's path of the checkout that wrote it. ``flow/stage.py`` now
+relocates such paths too; ``tests/test_stage_digest.py`` has a case for it,
+which fails against the previous script. The bank's floorplan stage ran once
+more on the way and gave a database that hashes equal to the one its
+placement was built on.
+
+Hold buffers
+------------
+
+``make report-hold-buffers`` (``scripts/hold_buffers.tcl``) counts the cells
+that repair names ``hold*`` and the ECO ``eco_hold*``, by what each feeds.
+``RSZ-0032``'s own figure is not that count (run 20261222-budget-derivation
+read 503 and 838 for ``u_fill``). After the tree:
+
+.. code-block:: text
+
+   HOLD uoc_fill 4_cts 2675 hold buffers (scan 1017, input 1204, output 0, data 454), 11329 cells, 1617.9 um2   (release 1.0 rebuilt at 83761b0)
+   HOLD uoc_fill 4_cts 1850 hold buffers (scan 990, input 459, output 0, data 401), 10527 cells, 1560.9 um2    (derived budgets)
+
+One shift SDC
+-------------
+
+With the ``shift`` SDC holding the scan flops' ``SE`` pins at 1 and the
+``scan_en`` port free, ``signoff run --only timing`` on the routed ``u_fill``
+of the budget trial passed as with the port held:
+
+.. code-block:: text
+
+   port held: figures: period_ns=1.25 setup_slack_ns=0.001433 hold_slack_ns=0.003923 timed_endpoints=9770 exceptions=2 excepted_endpoints=0
+   SE held:   figures: period_ns=1.25 setup_slack_ns=0.001433 hold_slack_ns=0.003923 timed_endpoints=9777 exceptions=2 excepted_endpoints=0
+   PASS  sdc          20 of 20 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+
+Every level's ``shift`` SDC now holds the pins, and the hand-off writes it out
+unchanged.
