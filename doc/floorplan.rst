@@ -171,9 +171,12 @@ Top
   because its inputs from the north and east ports missed setup by 12.9 ps
   at 40 ps. ``u_bank0`` and ``u_bank1`` get 20 ps, which gives back the
   setup that ``u_fill``'s later clock takes from its kill and write ports
-  into them, and the south banks get none. The placement estimate puts the
-  partitions' clocks 22 to 35 ps later than the extracted top does, so every
-  target is moved 30 ps later (``PARTITION_CLOCK_CORRECTION``). A partition's
+  into them, and the south banks get none. The trunk's long wires cross the
+  partitions on M7, so a pin on the trunk is timed with M7's RC for the clock
+  wires and the top's registers with M5's. Up to release 1.0 both were timed
+  with M5's, which put the partitions' clocks 22 to 35 ps later than the
+  extracted top did, and every target was moved 30 ps later by a constant
+  taken from two builds; release 1.1 has no such constant. A partition's
   registers are taken at its pin's arrival plus the mean register latency that
   its view carries in its first line. The ECO stage measures each partition
   against the top's registers on the extracted top and swaps the flavor of its

@@ -121,15 +121,15 @@ to ``u_bank3``, ``u_fill``).
   file of the corner that is timed. Written once with SS and FF loaded
   together, as up to commit 3679733, the ``func`` SDC took another reference
   register at FF and read hold 0.9 ps off sign-off's there.
-* One change against sign-off's ``shift`` SDC: it holds ``scan_en`` at 1 on
-  the port, and the handed-over one holds the scan flops' ``SE`` pins at 1
-  instead (1,099 pins at the top), with the port left free. OpenSTA passes no
-  clock edge through a clock gate whose ``SE`` is held at 1 and leaves every
-  register behind it untimed without a message, so with the port held, 962 of
-  the top's 1,109 registers had no clock in ``shift``, and the port budgets
-  took their reference register from the ungated ones alone. The logic that
-  ``scan_en`` drives besides the flops and gates, such as the SRAM enables, is
-  timed with it free, which can only add paths.
+* The ``shift`` SDC is sign-off's own: it holds the scan flops' ``SE`` pins
+  at 1 (1,099 pins at the top's own level) and leaves the ``scan_en`` port
+  free. OpenSTA passes no clock edge through a clock gate whose ``SE`` is
+  held at 1 and leaves every register behind it untimed without a message,
+  so with the port held, as up to release 1.0, 962 of the top's 1,109
+  registers had no clock in ``shift``. The logic that ``scan_en`` drives
+  besides the flops and gates, such as the SRAM enables, is timed with it
+  free, which can only add paths. Up to release 1.0 the hand-off rewrote the
+  port into the pins and so differed from sign-off's file in form.
 
 Estimates from the typical-only SRAM model
 ------------------------------------------
@@ -718,11 +718,13 @@ clock edge, see below).
 
 OpenSTA passes no clock edge through a clock gate (ICG) whose ``SE`` is held
 at 1, and leaves every register behind it untimed without a message.
-Sign-off times them. The ``shift`` SDC that sign-off reads holds the
-``scan_en`` port at 1, which reaches the gates' ``SE``, so ``make handoff``
-writes the hand-off's ``shift`` SDC with the scan flops' ``SE`` pins held in
-its place (see the view list above), and flat timing moves the case analysis
-the same way before it times ``shift`` (``scripts/clock_edges.tcl``). The
+Sign-off times them. Up to release 1.0 the ``shift`` SDC that sign-off reads
+held the ``scan_en`` port at 1, which reaches the gates' ``SE``, so ``make
+handoff`` wrote the hand-off's ``shift`` SDC with the scan flops' ``SE`` pins
+held in its place. From release 1.1 sign-off's own ``shift`` SDC holds the
+pins (see the view list above), and the hand-off writes it out unchanged.
+Flat timing still moves a case analysis on the port to the pins before it
+times ``shift`` (``scripts/clock_edges.tcl``), which now finds none to move. The
 read-back fails when any register clock pin sees no clock edge, and it failed
 so on the ``shift`` SDC as written before this change (962 of 1,109). On the
 fresh clone's layouts, with the hand-off of the final commit:

@@ -255,11 +255,6 @@ if {[catch {read_sdc $sdc} message]} {
   fail "sdc: $message"
 }
 unset_disable_timing $clock_drivers
-# In shift, the case analysis on scan_en moves to the scan flops, so that the top's clock gates pass the clock.
-source [file join [file dirname [info script]] clock_edges.tcl]
-if {$mode eq "shift"} {
-  puts "budget slack: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
-}
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1

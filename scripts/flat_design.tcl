@@ -156,12 +156,9 @@ unset_disable_timing $partition_clock_pins
 set_propagated_clock [all_clocks]
 
 # CLOCKED REGISTERS
-# In shift, the case analysis on scan_en moves to the scan flops, so that OpenSTA passes the clock through the
-# clock gates, and every register clock pin must then see a rising edge (see clock_edges.tcl).
+# Every register clock pin must see a rising edge, in shift too, where the SDC holds the scan flops' SE pins
+# and leaves the clock gates' free (see clock_edges.tcl).
 source [file join [file dirname [info script]] clock_edges.tcl]
-if {$mode eq "shift"} {
-  puts "flat design: scan_en held at [open_clock_gates_for_shift] scan flops' SE pins in place of the port"
-}
 set registers [require_clock_edges]
 puts "flat design: $registers register clock pins clocked"
 
