@@ -365,3 +365,38 @@ runs/.
        below the earliest at FF (``scripts/write_budgets.py``).
      - 20261222-budget-derivation (derived; the partitions are not yet
        built against them).
+   * - C16
+     - The trunk to the partitions' clock pins was balanced with every clock
+       wire estimated at M5's RC and a constant of 30 ps for the M7 wires,
+       taken from two builds, which only held while the trunk stayed as it
+       was.
+     - A pin on the trunk is timed with M7's RC and the top's registers with
+       M5's; the constant is gone. ``make check-clock-balance`` fails where a
+       partition's register mean lands more than 10 ps from its aim at SS.
+     - 20261222-release-1.1.
+   * - C17
+     - With the derived budgets and a 20 ps margin, the bank's hold repair
+       after the tree looped on one scan input 0.04 ps short of 0 and
+       stopped at its buffer limit (RSZ-0060), twice; ``-max_iterations``
+       does not bound hold repair.
+     - The bank's repair stops at a buffer limit of 37%
+       (``HOLD_REPAIR_BUFFERS``), past the point where every other endpoint
+       had its margin; the stock repair after global routing is skipped; the
+       routed ECO buffers the pins still short of 12 ps with an incremental
+       route.
+     - 20261222-release-1.1.
+   * - C18
+     - The routed ``u_fill`` kept +3.9 ps of hold at FF on a scan shift path
+       (``QN`` straight into ``SI``), where no data cell can be swapped; a
+       20 ps margin at the tree cost 2,339 buffers and still missed.
+     - The partition keeps 10 ps at the tree, and its ECO buffers the data
+       pins short of 12 ps, as the bank's does
+       (``flow/scripts/eco_partition.tcl``).
+     - 20261222-release-1.1.
+   * - C19
+     - The hand-off's ``shift`` SDC held the scan flops' ``SE`` pins and
+       sign-off's the ``scan_en`` port, two files for one mode.
+     - Sign-off's ``shift`` SDC holds the pins at every level (where scan
+       flops exist), and the hand-off writes it out unchanged. Sign-off's
+       timing checks passed on ``u_fill`` with it.
+     - 20261222-release-1.1.

@@ -4,7 +4,9 @@
 # registers and clock buffers on hold paths with less than HOLD_ECO_MARGIN at FF go from LVT to RVT, one at a
 # time, and a swap stays only if setup through the cell keeps that margin at SS. Same outline and pins, so
 # the routing stays as it is.
-set margin [expr {$::env(HOLD_ECO_MARGIN) * 1e-12}]
+# In ps, the unit of the SDC, which find_timing_paths and path slacks take and give. Until release 1.1 this was
+# multiplied by 1e-12, which made every margin here 0 ps.
+set margin $::env(HOLD_ECO_MARGIN)
 set hold_swaps {}
 for {set round 0} {$round < 3} {incr round} {
   # The candidates are named first: a path found before a swap and a timing search is read no more, since
