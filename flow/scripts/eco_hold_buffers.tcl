@@ -42,8 +42,9 @@ foreach net $touched {
 }
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). That net's
-# wire is destroyed too, and the route starts again, up to five times.
+# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231), or on a net
+# whose route it left open (DRT-0206, checkConnectivity: u_fill's scan_out_0 port net, run
+# 20261222-release-1.1). That net's wire is destroyed too, and the route starts again, up to five times.
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -53,11 +54,15 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+  if {$attempt < 5 && [regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco_hold_buffers: no access point on $inst_name/$pin_name, net [$net getName] is routed again"
+  } elseif {$attempt < 5 && [regexp {checkConnectivity break, net (\S+)} $text -> net_name]
+            && [set net [$block findNet $net_name]] ne "NULL"} {
+    puts "eco_hold_buffers: net $net_name left open, routed again"
+  } else {
     error "eco_hold_buffers: detailed routing failed: $message"
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco_hold_buffers: no access point on $inst_name/$pin_name, net [$net getName] is routed again"
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

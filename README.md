@@ -100,9 +100,10 @@ Open for 1.1: the partitions, the top and sign-off have not run with the derived
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and each mode's SDC at SS, TT and FF into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
-| `make check-clock-balance` | clock insertion delay to every level's registers and skew at the port registers across each boundary, at SS, FF and TT |
+| `make check-clock-balance` | clock insertion delay to every level's registers and skew at the port registers across each boundary, at SS, FF and TT; fails where a partition's registers land more than 10 ps from their aim at SS |
 | `make report-budgets` | every partition port group's slack on the top against the partition's own budget |
 | `make report-flat-boundaries` | the worst flat path across each boundary at SS and FF |
+| `make report-hold-buffers` | each level's hold buffers after the tree and in the final layout, by what they feed, with its cells and their area |
 | `make report-floorplan` | where the pipeline edges stand, the gaps and channels, and the utilization of every level |
 | `make check-handoff` | reads the top's hand-off back in OpenSTA for each mode at SS and FF (netlist, SPEF, the mode's SDC of the corner, the kit's Liberty and the partitions' views), after `make handoff` |
 | `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets |
