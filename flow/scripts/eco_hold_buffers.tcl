@@ -42,10 +42,13 @@ foreach net $touched {
 }
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231), or on a net
-# whose route it left open (DRT-0206, checkConnectivity: u_fill's scan_out_0 port net, run
-# 20261222-release-1.1). That net's wire is destroyed too, and the route starts again, up to five times.
+# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). That net's
+# wire is destroyed too, and the route starts again, up to five times. It can also leave a net open (DRT-0206,
+# checkConnectivity), which it names only on its own output: in u_fill that was the scan_out_0 port net, which
+# the ECO had not touched (run 20261222-release-1.1). The wires of every net on a port are then destroyed, and
+# the route starts again.
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set port_nets_rerouted 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations \
@@ -54,18 +57,28 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
+  set nets {}
   if {$attempt < 5 && [regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     puts "eco_hold_buffers: no access point on $inst_name/$pin_name, net [$net getName] is routed again"
-  } elseif {$attempt < 5 && [regexp {checkConnectivity break, net (\S+)} $text -> net_name]
-            && [set net [$block findNet $net_name]] ne "NULL"} {
-    puts "eco_hold_buffers: net $net_name left open, routed again"
+    lappend nets $net
+  } elseif {$attempt < 5 && !$port_nets_rerouted && [string match *DRT-0206* "$message $text"]} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+    puts "eco_hold_buffers: a net left open (DRT-0206), the [llength $nets] port nets are routed again"
+    set port_nets_rerouted 1
   } else {
     error "eco_hold_buffers: detailed routing failed: $message"
   }
   global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental
 }
