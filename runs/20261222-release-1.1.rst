@@ -95,3 +95,56 @@ of the budget trial passed as with the port held:
 
 Every level's ``shift`` SDC now holds the pins, and the hand-off writes it out
 unchanged.
+
+The bank routed with a 10 ps setup margin
+-----------------------------------------
+
+With the 37% buffer limit the bank's tree stage finished (6,338 hold buffers
+named ``hold*``, SS setup +9.0 ps, FF hold -0.1 ps at the looping scan
+input). Global route and its setup repair left +3.0 ps at SS; detailed
+routing was clean after its fifth iteration. The ECO's extraction then read:
+
+.. code-block:: text
+
+   eco: before, slow setup -18.1 ps (tns -1758.0), hold 24.5 ps
+   eco: before, fast setup 249.7 ps (tns 0.0), hold -0.1 ps
+   eco: after 0 swaps, slow setup -18.1 ps (tns -1758.0), hold 24.5 ps
+   eco: 4 pins over the slew limit after the swaps
+
+The worst path runs from ``kill_paddr[20]`` (590 ps of input budget from the
+reference register) through the kill compare (XNOR2, OR4, two OR5, OA22,
+AND5, two BUFx6f, AO21, OA211) into ``u_valid.valid_bits[222]``, and the
+next 40 endpoints are all valid bits, -12.3 to -16.6 ps. Every cell on them
+is LVT, so the ECO's RVT-to-LVT swaps found nothing, and SLVT is not loaded
+in the flow. That ECO was stopped, and the bank is being built again from its
+floorplan with repair aiming for 30 ps of setup (``SETUP_SLACK_MARGIN``)
+after the tree and after global route.
+
+The ECO's hold margin was 0 ps
+------------------------------
+
+``find_timing_paths -slack_max`` and a path's slack are in the SDC's unit,
+ps, and ``flow/scripts/eco_hold.tcl`` multiplied ``HOLD_ECO_MARGIN`` by
+1e-12, so its swaps and its hold buffers aimed at 0 ps since release 1.0.
+``u_fill``'s ECO found no pin short of 12 ps with 3.9 ps of hold at FF:
+
+.. code-block:: text
+
+   UNITS slack_prop=-6.062831 worst=-6.062830817189202
+   UNITS n_at_12=100 n_at_12e-12=1
+
+(a probe session on ``u_fill``'s final database without parasitics, so its
+slack is no sign-off figure.) With the margin in ps, the ECO found 100 data
+pins short of 12 ps and swapped two cells. Its incremental route of the 100
+buffers ran three rounds (169, 57 and 54 markers) and then stopped:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net scan_out_0
+   [ERROR DRT-0206] checkConnectivity error.
+
+``scan_out_0`` is a port net that the ECO had not touched. The router names it
+only on its own output, so a first retry that read the net's name from the
+captured text never matched; the script now routes every port net again once
+on DRT-0206. The retry was cut short when its session was stopped by mistake
+with the bank's ECO, and it runs again.
