@@ -434,3 +434,30 @@ produce the figure.
      - not read
      - not read
      - not read
+   * - 20261222-release-1.1
+     - ``uoc_bank``, derived budgets, hold margin 20 ps, setup margin 10 ps
+     - tree stage twice stopped at RSZ-0060; with a 37% buffer limit, routed; ECO stopped (setup miss)
+     - -18.1 (routed, extracted)
+     - -1,758
+     - -0.1 (FF)
+     - not read
+     - 0 (router)
+     - not read
+   * - 20261222-release-1.1
+     - ``uoc_fill``, derived budgets, hold margin 10 ps
+     - routed, ECO swaps (no hold buffers: their margin was 0 ps)
+     - +1.4 (routed, extracted)
+     - 0
+     - +3.9 (FF)
+     - not read
+     - 0 (router)
+     - not read
+   * - 20261222-release-1.1
+     - ``uoc_fill``, derived budgets, hold margin 20 ps
+     - tree stage (hold repair stopped at 3,000 iterations)
+     - -6.1
+     - -6.1
+     - -11.7 (FF)
+     - not read
+     - not run
+     - +11.5% at the tree
