@@ -317,8 +317,13 @@ largest moves are on the buses that missed their budgets most:
      - 830 / 1,000
      - 0 / 60
 
-No partition has yet been built against these budgets, so the margins of the
-previous section still describe the release 1.0 layouts.
+No partition has yet been signed off against these budgets, so the margins of
+the previous section still describe the release 1.0 layouts. In run
+20261222-release-1.1 the routed ``u_fill`` met them with +1.4 ps at SS before
+its hold-buffer ECO. The bank, repaired to 10 ps of setup, missed them by
+18.1 ps at SS on the kill compare, from ``kill_paddr`` (590 ps of input
+budget) into ``u_valid``'s valid bits, on cells that were all LVT; it is
+being built again with repair aiming for 30 ps.
 
 Checks
 ------
