@@ -148,3 +148,18 @@ only on its own output, so a first retry that read the net's name from the
 captured text never matched; the script now routes every port net again once
 on DRT-0206. The retry was cut short when its session was stopped by mistake
 with the bank's ECO, and it runs again.
+
+Where the bank's kill budget comes from
+---------------------------------------
+
+The bank's ``kill_paddr`` budget went from 500 ps at release 1.0 to 590 ps,
+and it is the group that the routed bank missed. Its outside time is the
+latest over the four banks, counted from each bank's own aim, and the kill
+bus is launched in ``u_fill``, whose registers are aimed 60 ps after the
+top's, into the south banks, which are aimed at 0 ps. So about 60 ps of that
+budget is ``u_fill``'s intended skew (row C12 of the design review), which
+was set at release 1.0 for ``u_fill``'s own inputs. This was read from the
+derivation's definition and the aims, not measured on a path report of the
+new layout; a smaller skew for ``u_fill`` would move time from ``u_fill``'s
+fill and snoop inputs to the banks' kill and write inputs, and the budgets
+would have to be derived again with it.
