@@ -163,3 +163,37 @@ derivation's definition and the aims, not measured on a path report of the
 new layout; a smaller skew for ``u_fill`` would move time from ``u_fill``'s
 fill and snoop inputs to the banks' kill and write inputs, and the budgets
 would have to be derived again with it.
+
+The port nets routed again (``u_fill``)
+---------------------------------------
+
+On DRT-0206 the script destroyed the wires of the 932 port nets and started
+the route again: 721 markers in its first iteration and 11 after the next,
+and then the router stopped on a pin that it found no access point for:
+
+.. code-block:: text
+
+   eco_hold_buffers: a net left open (DRT-0206), the 932 port nets are routed again
+   [ERROR DRT-1231] Pin u_path.u_f2.q\[235\]$_DFF_P_/SI does not have access point
+   eco_hold_buffers: no access point on u_path.u_f2.q\[235\]$_DFF_P_/SI, net net1920 is routed again
+
+That pin is one of the 100 that the ECO buffered, so its access is most
+likely blocked by the new buffer beside it, which another route of its net
+cannot cure. The third route started with 3,480 markers. Each round takes
+8 to 10 minutes on ``u_fill``.
+
+Not run
+-------
+
+No level has been signed off at the head. ``make signoff`` from a fresh
+clone, ``signoff run --release``, ``--record`` and ``make check-own`` have not
+run. The top has not been built on the new partitions, so the clock balance
+without a constant, the intended skews, the budget margins, the flat
+boundaries, hold at FF and power at TT are not measured, and the new
+tolerance of ``make check-clock-balance`` has not yet run, on a good input or
+a bad one.
+
+CI from a fresh clone with an empty HOME at commit ebb10fc passed 13 of 13
+steps (stage digest, function at every level, placement of both partitions,
+gates, synthesis of the top, the early sign-off runs of every level with the
+``shift`` SDCs that hold the ``SE`` pins, and the floorplan checks).
