@@ -322,8 +322,10 @@ the previous section still describe the release 1.0 layouts. In run
 20261222-release-1.1 the routed ``u_fill`` met them with +1.4 ps at SS before
 its hold-buffer ECO. The bank, repaired to 10 ps of setup, missed them by
 18.1 ps at SS on the kill compare, from ``kill_paddr`` (590 ps of input
-budget) into ``u_valid``'s valid bits, on cells that were all LVT; it is
-being built again with repair aiming for 30 ps.
+budget, 500 ps at release 1.0) into ``u_valid``'s valid bits, on cells that
+were all LVT. Repair aiming for 30 ps left -4.0 ps after the tree. About
+60 ps of that budget is ``u_fill``'s intended skew, since the kill bus is
+launched in ``u_fill``, aimed 60 ps late, into banks aimed at 0 ps.
 
 Checks
 ------

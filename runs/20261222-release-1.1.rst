@@ -182,6 +182,25 @@ likely blocked by the new buffer beside it, which another route of its net
 cannot cure. The third route started with 3,480 markers. Each round takes
 8 to 10 minutes on ``u_fill``.
 
+The bank with a 30 ps setup margin
+----------------------------------
+
+Built again from its floorplan with ``SETUP_SLACK_MARGIN`` = 30, the bank's
+tree stage ended worse in setup than with 10 ps, and hold repair again
+stopped at its 37% limit on a scan input:
+
+.. code-block:: text
+
+   post_cts: hold repair stopped at its limit of 37% buffers (RSZ-0060)
+   post_cts: 6335 hold buffers
+   post_cts: after repair, slow setup -4.0 ps (tns -9.5), hold 25.8 ps
+   post_cts: after repair, fast setup 240.4 ps (tns 0.0), hold -0.1 ps
+
+(With 10 ps: +9.0 ps at SS after the tree.) A larger repair margin alone does
+not close the kill compare against the 590 ps budget. The build went on to
+global routing when this was written. The budget itself, about 60 ps of
+which is ``u_fill``'s intended skew (above), is the next thing to weigh.
+
 Not run
 -------
 
