@@ -182,6 +182,44 @@ likely blocked by the new buffer beside it, which another route of its net
 cannot cure. The third route started with 3,480 markers. Each round takes
 8 to 10 minutes on ``u_fill``.
 
+u_fill signed off with its hold-buffer ECO
+------------------------------------------
+
+The route of the third attempt ended with 10 markers in its last iteration and
+no error, and the script went on (it does not count the router's markers):
+
+.. code-block:: text
+
+   eco_hold_buffers: 100 buffers inserted and routed
+
+``make report-hold-buffers-uoc_fill.6_final`` then read:
+
+.. code-block:: text
+
+   HOLD uoc_fill 6_final 2159 hold buffers (scan 1092, input 487, output 0, data 580), 10826 cells, 1582.6 um2
+
+``signoff run signoff/uoc_fill.toml -j 4`` on that layout (the head's flow,
+commit 7f9c902's inputs):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.012709 ns (at least 0), snoop_paddr[8] to u_engine.snoop_line[8]$_DFFE_PP_/D; 5 of 4445 endpoints miss, by 0.03058 ns in all
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  record       16 of 19 items passed
+   figures: ... cell_area_um2=1582.6 wire_length_um=62753 power_mw=9.7382 period_ns=1.25 setup_slack_ns=-0.012709 hold_slack_ns=0.007685 timed_endpoints=9777 ...
+   SIGNOFF FAIL uoc_fill (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup paths each cross one of the ECO's hold buffers
+(``eco_hold_53691``, 28.5 ps, and ``eco_hold_63692`` on ``snoop_paddr[9]``):
+the ECO buffers a data pin short of the hold margin without checking its
+setup, which it must do before the next build. Hold at FF is +7.7 ps, short
+of the 10 ps target (+6.3 ps at release 1.0). Power at TT is 9.74 mW against
+10.08 mW at release 1.0, and cell area 1,582.6 against 1,641.8 um2. The
+``record`` check fails because these figures moved from those recorded at
+release 1.0; they were not recorded, since the level does not pass.
+
 The bank with a 30 ps setup margin
 ----------------------------------
 
@@ -204,7 +242,7 @@ which is ``u_fill``'s intended skew (above), is the next thing to weigh.
 Not run
 -------
 
-No level has been signed off at the head. ``make signoff`` from a fresh
+No level passes sign-off at the head (``u_fill`` above fails setup). ``make signoff`` from a fresh
 clone, ``signoff run --release``, ``--record`` and ``make check-own`` have not
 run. The top has not been built on the new partitions, so the clock balance
 without a constant, the intended skews, the budget margins, the flat

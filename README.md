@@ -73,7 +73,7 @@ What changed from release 1.0:
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
 
-Open for 1.1 (run 20261222-release-1.1): no level has been signed off at the head. The bank, repaired to 10 ps of setup, missed its budgets by 18.1 ps at SS after routing, on the kill compare whose budget went from 500 to 590 ps; built again with 30 ps, it ended its tree stage at -4.0 ps (against +9.0 ps with 10 ps), so the margin alone does not close it. `u_fill` routed with +1.4 ps of setup at SS and +3.9 ps of hold at FF before its hold-buffer ECO, whose incremental route first left a port net open (DRT-0206) and then found no access point on one buffered pin (DRT-1231); it had not finished when this was written. The top has not been built on the new partitions, so the clock balance without a constant, the intended skews (`u_fill` +60 ps, north banks +20 ps; about 60 ps of the banks' derived kill budget is `u_fill`'s skew), the budget margins, the flat boundaries, hold at FF and power are not measured. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF, partition clocks within 10 ps of their aim, power no higher than 1.0's) are all still open, and `make signoff` from a fresh clone has not run at the head. CI from a fresh clone at commit ebb10fc passed 13 of 13 steps.
+Open for 1.1 (run 20261222-release-1.1): no level passes sign-off at the head. The bank, repaired to 10 ps of setup, missed its budgets by 18.1 ps at SS after routing, on the kill compare whose budget went from 500 to 590 ps; built again with 30 ps, it ended its tree stage at -4.0 ps (against +9.0 ps with 10 ps), so the margin alone does not close it. `u_fill` routed with +1.4 ps of setup at SS and +3.9 ps of hold at FF before its hold-buffer ECO. That ECO's incremental route first left a port net open (DRT-0206), then found no access point on one buffered pin (DRT-1231), and its third round ended with 10 router markers but a clean `drc` and `routing` at sign-off. Sign-off of that layout gave SIGNOFF FAIL: setup -12.7 ps at SS on five snoop inputs, each through one of the ECO's hold buffers, which are put on data pins without a setup check; hold at FF +7.7 ps; power 9.74 mW at TT (10.08 mW at release 1.0); and `record`, since the figures moved. The top has not been built on the new partitions, so the clock balance without a constant, the intended skews (`u_fill` +60 ps, north banks +20 ps; about 60 ps of the banks' derived kill budget is `u_fill`'s skew), the budget margins, the flat boundaries, hold at FF and power are not measured. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF, partition clocks within 10 ps of their aim, power no higher than 1.0's) are all still open, and `make signoff` from a fresh clone has not run at the head. CI from a fresh clone at commit ebb10fc passed 13 of 13 steps.
 
 ## Known weaknesses
 
