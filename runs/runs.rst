@@ -461,3 +461,12 @@ produce the figure.
      - not read
      - not run
      - +11.5% at the tree
+   * - 20261222-release-1.1
+     - ``uoc_fill``, derived budgets, hold margin 10 ps, ECO hold buffers (100)
+     - GDS and sign-off (SIGNOFF FAIL: slack, record)
+     - -12.7 (sign-off)
+     - -30.6
+     - +7.7 (FF)
+     - not read
+     - 0 (sign-off ``drc``)
+     - 1,582.6 um2
