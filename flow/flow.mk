@@ -17,6 +17,12 @@ flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PARTITION_BUILD=$(abspath $(FLOW_BUILD)) \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(FLOW_ARGS) $(FLOW_ARGS_$(1))
 
+# Flavours that a level takes in from its ECO on, where its earlier stages load fewer. The stages from the ECO
+# on, their reports and the hand-off's sessions of that level load them; the ECO reads their LEF into the
+# database (flow/scripts/eco_libraries.tcl).
+FLOW_ECO_VT_uoc_bank := LVT RVT SLVT
+flow_eco_vt = $(if $(FLOW_ECO_VT_$(1)),ASAP7_USE_VT="$(FLOW_ECO_VT_$(1))")
+
 flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2)) $(FLOW_VARS_$(2)_$(1))" $(3) \
 	-- $(call flow_orfs,$(1))
 
@@ -56,24 +62,24 @@ route-%: grt-%
 ECO_SCRIPT_klamath_uoc = $(CURDIR)/flow/klamath_uoc/eco.tcl
 FLOW_VARS_eco_klamath_uoc := HOLD_ECO_MARGIN SETUP_ECO_MARGIN
 ECO_SCRIPT_uoc_bank = $(CURDIR)/flow/scripts/eco_partition.tcl
-FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
+FLOW_VARS_eco_uoc_bank := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS HOLD_BUFFER_SETUP_ROOM SWAP_SETUP_MARGIN
 ECO_SCRIPT_uoc_fill = $(CURDIR)/flow/scripts/eco_partition.tcl
-FLOW_VARS_eco_uoc_fill := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS
+FLOW_VARS_eco_uoc_fill := HOLD_ECO_MARGIN HOLD_ECO_BUFFERS HOLD_BUFFER_SETUP_ROOM SWAP_SETUP_MARGIN
 
 eco-%: route-%
-	$(call flow_stage,$*,eco) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_stage,$*,eco) $(call flow_eco_vt,$*) RUN_SCRIPT=$(or $(ECO_SCRIPT_$*),$(CURDIR)/flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 # The top's GDS takes in the partitions' GDS. They are named for this stage alone, because ADDITIONAL_GDS
 # feeds GDS_FILES, which every stage reads, and naming them in the level's configuration rebuilt the top.
 FLOW_FINISH_ARGS_klamath_uoc = ADDITIONAL_GDS="$(foreach level,$(FLOW_PARTITIONS),$(abspath $(FLOW_BUILD))/$(level)/results/asap7/$(level)/base/6_final.gds)"
 
 finish-%: eco-%
-	$(call flow_stage,$*,finish) $(FLOW_FINISH_ARGS_$*)
+	$(call flow_stage,$*,finish) $(call flow_eco_vt,$*) $(FLOW_FINISH_ARGS_$*)
 
 # The top is built on views of the placed partitions until they are routed, and on the routed ones after.
 FLOW_ABSTRACT_SOURCE ?= $(if $(wildcard $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb),6_final,3_place)
 abstract-%: place-%
-	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
+	$(call flow_stage,$*,abstract,--source $(FLOW_ABSTRACT_SOURCE)) $(call flow_eco_vt,$*) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_SOURCE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEWS_SDC=$(CURDIR)/flow/scripts/views.sdc \
 	  RUN_LOG_NAME_STEM=write_views
 
@@ -92,7 +98,7 @@ report-grt-%:
 	  REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=report_grt
 
 report-final-%:
-	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	$(call flow_orfs,$*) $(call flow_eco_vt,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	  REPORT_STAGE=6_final RUN_LOG_NAME_STEM=report_final
 
 # CHECKS

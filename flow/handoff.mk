@@ -32,7 +32,7 @@ handoff_session = mkdir -p $(HANDOFF)/work/$(2)/results/asap7/$(1)/base && \
 	  $(HANDOFF)/work/$(2)/results/asap7/$(1)/base/ && \
 	make -C $(FLOW_HOME) --no-print-directory run DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$(abspath $(HANDOFF))/work/$(2) PARTITION_BUILD=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_CORES) \
-	  OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+	  OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) $(call flow_eco_vt,$(1)) \
 	  ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=$(2)
 
 # What a session wrote, with a first comment line that says which target wrote it

@@ -1,4 +1,5 @@
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(FLOW_SCRIPTS)/eco_libraries.tcl
 set block [ord::get_db_block]
 set swapped 0
 

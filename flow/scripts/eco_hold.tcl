@@ -60,18 +60,34 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 # own (eco_hold_buffers.tcl, on the routed database after the swaps), such as a scan flop's SI fed straight by
 # the QN of its neighbour, where no data cell can be swapped.
 if {[info exists ::env(HOLD_ECO_BUFFERS)] && $::env(HOLD_ECO_BUFFERS)} {
-  set hold_pins {}
+  set short_pins {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    lappend hold_pins [get_full_name [get_property $path endpoint]]
+    lappend short_pins [get_full_name [get_property $path endpoint]]
   }
-  set hold_pins [lsort -unique $hold_pins]
+
+  # A buffer costs about 28 ps at SS (eco_hold_53691 in u_fill, run 20261222-release-1.1), so a pin gets one
+  # only with HOLD_BUFFER_SETUP_ROOM of setup at SS.
+  set room $::env(HOLD_BUFFER_SETUP_ROOM)
+  set hold_pins {}
+  foreach name [lsort -unique $short_pins] {
+    set setup [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins [string map {[ \\[ ] \\]} $name]]] 0]
+    if {[llength $setup] && [get_property $setup slack] < $room} {
+      puts [format "eco: %s keeps its hold miss, with %.1f ps of setup at SS" $name [get_property $setup slack]]
+      continue
+    }
+    lappend hold_pins $name
+  }
   puts "eco: [llength $hold_pins] data pins still short of the hold margin at FF: $hold_pins"
   if {[llength $hold_pins]} {
     set handle [open $::env(OBJECTS_DIR)/5_4_eco_hold_pins.tcl w]
     puts $handle [list set hold_pins $hold_pins]
     close $handle
-    exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit \
-      -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/eco_hold_buffers.tcl >@ stdout 2>@ stderr
+    # The router names a net that it leaves open only on its own output, which the session reads back from
+    # this copy. stdbuf writes it out a line at a time.
+    set ::env(ECO_ROUTE_LOG) $::env(LOG_DIR)/5_4_eco_hold_buffers.log
+    exec stdbuf -oL -eL [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init \
+      -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/eco_hold_buffers.tcl |& tee $::env(ECO_ROUTE_LOG) \
+      >@ stdout 2>@ stderr
   }
 }

@@ -42,14 +42,27 @@ foreach net $touched {
 }
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). That net's
-# wire is destroyed too, and the route starts again, up to five times. It can also leave a net open (DRT-0206,
-# checkConnectivity), which it names only on its own output: in u_fill that was the scan_out_0 port net, which
-# the ECO had not touched (run 20261222-release-1.1). The wires of every net on a port are then destroyed, and
-# the route starts again.
+# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231), or leave an
+# untouched net open (DRT-0206, checkConnectivity), as it did on u_fill's scan_out_0 port net (run
+# 20261222-release-1.1). That net's wire is destroyed too, and the route starts again, up to five times. The
+# open net is named only on the router's own output, read back from ECO_ROUTE_LOG.
+proc open_nets {log start} {
+  if {![file exists $log]} {
+    error "eco_hold_buffers: no router output $log"
+  }
+  set handle [open $log]
+  set text [string range [read $handle] $start end]
+  close $handle
+  set names {}
+  foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
 set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-set port_nets_rerouted 0
+file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $::env(ECO_ROUTE_LOG)]
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations \
                        -verbose 1} message]
@@ -62,15 +75,18 @@ for {set attempt 1} {1} {incr attempt} {
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     puts "eco_hold_buffers: no access point on $inst_name/$pin_name, net [$net getName] is routed again"
     lappend nets $net
-  } elseif {$attempt < 5 && !$port_nets_rerouted && [string match *DRT-0206* "$message $text"]} {
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend nets $net
+  } elseif {$attempt < 5 && [string match *DRT-0206* "$message $text"]} {
+    foreach name [open_nets $::env(ECO_ROUTE_LOG) $log_start] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_hold_buffers: the router left net $name open, which the database does not hold"
       }
+      puts "eco_hold_buffers: net $name left open (DRT-0206), routed again"
+      lappend nets $net
     }
-    puts "eco_hold_buffers: a net left open (DRT-0206), the [llength $nets] port nets are routed again"
-    set port_nets_rerouted 1
+    if {![llength $nets]} {
+      error "eco_hold_buffers: DRT-0206 without a net named in $::env(ECO_ROUTE_LOG)"
+    }
   } else {
     error "eco_hold_buffers: detailed routing failed: $message"
   }
@@ -82,6 +98,31 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
 }
+
+# ROUTER MARKERS
+# The route may end with markers where the router gave up, which it reports without an error. The ECO may
+# leave no more than the detailed route that it started from, and gets one more route to clear them.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "eco_hold_buffers: no router report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set base_markers [router_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [router_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts "eco_hold_buffers: $markers router markers, $base_markers after the detailed route"
+if {$markers > $base_markers} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+  set markers [router_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  puts "eco_hold_buffers: $markers router markers after a second route"
+  if {$markers > $base_markers} {
+    error "eco_hold_buffers: $markers router markers left, against $base_markers after the detailed route"
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/eco_libraries.tcl
 
 # extract_parasitics drops the router's patches from the database in memory, so this session only decides
 # the swaps. A second session applies them to the routed database as the router wrote it.
@@ -23,29 +24,59 @@ foreach corner $::env(CORNERS) {
 }
 
 # REPAIR BY THRESHOLD VOLTAGE
-# Cells on failing setup paths at SS go from RVT to LVT, and nothing else changes. ASAP7's LVT and RVT cells share their
-# outline and pins, so the routing stays as it is and no detailed route is needed. A rerouting round (incremental
-# global route and detailed_route on this database) started with over 200,000 router markers and was stopped.
-# repair_timing crashed on this database with extracted parasitics (signal 11), so the swap is done here.
+# Cells on paths with less than SWAP_SETUP_MARGIN (ps, 0 where unset) at SS go one flavour faster, and nothing else changes:
+# RVT to LVT, and LVT to SLVT where the level loads SLVT from its ECO on (FLOW_ECO_VT in flow/flow.mk).
+# ASAP7's flavours share their outline and pins, so the routing stays as it is and no detailed route is
+# needed. A rerouting round (incremental global route and detailed_route on this database) started with over
+# 200,000 router markers and was stopped. repair_timing crashed on this database with extracted parasitics
+# (signal 11), so the swap is done here. Registers, clock gates and clock buffers do not go to SLVT, which
+# would shorten their hold paths, and a swap to SLVT stays only if hold at FF stays as it was or positive.
+set swap_margin [expr {[info exists ::env(SWAP_SETUP_MARGIN)] ? $::env(SWAP_SETUP_MARGIN) : 0}]
+proc faster_flavour {cell} {
+  set master [get_property $cell ref_name]
+  if {[string match *_ASAP7_75t_R $master]} {
+    return [get_lib_cells -quiet */[string range $master 0 end-1]L]
+  }
+  if {[string match *_ASAP7_75t_L $master] && ![regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
+      && ![regexp {^(clk|delaybuf)|clock} [get_full_name $cell]]} {
+    return [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+  }
+  return {}
+}
 set swapped 0
-for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < 0} {incr round} {
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 20 -slack_max 0] {
+for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < $swap_margin} {incr round} {
+  # The cells are named first and swapped after, since a path read after a swap crashed OpenSTA.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 20 \
+                  -slack_max $swap_margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
         continue
       }
-      set master [get_property $cell ref_name]
-      if {![string match *_ASAP7_75t_R $master]} {
+      lappend candidates [get_full_name $cell]
+    }
+  }
+  set swapped_now 0
+  foreach name [lsort -unique $candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set faster [faster_flavour $cell]
+    if {[llength $faster]} {
+      set hold [sta::worst_slack -corner fast -min]
+      replace_cell $cell [lindex $faster 0]
+      if {[string match *_SL [get_name [lindex $faster 0]]] && [sta::worst_slack -corner fast -min] < min(0, $hold)} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
         continue
       }
-      set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
-      if {[llength $faster]} {
-        replace_cell $cell [lindex $faster 0]
-        lappend swap_list [list [get_full_name $cell] [get_name [lindex $faster 0]]]
-        incr swapped
-      }
+      lappend swap_list [list $name [get_name [lindex $faster 0]]]
+      incr swapped_now
     }
+  }
+  incr swapped $swapped_now
+  puts [format "eco: setup round %d, %d swaps, slow setup %.1f ps" $round $swapped_now [sta::worst_slack -corner slow -max]]
+  if {!$swapped_now} {
+    break
   }
 }
 foreach corner $::env(CORNERS) {

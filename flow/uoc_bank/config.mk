@@ -67,3 +67,8 @@ export HOLD_ECO_MARGIN = 12
 # rerouted the whole bank and left 97 router markers; the script now routes again the nets of any pin that the
 # router finds no access point for (DRT-1231). Hold is repaired before routing, so few pins should be left.
 export HOLD_ECO_BUFFERS = 1
+export HOLD_BUFFER_SETUP_ROOM = 40
+# The kill compare missed setup by 18.1 ps at SS on cells that were all LVT (run 20261222-release-1.1). From
+# the ECO on the bank also loads SLVT (FLOW_ECO_VT in flow/flow.mk), and flavour swaps aim for this much at SS,
+# in ps.
+export SWAP_SETUP_MARGIN = 10

@@ -48,3 +48,8 @@ export MAX_ROUTING_LAYER = M6
 # buffer routed incrementally (flow/scripts/eco_partition.tcl), in ps.
 export HOLD_ECO_MARGIN = 12
 export HOLD_ECO_BUFFERS = 1
+# A hold buffer costs about 28 ps at SS, and five snoop inputs missed setup by up to 12.7 ps through them (run
+# 20261222-release-1.1), so a pin gets one only with this much setup at SS, in ps.
+export HOLD_BUFFER_SETUP_ROOM = 40
+# Flavour swaps for setup aim for this much at SS, in ps.
+export SWAP_SETUP_MARGIN = 5
