@@ -88,7 +88,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # SLEW BY THRESHOLD VOLTAGE
-# The driver of a net with a pin over the slew limit goes from RVT to LVT, with the same outline and pins.
+# The driver of a net with a pin over the slew limit goes one flavour faster, as above. In the bank the five
+# pins over the limit after routing had LVT drivers (run 20261223-release-1.1-eco).
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -101,10 +102,9 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
-set flavors {_ASAP7_75t_R _ASAP7_75t_L}
 for {set round 0} {$round < 3} {incr round} {
   set violators [slew_violators]
-  puts "eco: [llength $violators] pins over the slew limit"
+  puts "eco: [llength $violators] pins over the slew limit: $violators"
   set drivers {}
   foreach name $violators {
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
@@ -119,17 +119,18 @@ for {set round 0} {$round < 3} {incr round} {
   foreach name [lsort -unique $drivers] {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    foreach {from to} $flavors {
-      if {[string match *$from $master]} {
-        set target [get_lib_cells -quiet */[string range $master 0 end-[string length $from]]$to]
-        if {[llength $target]} {
-          replace_cell $cell [lindex $target 0]
-          lappend swap_list [list $name [get_name [lindex $target 0]]]
-          incr swapped_now
-        }
-        break
-      }
+    set faster [faster_flavour $cell]
+    if {![llength $faster]} {
+      continue
     }
+    set hold [sta::worst_slack -corner fast -min]
+    replace_cell $cell [lindex $faster 0]
+    if {[string match *_SL [get_name [lindex $faster 0]]] && [sta::worst_slack -corner fast -min] < min(0, $hold)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend swap_list [list $name [get_name [lindex $faster 0]]]
+    incr swapped_now
   }
   if {!$swapped_now} {
     break
