@@ -317,15 +317,18 @@ largest moves are on the buses that missed their budgets most:
      - 830 / 1,000
      - 0 / 60
 
-No partition has yet been signed off against these budgets, so the margins of
-the previous section still describe the release 1.0 layouts. In run
-20261222-release-1.1 the routed ``u_fill`` met them with +1.4 ps at SS before
-its hold-buffer ECO. The bank, repaired to 10 ps of setup, missed them by
-18.1 ps at SS on the kill compare, from ``kill_paddr`` (590 ps of input
-budget, 500 ps at release 1.0) into ``u_valid``'s valid bits, on cells that
-were all LVT. Repair aiming for 30 ps left -4.0 ps after the tree. About
-60 ps of that budget is ``u_fill``'s intended skew, since the kill bus is
-launched in ``u_fill``, aimed 60 ps late, into banks aimed at 0 ps.
+``u_fill`` is signed off against these budgets (run
+20261223-release-1.1-eco): +4.5 ps of setup at SS and +6.8 ps of hold at FF,
+the latter in ``shift`` from ``snoop_valid``. The bank, repaired to 10 ps of
+setup, missed them by 18.1 ps at SS on the kill compare, from ``kill_paddr``
+(590 ps of input budget, 500 ps at release 1.0) into ``u_valid``'s valid
+bits, on cells that were all LVT, and by 32.6 ps when repaired to 30 ps.
+About 60 ps of that budget is ``u_fill``'s intended skew, since the kill bus
+is launched in ``u_fill``, aimed 60 ps late, into banks aimed at 0 ps. We
+kept the budget and made the compare faster instead: the bank's ECO takes the
+cells of those paths from LVT to SLVT (192 swaps, +16.8 ps at SS in its
+extraction). Whether the skew is still needed can only be read on a top built
+on these partitions, which has not been done.
 
 Checks
 ------

@@ -400,3 +400,29 @@ runs/.
        flops exist), and the hand-off writes it out unchanged. Sign-off's
        timing checks passed on ``u_fill`` with it.
      - 20261222-release-1.1.
+   * - C20
+     - The bank, repaired to 30 ps of setup after the tree and after global
+       route, missed its derived kill budget by 32.6 ps at SS once routed and
+       extracted (18.1 ps with 10 ps), on a kill compare whose cells were
+       all LVT, so the ECO's RVT-to-LVT swaps had nothing to take.
+     - From its ECO on the bank also loads SLVT (``FLOW_ECO_VT``), and the
+       ECO's flavour swaps take LVT cells on paths short of 10 ps at SS to
+       SLVT (``SWAP_SETUP_MARGIN``). Registers, clock gates and clock
+       buffers stay, and a swap that lowers hold at FF below 0 ps is undone.
+     - 20261223-release-1.1 (192 swaps, -32.6 to +16.8 ps at SS in the
+       ECO's extraction).
+   * - C21
+     - The ECO put a hold buffer (about 28 ps at SS) on five snoop inputs of
+       ``u_fill`` without a setup check, and sign-off read -12.7 ps there.
+     - A data pin gets a hold buffer only with 40 ps of setup at SS
+       (``HOLD_BUFFER_SETUP_ROOM``); the others keep their hold miss and are
+       named in the ECO's log.
+     - 20261223-release-1.1.
+   * - C22
+     - The hold-buffer route on ``u_fill`` left the untouched ``scan_out_0``
+       port net open (DRT-0206), and the workaround of routing all 932 port
+       nets again left 11 router markers, which the script did not count.
+     - The script reads the open net's name from the router's own output,
+       routes that net again, and fails where the route leaves more markers
+       than the detailed route it started from.
+     - 20261223-release-1.1.

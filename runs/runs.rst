@@ -470,3 +470,39 @@ produce the figure.
      - not read
      - 0 (sign-off ``drc``)
      - 1,582.6 um2
+   * - 20261223-release-1.1-eco
+     - ``uoc_bank``, derived budgets, setup margin 30 ps
+     - routed, before the ECO
+     - -32.6 (routed, extracted)
+     - -4,043.6
+     - -1.9 (FF)
+     - not read
+     - 0 (router)
+     - not read
+   * - 20261223-release-1.1-eco
+     - ``uoc_bank``, ECO with SLVT setup swaps and 100 hold buffers
+     - GDS and sign-off (SIGNOFF FAIL: electrical, record)
+     - +17.8 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - not read
+     - 0 (sign-off ``drc``)
+     - 3,240.2 um2
+   * - 20261223-release-1.1-eco
+     - ``uoc_fill``, ECO hold buffers with a setup check (97)
+     - GDS and sign-off (SIGNOFF PASS, recorded)
+     - +4.5 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0 (sign-off ``drc``)
+     - 1,582.4 um2
+   * - 20261223-release-1.1-eco
+     - ``uoc_bank``, second ECO (SLVT slew swaps added)
+     - GDS and sign-off (SIGNOFF PASS, recorded)
+     - +17.8 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - not read
+     - 0 (sign-off ``drc``)
+     - 3,240.2 um2

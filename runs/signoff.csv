@@ -22,32 +22,32 @@ uoc_bank,bench_latency_bank1,5
 uoc_bank,bench_latency_bank2,5
 uoc_bank,bench_latency_bank3,5
 uoc_bank,bench_uops_per_cycle,8
-uoc_bank,cell_area_um2,3318.39
+uoc_bank,cell_area_um2,3240.2
 uoc_bank,core_area_um2,22657.6
 uoc_bank,die_area_um2,22739.1
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,2
-uoc_bank,hold_slack_ns,0.002845
+uoc_bank,hold_slack_ns,0.00524
 uoc_bank,period_ns,1.25
-uoc_bank,power_mw,32.2861
-uoc_bank,setup_slack_ns,0.00238
+uoc_bank,power_mw,32.2504
+uoc_bank,setup_slack_ns,0.01775
 uoc_bank,synth_cells,13216
-uoc_bank,timed_endpoints,19460
-uoc_bank,wire_length_um,300584
+uoc_bank,timed_endpoints,19479
+uoc_bank,wire_length_um,297005
 uoc_fill,bench_latency_bank0,5
 uoc_fill,bench_latency_bank1,5
 uoc_fill,bench_latency_bank2,5
 uoc_fill,bench_latency_bank3,5
 uoc_fill,bench_uops_per_cycle,8
-uoc_fill,cell_area_um2,1641.77
+uoc_fill,cell_area_um2,1582.41
 uoc_fill,core_area_um2,3787.53
 uoc_fill,die_area_um2,3833.72
 uoc_fill,excepted_endpoints,0
 uoc_fill,exceptions,2
-uoc_fill,hold_slack_ns,0.006313
+uoc_fill,hold_slack_ns,0.006803
 uoc_fill,period_ns,1.25
-uoc_fill,power_mw,10.0757
-uoc_fill,setup_slack_ns,0.008392
+uoc_fill,power_mw,9.73898
+uoc_fill,setup_slack_ns,0.004451
 uoc_fill,synth_cells,8215
-uoc_fill,timed_endpoints,9770
-uoc_fill,wire_length_um,69822.7
+uoc_fill,timed_endpoints,9777
+uoc_fill,wire_length_um,62714.2

@@ -59,21 +59,29 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1, in progress
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. No level has been signed off at the head, and the top has not been built with the changes below.
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top has not been built with the changes below, and `make signoff` from a fresh clone has not run at the head.
 
 What changed from release 1.0:
 
 - The partitions' port budgets are derived from the routed, extracted top (`scripts/write_budgets.py`, from the tables of `make report-budgets`), 25 ps above the latest time outside the partition at SS and 15 ps below the earliest at FF, in both modes (run 20261222-budget-derivation). The write bus into the banks goes from 550 to 770 ps, the fill port into `u_fill` from 820 to 1,045 ps, and most minimum budgets from 0 ps to 20 to 180 ps (doc/budgets.rst).
-- With them, `u_fill`'s repair after the clock tree leaves 1,850 hold buffers against 2,675 at release 1.0 rebuilt at 83761b0, and 459 behind its input ports against 1,204 (`make report-hold-buffers`, a new report; run 20261222-release-1.1). In an attempt with a 10 ps setup margin, the bank's left 6,338 against 6,942.
-- Hold is repaired after the clock tree with 20 ps of margin in the bank. There its repair looped on one scan input short of 0 ps and stopped at its buffer limit, twice, so the bank's limit is set where every other endpoint had its margin (`HOLD_REPAIR_BUFFERS`). `u_fill` keeps 10 ps, since 20 ps cost 2,339 buffers and still missed.
-- The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and puts a buffer, routed incrementally, on each data pin still short. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
-- The bank's repair after the tree and after global route aims for 30 ps of setup, since with 10 ps the routed bank missed setup by 18.1 ps on the kill compare, whose cells were all LVT already.
+- With them, `u_fill`'s repair after the clock tree leaves 1,850 hold buffers against 2,675 at release 1.0 rebuilt at 83761b0, and 459 behind its input ports against 1,204 (`make report-hold-buffers`; run 20261222-release-1.1).
+- Hold is repaired after the clock tree with 20 ps of margin in the bank. There its repair loops on one scan input short of 0 ps and stops at its buffer limit (`HOLD_REPAIR_BUFFERS`). `u_fill` keeps 10 ps, since 20 ps cost 2,339 buffers and still missed.
+- The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and buffers each data pin still short, where its setup at SS can take the buffer (40 ps, `HOLD_BUFFER_SETUP_ROOM`). The buffers are routed incrementally; a net that the router leaves open is read from its output and routed again, and the stage fails where the route leaves more router markers than the detailed route it started from. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
+- From its ECO on, the bank also loads SLVT (`FLOW_ECO_VT`), and the ECO takes data cells on paths short of 10 ps at SS, and drivers of nets over the slew limit, one flavor faster, LVT to SLVT. Its kill compare, whose budget went from 500 to 590 ps, went from -32.6 to +16.8 ps at SS in the ECO's extraction with 192 swaps (191 SLVT cells, 0.89%; run 20261223-release-1.1-eco).
 - The top's tree times its trunk to the partitions' clock pins with M7's RC and its own registers with M5's, with no 30 ps constant (`PARTITION_CLOCK_CORRECTION` is gone). `make check-clock-balance` fails where a partition's registers land more than 10 ps from their aim at SS.
-- Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free, which sign-off's timing checks accepted on `u_fill`; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
+- Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
 
-Open for 1.1 (run 20261222-release-1.1): no level passes sign-off at the head. The bank, repaired to 10 ps of setup, missed its budgets by 18.1 ps at SS after routing, on the kill compare whose budget went from 500 to 590 ps; built again with 30 ps, it ended its tree stage at -4.0 ps (against +9.0 ps with 10 ps), so the margin alone does not close it. `u_fill` routed with +1.4 ps of setup at SS and +3.9 ps of hold at FF before its hold-buffer ECO. That ECO's incremental route first left a port net open (DRT-0206), then found no access point on one buffered pin (DRT-1231), and its third round ended with 10 router markers but a clean `drc` and `routing` at sign-off. Sign-off of that layout gave SIGNOFF FAIL: setup -12.7 ps at SS on five snoop inputs, each through one of the ECO's hold buffers, which are put on data pins without a setup check; hold at FF +7.7 ps; power 9.74 mW at TT (10.08 mW at release 1.0); and `record`, since the figures moved. The top has not been built on the new partitions, so the clock balance without a constant, the intended skews (`u_fill` +60 ps, north banks +20 ps; about 60 ps of the banks' derived kill budget is `u_fill`'s skew), the budget margins, the flat boundaries, hold at FF and power are not measured. The targets of 1.1 (no negative budget margin, +20 ps flat setup at every boundary, +10 ps hold at FF, partition clocks within 10 ps of their aim, power no higher than 1.0's) are all still open, and `make signoff` from a fresh clone has not run at the head. CI from a fresh clone at commit ebb10fc passed 13 of 13 steps.
+State at the head (run 20261223-release-1.1-eco):
+
+| Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
+|---|---|---|---|---|---|---|
+| `uoc_fill` | SIGNOFF PASS, recorded (flow of commit 07e0e84, equal at 31d3e65) | +4.5 ps (release 1.0: +8.4) | +6.8 ps (+6.3) | 1,582.4 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 |
+| `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65) | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
+| `klamath_uoc` | not built | | | | | |
+
+Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. The top has not been built on the new partitions, so the clock balance without a constant, the intended skews (`u_fill` +60 ps, north banks +20 ps; about 60 ps of the banks' derived kill budget is `u_fill`'s skew), the budget margins, the flat boundaries, hold at FF and power are not measured. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit 31d3e65 with an empty HOME passed 13 of 13 steps.
 
 ## Known weaknesses
 
@@ -84,7 +92,7 @@ Open for 1.1 (run 20261222-release-1.1): no level passes sign-off at the head. T
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
 - At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead; it has not been measured on a routed top.
-- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route. That has not yet finished on a routed bank. On `u_fill` the router once left an untouched port net open (DRT-0206, `scan_out_0`), which it reports only on its own output; the script then routes every port net again, which has not yet been seen to work. The ECO takes at most 100 such pins in each path group.
+- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). The ECO takes at most 100 pins, one for each of the first 100 path groups.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
