@@ -32,16 +32,27 @@ foreach corner $::env(CORNERS) {
 # (signal 11), so the swap is done here. Registers, clock gates and clock buffers do not go to SLVT, which
 # would shorten their hold paths, and a swap to SLVT stays only if hold at FF stays as it was or positive.
 set swap_margin [expr {[info exists ::env(SWAP_SETUP_MARGIN)] ? $::env(SWAP_SETUP_MARGIN) : 0}]
-proc faster_flavour {cell} {
+proc swap_faster {name} {
+  set cell [get_cells $name]
   set master [get_property $cell ref_name]
+  set faster {}
   if {[string match *_ASAP7_75t_R $master]} {
-    return [get_lib_cells -quiet */[string range $master 0 end-1]L]
+    set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
+  } elseif {[string match *_ASAP7_75t_L $master] && ![regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
+            && ![regexp {^(clk|delaybuf)|clock} $name]} {
+    set faster [get_lib_cells -quiet */[string range $master 0 end-1]SL]
   }
-  if {[string match *_ASAP7_75t_L $master] && ![regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
-      && ![regexp {^(clk|delaybuf)|clock} [get_full_name $cell]]} {
-    return [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+  if {![llength $faster]} {
+    return 0
   }
-  return {}
+  set hold [sta::worst_slack -corner fast -min]
+  replace_cell $cell [lindex $faster 0]
+  if {[string match *_SL [get_name [lindex $faster 0]]] && [sta::worst_slack -corner fast -min] < min(0, $hold)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  lappend ::swap_list [list $name [get_name [lindex $faster 0]]]
+  return 1
 }
 set swapped 0
 for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < $swap_margin} {incr round} {
@@ -59,19 +70,7 @@ for {set round 0} {$round < 5 && [sta::worst_slack -corner slow -max] < $swap_ma
   }
   set swapped_now 0
   foreach name [lsort -unique $candidates] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set faster [faster_flavour $cell]
-    if {[llength $faster]} {
-      set hold [sta::worst_slack -corner fast -min]
-      replace_cell $cell [lindex $faster 0]
-      if {[string match *_SL [get_name [lindex $faster 0]]] && [sta::worst_slack -corner fast -min] < min(0, $hold)} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
-      }
-      lappend swap_list [list $name [get_name [lindex $faster 0]]]
-      incr swapped_now
-    }
+    incr swapped_now [swap_faster $name]
   }
   incr swapped $swapped_now
   puts [format "eco: setup round %d, %d swaps, slow setup %.1f ps" $round $swapped_now [sta::worst_slack -corner slow -max]]
@@ -117,20 +116,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set swapped_now 0
   foreach name [lsort -unique $drivers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set faster [faster_flavour $cell]
-    if {![llength $faster]} {
-      continue
-    }
-    set hold [sta::worst_slack -corner fast -min]
-    replace_cell $cell [lindex $faster 0]
-    if {[string match *_SL [get_name [lindex $faster 0]]] && [sta::worst_slack -corner fast -min] < min(0, $hold)} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      continue
-    }
-    lappend swap_list [list $name [get_name [lindex $faster 0]]]
-    incr swapped_now
+    incr swapped_now [swap_faster $name]
   }
   if {!$swapped_now} {
     break
