@@ -5,7 +5,8 @@ The second part of the release 1.1 build, in the main build folder with
 ``FLOW_CORES`` = 4. The bank was routed from its global-route database of
 run 20261222-release-1.1 (``SETUP_SLACK_MARGIN`` = 30), and both partitions
 went through the reworked ECO stage of commits 07e0e84 and 31d3e65. The top
-was not finished when this was written.
+was then built on them, from synthesis to GDS, and measured; it was not
+signed off.
 
 The bank routed with a 30 ps setup margin
 -----------------------------------------
@@ -178,6 +179,131 @@ found no pin over the limit there, and ``make finish-uoc_fill`` then reported
 ``uoc_fill finish: up to date``: the routed database hashes equal to the one
 signed off above.
 
+The top on the new partitions
+-----------------------------
+
+``make finish-klamath_uoc`` built the top from synthesis to GDS with the flow
+of commit 31d3e65, on the views of the routed ``u_fill`` above and of the
+bank's first ECO (before the slew swaps; the two swapped drivers are inside
+the bank). Its final stage merged the bank's GDS of the second ECO. The whole
+top took 2 hours, detailed routing 75 minutes, clean after 16 iterations.
+Its picture is ``doc/img/klamath_uoc_1.1_build.png``, drawn by
+``scripts/gds_picture.py`` from the top's merged GDS with the arguments of
+``make picture-gds``.
+
+At the tree stage the trunk, timed with M7's RC, put every partition within
+6 ps of its aim on the placement estimate, while the same arrivals timed with
+the stock estimate read the banks 24 to 27 ps late:
+
+.. code-block:: text
+
+   post_cts: u_bank3/clk at 196.1 ps with 0 delay buffers, registers at 453.6 ps (view 257.5, target 457.1)
+   post_cts: u_bank0/clk at 235.6 ps with 1 delay buffers, registers at 493.1 ps (view 257.5, target 477.1)
+   post_cts: u_fill/clk at 309.0 ps with 3 delay buffers, registers at 511.9 ps (view 202.9, target 517.1)
+   post_cts: u_bank3/clk clock arrival slow 233.9 ps, registers' mean 467.2 ps
+
+The top's ECO, on its own extraction and the partitions' views, read every
+partition 24 to 34 ps late, and moved ``u_fill`` by two delay-buffer swaps:
+
+.. code-block:: text
+
+   eco: u_bank0 registers +29.8 ps from the top registers' mean at SS plus its intended skew
+   eco: u_bank2 registers +24.2 ps from the top registers' mean at SS plus its intended skew
+   eco: u_fill registers +33.5 ps from the top registers' mean at SS plus its intended skew
+   eco: u_fill_clock_delay_1 to BUFx4_ASAP7_75t_L, u_fill registers now +16.5 ps
+   eco: after 5 hold swaps, fast setup 210.5 ps (tns 0.0), hold 5.3 ps
+
+``make check-clock-balance`` ran for the first time, on the flow's final
+netlists and extractions of every level (``CHECK_SIGNOFF`` naming an empty
+folder), and failed at SS, where four partitions land more than 10 ps from
+their aim:
+
+.. code-block:: text
+
+   CLOCK func SS u_bank0 registers +36.1 ps after the top's, aim +20.0, off by +16.1
+   CLOCK func SS u_bank1 registers +34.7 ps after the top's, aim +20.0, off by +14.7
+   CLOCK func SS u_bank2 registers +12.9 ps after the top's, aim +0.0, off by +12.9
+   CLOCK func SS u_bank3 registers +15.3 ps after the top's, aim +0.0, off by +15.3
+   CLOCK func SS u_fill registers +59.1 ps after the top's, aim +60.0, off by -0.9
+   CLOCK FAIL
+
+At FF the banks land 30 to 49 ps late. So the M7 estimate of the trunk is
+about 15 to 19 ps short for the banks once routed and extracted, and the
+flat reading and the ECO's view-based reading differ by 10 to 17 ps. Neither
+cause has been read on a path report yet: the candidates are the clock slew
+at the partitions' pins, which the views take as 20 ps, and the trunk's
+routed layers.
+
+``make report-budgets`` on this top found the derived budgets exceeded, by
+the top's outside time against the partition's own budget:
+
+.. code-block:: text
+
+   BUDGET table 346 groups, worst setup 16.8 ps (func u_fill/fill_valid), worst hold 7.0 ps (func u_fill/evict_valid)
+   BUDGET table worst setup margin -79.7 ps (func u_fill/flush_req)
+   BUDGET table worst hold margin -40.9 ps (func u_fill/fill_ready)
+
+45 of the 346 group rows have a negative setup margin (the worst:
+``u_fill``'s ``flush_req``, the banks' ``wr_ready`` outputs at -66 to -76 ps,
+``u_bank3``'s ``req_set`` at -71.5 ps) and 12 a negative hold margin (the
+worst ``u_fill``'s ``fill_ready`` and ``snoop_ready`` outputs). The top's own
+slack on those pins is positive. This top moved more than the 25 ps and 15 ps
+allowances from the one that the budgets were derived from, so a second
+derivation from this top is needed.
+
+``make report-flat-boundaries`` (func, worst of the four banks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Setup at SS (ps), 1.0 / here
+     - Hold at FF (ps), here
+   * - fill ports into ``u_fill``
+     - +3.8 / +14.4
+     - +42.7
+   * - eviction ports into ``u_fill``
+     - +15.3 / +15.6
+     - +8.1
+   * - snoop ports into ``u_fill``
+     - +33.5 / +28.8
+     - +41.9
+   * - ``u_fill`` to a bank's kill port
+     - +27.3 / +102.9
+     - +111.1
+   * - ``u_fill`` to a bank's write port
+     - +59.2 / +76.8
+     - +91.3
+   * - lookup into a bank
+     - +311.9 / +180.0
+     - +30.1
+   * - bank to the return registers
+     - +246.7 / +219.2
+     - +64.8
+
+The fill and eviction boundaries miss the +20 ps target. They are inputs
+into ``u_fill``, which a later ``u_fill`` clock helps, so these reports give
+the reason for ``u_fill``'s intended skew. The north banks' +20 ps was set
+for ``u_fill``'s outputs into them, which now have 76.8 ps or more, so this
+layout gives no reason for it.
+
+``make check-flat-timing`` passed in both modes, and in ``shift`` every one of
+the 19,360 register clock pins is clocked now (17,117 were not at release
+1.0):
+
+.. code-block:: text
+
+   FLAT func  SS setup WNS     14.4 TNS        0.0  hold WNS     16.5 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT func  FF setup WNS    212.2 TNS        0.0  hold WNS      5.2 TNS        0.0  (ps), 0 drivers unannotated
+   FLAT shift FF setup WNS    909.9 TNS        0.0  hold WNS      5.2 TNS        0.0  (ps), 0 drivers unannotated
+
+The flat hold at FF is the bank's own scan shift path, at the same +5.2 ps as
+its sign-off. ``signoff run --only slack,clocks,electrical`` on the top (in
+``build/signoff_top_timing``) passed the three, with +16.8 ps of setup at SS
+(``fill_valid`` into ``u_fill``) and +5.6 ps of hold at FF
+(``lookup0_ppage[22]`` into ``u_lookup``) on the partitions' views. The rest of
+the top's sign-off did not run.
+
 Before and after
 ----------------
 
@@ -231,8 +357,12 @@ run's. The bank's column is its second ECO, which was signed off and recorded.
 What was not run
 ----------------
 
-The top was not built on these partitions, so clock balance, budget margins
-against a routed top, flat boundaries and the top's hold and power are still
-not measured. ``make signoff`` from a fresh clone, ``--release`` and
-``make check-own`` did not run. CI from a fresh clone of commit 31d3e65 with
-an empty HOME passed 13 of 13 steps.
+The top's sign-off ran only its ``slack``, ``clocks`` and ``electrical``
+checks, so its power, drop, DRC and LVS were not measured. ``make signoff``
+from a fresh clone and ``--release`` did not run, nor did ``make check-own``
+as a whole: of its parts, ``check-flat-timing`` (pass),
+``check-clock-balance`` (fail) and ``check-vt-uoc_bank`` (pass) ran. The
+partitions' ECO stages ran a third time under commit b1c035d, which only
+folds the two swap loops into one procedure; whether they give the same
+databases was not known when this was written. CI from a fresh clone of
+commit 31d3e65 with an empty HOME passed 13 of 13 steps.

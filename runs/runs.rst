@@ -506,3 +506,12 @@ produce the figure.
      - not read
      - 0 (sign-off ``drc``)
      - 3,240.2 um2
+   * - 20261223-release-1.1-eco
+     - ``klamath_uoc`` on the routed partitions of this run
+     - GDS; sign-off of ``slack``, ``clocks`` and ``electrical`` only (pass)
+     - +16.8 (sign-off, views)
+     - 0
+     - +5.6 (FF, views)
+     - not read
+     - 0 (router)
+     - not read

@@ -59,7 +59,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1, in progress
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top has not been built with the changes below, and `make signoff` from a fresh clone has not run at the head.
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off, and `make signoff` from a fresh clone has not run at the head.
 
 What changed from release 1.0:
 
@@ -79,9 +79,9 @@ State at the head (run 20261223-release-1.1-eco):
 |---|---|---|---|---|---|---|
 | `uoc_fill` | SIGNOFF PASS, recorded (flow of commit 07e0e84, equal at 31d3e65) | +4.5 ps (release 1.0: +8.4) | +6.8 ps (+6.3) | 1,582.4 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 |
 | `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65) | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
-| `klamath_uoc` | not built | | | | | |
+| `klamath_uoc` | built to GDS; only `slack`, `clocks` and `electrical` run (pass) | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | not measured | not counted |
 
-Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. The top has not been built on the new partitions, so the clock balance without a constant, the intended skews (`u_fill` +60 ps, north banks +20 ps; about 60 ps of the banks' derived kill budget is `u_fill`'s skew), the budget margins, the flat boundaries, hold at FF and power are not measured. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit 31d3e65 with an empty HOME passed 13 of 13 steps.
+Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. On the top built on these partitions (picture `doc/img/klamath_uoc_1.1_build.png`), `make check-clock-balance` fails at SS: the banks land 12.9 to 16.1 ps after their aim (`u_fill` -0.9 ps), 30 to 49 ps at FF, so the trunk's M7 estimate is still short once routed. `make report-budgets` finds 45 of 346 group rows with a negative setup margin (worst -79.7 ps, `u_fill`'s `flush_req`) and 12 with a negative hold margin (worst -40.9 ps, `u_fill`'s `fill_ready`), since this top moved more than the allowances from the one the budgets came from; a second derivation is needed. Flat setup at SS is +14.4 ps on the fill boundary (1.0: +3.8) and +15.6 ps on the eviction boundary (1.0: +15.3), short of +20 ps; the kill boundary went from +27.3 to +102.9 ps. Those two boundaries give the reason for `u_fill`'s +60 ps skew; the north banks' +20 ps has none in this layout. Flat hold at FF is +5.2 ps (the bank's scan shift path), and in `shift` flat timing now clocks all 19,360 registers. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit 31d3e65 with an empty HOME passed 13 of 13 steps.
 
 ## Known weaknesses
 
@@ -91,14 +91,14 @@ Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) mis
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
-- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead; it has not been measured on a routed top.
+- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead. On the routed top of run 20261223-release-1.1-eco the banks still landed 12.9 to 16.1 ps after their aim at SS, and `make check-clock-balance` fails; the cause has not been read.
 - At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). The ECO takes at most 100 pins, one for each of the first 100 path groups.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
 - At release 1.0 `u_fill`'s own hold repair put up to four hold buffers on each fill input against a minimum input delay of 0 ps. With the derived minimum budgets the buffers behind its inputs fell from 1,204 to 459 after the tree; most of its hold buffers (990) now sit on scan shift paths.
 - At release 1.0, a stage's hash included the checkout's absolute path, so run 20261222-make-signoff ran every stage. The head hashes paths relative to the repository, and relocates the path of another checkout that a database names.
-- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1. Up to release 1.0 the `shift` SDC held the `scan_en` port, which left every register behind a clock gate untimed in OpenSTA, and the project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked). The head's `shift` SDCs hold the scan flops' `SE` pins; flat timing in `shift` has not run with them.
+- OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1. Up to release 1.0 the `shift` SDC held the `scan_en` port, which left every register behind a clock gate untimed in OpenSTA, and the project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked). The head's `shift` SDCs hold the scan flops' `SE` pins, and flat timing in `shift` on the top of run 20261223-release-1.1-eco clocked all 19,360 registers.
 - Up to release 1.0 the hand-off's `shift` SDC held the scan flops' `SE` pins in place of the `scan_en` port that sign-off's held, and so differed from it in form. At the head both are one file; sign-off has read it only on `u_fill` (timing checks, run 20261222-release-1.1).
 - The ECO stage's own variables are hashed for the partitions (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 - The bank's hold repair after the tree loops on one scan input that no buffer moves (0.04 ps short of 0 in both attempts); the cause has not been read. The repair stops at a buffer limit instead, and the list of endpoints that `flow/scripts/post_cts_repair.tcl` then prints uses a threshold of 0 ps and prints slacks 10^12 times too large (its margin is multiplied by 1e-12, as the ECO's was); the script was left so because the bank's tree stage had already run with it.
