@@ -248,8 +248,19 @@ the top's outside time against the partition's own budget:
 ``u_bank3``'s ``req_set`` at -71.5 ps) and 12 a negative hold margin (the
 worst ``u_fill``'s ``fill_ready`` and ``snoop_ready`` outputs). The top's own
 slack on those pins is positive. This top moved more than the 25 ps and 15 ps
-allowances from the one that the budgets were derived from, so a second
-derivation from this top is needed.
+allowances from the one that the budgets were derived from.
+
+``scripts/write_budgets.py`` run on these tables into a scratch copy of
+``flow/`` (not committed) shows what a second derivation would ask: 36 of the
+74 ``func`` groups get a larger maximum budget, the largest ``req_set`` into
+a bank (710 to 835 ps), ``flush_req`` into ``u_fill`` (320 to 435 ps) and
+``req_tag`` into a bank (735 to 845 ps), while ``u_fill``'s write outputs
+lose up to 135 ps. Nothing held the top to the budgets: its repair is timed
+on the partitions' views, so it stops where the whole path meets its margin
+and leaves to its own logic whatever slack a partition has inside (the
+lookups into the banks have 180 ps or more in flat timing). Derived budgets
+can then only converge if the top is also repaired against them. We reason
+this from the figures above; it has not been tried.
 
 ``make report-flat-boundaries`` (func, worst of the four banks):
 
