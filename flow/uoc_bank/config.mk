@@ -51,7 +51,8 @@ export HOLD_REPAIR_BUFFERS = 37
 export SKIP_INCREMENTAL_REPAIR = 1
 # Setup passed sign-off by 2.0 ps with no margin at release 1.0. With the derived budgets, repair to 10 ps left
 # +3.0 ps at global route and -18.1 ps on the routed bank, on the kill compare from kill_paddr into u_valid's
-# valid bits, all LVT (run 20261222-release-1.1). Repair after the tree and after global route aims 30 ps.
+# valid bits, all LVT (run 20261222-release-1.1). Repair to 30 ps, which the signed-off bank was built with,
+# left -32.6 ps there instead (run 20261223-release-1.1-eco); the ECO's SLVT swaps close it.
 export SETUP_SLACK_MARGIN = 30
 
 # ROUTING
