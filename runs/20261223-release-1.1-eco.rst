@@ -374,6 +374,7 @@ from a fresh clone and ``--release`` did not run, nor did ``make check-own``
 as a whole: of its parts, ``check-flat-timing`` (pass),
 ``check-clock-balance`` (fail) and ``check-vt-uoc_bank`` (pass) ran. The
 partitions' ECO stages ran a third time under commit b1c035d, which only
-folds the two swap loops into one procedure; whether they give the same
-databases was not known when this was written. CI from a fresh clone of
+folds the two swap loops into one procedure, and ``make finish`` of each then
+reported its final stage up to date, so both routed databases are the ones
+signed off above. The top's ECO stage has not run under b1c035d. CI from a fresh clone of
 commit 31d3e65 with an empty HOME passed 13 of 13 steps.
