@@ -312,8 +312,20 @@ The flat hold at FF is the bank's own scan shift path, at the same +5.2 ps as
 its sign-off. ``signoff run --only slack,clocks,electrical`` on the top (in
 ``build/signoff_top_timing``) passed the three, with +16.8 ps of setup at SS
 (``fill_valid`` into ``u_fill``) and +5.6 ps of hold at FF
-(``lookup0_ppage[22]`` into ``u_lookup``) on the partitions' views. The rest of
-the top's sign-off did not run.
+(``lookup0_ppage[22]`` into ``u_lookup``) on the partitions' views. ``signoff run --only power,ir`` (in
+``build/signoff_top_power``) passed too:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+         note: each uoc_bank counts with the 32.25 mW of its own run
+         note: each uoc_fill counts with the 9.739 mW of its own run
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=149.13
+
+That is 149.13 mW in all against 149.7 mW at release 1.0, with a drop of
+1.73% on VDD and 1.46% on VSS (1.66% and 1.53% at 1.0). The rest of the top's
+sign-off did not run.
 
 Before and after
 ----------------
@@ -368,8 +380,8 @@ run's. The bank's column is its second ECO, which was signed off and recorded.
 What was not run
 ----------------
 
-The top's sign-off ran only its ``slack``, ``clocks`` and ``electrical``
-checks, so its power, drop, DRC and LVS were not measured. ``make signoff``
+The top's sign-off ran only its ``slack``, ``clocks``, ``electrical``,
+``power`` and ``ir`` checks, so its DRC, LVS and the rest were not run. ``make signoff``
 from a fresh clone and ``--release`` did not run, nor did ``make check-own``
 as a whole: of its parts, ``check-flat-timing`` (pass),
 ``check-clock-balance`` (fail) and ``check-vt-uoc_bank`` (pass) ran. The

@@ -508,7 +508,7 @@ produce the figure.
      - 3,240.2 um2
    * - 20261223-release-1.1-eco
      - ``klamath_uoc`` on the routed partitions of this run
-     - GDS; sign-off of ``slack``, ``clocks`` and ``electrical`` only (pass)
+     - GDS; sign-off of ``slack``, ``clocks``, ``electrical``, ``power`` and ``ir`` only (pass)
      - +16.8 (sign-off, views)
      - 0
      - +5.6 (FF, views)
