@@ -388,5 +388,5 @@ as a whole: of its parts, ``check-flat-timing`` (pass),
 partitions' ECO stages ran a third time under commit b1c035d, which only
 folds the two swap loops into one procedure, and ``make finish`` of each then
 reported its final stage up to date, so both routed databases are the ones
-signed off above. The top's ECO stage has not run under b1c035d. CI from a fresh clone of
-commit 31d3e65 with an empty HOME passed 13 of 13 steps.
+signed off above. The top's ECO stage has not run under b1c035d. CI from a fresh clone with an empty
+HOME passed 13 of 13 steps at commit 31d3e65 and again at d243c6c.

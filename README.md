@@ -81,7 +81,7 @@ State at the head (run 20261223-release-1.1-eco):
 | `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d) | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
 | `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass) | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
 
-Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. On the top built on these partitions (picture `doc/img/klamath_uoc_1.1_build.png`), `make check-clock-balance` fails at SS: the banks land 12.9 to 16.1 ps after their aim (`u_fill` -0.9 ps), 30 to 49 ps at FF, so the trunk's M7 estimate is still short once routed. `make report-budgets` finds 45 of 346 group rows with a negative setup margin (worst -79.7 ps, `u_fill`'s `flush_req`) and 12 with a negative hold margin (worst -40.9 ps, `u_fill`'s `fill_ready`), since this top moved more than the allowances from the one the budgets came from. The top's repair is timed on the partitions' views and nothing holds it to the budgets, so a second derivation alone would chase it again (up to 125 ps more on a bank's `req_set`); the top must also be repaired against the budgets. Flat setup at SS is +14.4 ps on the fill boundary (1.0: +3.8) and +15.6 ps on the eviction boundary (1.0: +15.3), short of +20 ps; the kill boundary went from +27.3 to +102.9 ps. Those two boundaries give the reason for `u_fill`'s +60 ps skew; the north banks' +20 ps has none in this layout. Flat hold at FF is +5.2 ps (the bank's scan shift path), and in `shift` flat timing now clocks all 19,360 registers. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit 31d3e65 with an empty HOME passed 13 of 13 steps.
+Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. On the top built on these partitions (picture `doc/img/klamath_uoc_1.1_build.png`), `make check-clock-balance` fails at SS: the banks land 12.9 to 16.1 ps after their aim (`u_fill` -0.9 ps), 30 to 49 ps at FF, so the trunk's M7 estimate is still short once routed. `make report-budgets` finds 45 of 346 group rows with a negative setup margin (worst -79.7 ps, `u_fill`'s `flush_req`) and 12 with a negative hold margin (worst -40.9 ps, `u_fill`'s `fill_ready`), since this top moved more than the allowances from the one the budgets came from. The top's repair is timed on the partitions' views and nothing holds it to the budgets, so a second derivation alone would chase it again (up to 125 ps more on a bank's `req_set`); the top must also be repaired against the budgets. Flat setup at SS is +14.4 ps on the fill boundary (1.0: +3.8) and +15.6 ps on the eviction boundary (1.0: +15.3), short of +20 ps; the kill boundary went from +27.3 to +102.9 ps. Those two boundaries give the reason for `u_fill`'s +60 ps skew; the north banks' +20 ps has none in this layout. Flat hold at FF is +5.2 ps (the bank's scan shift path), and in `shift` flat timing now clocks all 19,360 registers. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit d243c6c with an empty HOME passed 13 of 13 steps.
 
 ## Known weaknesses
 
