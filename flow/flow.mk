@@ -24,7 +24,25 @@ FLOW_ECO_VT_uoc_bank := LVT RVT SLVT
 flow_eco_vt = $(if $(FLOW_ECO_VT_$(1)),ASAP7_USE_VT="$(FLOW_ECO_VT_$(1))")
 
 flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2)) $(FLOW_VARS_$(2)_$(1))" $(3) \
-	-- $(call flow_orfs,$(1))
+	-- $(call flow_orfs,$(1)) $(if $(filter $(2),$(FLOW_BUDGET_STAGES_$(1))),TOP_BUDGET_VIEWS=1)
+
+# BUDGET VIEWS
+# From its floorplan to its ECO the top is timed on the partitions' views bounded by their port budgets
+# (flow/scripts/budget_views.py), so that its repair holds to them. They are written again on every run; the
+# stages hash their content.
+FLOW_BUDGET_STAGES_klamath_uoc := floorplan place cts grt route eco
+FLOW_BUDGET_VIEWS := $(FLOW_BUILD)/klamath_uoc/budget_views
+.PHONY: budget-views
+budget-views: $(addprefix abstract-,$(FLOW_PARTITIONS))
+	@mkdir -p $(FLOW_BUDGET_VIEWS)
+	@set -e; for level in $(FLOW_PARTITIONS); do for corner in slow fast; do \
+	  python3 flow/scripts/budget_views.py --corner $$corner \
+	    --view $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$${level}_$$corner.lib \
+	    --sdc flow/$$level/constraints/$$level.func.sdc flow/$$level/constraints/$$level.shift.sdc \
+	    --top-sdc flow/klamath_uoc/constraints/klamath_uoc.func.sdc --out $(FLOW_BUDGET_VIEWS)/$${level}_$$corner.lib; \
+	done; done
+
+floorplan-klamath_uoc: budget-views
 
 # Own variables that each stage's hook scripts read, hashed with the stage's ORFS variables
 FLOW_VARS_synth := FLOW_SCAN_FREE

@@ -202,13 +202,15 @@ foreach cell {uoc_bank uoc_fill} {
 source [file join [file dirname [info script]] kit_liberty.tcl]
 read_kit_liberty $corner
 
-# The view's first line gives its registers' mean clock latency, against which its budgets count.
+# The view's second line gives its registers' mean clock latency midway between early and late, with the
+# derates, at each clock slew of its tables, as the partition's own constraints take the mean that its budgets
+# count from (flow/scripts/view_latency.tcl). The first line, the late latency without derates at 20 ps, put
+# each partition's reference 8 to 10 ps later than flat timing read its registers (run
+# 20261223-release-1.1-budget-views).
+source [file join [file dirname [info script]] .. flow scripts view_latency.tcl]
 foreach cell {uoc_bank uoc_fill} {
-  set handle [open $view($cell)]
-  set first [gets $handle]
-  close $handle
-  if {![regexp {register clock latency: ([0-9.]+) ps} $first -> view_latency($cell)]} {
-    fail "no register clock latency in the first line of $view($cell)"
+  if {[catch {view_midway_latency $view($cell) 20} message]} {
+    fail $message
   }
   read_liberty $view($cell)
 }
@@ -300,8 +302,9 @@ foreach {instance cell} $blocks {
     fail "no clk arrival at $instance/clk"
   }
   set pin_arrival [sta::time_sta_ui [lindex [dict get $clock_arrival clk] 1]]
-  set reference [expr {$pin_arrival + $view_latency($cell)}]
-  lappend references $instance $pin_arrival $view_latency($cell) $reference
+  set view_latency [view_midway_latency $view($cell) [get_property [get_pins $instance/clk] slew_max_rise]]
+  set reference [expr {$pin_arrival + $view_latency}]
+  lappend references $instance $pin_arrival [format %.1f $view_latency] $reference
   set period [dict get $budgets($cell) period]
   set setup_uncertainty [dict get $budgets($cell) setup_uncertainty]
   set hold_uncertainty [dict get $budgets($cell) hold_uncertainty]

@@ -6,83 +6,127 @@ source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 
 # PARTITION CLOCK BALANCE
 # A partition's registers stand at its clock pin's arrival plus its view's mean register latency (the view's
-# first line). Where that is more than 10 ps from the top registers' mean at SS plus the partition's intended
-# skew on the extracted top, the partition's clock leaf and delay buffers change flavor one at a time, RVT to
-# LVT where it is late and LVT to RVT where it is early, while the gap shrinks and no new setup or hold miss
-# appears. This comes before the
-# hold swaps, which then see the final clocks. Same outline and pins, so the routing stays as it is.
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "eco: no clock arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
+# first line). The tree balanced them on estimated wires, and the routed top's own registers came 19 ps
+# earlier than that estimate put them, so that the banks landed 13 to 16 ps after their aim in flat timing
+# (make check-clock-balance, run 20261223-release-1.1-eco). Here the offsets are measured on the extracted
+# top as sign-off and the flat check take them: each arrival midway between early and late at SS
+# (::clock_arrival::at_vertex), the top's registers by mean_clock_arrival. The offsets were read before from
+# the late arrivals, which put u_fill 17 ps later than flat timing did, so that its swaps moved it away from
+# its aim. Clock buffers then change flavor while the largest offset from the aims shrinks and no setup or
+# hold miss appears or grows: the top's own tree buffers LVT to RVT, which delays the
+# top's registers and so brings every partition earlier against them, and a partition's leaf and delay
+# buffers either way. A partition's latency is the midway figure of its view at the slew at its pin
+# (flow/scripts/view_latency.tcl). This comes before the hold swaps, which then see the final clocks. Same
+# outline and pins, so the routing stays as it is.
+# The database's SDC is the flow's written copy, without the helpers that the level's SDC sources.
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
 }
-
+source $::env(FLOW_SCRIPTS)/view_latency.tcl
 proc partition_offsets {} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  set partitions {}
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match uoc_* $master]} {
-      set handle [open [lindex [lsearch -inline -all $::env(ADDITIONAL_SLOW_LIBS) */${master}_slow.lib] 0]]
-      set first [gets $handle]
-      close $handle
-      if {![regexp {register clock latency: ([0-9.]+) ps} $first match latency]} {
-        error "eco: no register clock latency in the slow view of $master"
-      }
-      dict set partitions [get_full_name $cell] [expr {[clock_arrival $pin] + $latency}]
-    } elseif {![string match fakeram* $master]} {
-      set sum [expr {$sum + [clock_arrival $pin]}]
-      incr count
+  set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
+  set top [mean_clock_arrival clk slow]
+  set offsets {}
+  foreach inst [get_cells -quiet {u_bank0 u_bank1 u_bank2 u_bank3 u_fill}] {
+    set master [get_property $inst ref_name]
+    set name [get_full_name $inst]
+    set latency [view_midway_latency [slow_view_of $master] [get_property [get_pins $name/clk] slew_max_rise]]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+    if {![dict exists $arrivals clk slow]} {
+      error "eco: no arrival of clk at slow on $name/clk"
     }
+    set skew [expr {[dict exists $skews $name] ? [dict get $skews $name] : 0.0}]
+    dict set offsets $name [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] + $latency - $top - $skew}]
   }
-  set mean [expr {$sum / $count}]
-  return [dict map {name arrival} $partitions {expr {$arrival - $mean}}]
+  if {[dict size $offsets] != 5} {
+    error "eco: [dict size $offsets] partitions found, not 5"
+  }
+  return $offsets
+}
+proc largest_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 }
 
-# Offsets count from each partition's intended skew (PARTITION_CLOCK_SKEW).
-set skews [expr {[info exists ::env(PARTITION_CLOCK_SKEW)] ? $::env(PARTITION_CLOCK_SKEW) : {}}]
-proc skew_of {skews name} {
-  return [expr {[dict exists $skews $name] ? [dict get $skews $name] : 0.0}]
+# Clock buffers that may change flavor, with the flavor they go to: the top's own tree to RVT, and each
+# partition's leaf and delay buffers either way.
+set block [ord::get_db_block]
+set balance_moves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|CKINV)\S*_ASAP7_75t_([LR])$} $master -> kind flavor]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(u_bank[0-3]|u_fill)_clock_(leaf|delay_[0-9]+)$} $name]} {
+    lappend balance_moves [list $name [string range $master 0 end-1][expr {$flavor eq "L" ? "R" : "L"}]]
+  } elseif {![string match partition_clock_* $name] && $flavor eq "L"} {
+    lappend balance_moves [list $name [string range $master 0 end-1]R]
+  }
 }
 
 set clock_swaps {}
-dict for {name offset} [partition_offsets] {
-  set offset [expr {$offset - [skew_of $skews $name]}]
-  puts [format "eco: %s registers %+.1f ps from the top registers' mean at SS plus its intended skew" $name $offset]
-  if {abs($offset) <= 10.0} {
-    continue
-  }
-  set from [expr {$offset > 0 ? "_R" : "_L"}]
-  set to [expr {$offset > 0 ? "_L" : "_R"}]
-  foreach buffer [get_cells -quiet [list ${name}_clock_leaf ${name}_clock_delay_*]] {
-    set master [get_property $buffer ref_name]
-    if {![string match *_ASAP7_75t$from $master]} {
-      continue
-    }
-    set target [get_lib_cells -quiet */[string range $master 0 end-[string length $from]]$to]
-    if {![llength $target]} {
-      continue
-    }
-    set setup [sta::worst_slack -corner slow -max]
-    set hold [sta::worst_slack -corner fast -min]
-    replace_cell $buffer [lindex $target 0]
-    set now [expr {[dict get [partition_offsets] $name] - [skew_of $skews $name]}]
-    if {abs($now) >= abs($offset) || [sta::worst_slack -corner slow -max] < min(0, $setup)
-        || [sta::worst_slack -corner fast -min] < min(0, $hold)} {
-      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-      continue
-    }
-    lappend clock_swaps [list [get_full_name $buffer] [get_name [lindex $target 0]]]
-    set offset $now
-    puts [format "eco: %s to %s, %s registers now %+.1f ps" [get_full_name $buffer] [get_name [lindex $target 0]] \
-      $name $offset]
-  }
+set offsets [partition_offsets]
+dict for {name offset} $offsets {
+  puts [format "eco: %s registers %+.1f ps from their aim at SS" $name $offset]
 }
+puts [format "eco: %d clock buffers may change flavor for the balance" [llength $balance_moves]]
+# Each move is timed once, alone, for what it does to each partition's offset. The moves are then chosen on
+# the sum of those effects, each time the one that leaves the smallest largest offset, and applied together.
+# Timing every move again after each choice took two minutes a round. Where setup at SS or hold at FF then
+# ends worse than before and negative, the chosen moves are undone from the last until it does not.
+set effects {}
+foreach move $balance_moves {
+  lassign $move name target
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  set moved [partition_offsets]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  dict set effects $name [list $target $master [dict map {key value} $moved {expr {$value - [dict get $offsets $key]}}]]
+}
+set model $offsets
+set chosen {}
+while {[largest_offset $model] > 3.0} {
+  set best {}
+  set best_largest [expr {[largest_offset $model] - 0.5}]
+  dict for {name effect} $effects {
+    if {[dict exists $chosen $name]} {
+      continue
+    }
+    set trial [dict map {key value} $model {expr {$value + [dict get [lindex $effect 2] $key]}}]
+    if {[largest_offset $trial] < $best_largest} {
+      set best $name
+      set best_largest [largest_offset $trial]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  dict set chosen $best 1
+  set model [dict map {key value} $model {expr {$value + [dict get [lindex [dict get $effects $best] 2] $key]}}]
+}
+set setup [sta::worst_slack -corner slow -max]
+set hold [sta::worst_slack -corner fast -min]
+foreach name [dict keys $chosen] {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $effects $name] 0]] 0]
+}
+while {[dict size $chosen] && ([sta::worst_slack -corner slow -max] < min(0, $setup)
+                               || [sta::worst_slack -corner fast -min] < min(0, $hold))} {
+  set name [lindex [dict keys $chosen] end]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $effects $name] 1]] 0]
+  dict unset chosen $name
+  puts "eco: $name keeps its flavor, since the balance's swaps cost setup or hold"
+}
+foreach name [dict keys $chosen] {
+  lappend clock_swaps [list $name [lindex [dict get $effects $name] 0]]
+}
+set offsets [partition_offsets]
+puts [format "eco: %d clock buffers change flavor for the balance, largest offset %.1f ps: %s" [llength $clock_swaps] \
+  [largest_offset $offsets] [join [lmap {key value} $offsets {format "%s %+.1f" $key $value}] ", "]]
 apply_swaps $swap_file $clock_swaps
 
 # SETUP MARGIN
@@ -102,7 +146,9 @@ for {set round 0} {$round < 3} {incr round} {
       if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
         continue
       }
-      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]} {
+      # The clock buffers that the balance may swap keep the flavor it left them.
+      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]
+          && [lsearch -exact -index 0 $balance_moves [get_full_name $cell]] < 0} {
         lappend candidates [get_full_name $cell]
       }
     }

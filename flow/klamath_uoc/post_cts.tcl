@@ -22,21 +22,16 @@ read_sdc $::env(FLOW_SDC_FILE)
 # the leaves bring every partition to the latest one, and delay buffers at the root of the top's own tree
 # bring the top's registers there too. With one buffer every 40 um and no delay at the top's root, the pins
 # arrived 375 to 500 ps after the port, 110 to 230 ps late against the top's registers.
-# The registers' mean clock latency that the partition's slow view gives in its first line
-proc view_latency {master pin_name} {
-  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
-    if {[file tail $path] ne "${master}_slow.lib"} {
-      continue
-    }
-    set handle [open $path]
-    set first [gets $handle]
-    close $handle
-    if {![regexp {register clock latency: ([0-9.]+) ps} $first match value]} {
-      error "post_cts: no register clock latency in the first line of $path"
-    }
-    return $value
-  }
-  error "post_cts: no slow view of $master in ADDITIONAL_SLOW_LIBS"
+# The registers' mean clock latency that the partition's slow view gives, midway between early and late at
+# the slew that the pin sees (flow/scripts/view_latency.tcl), which is how sign-off and the flat check take a
+# register's arrival. The views' first line, the late latency without derates at 20 ps, put the banks 8 to 10
+# ps later than flat timing did (run 20261223-release-1.1-eco).
+source $::env(FLOW_SCRIPTS)/view_latency.tcl
+proc view_latency {inst_name pin_name} {
+  estimate_clock_wires M7
+  set slew [get_property [get_pins $inst_name/$pin_name] slew_max_rise]
+  estimate_clock_wires M5
+  return [view_midway_latency [slow_view_of [get_property [get_cells $inst_name] ref_name]] $slew]
 }
 
 proc place_buffer {block master name input x y} {
@@ -76,31 +71,46 @@ proc trunk_arrival {pin} {
   return $arrival
 }
 
-# Buffers in front of the input of a buffer until its output's arrival reaches a target. A delay buffer adds
-# about 35 ps at SS, and the last one stays only if it lands nearer the target than the arrival without it:
-# taken whenever the arrival was more than 10 ps short, it put u_bank0 and u_bank1 44 ps after the other banks.
+# Buffers in front of the input of a buffer until its output's arrival reaches a target. Each step tries every
+# master of DELAY_MASTERS and keeps the one that lands nearest the target, and stops where none lands nearer
+# than the arrival without it. With BUFx4 RVT alone, about 35 ps at SS a step, the banks landed up to 17 ps
+# from their aim on the estimate (run 20261223-release-1.1-eco); the smaller and faster masters take the
+# last step in 10 to 25 ps.
+set ::delay_masters {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 proc delay_to {block buffer target x y prefix {timer pin_arrival}} {
   set output [$buffer getName]/Y
   set added 0
   set arrival [$timer $output]
-  while {$arrival < $target - 10.0 && $added < 16} {
+  while {$arrival < $target - 3.0 && $added < 16} {
     set first $buffer
     set input [[$first findITerm A] getNet]
-    [$first findITerm A] disconnect
-    set net [place_buffer $block BUFx4_ASAP7_75t_R ${prefix}_$added $input $x $y]
-    [$first findITerm A] connect $net
-    set buffer [$block findInst ${prefix}_$added]
-    estimate_parasitics -placement
-    set later [$timer $output]
-    if {$later - $target > $target - $arrival} {
+    set best ""
+    set best_arrival $arrival
+    foreach master $::delay_masters {
       [$first findITerm A] disconnect
-      odb::dbInst_destroy $buffer
+      set net [place_buffer $block $master ${prefix}_$added $input $x $y]
+      [$first findITerm A] connect $net
+      estimate_parasitics -placement
+      set later [$timer $output]
+      [$first findITerm A] disconnect
+      odb::dbInst_destroy [$block findInst ${prefix}_$added]
       odb::dbNet_destroy $net
       [$first findITerm A] connect $input
+      if {abs($later - $target) < abs($best_arrival - $target)} {
+        set best $master
+        set best_arrival $later
+      }
+    }
+    if {$best eq ""} {
       estimate_parasitics -placement
       break
     }
-    set arrival $later
+    [$first findITerm A] disconnect
+    set net [place_buffer $block $best ${prefix}_$added $input $x $y]
+    [$first findITerm A] connect $net
+    set buffer [$block findInst ${prefix}_$added]
+    estimate_parasitics -placement
+    set arrival [$timer $output]
     incr added
   }
   return $added
@@ -135,12 +145,15 @@ foreach entry $::sram_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   $iterm connect [place_buffer $block BUFx12f_ASAP7_75t_L ${inst_name}_clock_leaf $hub_net $pin_x $pin_y]
-  set latency [view_latency [[[$block findInst $inst_name] getMaster] getName] $pin_name]
-  lappend leaves [list $inst_name $pin_name $latency $pin_x $pin_y]
+  lappend leaves [list $inst_name $pin_name $pin_x $pin_y]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set leaves [lmap leaf $leaves {
+  lassign $leaf inst_name pin_name pin_x pin_y
+  list $inst_name $pin_name [view_latency $inst_name $pin_name] $pin_x $pin_y
+}]
 set latest 0.0
 foreach leaf $leaves {
   lassign $leaf inst_name pin_name latency

@@ -16,8 +16,19 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 set index 0
+# Brackets in a register's name are escaped, and a bus pin's index is not (an SRAM's wd_in[160]).
+proc find_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "eco_hold_buffers: no single pin $name"
+  }
+  return $pin
+}
 foreach name $hold_pins {
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pin [find_pin $name]
   set net [get_nets -of_objects $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] -net $net -load_pins $pin \

@@ -51,7 +51,7 @@ proc swap_faster {name} {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
     return 0
   }
-  lappend ::swap_list [list $name [get_name [lindex $faster 0]]]
+  lappend ::swap_list [list [[sta::sta_to_db_inst $cell] getName] [get_name [lindex $faster 0]]]
   return 1
 }
 set swapped 0

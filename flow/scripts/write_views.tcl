@@ -81,6 +81,36 @@ foreach clock_slew $clock_slews {
   }
 }
 
+# REGISTER CLOCK LATENCY, MIDWAY
+# The level above balances its partitions' clocks as sign-off and make check-clock-balance measure them:
+# each register's arrival midway between early and late, with the derates. The latency above, the late one
+# without derates at 20 ps, put the banks 8 to 10 ps later at the top than flat timing read them (run
+# 20261223-release-1.1-eco). This mean is written at each clock slew of the tables, as the view's second
+# line; the budgets keep counting from the first.
+set midway {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early eq "NULL" || $late eq "NULL"} {
+      error "write_views: no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
+    incr count
+  }
+  lappend midway [format %.2f [expr {$sum / $count}]]
+}
+set midway_latency "/* register clock latency midway, derated, at clock slews [join $clock_slews { }] ps: [join $midway { }] */"
+puts "write_views: $midway_latency"
+
 # CLOCK TO OUTPUT
 # Each output is timed with its own net as extracted and the load at the pin, so the view's output pins carry
 # no capacitance. The top derates these arcs as cell delays, so the derates are taken off here. A new load is
@@ -216,7 +246,7 @@ if {[dict size $timed]} {
 }
 
 set handle [open $view w]
-puts -nonewline $handle [join [linsert $lines 0 $register_latency] \n]
+puts -nonewline $handle [join [linsert $lines 0 $register_latency $midway_latency] \n]
 close $handle
 file delete $view.model
 

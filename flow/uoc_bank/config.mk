@@ -62,8 +62,9 @@ export MAX_ROUTING_LAYER = M6
 
 # ECO
 # Hold swaps (LVT to RVT) in the bank's ECO stage aim for this much hold at FF, in ps. The routed bank read
-# -3.9 ps after a 10 ps margin after the tree, and every level keeps 10 ps at FF.
-export HOLD_ECO_MARGIN = 12
+# -3.9 ps after a 10 ps margin after the tree. Release 1.1 aims for +10 ps at FF at every level and in flat
+# timing; 14 ps leaves 4 ps for the buffers' own routes and for the ECO's extraction against sign-off's.
+export HOLD_ECO_MARGIN = 14
 # Data pins still short of that margin after the swaps get a buffer, routed incrementally. At release 1.0 this
 # rerouted the whole bank and left 97 router markers; the script now routes again the nets of any pin that the
 # router finds no access point for (DRT-1231). Hold is repaired before routing, so few pins should be left.
