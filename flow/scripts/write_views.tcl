@@ -83,13 +83,14 @@ foreach clock_slew $clock_slews {
 
 # REGISTER CLOCK LATENCY, MIDWAY
 # The level above balances its partitions' clocks as sign-off and make check-clock-balance measure them:
-# each register's arrival midway between early and late, with the derates. The latency above, the late one
-# without derates at 20 ps, put the banks 8 to 10 ps later at the top than flat timing read them (run
-# 20261223-release-1.1-eco). This mean is written at each clock slew of the tables, as the view's second
-# line; the budgets keep counting from the first.
-set midway {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_port
+# each register's arrival midway between early and late, with the derates. The first line's latency (below),
+# the late one without derates at 20 ps, put the banks 8 to 10 ps later at the top than flat timing read them
+# (run 20261223-release-1.1-eco). This mean is written at each clock slew of the tables, as the view's second
+# line, which the top's tree, its ECO and make report-budgets read (flow/scripts/view_latency.tcl).
+#
+# The registers' mean clock arrival, SRAMs left out: for each register the mean of its arrivals of the
+# rising edge on the sides named (min, max).
+proc register_mean {sides} {
   sta::worst_slack_cmd max
   set sum 0.0
   set count 0
@@ -98,15 +99,24 @@ foreach clock_slew $clock_slews {
       continue
     }
     set vertex [lindex [$pin vertices] 0]
-    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$early eq "NULL" || $late eq "NULL"} {
-      error "write_views: no clock arrival at [get_full_name $pin]"
+    foreach side $sides {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path eq "NULL"} {
+        error "write_views: no clock arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + [sta::time_sta_ui [$path arrival]] / [llength $sides]}]
     }
-    set sum [expr {$sum + [sta::time_sta_ui [$early arrival]] / 2 + [sta::time_sta_ui [$late arrival]] / 2}]
     incr count
   }
-  lappend midway [format %.2f [expr {$sum / $count}]]
+  if {!$count} {
+    error "write_views: no register clock pins"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+set midway {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  lappend midway [format %.2f [lindex [register_mean {min max}] 0]]
 }
 set midway_latency "/* register clock latency midway, derated, at clock slews [join $clock_slews { }] ps: [join $midway { }] */"
 puts "write_views: $midway_latency"
@@ -118,32 +128,16 @@ puts "write_views: $midway_latency"
 unset_timing_derate
 
 # REGISTER CLOCK LATENCY
-# The registers' mean clock arrival, SRAMs left out, goes into the view as its first line, and the level above
-# balances its clock pins on it. The mean of the model's shortest and longest clock tree paths put u_fill's
+# The registers' mean clock arrival, SRAMs left out, goes into the view as its first line, on which the level
+# above balanced its clock pins until release 1.1; it is kept for comparison. The mean of the model's shortest and longest clock tree paths put u_fill's
 # registers 48 ps late at the top, since its shortest branch is the SRAMs'. It is taken without the
 # partition's derates and at 20 ps of clock slew. With the 5% late derate in it (13 ps of the banks' 271.6),
 # the banks' registers landed 29 to 32 ps before the top's in flat timing, where the ECO stage had put them
 # within 8 ps (run 20261221-closure).
 set_input_transition 20 $clock_port
-sta::worst_slack_cmd max
-set latency_sum 0.0
-set latency_count 0
-foreach pin [all_registers -clock_pins] {
-  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "write_views: no clock arrival at [get_full_name $pin]"
-  }
-  set latency_sum [expr {$latency_sum + [sta::time_sta_ui [$path arrival]]}]
-  incr latency_count
-}
-if {!$latency_count} {
-  error "write_views: no register clock pins"
-}
+lassign [register_mean max] latency_mean latency_count
 set register_latency [format "/* register clock latency: %.2f ps mean over %d registers */" \
-  [expr {$latency_sum / $latency_count}] $latency_count]
+  $latency_mean $latency_count]
 puts "write_views: $register_latency"
 
 set_input_transition 20 $inputs
