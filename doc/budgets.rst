@@ -330,6 +330,50 @@ cells of those paths from LVT to SLVT (192 swaps, +16.8 ps at SS in its
 extraction). Whether the skew is still needed can only be read on a top built
 on these partitions, which has not been done.
 
+The top held to the budgets
+---------------------------
+
+The top built on these partitions (run 20261223-release-1.1-eco) took more
+than the budgets on 45 of 346 port groups at SS and 12 at FF, by up to
+79.7 ps, although every path closed on the views. The top's repair had timed
+each partition by its view, which gives the time that the partition takes,
+and nothing held it to the time that the partition is signed off against.
+
+From its floorplan to its ECO the top is now timed on budget views instead
+(``flow/scripts/budget_views.py``, written by ``make budget-views`` into the
+top's build folder and read where ``TOP_BUDGET_VIEWS`` is set). A budget view
+is the partition's own view with each port's arcs bounded by its budgets, as
+if the partition took its whole budget wherever that is more than it takes:
+
+* slow view, inputs: setup at least P - U - L - B, so that the top delivers
+  an input by L + B after the partition's clock pin (P the period, U the top's
+  40 ps setup uncertainty, L the partition's mean register latency, B the
+  maximum budget);
+* slow view, outputs: clock to output at least (L + P - u - B) / 1.05, the
+  latest time that the budget lets the partition deliver (u the partition's
+  setup uncertainty, 1.05 the top's late derate on these arcs);
+* fast view, inputs: hold at least L + b - H, so that an input changes no
+  earlier than the minimum budget b after the reference (H the top's 10 ps
+  hold uncertainty);
+* fast view, outputs: clock to output at most (L + h - b) / 0.95.
+
+L is the view's mean register latency midway between early and late with
+the derates, at 20 ps of clock slew, which is how the partition's own
+constraints take the mean that its budgets count from. The view's checks count
+from the pin's early arrival for setup and its late one for hold, where the
+budgets count from the midway arrival, so each bound is stricter than the
+budget by half the pin's early-to-late spread (about 10 ps at SS). The
+maximum budgets come from ``func`` and the minimum ones from the larger of
+``func`` and ``shift``. Synthesis, the final report, the hand-off and
+sign-off keep the partitions' own views. ``tests/test_budget_views.py`` checks
+each bound, and a port delay that the script cannot read stops it.
+
+``make report-budgets`` takes the same reference: the partition's clock pin,
+midway between early and late, plus the view's midway latency at the slew that
+the pin sees (``flow/scripts/view_latency.tcl``). Until this release it added
+the view's first latency, the late one without derates at 20 ps, which stood
+8 to 10 ps later than the registers that flat timing read.
+
 Checks
 ------
 

@@ -37,11 +37,16 @@ foreach name $hold_pins {
   lappend touched [sta::sta_to_db_net $net] [$block findNet eco_hold_${index}_net]
   incr index
 }
-# Only the new buffers move in legalization, so that no other wire goes stale.
+# Only the new buffers move in legalization, so that no other wire goes stale. They keep a site free on each
+# side: abutting a scan flop, one left its SE pin without an access point (DRT-1231), and u_fill's route then
+# kept 62 markers through every iteration (run 20261223-release-1.1-budget-views).
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
 }
+set new_buffers [get_cells eco_hold_*]
+set_placement_padding -instances $new_buffers -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $new_buffers -left 0 -right 0
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }

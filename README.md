@@ -69,6 +69,9 @@ What changed from release 1.0:
 - The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and buffers each data pin still short, where its setup at SS can take the buffer (40 ps, `HOLD_BUFFER_SETUP_ROOM`). The buffers are routed incrementally; a net that the router leaves open is read from its output and routed again, and the stage fails where the route leaves more router markers than the detailed route it started from. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
 - From its ECO on, the bank also loads SLVT (`FLOW_ECO_VT`), and the ECO takes data cells on paths short of 10 ps at SS, and drivers of nets over the slew limit, one flavor faster, LVT to SLVT. Its kill compare, whose budget went from 500 to 590 ps, went from -32.6 to +16.8 ps at SS in the ECO's extraction with 192 swaps (191 SLVT cells, 0.89%; run 20261223-release-1.1-eco).
 - The top's tree times its trunk to the partitions' clock pins with M7's RC and its own registers with M5's, with no 30 ps constant (`PARTITION_CLOCK_CORRECTION` is gone). `make check-clock-balance` fails where a partition's registers land more than 10 ps from their aim at SS.
+- From its floorplan to its ECO the top is timed on budget views: each partition's view with every port's arcs bounded by its port budgets (`flow/scripts/budget_views.py`), so that the top's repair leaves each partition the budgets it is signed off against. Synthesis, the final report, the hand-off and sign-off keep the partitions' own views.
+- Each partition view carries a second latency line, its registers' mean midway between early and late with the derates, at each clock slew of its tables. The top's tree, its ECO and `make report-budgets` take it at the slew of the pin (`flow/scripts/view_latency.tcl`), as sign-off and the flat check take a register's arrival; the first line (late, without derates, at 20 ps) read the banks 8 to 10 ps later than flat timing. The tree's delay steps choose among five buffers, and the top's ECO brings each partition to its aim by flavor swaps of clock buffers (the top's tree to RVT, a partition's leaf and delay buffers either way), measured on the extracted top.
+- The partitions' ECO takes every pin short of its hold margin (it took the first 100), and swaps the registers that launch those paths from LVT to RVT where setup and their own hold allow, before buffering what is still short.
 - Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
