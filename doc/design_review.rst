@@ -426,3 +426,57 @@ runs/.
        routes that net again, and fails where the route leaves more markers
        than the detailed route it started from.
      - 20261223-release-1.1.
+   * - C23
+     - The partitions' ECO took the first 100 pins short of its hold margin,
+       and the bank's pin at +5.2 ps at FF was not among them. Taking every
+       pin found 1,427 in the bank at 14 ps, and an SRAM's bus pin
+       (``wd_in[160]``) broke the name lookup.
+     - The ECO takes every short endpoint, keeps the pins as objects, and
+       first swaps the registers that launch those paths from LVT to RVT where
+       setup through them and hold into them allow; only pins still short get
+       a buffer. No capture register or clock cell changes flavor for hold.
+     - 20261223-release-1.1-budget-views.
+   * - C24
+     - The hold-buffer route stopped on a scan flop's ``SE`` pin without an
+       access point (DRT-1231) in both partitions, on flops that were not
+       swapped, and ``u_fill``'s route then kept 62 markers through every
+       iteration.
+     - New hold buffers keep a free site on each side while they are
+       legalized.
+     - 20261223-release-1.1-budget-views.
+   * - C25
+     - The top, repaired on the partitions' views, took more than the port
+       budgets on 45 of 346 groups at SS and 12 at FF (run
+       20261223-release-1.1-eco), so each partition's sign-off did not hold at
+       the top.
+     - From its floorplan to its ECO the top is timed on budget views, each
+       port's arcs bounded by the partition's budgets
+       (``flow/scripts/budget_views.py``).
+     - 20261223-release-1.1-budget-views.
+   * - C26
+     - The top's tree, its ECO and ``make report-budgets`` counted a
+       partition's registers from the view's late latency without derates,
+       which stood 8 to 10 ps after the registers that flat timing reads, and
+       the ECO read the arrivals late, so that it moved ``u_fill`` 17 ps away
+       from its aim.
+     - Each view gives its registers' mean midway between early and late,
+       derated, at each clock slew; the top takes it at the slew of the pin,
+       and the ECO measures the top midway as sign-off does. The ECO then
+       swaps clock buffer flavors (the top's tree to RVT, a partition's leaf
+       and delay buffers either way) on each swap's timed effect.
+     - 20261223-release-1.1-budget-views.
+   * - C27
+     - One BUFx4 RVT a delay step (about 35 ps at SS) left ``u_bank0`` and
+       ``u_bank1`` 16 to 17 ps from their aim on the tree's own estimate.
+     - Each step takes the buffer among five that lands nearest the aim.
+     - 20261223-release-1.1-budget-views.
+   * - C28
+     - Intended skews: ``u_fill`` +60 ps and the north banks +20 ps. The
+       fill and eviction boundaries into ``u_fill`` are the top's closest
+       (+14.4 and +15.6 ps flat at SS on the last top), and the budgets of
+       every partition were derived on a top built with both skews, so
+       removing the north banks' +20 ps would take 20 ps from every input
+       margin of those banks (``req_ppage`` of ``u_bank0`` had -7.7 ps).
+     - Both skews are kept; the north banks' one for the budgets that count
+       from it, until budgets are derived on a top without it.
+     - 20261223-release-1.1-eco (flat boundaries and budgets).

@@ -515,3 +515,21 @@ produce the figure.
      - not read
      - 0 (router)
      - not read
+   * - 20261223-release-1.1-budget-views
+     - ``uoc_fill``, ECO with launching-register swaps (235), every short pin buffered (134), buffers padded
+     - GDS and sign-off (SIGNOFF PASS, not recorded)
+     - +3.0 (sign-off)
+     - 0
+     - +6.5 (FF)
+     - not read
+     - 1 (router, as before the ECO); sign-off ``drc`` passes
+     - 1,585.1 um2
+   * - 20261223-release-1.1-budget-views
+     - ``uoc_bank``, ECO with launching-register swaps (833) and 698 hold buffers
+     - ECO route stopped on DRT-1231 twice (third and fourth runs)
+     - +16.8 (ECO extraction)
+     - 0
+     - +0.9 (FF, ECO extraction, before buffers)
+     - not read
+     - not reached
+     - not read
