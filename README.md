@@ -59,7 +59,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1, in progress
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off, and `make signoff` from a fresh clone has not run at the head.
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off; a second build on budget views was started (run 20261223-release-1.1-budget-views), and `make signoff` from a fresh clone has not run at the head.
 
 What changed from release 1.0:
 
@@ -76,15 +76,22 @@ What changed from release 1.0:
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
 
-State at the head (run 20261223-release-1.1-eco):
+State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-budget-views):
 
 | Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
 |---|---|---|---|---|---|---|
-| `uoc_fill` | SIGNOFF PASS, recorded (flow of commit 07e0e84; the same database at b1c035d) | +4.5 ps (release 1.0: +8.4) | +6.8 ps (+6.3) | 1,582.4 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 |
-| `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d) | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
-| `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass) | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
+| `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 0a315c4, run 20261223-release-1.1-budget-views | +3.0 ps (release 1.0: +8.4) | +6.5 ps (+6.3) | 1,585.1 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 after the tree and 134 in the ECO, with 235 registers swapped to RVT |
+| `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d); its ECO at 0a315c4 has not finished | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
+| `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass); a build on budget views was started at 0a315c4 | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
 
-Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) misses the 10 ps target after three attempts; three snoop inputs have 15.6 to 24.6 ps of setup at SS, too little for a BUFx2, the smallest buffer the flow allows, and keep their hold miss. The bank's hold at FF (+5.2 ps, a scan shift path from `QN` into `SI`) misses the 10 ps target too: more than 100 pins were short of the ECO's 12 ps, and the ECO takes only the first 100. On the top built on these partitions (picture `doc/img/klamath_uoc_1.1_build.png`), `make check-clock-balance` fails at SS: the banks land 12.9 to 16.1 ps after their aim (`u_fill` -0.9 ps), 30 to 49 ps at FF, so the trunk's M7 estimate is still short once routed. `make report-budgets` finds 45 of 346 group rows with a negative setup margin (worst -79.7 ps, `u_fill`'s `flush_req`) and 12 with a negative hold margin (worst -40.9 ps, `u_fill`'s `fill_ready`), since this top moved more than the allowances from the one the budgets came from. The top's repair is timed on the partitions' views and nothing holds it to the budgets, so a second derivation alone would chase it again (up to 125 ps more on a bank's `req_set`); the top must also be repaired against the budgets. Flat setup at SS is +14.4 ps on the fill boundary (1.0: +3.8) and +15.6 ps on the eviction boundary (1.0: +15.3), short of +20 ps; the kill boundary went from +27.3 to +102.9 ps. Those two boundaries give the reason for `u_fill`'s +60 ps skew; the north banks' +20 ps has none in this layout. Flat hold at FF is +5.2 ps (the bank's scan shift path), and in `shift` flat timing now clocks all 19,360 registers. `make signoff` from a fresh clone, `--release` and `make check-own` have not run at the head. CI from a fresh clone at commit d243c6c with an empty HOME passed 13 of 13 steps.
+Open for 1.1:
+
+- `u_fill`'s hold at FF misses the +10 ps target after four attempts: +6.5 ps in `shift` from `fill_data[210]` (+11.5 ps in `func`). Eleven input pins have 11 to 40 ps of setup at SS, too little for a BUFx2, and keep their hold miss; swapping the registers that launch short hold paths to RVT (235 swaps) did not reach them.
+- The bank's ECO at the head (833 launching registers swapped to RVT, 698 hold buffers) stops twice on one scan flop's `SE` pin without an access point (DRT-1231), with and without a free site beside each new buffer; its cause has not been read, and the bank's hold stays at +5.2 ps from the ECO of commit b1c035d.
+- The last top (run 20261223-release-1.1-eco) read the partitions' latency from the views' late figure, 8 to 10 ps after the midway one that sign-off and the flat check count from, and its own tree 19 ps later than once routed; `make check-clock-balance` failed there (banks 12.9 to 16.1 ps after their aim). The head corrects the first and lets the top's ECO correct the second on the extracted top; a top built on it has no result yet.
+- On that top, `make report-budgets` found 45 of 346 group rows with a negative setup margin and 12 with a negative hold margin. The head times the top on budget views so that its repair holds to the budgets; not yet measured.
+- Flat setup at SS on that top: fill boundary +14.4 ps, eviction +15.6 ps, short of +20 ps. Flat hold at FF +5.2 ps (the bank's scan shift path).
+- `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI last passed from a fresh clone at commit d243c6c (13 of 13 steps); the head adds a fourteenth step, the budget views' unit test.
 
 ## Known weaknesses
 
@@ -95,7 +102,7 @@ Open for 1.1: `u_fill`'s hold at FF (+6.8 ps, in `shift` from `snoop_valid`) mis
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
 - At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead. On the routed top of run 20261223-release-1.1-eco the banks still landed 12.9 to 16.1 ps after their aim at SS, and `make check-clock-balance` fails; the cause has not been read.
-- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). The ECO takes at most 100 pins, one for each of the first 100 path groups.
+- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). Up to commit b1c035d the ECO took at most 100 pins, one for each of the first 100 path groups; the head takes every short pin, and its bank ECO then stops on an `SE` pin without an access point (DRT-1231), so the bank's layout still comes from the older ECO.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
