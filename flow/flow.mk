@@ -30,7 +30,11 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 # From its floorplan to its ECO the top is timed on the partitions' views bounded by their port budgets
 # (flow/scripts/budget_views.py), so that its repair holds to them. They are written again on every run; the
 # stages hash their content.
-FLOW_BUDGET_STAGES_klamath_uoc := floorplan place cts grt route eco
+# Off until they are fixed: on the first top built on them (run 20261223-release-1.1-budget-views) the repair
+# after the tree ended at -306 ps of setup and -228 ps of hold on the bounds, since a path from one partition
+# into another had both ends bounded, each by a budget that already counts the other's time, and scan_en was
+# bounded by its functional budget while the flow leaves it free. Set the stages here to use them.
+FLOW_BUDGET_STAGES_klamath_uoc :=
 FLOW_BUDGET_VIEWS := $(FLOW_BUILD)/klamath_uoc/budget_views
 .PHONY: budget-views
 budget-views: $(addprefix abstract-,$(FLOW_PARTITIONS))

@@ -137,8 +137,50 @@ The top on the budget views
 
 ``make finish-klamath_uoc`` started at 12:36 UTC on ``u_fill`` of the fourth
 run and on the bank's layout of run 20261223-release-1.1-eco, whose views
-were written again by this flow (the bank's new ECO had not finished). Its
-results were not in when this record was written.
+were written again by this flow (the bank's new ECO had not finished).
+
+The tree now lands each partition within 6 ps of its aim on the tree's own
+estimate (0.2 to 5.5 ps, where the last top's tree left the north banks 16 to 17 ps off):
+
+.. code-block:: text
+
+   post_cts: u_fill/clk at 309.7 ps with 4 delay buffers, registers at 506.1 ps (view 196.4, target 511.6)
+   post_cts: u_bank3/clk at 196.1 ps with 0 delay buffers, registers at 448.1 ps (view 252.0, target 451.6)
+   post_cts: u_bank2/clk at 196.9 ps with 0 delay buffers, registers at 448.9 ps (view 252.0, target 451.6)
+   post_cts: u_bank1/clk at 219.9 ps with 1 delay buffers, registers at 471.8 ps (view 251.8, target 471.6)
+   post_cts: u_bank0/clk at 221.9 ps with 1 delay buffers, registers at 473.7 ps (view 251.9, target 471.6)
+
+The repair after the tree did not close on the budget views:
+
+.. code-block:: text
+
+   post_cts: before repair, slow setup -306.6 ps (tns -78796.1), hold -35.4 ps
+   post_cts: after repair, slow setup -306.2 ps (tns -19722.9), hold 30.7 ps
+   post_cts: after repair, fast setup 236.0 ps (tns 0.0), hold -227.8 ps
+   u_fill/bank_walk_done[0] (uoc_fill)  1046.73 1352.95 -306.22 (VIOLATED)
+   u_bank2/scan_en (uoc_bank)            718.65 1004.30 -285.65 (VIOLATED)
+   u_bank2/wr_valid (uoc_bank)           512.28  284.49 -227.79 (VIOLATED)   (hold, FF)
+   u_fill/bank_wr_ready[2] (uoc_fill)    483.62  285.83 -197.79 (VIOLATED)   (hold, FF)
+
+It inserted 2,554 hold buffers (2,034 on the last top), and global routing
+reported 3,790 nets with overflow in its first pass. Two faults of the budget
+views show in these paths, both read from the endpoints, not yet tried:
+
+* A path from one partition into another (``bank_walk_done`` from a bank
+  into ``u_fill``, ``wr_valid`` from ``u_fill`` into a bank) has both ends
+  bounded, and each end's budget already counts the other partition's time,
+  so the top is asked to fit the wire into less than nothing. Such paths can
+  hold only one end to its budget at a time; the other end has to stay as
+  its view gives it.
+* ``scan_en`` is held by case analysis in sign-off's modes and free in the
+  flow, so its functional budget (250 ps) bounds a path that the functional
+  mode never times.
+
+The budget views are therefore switched off at the head
+(``FLOW_BUDGET_STAGES_klamath_uoc`` is empty in ``flow/flow.mk``), and the top
+is timed on the partitions' own views again; the mechanism stays for the
+fix. This build was left running in the main build folder; its routed result,
+clock balance and budgets were not read in this session.
 
 Open
 ----
@@ -147,5 +189,7 @@ Open
   point, with and without the padding; its cause has not been read.
 * ``u_fill``'s hold at FF stays at +6.5 ps (target +10 ps), on input pins
   whose setup leaves no room for a buffer.
-* The top's build on budget views, its clock balance, budgets and flat
-  boundaries have no result yet.
+* The budget views bound both ends of a partition-to-partition path and the
+  free ``scan_en``; they are off at the head until that is fixed. No top has
+  been built on the head's flow with them off, so the midway latency and the
+  ECO's clock balance have no routed result yet.

@@ -59,7 +59,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1, in progress
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off; a second build on budget views was started (run 20261223-release-1.1-budget-views), and `make signoff` from a fresh clone has not run at the head.
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off; a second build on budget views missed their bounds after the tree (run 20261223-release-1.1-budget-views), and `make signoff` from a fresh clone has not run at the head.
 
 What changed from release 1.0:
 
@@ -69,7 +69,7 @@ What changed from release 1.0:
 - The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and buffers each data pin still short, where its setup at SS can take the buffer (40 ps, `HOLD_BUFFER_SETUP_ROOM`). The buffers are routed incrementally; a net that the router leaves open is read from its output and routed again, and the stage fails where the route leaves more router markers than the detailed route it started from. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
 - From its ECO on, the bank also loads SLVT (`FLOW_ECO_VT`), and the ECO takes data cells on paths short of 10 ps at SS, and drivers of nets over the slew limit, one flavor faster, LVT to SLVT. Its kill compare, whose budget went from 500 to 590 ps, went from -32.6 to +16.8 ps at SS in the ECO's extraction with 192 swaps (191 SLVT cells, 0.89%; run 20261223-release-1.1-eco).
 - The top's tree times its trunk to the partitions' clock pins with M7's RC and its own registers with M5's, with no 30 ps constant (`PARTITION_CLOCK_CORRECTION` is gone). `make check-clock-balance` fails where a partition's registers land more than 10 ps from their aim at SS.
-- From its floorplan to its ECO the top is timed on budget views: each partition's view with every port's arcs bounded by its port budgets (`flow/scripts/budget_views.py`), so that the top's repair leaves each partition the budgets it is signed off against. Synthesis, the final report, the hand-off and sign-off keep the partitions' own views.
+- Budget views (`flow/scripts/budget_views.py`, `make budget-views`): each partition's view with every port's arcs bounded by its port budgets, for the top's repair to hold to. On the first top built on them the repair after the tree ended at -306 ps of setup and -228 ps of hold on the bounds, since a path between two partitions had both ends bounded and `scan_en` was bounded while the flow leaves it free (run 20261223-release-1.1-budget-views). They are off at the head (`FLOW_BUDGET_STAGES_klamath_uoc` is empty) until that is fixed.
 - Each partition view carries a second latency line, its registers' mean midway between early and late with the derates, at each clock slew of its tables. The top's tree, its ECO and `make report-budgets` take it at the slew of the pin (`flow/scripts/view_latency.tcl`), as sign-off and the flat check take a register's arrival; the first line (late, without derates, at 20 ps) read the banks 8 to 10 ps later than flat timing. The tree's delay steps choose among five buffers, and the top's ECO brings each partition to its aim by flavor swaps of clock buffers (the top's tree to RVT, a partition's leaf and delay buffers either way), measured on the extracted top.
 - The partitions' ECO takes every pin short of its hold margin (it took the first 100), and swaps the registers that launch those paths from LVT to RVT where setup and their own hold allow, before buffering what is still short.
 - Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
@@ -82,14 +82,14 @@ State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-bud
 |---|---|---|---|---|---|---|
 | `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 0a315c4, run 20261223-release-1.1-budget-views | +3.0 ps (release 1.0: +8.4) | +6.5 ps (+6.3) | 1,585.1 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 after the tree and 134 in the ECO, with 235 registers swapped to RVT |
 | `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d); its ECO at 0a315c4 has not finished | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
-| `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass); a build on budget views was started at 0a315c4 | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
+| `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass); a build on budget views (flow of 0a315c4) missed the bounds by 306 ps after the tree and was not read further | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
 
 Open for 1.1:
 
 - `u_fill`'s hold at FF misses the +10 ps target after four attempts: +6.5 ps in `shift` from `fill_data[210]` (+11.5 ps in `func`). Eleven input pins have 11 to 40 ps of setup at SS, too little for a BUFx2, and keep their hold miss; swapping the registers that launch short hold paths to RVT (235 swaps) did not reach them.
 - The bank's ECO at the head (833 launching registers swapped to RVT, 698 hold buffers) stops twice on one scan flop's `SE` pin without an access point (DRT-1231), with and without a free site beside each new buffer; its cause has not been read, and the bank's hold stays at +5.2 ps from the ECO of commit b1c035d.
-- The last top (run 20261223-release-1.1-eco) read the partitions' latency from the views' late figure, 8 to 10 ps after the midway one that sign-off and the flat check count from, and its own tree 19 ps later than once routed; `make check-clock-balance` failed there (banks 12.9 to 16.1 ps after their aim). The head corrects the first and lets the top's ECO correct the second on the extracted top; a top built on it has no result yet.
-- On that top, `make report-budgets` found 45 of 346 group rows with a negative setup margin and 12 with a negative hold margin. The head times the top on budget views so that its repair holds to the budgets; not yet measured.
+- The last top (run 20261223-release-1.1-eco) read the partitions' latency from the views' late figure, 8 to 10 ps after the midway one that sign-off and the flat check count from, and its own tree 19 ps later than once routed; `make check-clock-balance` failed there (banks 12.9 to 16.1 ps after their aim). The head corrects the first and lets the top's ECO correct the second on the extracted top; on the tree's estimate the budget-view build landed every partition within 5.5 ps of its aim, but no routed top of the head has been measured.
+- On that top, `make report-budgets` found 45 of 346 group rows with a negative setup margin and 12 with a negative hold margin. Budget views, the first attempt to hold the top's repair to the budgets, bounded both ends of each path between two partitions and the free `scan_en`, and the top's repair missed them by up to 306 ps; they are off at the head until each such path is bounded at one end only and `scan_en` is left out.
 - Flat setup at SS on that top: fill boundary +14.4 ps, eviction +15.6 ps, short of +20 ps. Flat hold at FF +5.2 ps (the bank's scan shift path).
 - `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI last passed from a fresh clone at commit d243c6c (13 of 13 steps); the head adds a fourteenth step, the budget views' unit test.
 
