@@ -451,8 +451,10 @@ runs/.
        the top.
      - From its floorplan to its ECO the top is timed on budget views, each
        port's arcs bounded by the partition's budgets
-       (``flow/scripts/budget_views.py``).
-     - 20261223-release-1.1-budget-views.
+       (``flow/scripts/budget_views.py``). Off at the head: the first top on
+       them missed the bounds by 306 ps, because a path between two
+       partitions had both ends bounded and ``scan_en`` was bounded.
+     - Open; 20261223-release-1.1-budget-views shows the failure.
    * - C26
      - The top's tree, its ECO and ``make report-budgets`` counted a
        partition's registers from the view's late latency without derates,
