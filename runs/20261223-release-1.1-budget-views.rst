@@ -109,8 +109,13 @@ Every ECO run started from the routed databases of run
 
    The bank stopped on the same ``SE`` pin as in the third run, so the
    padding is not what that pin lacked; after routing its net again the
-   router started from 7,812 markers. That run was still going when this
-   record was written (see below).
+   router started from 7,812 markers, and after a second route the stage
+   failed on its marker gate, as it should (194 minutes in all):
+
+   .. code-block:: text
+
+      eco_hold_buffers: 201 router markers after a second route
+      Error: eco_hold_buffers.tcl, 140 eco_hold_buffers: 201 router markers left, against 0 after the detailed route
 
 ``uoc_fill`` sign-off
 ---------------------
@@ -186,7 +191,8 @@ Open
 ----
 
 * The bank's ECO stops on one scan flop's ``SE`` pin without an access
-  point, with and without the padding; its cause has not been read.
+  point, with and without the padding, and then ends with 201 router
+  markers; its cause has not been read.
 * ``u_fill``'s hold at FF stays at +6.5 ps (target +10 ps), on input pins
   whose setup leaves no room for a buffer.
 * The budget views bound both ends of a partition-to-partition path and the

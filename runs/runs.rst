@@ -526,7 +526,7 @@ produce the figure.
      - 1,585.1 um2
    * - 20261223-release-1.1-budget-views
      - ``uoc_bank``, ECO with launching-register swaps (833) and 698 hold buffers
-     - ECO route stopped on DRT-1231 twice (third and fourth runs)
+     - ECO route stopped on DRT-1231 (third and fourth runs); the fourth failed its marker gate (201 markers against 0)
      - +16.8 (ECO extraction)
      - 0
      - +0.9 (FF, ECO extraction, before buffers)

@@ -87,7 +87,7 @@ State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-bud
 Open for 1.1:
 
 - `u_fill`'s hold at FF misses the +10 ps target after four attempts: +6.5 ps in `shift` from `fill_data[210]` (+11.5 ps in `func`). Eleven input pins have 11 to 40 ps of setup at SS, too little for a BUFx2, and keep their hold miss; swapping the registers that launch short hold paths to RVT (235 swaps) did not reach them.
-- The bank's ECO at the head (833 launching registers swapped to RVT, 698 hold buffers) stops twice on one scan flop's `SE` pin without an access point (DRT-1231), with and without a free site beside each new buffer; its cause has not been read, and the bank's hold stays at +5.2 ps from the ECO of commit b1c035d.
+- The bank's ECO at the head (833 launching registers swapped to RVT, 698 hold buffers) stops on one scan flop's `SE` pin without an access point (DRT-1231), with and without a free site beside each new buffer, and then fails its marker gate with 201 router markers against 0; the cause has not been read, and the bank's hold stays at +5.2 ps from the ECO of commit b1c035d.
 - The last top (run 20261223-release-1.1-eco) read the partitions' latency from the views' late figure, 8 to 10 ps after the midway one that sign-off and the flat check count from, and its own tree 19 ps later than once routed; `make check-clock-balance` failed there (banks 12.9 to 16.1 ps after their aim). The head corrects the first and lets the top's ECO correct the second on the extracted top; on the tree's estimate the budget-view build landed every partition within 5.5 ps of its aim, but no routed top of the head has been measured.
 - On that top, `make report-budgets` found 45 of 346 group rows with a negative setup margin and 12 with a negative hold margin. Budget views, the first attempt to hold the top's repair to the budgets, bounded both ends of each path between two partitions and the free `scan_en`, and the top's repair missed them by up to 306 ps; they are off at the head until each such path is bounded at one end only and `scan_en` is left out.
 - Flat setup at SS on that top: fill boundary +14.4 ps, eviction +15.6 ps, short of +20 ps. Flat hold at FF +5.2 ps (the bank's scan shift path).
