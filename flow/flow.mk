@@ -29,22 +29,22 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 # BUDGET VIEWS
 # From its floorplan to its ECO the top is timed on the partitions' views bounded by their port budgets
 # (flow/scripts/budget_views.py), so that its repair holds to them. They are written again on every run; the
-# stages hash their content.
-# Off until they are fixed: on the first top built on them (run 20261223-release-1.1-budget-views) the repair
-# after the tree ended at -306 ps of setup and -228 ps of hold on the bounds, since a path from one partition
-# into another had both ends bounded, each by a budget that already counts the other's time, and scan_en was
-# bounded by its functional budget while the flow leaves it free. Set the stages here to use them.
-FLOW_BUDGET_STAGES_klamath_uoc :=
+# stages hash their content. A path between two partitions is bounded at its receiving input only, so the
+# outputs into another partition stay free, as do the scan ports, which the flow leaves untimed in func.
+FLOW_BUDGET_STAGES_klamath_uoc := floorplan place cts grt route eco
 FLOW_BUDGET_VIEWS := $(FLOW_BUILD)/klamath_uoc/budget_views
+FLOW_BUDGET_FREE_uoc_bank := --free-inputs 'scan_*' --free-outputs 'scan_*' wr_ready walk_done
+FLOW_BUDGET_FREE_uoc_fill := --free-inputs 'scan_*' --free-outputs 'scan_*' 'bank_wr_*' 'bank_kill_*' bank_flush 'bank_inv_*'
 .PHONY: budget-views
 budget-views: $(addprefix abstract-,$(FLOW_PARTITIONS))
 	@mkdir -p $(FLOW_BUDGET_VIEWS)
-	@set -e; for level in $(FLOW_PARTITIONS); do for corner in slow fast; do \
+	@set -e; $(foreach level,$(FLOW_PARTITIONS),for corner in slow fast; do \
 	  python3 flow/scripts/budget_views.py --corner $$corner \
-	    --view $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$${level}_$$corner.lib \
-	    --sdc flow/$$level/constraints/$$level.func.sdc flow/$$level/constraints/$$level.shift.sdc \
-	    --top-sdc flow/klamath_uoc/constraints/klamath_uoc.func.sdc --out $(FLOW_BUDGET_VIEWS)/$${level}_$$corner.lib; \
-	done; done
+	    --view $(FLOW_BUILD)/$(level)/results/asap7/$(level)/base/$(level)_$$corner.lib \
+	    --sdc flow/$(level)/constraints/$(level).func.sdc flow/$(level)/constraints/$(level).shift.sdc \
+	    --top-sdc flow/klamath_uoc/constraints/klamath_uoc.func.sdc $(FLOW_BUDGET_FREE_$(level)) \
+	    --out $(FLOW_BUDGET_VIEWS)/$(level)_$$corner.lib; \
+	done;)
 
 floorplan-klamath_uoc: budget-views
 

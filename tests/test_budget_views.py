@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""flow/scripts/budget_views.py on a two-pin view: each of the four bounds, and a failure on an unparsed SDC."""
+"""flow/scripts/budget_views.py on a two-pin view: each of the four bounds, free ports, and failures on bad input."""
 import os
 import re
 import subprocess
@@ -74,7 +74,7 @@ def values(text, pin, table):
 
 
 class BudgetViews(unittest.TestCase):
-    def run_script(self, corner, func_sdc=FUNC_SDC):
+    def run_script(self, corner, func_sdc=FUNC_SDC, extra=()):
         with tempfile.TemporaryDirectory() as folder:
             paths = {}
             for name, text in (("part.lib", VIEW), ("func.sdc", func_sdc), ("shift.sdc", SHIFT_SDC),
@@ -85,7 +85,7 @@ class BudgetViews(unittest.TestCase):
             out = os.path.join(folder, "out.lib")
             result = subprocess.run([sys.executable, SCRIPT, "--view", paths["part.lib"], "--corner", corner,
                                      "--sdc", paths["func.sdc"], paths["shift.sdc"], "--top-sdc", paths["top.sdc"],
-                                     "--out", out], capture_output=True, text=True)
+                                     "--out", out, *extra], capture_output=True, text=True)
             text = open(out).read() if os.path.exists(out) else ""
             return result, text
 
@@ -111,6 +111,22 @@ class BudgetViews(unittest.TestCase):
         bound = round((200 + 10 - 100) / 0.95, 5)
         self.assertEqual(values(text, "data_out", "cell_rise"), [[bound, bound], [20, 30]])
         self.assertEqual(values(text, "data_in", "timing_type : setup_rising"), [[100, 900], [110, 120]])
+
+    def test_free_ports(self):
+        result, text = self.run_script("slow", extra=("--free-inputs", "data_in*"))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(values(text, "data_in", "timing_type : setup_rising"), [[100, 900], [110, 120]])
+        bound = round((200 + 1250 - 40 - 600) / 1.05, 5)
+        self.assertEqual(values(text, "data_out", "cell_rise"), [[bound, 1000], [bound, bound]])
+        result, text = self.run_script("fast", extra=("--free-outputs", "data_out"))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(values(text, "data_out", "cell_rise"), [[400, 1000], [20, 30]])
+        self.assertEqual(values(text, "data_in", "timing_type : hold_rising"), [[230, 230], [230, 300]])
+
+    def test_unmatched_free_port_fails(self):
+        result, _ = self.run_script("slow", extra=("--free-inputs", "scan_en"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no pin matches the free port scan_en", result.stderr)
 
     def test_unparsed_delay_fails(self):
         result, _ = self.run_script("slow", FUNC_SDC.replace("{*}$outside", "-clock clk", 1))

@@ -19,6 +19,12 @@ the partition its budgets:
   budget allows (h the partition's hold uncertainty, e the top's early cell derate, b the output's minimum
   budget).
 
+A path from one partition into another is bounded at the receiving input only. Its budgets on both ends were
+derived from the same routed path, each counting the other's time, so bounding both took that time twice, and the
+first top on such views missed them by 306 ps of setup (run 20261223-release-1.1-budget-views). Ports named
+with --free-inputs or --free-outputs keep the view's tables: the outputs into another partition, and the scan
+ports, which the flow leaves free and only the shift mode times.
+
 The budgets count from the partition's register mean, which at the top is its pin's arrival midway between
 early and late plus L (scripts/budget_slack.tcl). The view's checks count from the pin's early arrival for
 setup and its late one for hold, so each bound is stricter than the budget by half the pin's early-to-late
@@ -100,6 +106,10 @@ def top_terms(path):
     return terms
 
 
+def matches(port, patterns):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), port) for pattern in patterns)
+
+
 def rewrite(lines, bound_of, corner):
     """Bound the check or delay tables of each pin that bound_of names; returns lines and a count per kind."""
     out = []
@@ -167,6 +177,8 @@ def main():
     parser.add_argument("--sdc", required=True, nargs="+",
                         help="the partition's SDC of each mode, the functional one first")
     parser.add_argument("--top-sdc", required=True, help="the top's functional SDC")
+    parser.add_argument("--free-inputs", nargs="*", default=[], help="input ports that keep the view's tables")
+    parser.add_argument("--free-outputs", nargs="*", default=[], help="output ports that keep the view's tables")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -197,7 +209,12 @@ def main():
             return None
         return min(values) if side == "max" else max(values)
 
+    free = {"setup": args.free_inputs, "hold": args.free_inputs,
+            "late_output": args.free_outputs, "early_output": args.free_outputs}
+
     def bound_of(pin, kind):
+        if matches(pin, free[kind]):
+            return None
         if kind == "setup":
             value = budget("input", pin, "max")
             return None if value is None else period - top["setup"] - latency - value
@@ -210,6 +227,10 @@ def main():
         value = budget("output", pin, "min")
         return None if value is None else (latency + hold_uncertainty - value) / top["early"]
 
+    pins = re.findall(r'^\s*pin\("([^"]+)"\)', "".join(lines), re.MULTILINE)
+    for pattern in args.free_inputs + args.free_outputs:
+        if not any(matches(pin, [pattern]) for pin in pins):
+            fail(f"{args.view}: no pin matches the free port {pattern}")
     out, counts = rewrite(lines, bound_of, args.corner)
     if not counts:
         fail(f"{args.view}: no table bounded")
