@@ -13,27 +13,27 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
-# HOLD_REPAIR_BUFFERS sets repair's buffer limit, in percent of the instances, where hold repair is seen to
-# loop on an endpoint that no buffer moves: repair then stops at the limit (RSZ-0060), which is reported and
-# passed over, and the endpoints still short of the margin are listed. repair_timing's -max_iterations does
-# not bound hold repair.
-set buffer_percent 50
-set tolerate_limit [expr {[info exists ::env(HOLD_REPAIR_BUFFERS)] && $::env(HOLD_REPAIR_BUFFERS) ne ""}]
-if {$tolerate_limit} {
-  set buffer_percent $::env(HOLD_REPAIR_BUFFERS)
-}
-if {[catch {repair_timing_helper -max_buffer_percent $buffer_percent} message]} {
-  if {!$tolerate_limit || ![regexp {RSZ-0060|Max buffer count} $message]} {
-    error $message
-  }
-  puts "post_cts: hold repair stopped at its limit of $buffer_percent% buffers (RSZ-0060)"
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 \
-                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]] {
-    puts [format "post_cts: hold %.3f ps at %s" [sta::time_sta_ui [get_property $path slack]] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-}
+repair_timing_helper -setup
 legalize_repair
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# A level may name its hold buffer in HOLD_BUFFER_CELL. The cell is allowed for this repair only, since it is
+# one of the weak cells that the rest of the flow bars. Legalizing the buffers leaves a few pins just short of
+# the margin, so hold is repaired a second time on the legal placement.
+set hold_buffer [expr {[info exists ::env(HOLD_BUFFER_CELL)] ? $::env(HOLD_BUFFER_CELL) : ""}]
+set buffer_percent [expr {[info exists ::env(HOLD_REPAIR_BUFFERS)] ? $::env(HOLD_REPAIR_BUFFERS) : 50}]
+if {$hold_buffer ne ""} {
+  unset_dont_use $hold_buffer
+}
+repair_timing_helper -hold -max_buffer_percent $buffer_percent
+legalize_repair
+estimate_parasitics -placement
+repair_timing_helper -hold -max_buffer_percent $buffer_percent
+legalize_repair
+if {$hold_buffer ne ""} {
+  set_dont_use $hold_buffer
+}
 
 # Setup is repaired again on the legal placement, because legalizing the hold buffers moves cells on the
 # paths that the first pass repaired.
@@ -67,7 +67,15 @@ foreach entry $::sram_clock_pins {
 }
 
 # REPORTS
-puts "post_cts: [llength [get_cells -quiet -hierarchical hold*]] hold buffers"
+set hold_masters [dict create]
+foreach cell [get_cells -quiet -hierarchical hold*] {
+  dict incr hold_masters [get_property $cell ref_name]
+}
+puts "post_cts: [llength [get_cells -quiet -hierarchical hold*]] hold buffers ($hold_masters)"
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+  puts [format "post_cts: hold %.3f ps at %s, short of the margin" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
 foreach corner {slow fast} {
   puts [format "post_cts: after repair, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

@@ -42,12 +42,13 @@ export SRAM_CLOCK_LEVELS = 2
 # aims 10 ps past the 10 ps that every level keeps at FF. With 0 ps minimum budgets, 15 ps sent hold repair
 # past its buffer limit (RSZ-0060) at the scan and port inputs.
 export HOLD_SLACK_MARGIN = 20
-# With the derived budgets, repair brought every endpoint to that margin but one scan input (u_valid's
-# valid_bits[249]/SI, -0.04 ps) with 6,173 buffers, then added 2,400 more without moving it and stopped at its
-# limit of 50% (RSZ-0060, run 20261222-release-1.1). The limit is set at 37% (about 6,340 buffers), where
-# repair stops and the flow goes on; the stock repair after global routing, which would loop the same way, is
-# skipped, and the routed ECO repairs what is left.
-export HOLD_REPAIR_BUFFERS = 37
+# Hold is repaired with HB4xp67 (about 35 ps at FF, against 12 ps for BUFx2). About 4,570 pins start short of
+# the margin at FF, mostly scan inputs and SRAM write data (50 ps hold time), and BUFx2 could not give them their
+# delay within the limit. Repair stopped at 6,335 buffers (RSZ-0060) and left 2,503 pins short, the worst of them
+# valid_bits[249]/SI at -0.04 ps. With HB4xp67 it needs about 4,450 cells, 26% of the instances.
+export HOLD_BUFFER_CELL = HB4xp67_ASAP7_75t_R
+export HOLD_REPAIR_BUFFERS = 30
+# The stock repair after global routing is skipped, and the routed ECO repairs what routing costs.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Setup passed sign-off by 2.0 ps with no margin at release 1.0. With the derived budgets, repair to 10 ps left
 # +3.0 ps at global route and -18.1 ps on the routed bank, on the kill compare from kill_paddr into u_valid's
