@@ -31,7 +31,9 @@ flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$
 # (flow/scripts/budget_views.py), so that its repair holds to them. They are written again on every run; the
 # stages hash their content. A path between two partitions is bounded at its receiving input only, so the
 # outputs into another partition stay free, as do the scan ports, which the flow leaves untimed in func.
-FLOW_BUDGET_STAGES_klamath_uoc := floorplan place cts grt route eco
+# The ECO takes the partitions' own views, as sign-off does. On budget views its clock balance was undone by
+# the misses of the bounds, which no flavor swap mends (run 20261223-release-1.1-one-end-budgets).
+FLOW_BUDGET_STAGES_klamath_uoc := floorplan place cts grt route
 FLOW_BUDGET_VIEWS := $(FLOW_BUILD)/klamath_uoc/budget_views
 FLOW_BUDGET_FREE_uoc_bank := --free-inputs 'scan_*' --free-outputs 'scan_*' wr_ready walk_done
 FLOW_BUDGET_FREE_uoc_fill := --free-inputs 'scan_*' --free-outputs 'scan_*' 'bank_wr_*' 'bank_kill_*' bank_flush 'bank_inv_*'
