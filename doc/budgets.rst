@@ -339,7 +339,7 @@ than the budgets on 45 of 346 port groups at SS and 12 at FF, by up to
 each partition by its view, which gives the time that the partition takes,
 and nothing held it to the time that the partition is signed off against.
 
-From its floorplan to its ECO the top is now timed on budget views instead
+From its floorplan to detailed routing the top is now timed on budget views instead
 (``flow/scripts/budget_views.py``, written by ``make budget-views`` into the
 top's build folder and read where ``TOP_BUDGET_VIEWS`` is set). A budget view
 is the partition's own view with each port's arcs bounded by its budgets, as
@@ -364,9 +364,29 @@ from the pin's early arrival for setup and its late one for hold, where the
 budgets count from the midway arrival, so each bound is stricter than the
 budget by half the pin's early-to-late spread (about 10 ps at SS). The
 maximum budgets come from ``func`` and the minimum ones from the larger of
-``func`` and ``shift``. Synthesis, the final report, the hand-off and
-sign-off keep the partitions' own views. ``tests/test_budget_views.py`` checks
-each bound, and a port delay that the script cannot read stops it.
+``func`` and ``shift``. Synthesis, the ECO, the final report, the hand-off
+and sign-off keep the partitions' own views. ``tests/test_budget_views.py``
+checks each bound, and a port delay that the script cannot read stops it.
+
+A path from one partition into another is bounded at its receiving input
+only, and its output end keeps the view's tables. The budgets at its two ends
+were each derived from the other end's real time, so bounding both counted
+the path's own time twice, and the first top built so missed the bounds by
+306 ps (run 20261223-release-1.1-budget-views). The scan ports stay free too,
+as the flow leaves them. On the top built this way (run
+20261223-release-1.1-one-end-budgets) 9 of 346 group rows miss their setup
+budget (worst -29.5 ps, against 45 rows and -79.7 ps before) and 6 their hold
+budget (worst -24.7 ps, against 12).
+
+The same double count sits in the budgets themselves. With T_in and T_out the
+times outside at the receiving input and the driving output of such a path,
+S its slack and A the top's wire allowance, the two budgets can be taken
+together only where B_in + B_out >= T_in + T_out + S + A. Each was derived as
+its own T plus the 25 ps allowance, which holds this only where S is at
+most 25 ps, and the banks' ``wr_ready`` outputs missed their budget by 20.0 to
+28.1 ps on that top while ``u_fill``'s ``bank_wr_ready`` met its own by
+64.5 ps. The derivation has still to split the slack of such paths between
+their ends.
 
 ``make report-budgets`` takes the same reference: the partition's clock pin,
 midway between early and late, plus the view's midway latency at the slew that

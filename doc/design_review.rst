@@ -380,11 +380,12 @@ runs/.
        stopped at its buffer limit (RSZ-0060), twice; ``-max_iterations``
        does not bound hold repair.
      - The bank's repair stops at a buffer limit of 37%
-       (``HOLD_REPAIR_BUFFERS``), past the point where every other endpoint
-       had its margin; the stock repair after global routing is skipped; the
-       routed ECO buffers the pins still short of 12 ps with an incremental
-       route.
-     - 20261222-release-1.1.
+       (``HOLD_REPAIR_BUFFERS``); the stock repair after global routing is
+       skipped; the routed ECO buffers the pins still short of 12 ps with an
+       incremental route. The limit was not past the point where every other
+       endpoint had its margin, as this row said until C29: 2,503 pins were
+       still short of 20 ps.
+     - 20261222-release-1.1; corrected by C29.
    * - C18
      - The routed ``u_fill`` kept +3.9 ps of hold at FF on a scan shift path
        (``QN`` straight into ``SI``), where no data cell can be swapped; a
@@ -449,12 +450,14 @@ runs/.
        budgets on 45 of 346 groups at SS and 12 at FF (run
        20261223-release-1.1-eco), so each partition's sign-off did not hold at
        the top.
-     - From its floorplan to its ECO the top is timed on budget views, each
-       port's arcs bounded by the partition's budgets
-       (``flow/scripts/budget_views.py``). Off at the head: the first top on
-       them missed the bounds by 306 ps, because a path between two
-       partitions had both ends bounded and ``scan_en`` was bounded.
-     - Open; 20261223-release-1.1-budget-views shows the failure.
+     - From its floorplan to detailed routing the top is timed on budget
+       views, each port's arcs bounded by the partition's budgets
+       (``flow/scripts/budget_views.py``). A path between two partitions is
+       bounded at its receiving input only, and the scan ports stay free; with
+       both ends bounded, the first top on them missed the bounds by 306 ps.
+     - Open. 20261223-release-1.1-budget-views shows the failure; on
+       20261223-release-1.1-one-end-budgets 9 groups miss at SS (worst
+       -29.5 ps) and 6 at FF (worst -24.7 ps).
    * - C26
      - The top's tree, its ECO and ``make report-budgets`` counted a
        partition's registers from the view's late latency without derates,
@@ -482,3 +485,34 @@ runs/.
      - Both skews are kept; the north banks' one for the budgets that count
        from it, until budgets are derived on a top without it.
      - 20261223-release-1.1-eco (flat boundaries and budgets).
+   * - C29
+     - The bank's hold repair after the tree did not loop. About 4,570 pins
+       (scan inputs behind the gated trees, SRAM write data with a 50 ps hold
+       time) started short of the 20 ps margin at FF, together by about
+       150 ns, and a BUFx2 gives about 12 ps at FF, so repair spent its 37%
+       limit with 2,503 pins still short and the worst at -0.04 ps. The
+       listing after RSZ-0060 used the margin in the wrong unit and printed
+       one pin.
+     - Hold is repaired in its own call with HB4xp67 allowed for that call
+       (``HOLD_BUFFER_CELL``, about 35 ps at FF), twice, the second time on the
+       legal placement. A limit reached now stops the stage, and the pins
+       short of the margin are listed on every run. On a copy of the bank's
+       tree, every pin reached 20 ps with 4,445 cells.
+     - 20261223-release-1.1-one-end-budgets.
+   * - C30
+     - The budgets at the two ends of a path between two partitions were each
+       derived from the other end's real time plus the allowance, so both
+       partitions are granted the path's whole slack. Where that slack exceeds
+       the two allowances, the two budgets cannot be taken together: the
+       banks' ``wr_ready`` missed its output budget by 20.0 to 28.1 ps while
+       ``u_fill``'s ``bank_wr_ready`` met its input budget by 64.5 ps.
+     - Open. The derivation must split such a path's slack between its ends,
+       so that the input budget and the output budget together cover the two
+       times outside, the path's slack and one allowance for the top's wire.
+     - 20261223-release-1.1-one-end-budgets.
+   * - C31
+     - On budget views, the top's ECO undid six of the seven clock flavor swaps
+       that its balance chose, since each made the worst hold at FF worse
+       while a miss of the bounds (``u_fill/flush_req``) kept it negative.
+     - The top's ECO takes the partitions' own views, as sign-off does.
+     - 20261223-release-1.1-one-end-budgets.

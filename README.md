@@ -65,7 +65,7 @@ What changed from release 1.0:
 
 - The partitions' port budgets are derived from the routed, extracted top (`scripts/write_budgets.py`, from the tables of `make report-budgets`), 25 ps above the latest time outside the partition at SS and 15 ps below the earliest at FF, in both modes (run 20261222-budget-derivation). The write bus into the banks goes from 550 to 770 ps, the fill port into `u_fill` from 820 to 1,045 ps, and most minimum budgets from 0 ps to 20 to 180 ps (doc/budgets.rst).
 - With them, `u_fill`'s repair after the clock tree leaves 1,850 hold buffers against 2,675 at release 1.0 rebuilt at 83761b0, and 459 behind its input ports against 1,204 (`make report-hold-buffers`; run 20261222-release-1.1).
-- Hold is repaired after the clock tree with 20 ps of margin in the bank. There its repair loops on one scan input short of 0 ps and stops at its buffer limit (`HOLD_REPAIR_BUFFERS`). `u_fill` keeps 10 ps, since 20 ps cost 2,339 buffers and still missed.
+- Hold is repaired after the clock tree with 20 ps of margin in the bank, in a call of its own that may use the level's `HOLD_BUFFER_CELL` (HB4xp67 in the bank, about 35 ps at FF against 12 ps for BUFx2), and a second time on the legal placement. A repair that reaches its buffer limit (`HOLD_REPAIR_BUFFERS`) stops the stage. `u_fill` keeps 10 ps, since 20 ps cost 2,339 buffers and still missed.
 - The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and buffers each data pin still short, where its setup at SS can take the buffer (40 ps, `HOLD_BUFFER_SETUP_ROOM`). The buffers are routed incrementally; a net that the router leaves open is read from its output and routed again, and the stage fails where the route leaves more router markers than the detailed route it started from. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
 - From its ECO on, the bank also loads SLVT (`FLOW_ECO_VT`), and the ECO takes data cells on paths short of 10 ps at SS, and drivers of nets over the slew limit, one flavor faster, LVT to SLVT. Its kill compare, whose budget went from 500 to 590 ps, went from -32.6 to +16.8 ps at SS in the ECO's extraction with 192 swaps (191 SLVT cells, 0.89%; run 20261223-release-1.1-eco).
 - The top's tree times its trunk to the partitions' clock pins with M7's RC and its own registers with M5's, with no 30 ps constant (`PARTITION_CLOCK_CORRECTION` is gone). `make check-clock-balance` fails where a partition's registers land more than 10 ps from their aim at SS.
@@ -111,7 +111,7 @@ Open for 1.1:
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1. Up to release 1.0 the `shift` SDC held the `scan_en` port, which left every register behind a clock gate untimed in OpenSTA, and the project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked). The head's `shift` SDCs hold the scan flops' `SE` pins, and flat timing in `shift` on the top of run 20261223-release-1.1-eco clocked all 19,360 registers.
 - Up to release 1.0 the hand-off's `shift` SDC held the scan flops' `SE` pins in place of the `scan_en` port that sign-off's held, and so differed from it in form. At the head both are one file; sign-off has read it only on `u_fill` (timing checks, run 20261222-release-1.1).
 - The ECO stage's own variables are hashed for the partitions (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
-- The bank's hold repair after the tree loops on one scan input that no buffer moves (0.04 ps short of 0 in both attempts); the cause has not been read. The repair stops at a buffer limit instead, and the list of endpoints that `flow/scripts/post_cts_repair.tcl` then prints uses a threshold of 0 ps and prints slacks 10^12 times too large (its margin is multiplied by 1e-12, as the ECO's was); the script was left so because the bank's tree stage had already run with it.
+- Up to commit c2a62c6 the bank's hold repair after the tree was taken to loop on one scan input; it did not. About 4,570 pins started short of the 20 ps margin at FF, BUFx2 gave about 12 ps each, and repair spent its 37% buffer limit with 2,503 pins still short, which the listing after RSZ-0060 (margin in the wrong unit) did not show. The head repairs hold with HB4xp67 in the bank; the bank's tree stage with it is being rebuilt (see the state table).
 
 ## Building
 
