@@ -73,8 +73,13 @@ set north_spine_east [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] x
 place_ports west M4 [expr {$bank_top + 0.5}] [expr {$north_row - 0.5}] {lookup0_*}
 place_ports west M6 [expr {$bank_top + 0.5}] [expr {$north_row - 0.5}] {lookup1_*}
 
-# south: across the south spine
-place_ports south M7 [expr {$bank_width + 1.0}] [expr {$die_width - $bank_width - 1.0}] {
+# south: across the south spine, over u_fill
+# The window starts and ends 1 um inside u_fill. From the banks' edges, uop0_count[0] stood 0.03 um from
+# u_fill's west edge in the 1.42 um channel, and its wire left M7 there: 22 router markers, all on that net
+# (run 20261223-release-1.1-one-end-budgets).
+set fill_box [[$block findInst u_fill] getBBox]
+place_ports south M7 [expr {[ord::dbu_to_microns [$fill_box xMin]] + 1.0}] \
+  [expr {[ord::dbu_to_microns [$fill_box xMax]] - 1.0}] {
   uop0_valid uop0_hit uop0_conflict uop0_count* uop0_next* uop0_data*
   uop1_valid uop1_hit uop1_conflict uop1_count* uop1_next* uop1_data*
 }
