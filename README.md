@@ -59,7 +59,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1, in progress
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built once on the new partitions and measured (run 20261223-release-1.1-eco), but not signed off; a second build on budget views missed their bounds after the tree (run 20261223-release-1.1-budget-views), and `make signoff` from a fresh clone has not run at the head.
+Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built on the new partitions and measured (run 20261223-release-1.1-eco), then twice on budget views bounded at one end (run 20261223-release-1.1-one-end-budgets), but not signed off. `make signoff` from a fresh clone has not run at the head.
 
 What changed from release 1.0:
 
@@ -69,28 +69,30 @@ What changed from release 1.0:
 - The partitions' ECO (`flow/scripts/eco_partition.tcl`) swaps data cells from LVT to RVT on hold paths short of 12 ps and buffers each data pin still short, where its setup at SS can take the buffer (40 ps, `HOLD_BUFFER_SETUP_ROOM`). The buffers are routed incrementally; a net that the router leaves open is read from its output and routed again, and the stage fails where the route leaves more router markers than the detailed route it started from. No capture clock cell changes flavor for hold. The ECO's hold margin had been taken as 12e-12 ps since release 1.0, in effect 0 ps; it is now in ps.
 - From its ECO on, the bank also loads SLVT (`FLOW_ECO_VT`), and the ECO takes data cells on paths short of 10 ps at SS, and drivers of nets over the slew limit, one flavor faster, LVT to SLVT. Its kill compare, whose budget went from 500 to 590 ps, went from -32.6 to +16.8 ps at SS in the ECO's extraction with 192 swaps (191 SLVT cells, 0.89%; run 20261223-release-1.1-eco).
 - The top's tree times its trunk to the partitions' clock pins with M7's RC and its own registers with M5's, with no 30 ps constant (`PARTITION_CLOCK_CORRECTION` is gone). `make check-clock-balance` fails where a partition's registers land more than 10 ps from their aim at SS.
-- Budget views (`flow/scripts/budget_views.py`, `make budget-views`): each partition's view with every port's arcs bounded by its port budgets, for the top's repair to hold to. On the first top built on them the repair after the tree ended at -306 ps of setup and -228 ps of hold on the bounds, since a path between two partitions had both ends bounded and `scan_en` was bounded while the flow leaves it free (run 20261223-release-1.1-budget-views). They are off at the head (`FLOW_BUDGET_STAGES_klamath_uoc` is empty) until that is fixed.
+- Budget views (`flow/scripts/budget_views.py`, `make budget-views`): each partition's view with every port's arcs bounded by its port budgets, which the top's stages from the floorplan to detailed routing are timed on, so that its repair holds to them. A path from one partition into another is bounded at its receiving input only, and the scan ports stay free; with both ends bounded, the first top on them missed the bounds by 306 ps after the tree (run 20261223-release-1.1-budget-views). The top's ECO takes the partitions' own views, as sign-off does.
 - Each partition view carries a second latency line, its registers' mean midway between early and late with the derates, at each clock slew of its tables. The top's tree, its ECO and `make report-budgets` take it at the slew of the pin (`flow/scripts/view_latency.tcl`), as sign-off and the flat check take a register's arrival; the first line (late, without derates, at 20 ps) read the banks 8 to 10 ps later than flat timing. The tree's delay steps choose among five buffers, and the top's ECO brings each partition to its aim by flavor swaps of clock buffers (the top's tree to RVT, a partition's leaf and delay buffers either way), measured on the extracted top.
 - The partitions' ECO takes every pin short of its hold margin (it took the first 100), and swaps the registers that launch those paths from LVT to RVT where setup and their own hold allow, before buffering what is still short.
 - Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
-- The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`).
+- The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`). It repairs setup and hold in separate calls, hold twice, and stops at its buffer limit.
+- The top's micro-op ports on the south edge stand 1 um inside `u_fill`'s edges; from the banks' edges the first of them stood in the channel beside `u_fill`, and its wire left 22 router markers there.
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
 
-State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-budget-views):
+State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-one-end-budgets):
 
 | Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
 |---|---|---|---|---|---|---|
-| `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 0a315c4, run 20261223-release-1.1-budget-views | +3.0 ps (release 1.0: +8.4) | +6.5 ps (+6.3) | 1,585.1 um2 (1,641.8) | 9.74 mW (10.08) | 2,156 after the tree and 134 in the ECO, with 235 registers swapped to RVT |
+| `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets | +6.7 ps (release 1.0: +8.4) | +3.7 ps (+6.3) | 1,583.1 um2 (1,641.8) | 9.74 mW (10.08) | 1,853 after the tree and 143 in the ECO, with 258 cells swapped for hold |
 | `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d); its ECO at 0a315c4 has not finished | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
-| `klamath_uoc` | built to GDS by the flow of commit 31d3e65; only `slack`, `clocks`, `electrical`, `power` and `ir` run (pass); a build on budget views (flow of 0a315c4) missed the bounds by 306 ps after the tree and was not read further | +16.8 ps on the views (+6.3); flat +14.4 ps | +5.6 ps on the views (+11.8); flat +5.2 ps | not read | 149.13 mW in all (149.7); drop 1.73% on VDD, 1.46% on VSS | not counted |
+| `klamath_uoc` | built to GDS by the flow of commit 3aa824e on budget views, ECO on the partitions' own views; not signed off; 22 router markers on one port net (moved at b221efd, not built) | +3.3 ps on the views (+6.3); flat: fill +22.8, eviction +18.6, snoop -0.4 ps (with the newer `u_fill`) | +5.1 ps on the views (+11.8); flat not run | 2,297.3 um2 for the top's own cells | 8.21 mW for the top's own cells at TT (flow's report) | 2,730 after the tree |
 
-Open for 1.1:
+Open for 1.1 (the release's own targets that are missed stand in `signoff/pending` under keys of the project's own, which sign-off does not judge):
 
-- `u_fill`'s hold at FF misses the +10 ps target after four attempts: +6.5 ps in `shift` from `fill_data[210]` (+11.5 ps in `func`). Eleven input pins have 11 to 40 ps of setup at SS, too little for a BUFx2, and keep their hold miss; swapping the registers that launch short hold paths to RVT (235 swaps) did not reach them.
-- The bank's ECO at the head (833 launching registers swapped to RVT, 698 hold buffers) stops on one scan flop's `SE` pin without an access point (DRT-1231), with and without a free site beside each new buffer, and then fails its marker gate with 201 router markers against 0; the cause has not been read, and the bank's hold stays at +5.2 ps from the ECO of commit b1c035d.
-- The last top (run 20261223-release-1.1-eco) read the partitions' latency from the views' late figure, 8 to 10 ps after the midway one that sign-off and the flat check count from, and its own tree 19 ps later than once routed; `make check-clock-balance` failed there (banks 12.9 to 16.1 ps after their aim). The head corrects the first and lets the top's ECO correct the second on the extracted top; on the tree's estimate the budget-view build landed every partition within 5.5 ps of its aim, but no routed top of the head has been measured.
-- On that top, `make report-budgets` found 45 of 346 group rows with a negative setup margin and 12 with a negative hold margin. Budget views, the first attempt to hold the top's repair to the budgets, bounded both ends of each path between two partitions and the free `scan_en`, and the top's repair missed them by up to 306 ps; they are off at the head until each such path is bounded at one end only and `scan_en` is left out.
-- Flat setup at SS on that top: fill boundary +14.4 ps, eviction +15.6 ps, short of +20 ps. Flat hold at FF +5.2 ps (the bank's scan shift path).
+- `u_fill`'s hold at FF misses the +10 ps target after five attempts: +3.7 ps in `func` from `snoop_paddr[9]` on its latest layout (+6.5 ps on the one before). The pins that keep their miss have 22 to 40 ps of setup at SS, too little for a BUFx2, and their window is set by the derived budgets at both ends.
+- The bank's hold: from commit 951210a its repair after the tree reaches the 20 ps margin with HB4xp67 (4,451 cells against 6,335 BUFx2 that stopped at the limit), and the routed ECO then needed 15 hold swaps and one buffer for +12.2 ps at FF. The state table gives how far that build got.
+- Budgets: on the last top, 13 of 346 group rows miss their setup budget (worst -30.1 ps, the banks' `wr_ready`) and 18 their hold budget (worst -24.5 ps, `u_fill/flush_req`). The budgets at the two ends of a path between partitions each grant that path's whole slack, and they were derived on a top whose partitions stood 12 to 23 ps late; a derivation on a balanced top that splits that slack is the next attempt (doc/budgets.rst).
+- Clock balance passes at SS on the last top (-8.5 to -1.0 ps from the aims, after the ECO's four flavor swaps), but only with the ECO's correction: against the tree's own estimate the top's registers landed 14 ps early and the trunk, routed on M4 and M5 rather than M7, 12 ps late to the south banks and `u_fill`.
+- Flat setup at SS on the last top: fill +22.8 ps, eviction +18.6 ps, snoop -0.4 ps, read with a newer `u_fill` than the top was built on. Flat timing in full (`make check-flat-timing`) has not run on it.
+- The top's detailed route left 22 router markers on `uop0_count[0]`; the port window moved at commit b221efd has not been built.
 - `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI last passed from a fresh clone at commit d243c6c (13 of 13 steps); the head adds a fourteenth step, the budget views' unit test.
 
 ## Known weaknesses
