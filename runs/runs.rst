@@ -533,3 +533,30 @@ produce the figure.
      - not read
      - not reached
      - not read
+   * - 20261223-release-1.1-one-end-budgets
+     - ``klamath_uoc`` on budget views bounded at one end, ECO on budget views
+     - GDS; ``make check-clock-balance`` (fails), ``report-budgets``, ``report-flat-boundaries``
+     - +13.8 (flow's final report, views)
+     - not read
+     - +0.1 (FF, views)
+     - 4,152 nets in the first pass
+     - 2 (router)
+     - 2,301.1 um2 (top's own cells)
+   * - 20261223-release-1.1-one-end-budgets
+     - ``uoc_fill`` from its tree, hold repair in its own calls
+     - GDS and sign-off (SIGNOFF PASS, not recorded)
+     - +6.7 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 1,583.1 um2
+   * - 20261223-release-1.1-one-end-budgets
+     - ``klamath_uoc`` again from its tree, ECO on the partitions' own views
+     - GDS; ``make check-clock-balance`` (passes at SS), ``report-budgets``, ``report-flat-boundaries``
+     - +3.3 (flow's final report, views)
+     - not read
+     - +5.1 (FF, views)
+     - 4,207 nets in the first pass
+     - 22 (router, one port net)
+     - 2,297.3 um2 (top's own cells)
