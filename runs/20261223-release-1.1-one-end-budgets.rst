@@ -165,7 +165,48 @@ The bank's routed ECO then found the hold that the tree stage left:
    eco: 1 data pins still short of the hold margin at FF: {r_key[37]$_DFF_P_/D}
 
 The ECO before this change swapped 833 launching registers and buffered 698
-pins, and its route did not finish clean.
+pins, and its route did not finish clean. This one's incremental route ended
+with 0 router markers after its third iteration. Sign-off
+(``build/signoff/uoc_bank``):
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS  0.01258 ns (at least 0), kill_paddr[16] to u_valid.valid_bits[145]$_SDFF_PN0_/D
+   hold/func/FF   0.013859 ns (at least 0), req_offset[1] to r_key[36]$_DFF_P_/D
+   hold/shift/FF  0.013859 ns (at least 0), req_offset[1] to r_key[36]$_DFF_P_/D
+   HOLD uoc_bank 6_final 4452 hold buffers (scan 3736, input 90, output 0, data 626), 19589 cells, 3227.0 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``uoc_bank``
+     - Release 1.0
+     - Layout of commit b1c035d
+     - This run
+   * - Setup at SS
+     - +2.4 ps
+     - +17.8 ps
+     - +12.6 ps
+   * - Hold at FF, both modes
+     - +2.8 ps, flavor swaps on capture clocks
+     - +5.2 ps
+     - +13.9 ps, no capture clock swapped
+   * - Hold buffers
+     - not counted here
+     - 6,435
+     - 4,452 (4,446 HB4xp67)
+   * - Cell area
+     - 3,318.4 um2
+     - 3,240.2 um2
+     - 3,227.0 um2
+   * - Power at TT
+     - 32.29 mW
+     - 32.25 mW
+     - 32.23 mW
+
+The release's hold target of +10 ps at FF is met at the bank's own sign-off.
+Flat timing with this bank has not been run.
 
 ``u_fill`` from its tree
 ------------------------

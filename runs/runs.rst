@@ -560,3 +560,12 @@ produce the figure.
      - 4,207 nets in the first pass
      - 22 (router, one port net)
      - 2,297.3 um2 (top's own cells)
+   * - 20261223-release-1.1-one-end-budgets
+     - ``uoc_bank`` from its tree, hold repaired with HB4xp67 (4,451 cells), ECO with 15 hold swaps and 1 buffer
+     - GDS and sign-off (SIGNOFF PASS)
+     - +12.6 (sign-off)
+     - 0
+     - +13.9 (FF, both modes)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 3,227.0 um2

@@ -82,13 +82,12 @@ State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-one
 | Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
 |---|---|---|---|---|---|---|
 | `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets | +6.7 ps (release 1.0: +8.4) | +3.7 ps (+6.3) | 1,583.1 um2 (1,641.8) | 9.74 mW (10.08) | 1,853 after the tree and 143 in the ECO, with 258 cells swapped for hold |
-| `uoc_bank` | SIGNOFF PASS, recorded (flow of commit 31d3e65; the same database at b1c035d); its ECO at 0a315c4 has not finished | +17.8 ps (+2.4) | +5.2 ps (+2.8) | 3,240.2 um2 (3,318.4) | 32.25 mW (32.29) | 6,435 |
+| `uoc_bank` | SIGNOFF PASS (29 checks), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets; `--record` run at the time of writing | +12.6 ps (+2.4) | +13.9 ps in both modes (+2.8), no flavor swap on a capture clock | 3,227.0 um2 (3,318.4) | 32.23 mW (32.29) | 4,451 HB4xp67 and BUFx2 after the tree and 1 in the ECO (6,435 on the layout before) |
 | `klamath_uoc` | built to GDS by the flow of commit 3aa824e on budget views, ECO on the partitions' own views; not signed off; 22 router markers on one port net (moved at b221efd, not built) | +3.3 ps on the views (+6.3); flat: fill +22.8, eviction +18.6, snoop -0.4 ps (with the newer `u_fill`) | +5.1 ps on the views (+11.8); flat not run | 2,297.3 um2 for the top's own cells | 8.21 mW for the top's own cells at TT (flow's report) | 2,730 after the tree |
 
 Open for 1.1 (the release's own targets that are missed stand in `signoff/pending` under keys of the project's own, which sign-off does not judge):
 
 - `u_fill`'s hold at FF misses the +10 ps target after five attempts: +3.7 ps in `func` from `snoop_paddr[9]` on its latest layout (+6.5 ps on the one before). The pins that keep their miss have 22 to 40 ps of setup at SS, too little for a BUFx2, and their window is set by the derived budgets at both ends.
-- The bank's hold: from commit 951210a its repair after the tree reaches the 20 ps margin with HB4xp67 (4,451 cells against 6,335 BUFx2 that stopped at the limit), and the routed ECO then needed 15 hold swaps and one buffer for +12.2 ps at FF. The state table gives how far that build got.
 - Budgets: on the last top, 13 of 346 group rows miss their setup budget (worst -30.1 ps, the banks' `wr_ready`) and 18 their hold budget (worst -24.5 ps, `u_fill/flush_req`). The budgets at the two ends of a path between partitions each grant that path's whole slack, and they were derived on a top whose partitions stood 12 to 23 ps late; a derivation on a balanced top that splits that slack is the next attempt (doc/budgets.rst).
 - Clock balance passes at SS on the last top (-8.5 to -1.0 ps from the aims, after the ECO's four flavor swaps), but only with the ECO's correction: against the tree's own estimate the top's registers landed 14 ps early and the trunk, routed on M4 and M5 rather than M7, 12 ps late to the south banks and `u_fill`.
 - Flat setup at SS on the last top: fill +22.8 ps, eviction +18.6 ps, snoop -0.4 ps, read with a newer `u_fill` than the top was built on. Flat timing in full (`make check-flat-timing`) has not run on it.
@@ -104,7 +103,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
 - At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead. On the routed top of run 20261223-release-1.1-eco the banks still landed 12.9 to 16.1 ps after their aim at SS, and `make check-clock-balance` fails; the cause has not been read.
-- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). Up to commit b1c035d the ECO took at most 100 pins, one for each of the first 100 path groups; the head takes every short pin, and its bank ECO then stops on an `SE` pin without an access point (DRT-1231), so the bank's layout still comes from the older ECO.
+- At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). Up to commit b1c035d the ECO took at most 100 pins, one for each of the first 100 path groups; the head takes every short pin. With 698 pins in the bank, its route stopped on an `SE` pin without an access point (DRT-1231) and then left 201 markers; with the bank's hold repaired at the tree (commit 951210a) its ECO buffers one pin and routes clean.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
 - The resizer cannot read CUGR's routes, so the top gets no timing repair after global routing, and the return nets' guides across `u_fill` are drawn again by script before detailed routing.
@@ -113,7 +112,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1. Up to release 1.0 the `shift` SDC held the `scan_en` port, which left every register behind a clock gate untimed in OpenSTA, and the project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked). The head's `shift` SDCs hold the scan flops' `SE` pins, and flat timing in `shift` on the top of run 20261223-release-1.1-eco clocked all 19,360 registers.
 - Up to release 1.0 the hand-off's `shift` SDC held the scan flops' `SE` pins in place of the `scan_en` port that sign-off's held, and so differed from it in form. At the head both are one file; sign-off has read it only on `u_fill` (timing checks, run 20261222-release-1.1).
 - The ECO stage's own variables are hashed for the partitions (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
-- Up to commit c2a62c6 the bank's hold repair after the tree was taken to loop on one scan input; it did not. About 4,570 pins started short of the 20 ps margin at FF, BUFx2 gave about 12 ps each, and repair spent its 37% buffer limit with 2,503 pins still short, which the listing after RSZ-0060 (margin in the wrong unit) did not show. The head repairs hold with HB4xp67 in the bank; the bank's tree stage with it is being rebuilt (see the state table).
+- Up to commit c2a62c6 the bank's hold repair after the tree was taken to loop on one scan input; it did not. About 4,570 pins started short of the 20 ps margin at FF, BUFx2 gave about 12 ps each, and repair spent its 37% buffer limit with 2,503 pins still short, which the listing after RSZ-0060 (margin in the wrong unit) did not show. With HB4xp67 the bank's repair reaches the margin with 4,451 cells, its routed ECO needs 15 hold swaps and one buffer, and sign-off reads +13.9 ps of hold at FF (run 20261223-release-1.1-one-end-budgets).
 
 ## Building
 
