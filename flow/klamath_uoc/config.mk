@@ -18,10 +18,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,uoc_bank).lef $(call PARTITION_VIEWS,uoc_fill).lef
 export ADDITIONAL_SLOW_LIBS = $(call PARTITION_VIEWS,uoc_bank)_slow.lib $(call PARTITION_VIEWS,uoc_fill)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call PARTITION_VIEWS,uoc_bank)_fast.lib $(call PARTITION_VIEWS,uoc_fill)_fast.lib
-# From the floorplan to the ECO the top is timed on budget views instead (TOP_BUDGET_VIEWS, set by
+# From the floorplan to detailed routing the top is timed on budget views instead (TOP_BUDGET_VIEWS, set by
 # flow/flow.mk for those stages), which bound each partition's view by its port budgets, so that the top's
 # repair leaves each partition the budgets that it is signed off against (flow/scripts/budget_views.py).
-# Synthesis, the final report, the hand-off and sign-off take the partitions' own views.
+# Synthesis, the ECO, the final report, the hand-off and sign-off take the partitions' own views.
 ifeq ($(TOP_BUDGET_VIEWS),1)
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_BUILD)/klamath_uoc/budget_views/uoc_bank_slow.lib \
                               $(PARTITION_BUILD)/klamath_uoc/budget_views/uoc_fill_slow.lib

@@ -56,7 +56,9 @@ proc pin_arrival {pin} {
 
 # TRUNK WIRES
 # The partitions take every layer up to M6, so the trunk's long wires from the root over the hub to the leaves
-# cross them on M7, while the top's own tree runs on M4 and M5. A pin on the trunk is timed with M7's RC for
+# were meant to cross them on M7, while the top's own tree runs on M4 and M5. On the routed top of run
+# 20261223-release-1.1-one-end-budgets the trunk ran on M5 (375 um) and M4 (120 um) and 3 um of M7, and the
+# partitions at the far ends of it landed 12 ps later than this estimate; the ECO's flavor swaps corrected it. A pin on the trunk is timed with M7's RC for
 # every clock wire and the top's registers with M5's. Timed at M5's alone, the partitions' registers came 22
 # to 35 ps earlier on the extracted top than this estimate put them (runs 20261221-closure and
 # 20261221-release), which release 1.0 added back as a constant.
