@@ -92,7 +92,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - Clock balance passes at SS on the last top (-8.5 to -1.0 ps from the aims, after the ECO's four flavor swaps), but only with the ECO's correction: against the tree's own estimate the top's registers landed 14 ps early and the trunk, routed on M4 and M5 rather than M7, 12 ps late to the south banks and `u_fill`.
 - Flat setup at SS on the last top: fill +22.8 ps, eviction +18.6 ps, snoop -0.4 ps, read with a newer `u_fill` than the top was built on. Flat timing in full (`make check-flat-timing`) has not run on it.
 - The top's detailed route left 22 router markers on `uop0_count[0]`; the port window moved at commit b221efd has not been built.
-- `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI last passed from a fresh clone at commit d243c6c (13 of 13 steps); the head adds a fourteenth step, the budget views' unit test.
+- `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI passed from a fresh clone with an empty HOME at commit 50b9fbd (14 of 14 steps, the budget views' unit test among them).
 
 ## Known weaknesses
 
