@@ -206,6 +206,9 @@ with 0 router markers after its third iteration. Sign-off
      - 32.23 mW
 
 The release's hold target of +10 ps at FF is met at the bank's own sign-off.
+A second sign-off run with ``--record`` gave SIGNOFF PASS (28 checks, the
+record written, not compared) and wrote the bank's figures into
+``runs/signoff.csv``.
 Flat timing with this bank has not been run.
 
 ``u_fill`` from its tree

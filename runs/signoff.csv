@@ -22,18 +22,18 @@ uoc_bank,bench_latency_bank1,5
 uoc_bank,bench_latency_bank2,5
 uoc_bank,bench_latency_bank3,5
 uoc_bank,bench_uops_per_cycle,8
-uoc_bank,cell_area_um2,3240.2
+uoc_bank,cell_area_um2,3226.99
 uoc_bank,core_area_um2,22657.6
 uoc_bank,die_area_um2,22739.1
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,2
-uoc_bank,hold_slack_ns,0.00524
+uoc_bank,hold_slack_ns,0.013859
 uoc_bank,period_ns,1.25
-uoc_bank,power_mw,32.2504
-uoc_bank,setup_slack_ns,0.01775
+uoc_bank,power_mw,32.234
+uoc_bank,setup_slack_ns,0.01258
 uoc_bank,synth_cells,13216
 uoc_bank,timed_endpoints,19479
-uoc_bank,wire_length_um,297005
+uoc_bank,wire_length_um,293181
 uoc_fill,bench_latency_bank0,5
 uoc_fill,bench_latency_bank1,5
 uoc_fill,bench_latency_bank2,5

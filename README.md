@@ -82,7 +82,7 @@ State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-one
 | Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
 |---|---|---|---|---|---|---|
 | `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets | +6.7 ps (release 1.0: +8.4) | +3.7 ps (+6.3) | 1,583.1 um2 (1,641.8) | 9.74 mW (10.08) | 1,853 after the tree and 143 in the ECO, with 258 cells swapped for hold |
-| `uoc_bank` | SIGNOFF PASS (29 checks), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets; `--record` run at the time of writing | +12.6 ps (+2.4) | +13.9 ps in both modes (+2.8), no flavor swap on a capture clock | 3,227.0 um2 (3,318.4) | 32.23 mW (32.29) | 4,451 HB4xp67 and BUFx2 after the tree and 1 in the ECO (6,435 on the layout before) |
+| `uoc_bank` | SIGNOFF PASS (29 checks), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets; recorded with `--record` | +12.6 ps (+2.4) | +13.9 ps in both modes (+2.8), no flavor swap on a capture clock | 3,227.0 um2 (3,318.4) | 32.23 mW (32.29) | 4,451 HB4xp67 and BUFx2 after the tree and 1 in the ECO (6,435 on the layout before) |
 | `klamath_uoc` | built to GDS by the flow of commit 3aa824e on budget views, ECO on the partitions' own views; not signed off; 22 router markers on one port net (moved at b221efd, not built) | +3.3 ps on the views (+6.3); flat: fill +22.8, eviction +18.6, snoop -0.4 ps (with the newer `u_fill`) | +5.1 ps on the views (+11.8); flat not run | 2,297.3 um2 for the top's own cells | 8.21 mW for the top's own cells at TT (flow's report) | 2,730 after the tree |
 
 Open for 1.1 (the release's own targets that are missed stand in `signoff/pending` under keys of the project's own, which sign-off does not judge):
