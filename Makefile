@@ -34,11 +34,12 @@ test:
 # whose levels check reads the partitions' runs. Every run goes ahead after a failure, and the
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
+# Cores of one level's run, e.g. SIGNOFF_JOBS_klamath_uoc=12 for the top, which runs alone
 # Flags for every level's run, e.g. SIGNOFF_FLAGS="--release --record" for a release
 SIGNOFF_FLAGS ?=
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \
