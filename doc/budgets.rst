@@ -385,8 +385,42 @@ together only where B_in + B_out >= T_in + T_out + S + A. Each was derived as
 its own T plus the 25 ps allowance, which holds this only where S is at
 most 25 ps, and the banks' ``wr_ready`` outputs missed their budget by 20.0 to
 28.1 ps on that top while ``u_fill``'s ``bank_wr_ready`` met its own by
-64.5 ps. The derivation has still to split the slack of such paths between
-their ends.
+64.5 ps. The next section gives the split that the derivation now makes.
+
+Paths between partitions
+------------------------
+
+``scripts/write_budgets.py`` now splits the slack of each path from one
+partition into another between its two ends. ``make report-budgets`` writes,
+for each mode and corner, a table of every partition pin
+(``build/checks/budgets/MODE.CORNER.pins.tsv``) with its worst arrival after
+its partition's reference, its slack, and, for an input, the partition output
+that drives it, traced back through the top's buffers and inverters. The
+top's own time D between such a pair is the input's arrival less the output's.
+With P the period less the setup uncertainty and A the 25 ps allowance, the
+two partitions together may take P - D - A of the path, so the budgets must
+hold B_out + B_in >= P + D + A, D being the largest of the group pair at SS
+after the clocks' moves to their aims. Each end's maximum budget is its
+outside time plus an extra of A, or of half of what the sum needs beyond the
+two outside times where that is more: on a single path that is half of S + A,
+S being its slack, so each partition is granted (S - A) / 2 of the slack in
+place of S - A each. Hold at FF goes the same way with the hold uncertainty H:
+B_out + B_in <= H + D - A' with A' = 15 ps, D the smallest of the pair, and
+each minimum budget at least A' below its outside time.
+
+On such a path the other end's move to its aim counts too: a driving
+partition whose clock moves later launches later, so its receiving input's
+outside time grows by that move, and a receiving partition whose clock moves
+later leaves the driving output that much more time. Up to this change only
+each instance's own move was counted.
+
+``tests/test_write_budgets.py`` checks the split on small tables, both the
+case where the slack is shared and the tight case where each end keeps its
+allowance, the moves at both ends, and that a missing pin table or a driver
+without a row stops the script. The split has not yet been applied: the
+budgets in the partitions' constraints are still those of run
+20261222-budget-derivation, and the pin tables have to be written on a routed
+top first.
 
 ``make report-budgets`` takes the same reference: the partition's clock pin,
 midway between early and late, plus the view's midway latency at the slew that

@@ -286,6 +286,7 @@ proc finite {value} {
 sta::worst_slack_cmd max
 set rows {}
 set references {}
+set pin_rows {}
 
 # Mean clock arrival of the top's own registers, midway between early and late, for the partitions' offsets
 source [file join [file dirname [info script]] register_arrivals.tcl]
@@ -310,6 +311,7 @@ foreach {instance cell} $blocks {
   set hold_uncertainty [dict get $budgets($cell) hold_uncertainty]
 
   set groups {}
+  lappend references $period $setup_uncertainty $hold_uncertainty
   foreach pin [get_pins $instance/*] {
     set direction [get_property $pin direction]
     set port [get_property $pin lib_pin_name]
@@ -336,6 +338,18 @@ foreach {instance cell} $blocks {
         set outside [expr {$reference + $period - $setup_uncertainty - ($arrival + $slack)}]
       } else {
         set outside [expr {$reference + $hold_uncertainty - ($arrival - $slack)}]
+      }
+      # The pin's own worst arrival after the reference, for the pairs between partitions below
+      set relative [expr {$arrival - $reference}]
+      set pin_name [get_full_name $pin]
+      if {![dict exists $pin_rows $pin_name]} {
+        dict set pin_rows $pin_name [list $instance $port $direction $relative $slack]
+      } else {
+        lassign [dict get $pin_rows $pin_name] - - - old_relative old_slack
+        if {$side eq "max" ? $relative > $old_relative : $relative < $old_relative} {
+          set old_relative $relative
+        }
+        dict set pin_rows $pin_name [list $instance $port $direction $old_relative [expr {min($old_slack, $slack)}]]
       }
       if {![dict exists $groups $group outside]
           || ($side eq "max" ? $outside > [dict get $groups $group outside] : $outside < [dict get $groups $group outside])} {
@@ -381,6 +395,55 @@ foreach {instance cell} $blocks {
   }
 }
 
+# PATHS BETWEEN PARTITIONS
+# Each partition input is traced back through the top's buffers and inverters to its driver. Where that is
+# another partition's output, the pair's row lets scripts/write_budgets.py read the top's own time between the
+# two pins (the input's arrival after its reference less the output's after its own) and split the path's
+# slack between the two budgets.
+set block_instances [dict keys $blocks]
+proc partition_source {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return -
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      return -
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $::block_instances} {
+      return [get_full_name $driver]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      return -
+    }
+    set pin [lindex $inputs 0]
+  }
+  fail "no end to the buffers in front of [get_full_name $pin]"
+}
+set pairs 0
+set handle [open $out/$mode.$corner.pins.tsv w]
+puts $handle [join {partition pin direction arrival slack source} \t]
+dict for {pin_name values} $pin_rows {
+  lassign $values instance port direction relative slack
+  set source -
+  if {$direction eq "input"} {
+    set source [partition_source [get_pins $pin_name]]
+    if {$source ne "-" && ![dict exists $pin_rows $source]} {
+      fail "$pin_name is driven by $source, which has no timed row"
+    }
+  }
+  if {$source ne "-"} {
+    incr pairs
+  }
+  puts $handle [join [list $instance $port $direction [format %.1f $relative] [format %.1f $slack] $source] \t]
+}
+close $handle
+puts "budget slack: $pairs partition inputs driven by another partition"
+
 # REPORTS
 set handle [open $out/$mode.$corner.tsv w]
 puts $handle [join [list partition group direction pins budget_$side slack slack_pin margin margin_pin outside \
@@ -391,10 +454,12 @@ foreach row $rows {
 close $handle
 
 set handle [open $out/$mode.$corner.references.tsv w]
-puts $handle [join {partition clock_pin view_latency reference top_mean offset} \t]
-foreach {instance pin_arrival latency reference} $references {
+puts $handle [join {partition clock_pin view_latency reference top_mean offset period setup_uncertainty
+  hold_uncertainty} \t]
+foreach {instance pin_arrival latency reference period setup_uncertainty hold_uncertainty} $references {
   puts $handle [join [list $instance [format %.1f $pin_arrival] $latency [format %.1f $reference] \
-    [format %.1f $top_mean] [format %.1f [expr {$reference - $top_mean}]]] \t]
+    [format %.1f $top_mean] [format %.1f [expr {$reference - $top_mean}]] $period $setup_uncertainty \
+    $hold_uncertainty] \t]
 }
 close $handle
 

@@ -33,6 +33,7 @@ results() {
 # FLOW SCRIPTS
 step "stage-digest" python3 tests/test_stage_digest.py
 step "budget-views" python3 tests/test_budget_views.py
+step "write-budgets" python3 tests/test_write_budgets.py
 
 # FLOW THROUGH PLACEMENT, IN THE BACKGROUND
 # The partitions are placed side by side on eight cores while the function checks use the rest.
