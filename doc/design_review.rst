@@ -506,9 +506,10 @@ runs/.
        the two allowances, the two budgets cannot be taken together: the
        banks' ``wr_ready`` missed its output budget by 20.0 to 28.1 ps while
        ``u_fill``'s ``bank_wr_ready`` met its input budget by 64.5 ps.
-     - Open. The derivation must split such a path's slack between its ends,
-       so that the input budget and the output budget together cover the two
-       times outside, the path's slack and one allowance for the top's wire.
+     - The derivation must split such a path's slack between its ends, so
+       that the input budget and the output budget together cover the two
+       times outside, the path's slack and one allowance for the top's wire:
+       done in C32, not yet applied.
      - 20261223-release-1.1-one-end-budgets.
    * - C31
      - On budget views, the top's ECO undid six of the seven clock flavor swaps
@@ -516,3 +517,15 @@ runs/.
        while a miss of the bounds (``u_fill/flush_req``) kept it negative.
      - The top's ECO takes the partitions' own views, as sign-off does.
      - 20261223-release-1.1-one-end-budgets.
+   * - C32
+     - C30's case: the two budgets of a path between partitions each granted
+       the path's whole slack.
+     - ``scripts/write_budgets.py`` splits it. ``make report-budgets`` traces
+       each partition input back through the top's buffers to a driving
+       partition output and gives the top's own time D between the pins; the
+       two budgets must then cover P + D + A together, and each end takes its
+       outside time plus the larger of A and half of what the sum needs. The
+       other end's move to its aim counts at both ends. The new budgets have
+       not been derived yet.
+     - ``tests/test_write_budgets.py`` (split, tight path, moves, failures on
+       a missing table and a driver without a row); no top run yet.
