@@ -77,12 +77,25 @@ place_ports west M6 [expr {$bank_top + 0.5}] [expr {$north_row - 0.5}] {lookup1_
 # The window starts and ends 1 um inside u_fill. From the banks' edges, uop0_count[0] stood 0.03 um from
 # u_fill's west edge in the 1.42 um channel, and its wire left M7 there: 22 router markers, all on that net
 # (run 20261223-release-1.1-one-end-budgets).
+# Over u_fill, which blocks M1 to M6, the top routes on M7 alone (its top signal layer), so a wire that the
+# router's track assignment puts beside its pin can only step over on M6 inside u_fill: with 0.256 um pins,
+# 41 nets did so near the edge, 149 router markers (run 20261223-release-1.1-make-signoff, trial top on
+# placed partitions). Each pin therefore runs on its track across u_fill to 0.6 um above its top edge, where
+# the top's own rows begin and M6 is free.
 set fill_box [[$block findInst u_fill] getBBox]
 place_ports south M7 [expr {[ord::dbu_to_microns [$fill_box xMin]] + 1.0}] \
   [expr {[ord::dbu_to_microns [$fill_box xMax]] - 1.0}] {
   uop0_valid uop0_hit uop0_conflict uop0_count* uop0_next* uop0_data*
   uop1_valid uop1_hit uop1_conflict uop1_count* uop1_next* uop1_data*
 }
+set pin_top [expr {[ord::dbu_to_microns [$fill_box yMax]] + 0.6}]
+foreach name [ports_matching {uop0_* uop1_*}] {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  place_pin -pin_name $name -layer M7 -location [list $x 0.0] \
+    -pin_size [list [ord::dbu_to_microns [$box getDX]] $pin_top] -force_to_die_boundary
+}
+puts [format "pins: micro-op ports run %.3f um into the die over u_fill" $pin_top]
 
 # east: the strip, from the band up
 place_ports east M4 [expr {$north_row + 0.5}] [expr {$north_row + 40.0}] {fill_data*}
