@@ -39,15 +39,15 @@ uoc_fill,bench_latency_bank1,5
 uoc_fill,bench_latency_bank2,5
 uoc_fill,bench_latency_bank3,5
 uoc_fill,bench_uops_per_cycle,8
-uoc_fill,cell_area_um2,1582.41
+uoc_fill,cell_area_um2,1583.13
 uoc_fill,core_area_um2,3787.53
 uoc_fill,die_area_um2,3833.72
 uoc_fill,excepted_endpoints,0
 uoc_fill,exceptions,2
-uoc_fill,hold_slack_ns,0.006803
+uoc_fill,hold_slack_ns,0.003654
 uoc_fill,period_ns,1.25
-uoc_fill,power_mw,9.73898
-uoc_fill,setup_slack_ns,0.004451
+uoc_fill,power_mw,9.73692
+uoc_fill,setup_slack_ns,0.006662
 uoc_fill,synth_cells,8215
 uoc_fill,timed_endpoints,9777
-uoc_fill,wire_length_um,62714.2
+uoc_fill,wire_length_um,62656.3
