@@ -21,6 +21,7 @@ flow_orfs = make -C $(FLOW_HOME) --no-print-directory \
 # on, their reports and the hand-off's sessions of that level load them; the ECO reads their LEF into the
 # database (flow/scripts/eco_libraries.tcl).
 FLOW_ECO_VT_uoc_bank := LVT RVT SLVT
+FLOW_ECO_VT_klamath_uoc := LVT RVT SLVT
 flow_eco_vt = $(if $(FLOW_ECO_VT_$(1)),ASAP7_USE_VT="$(FLOW_ECO_VT_$(1))")
 
 flow_stage = python3 flow/stage.py $(1) $(2) --work $(FLOW_BUILD)/$(1) --vars "$(FLOW_VARS_$(2)) $(FLOW_VARS_$(2)_$(1))" $(3) \

@@ -135,6 +135,11 @@ apply_swaps $swap_file $clock_swaps
 # ps worse than sign-off on the partition's view (-1.5 ps on fill_data[49] where sign-off passed, same run),
 # so the margin covers both. Cells on paths with less than SETUP_ECO_MARGIN at SS go from RVT to LVT, one at
 # a time, and a swap stays only if hold at FF stays as it was or positive.
+# LVT cells go on to SLVT, registers, clock gates and clock cells aside, as in the common ECO, since the top
+# loads SLVT from its ECO on (FLOW_ECO_VT in flow/flow.mk). The top's repeaters were all LVT on its worst path
+# after the balance, snoop_valid into u_fill at +5.7 ps on the views, which flat timing read at -0.6 ps (run
+# 20261223-release-1.1-make-signoff). Such a swap stays only if hold at FF stays at 10 ps, or as it was where
+# it was less.
 set setup_margin $::env(SETUP_ECO_MARGIN)
 set margin_swaps {}
 for {set round 0} {$round < 3} {incr round} {
@@ -147,7 +152,7 @@ for {set round 0} {$round < 3} {incr round} {
         continue
       }
       # The clock buffers that the balance may swap keep the flavor it left them.
-      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]
+      if {[regexp {_ASAP7_75t_[RL]$} [get_property $cell ref_name]]
           && [lsearch -exact -index 0 $balance_moves [get_full_name $cell]] < 0} {
         lappend candidates [get_full_name $cell]
       }
@@ -157,13 +162,21 @@ for {set round 0} {$round < 3} {incr round} {
   foreach name [lsort -unique $candidates] {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
+    set floor 0.0
+    if {[string match *_ASAP7_75t_R $master]} {
+      set faster [get_lib_cells -quiet */[string range $master 0 end-1]L]
+    } elseif {![regexp {^(DFF|SDF|ICG|DLL|DHL)} $master] && ![regexp {^(clk|delaybuf)|clock} $name]} {
+      set faster [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+      set floor 10.0
+    } else {
+      set faster {}
+    }
     if {![llength $faster]} {
       continue
     }
     set hold [sta::worst_slack -corner fast -min]
     replace_cell $cell [lindex $faster 0]
-    if {[sta::worst_slack -corner fast -min] < min(0, $hold)} {
+    if {[sta::worst_slack -corner fast -min] < min($floor, $hold)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
       continue
     }
