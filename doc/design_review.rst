@@ -529,3 +529,40 @@ runs/.
        not been derived yet.
      - ``tests/test_write_budgets.py`` (split, tight path, moves, failures on
        a missing table and a driver without a row); no top run yet.
+   * - C33
+     - Over ``u_fill``, which blocks M1 to M6 from 0.247 um up, the top
+       routes on M7 alone. Where track assignment put a micro-op wire one
+       track beside its 0.256 um pin at the south edge, the router stepped
+       over on M6 inside ``u_fill``: 149 markers on 41 nets in a trial top on
+       placed partitions (shorts with ``u_fill``'s obstruction and its VSS
+       pin, cut spacing on V6).
+     - Each micro-op pin runs on its own track across ``u_fill`` to 0.6 um
+       above it (45.42 um), where M6 is free; none lies on a strap (nearest
+       0.144 um).
+     - 20261223-release-1.1-make-signoff: the trial top and the release top
+       both routed to 0 markers.
+   * - C34
+     - After the clock balance, the top's worst path at SS, ``snoop_valid``
+       into ``u_fill``, ran through a port buffer and four BUFx12f repeaters
+       that were all LVT: +5.7 ps on the views and -0.6 ps in flat timing.
+       The top's ECO took only RVT cells to LVT.
+     - The top loads SLVT from its ECO on, and its margin swaps take LVT
+       cells to SLVT too (registers and clock cells aside), while hold at FF
+       stays at 10 ps: 10 swaps, +26.9 ps on the views.
+     - 20261223-release-1.1-make-signoff: flat setup at SS across the snoop
+       boundary +22.7 ps (``make report-flat-boundaries``).
+   * - C35
+     - The north banks were aimed 20 ps after the top's registers for
+       ``u_fill``'s kill and write ports into them (+12.5 ps at release 1.0's
+       closure). On the release 1.1 top they landed at +3.0 and +7.4 ps,
+       17.0 and 12.6 ps short of that aim, so ``make check-clock-balance``
+       failed, while flat timing at SS still gave those ports 119.6 ps or
+       more, the banks' lookups 220.5 ps or more and hold into them 74.1 ps
+       or more at FF. ``u_fill``'s +60 ps has its reason on the same layout:
+       the snoop port into it had 22.7 ps at +67.6 ps.
+     - The north banks are aimed with the others (``PARTITION_CLOCK_SKEW`` =
+       ``u_fill 60``), and the top's ECO aims its flavor swaps at 30 ps of
+       setup on the views (``SETUP_ECO_MARGIN``), since flat timing read the
+       worst boundary 4.2 to 6.3 ps below the views.
+     - 20261223-release-1.1-make-signoff: partitions within 7.5 ps of their
+       aims at SS, flat setup at SS across every boundary +23.6 ps or more.

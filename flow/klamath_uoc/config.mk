@@ -90,9 +90,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Intended skews, in ps after the top's registers. u_fill's valid inputs take 111 to 149 ps of its view's setup
 # to reach their enables, so its inputs from the north and east ports missed setup by up to 82.4 ps with no
 # skew and by 12.9 ps at 40 ps (evict_valid, run 20261221-closure). Its outputs then had 12.5 ps, on the kill
-# and write ports of the north banks, which are clocked 20 ps late in turn. Their lookups had 30 ps or more,
-# their returns over 200 ps and their inputs' hold at FF over 20 ps.
-export PARTITION_CLOCK_SKEW = u_fill 60 u_bank0 20 u_bank1 20
+# and write ports of the north banks, which were clocked 20 ps late in turn. On the release 1.1 top (run
+# 20261223-release-1.1-make-signoff) the north banks landed +3.0 and +7.4 ps after the top's registers, not
+# +20, and flat timing at SS still gave u_fill's write and kill ports into them 119.6 ps or more, their lookups
+# 220.5 ps or more and hold into them 74.1 ps or more at FF, while u_fill at +67.6 ps left the snoop port into
+# it 22.7 ps: u_fill keeps its skew and the north banks are aimed with the others.
+export PARTITION_CLOCK_SKEW = u_fill 60
 # Hold at the lookup ports read +11.0 ps at FF after the tree and -11.9 ps at sign-off on the routed top.
 export HOLD_SLACK_MARGIN = 30
 # The fill bus read -1.6 ps after the tree on the placement estimate and -39.5 ps at sign-off on the routed
@@ -118,8 +121,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ECO
 # Hold swaps (LVT to RVT) in the top's ECO stage aim for this much hold at FF, in ps.
 export HOLD_ECO_MARGIN = 5
-# Setup at SS that the ECO stage's flavor swaps aim for, in ps
-export SETUP_ECO_MARGIN = 12
+# Setup at SS that the ECO stage's flavor swaps aim for, in ps. Flat timing read the top's worst boundary 4.2
+# to 6.3 ps worse than the ECO's views (snoop_valid into u_fill: +5.7 on the views, -0.6 flat; +26.9 and +22.7
+# after the swaps to SLVT, run 20261223-release-1.1-make-signoff), so 30 ps on the views keeps the release's
+# +20 ps across every boundary in flat timing.
+export SETUP_ECO_MARGIN = 30
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(LEVEL_SCRIPTS)/pre_final_report.tcl
