@@ -419,8 +419,82 @@ case where the slack is shared and the tight case where each end keeps its
 allowance, the moves at both ends, and that a missing pin table or a driver
 without a row stops the script. The split has not yet been applied: the
 budgets in the partitions' constraints are still those of run
-20261222-budget-derivation, and the pin tables have to be written on a routed
-top first.
+20261222-budget-derivation.
+
+The release top
+---------------
+
+On the release 1.1 top (run 20261223-release-1.1-make-signoff, the top's
+flow at commit 93dbfcb, read with sign-off's netlists and extraction),
+``make report-budgets`` traced 1,672 partition inputs to a driving partition
+output (each bank's write, kill, flush and invalidation ports and
+``u_fill``'s ``bank_wr_ready`` and ``bank_walk_done``, all of them), and
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group rows below their budget (of 346)
+     - Release 1.0 (run 20261221-release)
+     - Last top before (run 20261223-release-1.1-one-end-budgets)
+     - Release 1.1
+   * - Setup at SS
+     - most groups (budgets by estimate)
+     - 13 (worst -30.1 ps, ``u_bank1/wr_ready``)
+     - 9 (worst -14.2 ps, ``u_fill/scan_out``; the banks' ``wr_ready``
+       -11.7 and -6.9 ps)
+   * - Hold at FF
+     - 0 against minimum budgets of 0 ps
+     - 18 (worst -24.5 ps, ``u_fill/flush_req``)
+     - 15 (worst -10.0 ps, ``u_fill/bank_wr_valid``)
+
+Every path through these pins closes on the views (worst setup +25.9 ps on
+``u_fill/snoop_valid``, worst hold +15.4 ps on ``u_fill/evict_valid``); the
+rows below their budget rest on time inside the partitions, which is what
+the budgets are to rule out. The target of no such row is missed after three
+attempts.
+
+``scripts/write_budgets.py`` was run on these tables into a scratch copy of
+the flow folder, not into the repository. On 72 of its 148 group rows a
+path between partitions raised the extra above the plain allowance. Some of
+them (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Maximum now / derived
+     - Minimum now / derived
+     - Extra at SS / FF
+   * - ``wr_data`` into a bank
+     - 770 / 915
+     - 55 / 35
+     - 181.7 / 53.4
+   * - ``bank_wr_data`` out of ``u_fill``
+     - 760 / 855
+     - 50 / 5
+     - 181.7 / 53.4
+   * - ``wr_ready`` out of a bank
+     - 740 / 840
+     - 75 / -15
+     - 86.1 / 101.7
+   * - ``bank_wr_ready`` into ``u_fill``
+     - 490 / 525
+     - 125 / 40
+     - 86.1 / 101.7
+   * - ``kill_paddr`` into a bank
+     - 590 / 625
+     - 70 / 20
+     - 70.5 / 70.2
+   * - ``bank_kill_paddr`` out of ``u_fill``
+     - 1,000 / 1,020
+     - 60 / 30
+     - 70.5 / 70.2
+
+Each pair now takes the path's slack less one allowance between its two
+ends, so both partitions get less room than their present budgets give
+them; whether they still close on such budgets is open until they are
+rebuilt on them.
 
 ``make report-budgets`` takes the same reference: the partition's clock pin,
 midway between early and late, plus the view's midway latency at the slew that

@@ -169,9 +169,14 @@ Top
   tree aim each partition's registers at an intended skew after the top's
   mean arrival at SS (``PARTITION_CLOCK_SKEW``). ``u_fill`` gets 60 ps,
   because its inputs from the north and east ports missed setup by 12.9 ps
-  at 40 ps. ``u_bank0`` and ``u_bank1`` get 20 ps, which gives back the
-  setup that ``u_fill``'s later clock takes from its kill and write ports
-  into them, and the south banks get none. The trunk's long wires cross the
+  at 40 ps; on the release 1.1 layout its snoop port keeps +23.6 ps in flat
+  timing with it. Up to release 1.0 ``u_bank0`` and ``u_bank1`` got 20 ps,
+  to give back the setup that ``u_fill``'s later clock takes from its kill
+  and write ports into them; release 1.1 aims every bank at the top's
+  registers, since its first top put the north banks at +3.0 and +7.4 ps
+  with those ports still 119.6 ps or more in flat timing (run
+  20261223-release-1.1-make-signoff, design review C35). On the release 1.1
+  top the partitions land -7.3 to +7.5 ps from their aims at SS. The trunk's long wires cross the
   partitions on M7, so a pin on the trunk is timed with M7's RC for the clock
   wires and the top's registers with M5's. Up to release 1.0 both were timed
   with M5's, which put the partitions' clocks 22 to 35 ps later than the
@@ -194,6 +199,14 @@ Top
 * A buffer that drives a net along one of the band's plain stretches is at
   least a BUFx6f, which takes the 63 um between islands on M2 with well under
   100 ps of slew.
+* Over ``u_fill``, which blocks M1 to M6 from 0.247 um up, the top's
+  signals have M7 alone. With micro-op pins 0.256 um long, the router
+  stepped over to a pin on M6 inside ``u_fill`` wherever track assignment
+  put its wire one track beside it (149 markers on 41 nets in a trial top of
+  run 20261223-release-1.1-make-signoff). Each pin now runs on its track
+  across ``u_fill``, and the release 1.1 top routed to 0 markers; 1,340 ports
+  pass ``make check-floorplan-klamath_uoc``, none off its side, window or
+  layer.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +221,9 @@ Top
      - M4, M6
    * - south
      - ``uop0_*``, ``uop1_*``
-     - the south spine, across ``u_fill``
+     - across ``u_fill``, 1 um inside its edges; each pin on its own track
+       from the die's edge to 0.6 um above ``u_fill`` (45.42 um) since
+       release 1.1
      - M7
    * - east
      - ``fill_data`` on M4, the rest of the fill port on M6

@@ -8,16 +8,18 @@ chip sees only the top's pins. The ports, cycle rules and registers are
 specified in the interface specification (Klamath-UOC interface), and the
 floorplan and clocking in the plan (Klamath-UOC plan).
 
-Every figure below comes from the layouts of run 20261221-release unless a
-different run is named. The top's figures come from its third build in that
-run (commit 779a817), which gives SIGNOFF PASS. Flat timing across the levels
-read setup 1.5 ps short on one fill port of that build, and a last ECO round
-of flavor swaps on the same routing (commit de833c7) took it to +3.8 ps. The
-release layout is the one after that round. ``make signoff`` from a fresh
-clone at commit 3679733 (run 20261222-make-signoff) built the same release
-layouts again: sign-off's figures at every level equal those of run
-20261221-release. What is still open is listed under "Open items" at the
-end.
+Release 1.1 (run 20261223-release-1.1-make-signoff: partitions from a fresh
+clone at commit e261a32, the top's flow at commit 93dbfcb, its views at
+74ec0af) changes the clocking and the micro-op pins; its figures are in the
+section "Release 1.1" below, and where they differ they replace those of
+release 1.0. Every other figure below comes from the layouts of release 1.0,
+run 20261221-release, unless a different run is named. The top's figures
+come from its third build in that run (commit 779a817), which gives SIGNOFF
+PASS. Flat timing across the levels read setup 1.5 ps short on one fill port
+of that build, and a last ECO round of flavor swaps on the same routing
+(commit de833c7) took it to +3.8 ps. ``make signoff`` from a fresh clone at
+commit 3679733 (run 20261222-make-signoff) built the same release layouts
+again. What is still open is listed under "Open items" at the end.
 
 Hand-off views
 --------------
@@ -417,11 +419,13 @@ Clocks
 Inside the block, ``clk`` drives the top's own tree and a separate trunk to
 the partitions' clock pins. Each partition's pin is fed early by the register
 latency of its own view, so that the registers of every level are aimed at
-the mean arrival of the top's own registers. Some partitions are clocked later
-on purpose: ``u_fill`` by 60 ps, which gives its inputs from the north and
-east ports more time, and ``u_bank0`` and ``u_bank1`` by 20 ps, which gives
-back the time that ``u_fill``'s late clock takes from its outputs into them.
-The south banks have no intended skew. The port budgets count from the mean
+the mean arrival of the top's own registers. One partition is clocked later on
+purpose: ``u_fill`` by 60 ps, which gives its inputs from the north and east
+ports more time. At release 1.0 ``u_bank0`` and ``u_bank1`` were clocked
+20 ps late as well, to give back the time that ``u_fill``'s late clock takes
+from its outputs into them; release 1.1 aims every bank at the top's
+registers, since its layout leaves those outputs 118.2 ps or more in flat
+timing. The port budgets count from the mean
 arrival of the top's registers on the interface's clock, with a register at
 that mean as reference.
 
@@ -762,6 +766,48 @@ The hand-off reads the same as sign-off in both modes at both corners.
 
 We did not compare the top's Liberty with flat timing of its layout, nor the
 LEF with the GDS.
+
+Release 1.1
+-----------
+
+From ``make check-clock-balance`` on the release 1.1 layouts (flat, the
+clone's sign-off netlists and extraction); the top's means are those of the
+flat check, which sign-off's equal at release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to top registers, mean (min to max)
+     - ``clk`` to bank registers, means
+     - ``clk`` to ``u_fill`` registers, mean
+   * - SS
+     - 462.2 ps (433.5 to 480.7)
+     - 454.9 to 469.7 ps
+     - 529.5 ps
+   * - TT
+     - 339.9 ps (320.1 to 355.4)
+     - 357.3 to 376.4 ps
+     - 412.3 ps
+   * - FF
+     - 269.0 ps (255.5 to 282.2)
+     - 300.8 to 322.8 ps
+     - 345.1 ps
+
+At SS the banks stand -7.3 to +7.5 ps from the top's registers and
+``u_fill`` +67.3 ps, each within 7.5 ps of its aim; at FF the banks stand
+31.8 to 53.8 ps after them and ``u_fill`` 76.1 ps, since the balance aims at
+SS only. The chip's reference arrival is therefore 462.2 ps at SS and
+269.0 ps at FF after the ``clk`` pin. Sign-off at the top: port registers
+within 28.5 ps of the mean on ``clk`` at SS, clock slew 20.8 ps at TT, static
+drop 1.60% on VDD and 1.46% on VSS with the partitions' power counted, and
+148.8 mW at TT on the workload run. Flat timing: func SS setup +22.5 ps, FF
+hold +10.6 ps in both modes.
+
+The micro-op pins on the south edge are drawn on M7 from the die's edge
+across ``u_fill`` to 0.6 um above it (45.42 um long, 0.032 um wide), one
+track each, so the chip's route reaches them at the south edge as before;
+the pins' length is the top's own wire over ``u_fill``.
 
 Open items
 ----------

@@ -569,3 +569,57 @@ produce the figure.
      - not read
      - 0 (router); sign-off ``drc`` passes
      - 3,227.0 um2
+   * - 20261223-release-1.1-make-signoff
+     - trial ``klamath_uoc`` on placed partitions, micro-op pins 0.256 um
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 149 (router, 41 micro-op nets)
+     - not read
+   * - 20261223-release-1.1-make-signoff
+     - trial ``klamath_uoc`` on placed partitions, pins across ``u_fill``
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+   * - 20261223-release-1.1-make-signoff
+     - ``uoc_fill``, fresh clone, ``make signoff``
+     - GDS and sign-off (SIGNOFF PASS, recorded; PASS with ``--release``)
+     - +6.7 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 1,583.1 um2
+   * - 20261223-release-1.1-make-signoff
+     - ``uoc_bank``, fresh clone, ``make signoff``
+     - GDS and sign-off (SIGNOFF PASS, recorded; PASS with ``--release``)
+     - +12.6 (sign-off)
+     - 0
+     - +13.9 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 3,227.0 um2
+   * - 20261223-release-1.1-make-signoff
+     - ``klamath_uoc``, first build, then its ECO with SLVT (north banks aimed +20 ps)
+     - GDS and sign-off (SIGNOFF PASS, recorded; PASS with ``--release``); ``make check-own`` fails its clock balance
+     - +24.9 (sign-off)
+     - 0
+     - +12.6 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 2,135.2 um2 (top's own cells)
+   * - 20261223-release-1.1-make-signoff
+     - ``klamath_uoc`` from its tree, north banks aimed with the others, ECO to 30 ps
+     - GDS and sign-off (SIGNOFF PASS, recorded; PASS with ``--release``)
+     - +25.9 (sign-off)
+     - 0
+     - +15.4 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 2,130.1 um2 (top's own cells)
