@@ -4,44 +4,53 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Merged layout of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The merged layout of the top (run 20261221-release, the release layout built at commit de833c7), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch, and the return crosses `u_fill` on M7. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
+*The merged layout of the top at release 1.1 (run 20261223-release-1.1-make-signoff, the top's flow at commit 93dbfcb on the partitions of commit e261a32), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
 
 ## Targets and results
 
-Every figure comes from the run in the last column (records in `runs/`), on the release layouts of run 20261221-release: `uoc_bank` built at commit 8412bad, `uoc_fill` at commit 3320475 (its views written again in this run by the view writer of 56c684d), and the top at commit de833c7 (its third build with a last ECO round). The top's figures are from its `--release` sign-off of that layout. `make signoff` from a fresh clone at commit 3679733 (run 20261222-make-signoff) built the same layouts again from the committed files: its sign-off figures equal these at every level (all 95 of each partition and 103 of the top, the RTL simulation's run time aside), as do its own checks and the layout picture. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, records in `runs/`), with release 1.0's figure (run 20261221-release, built again in run 20261222-make-signoff) in brackets where it changed. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded; PASS with `--release` (29 checks); from a fresh clone, SIGNOFF PASS (29) and PASS with `--release` | runs 20261221-release, 20261222-make-signoff |
-| Sign-off verdict | `uoc_fill` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 20261221-closure, same GDS); PASS with `--release` (29 checks); from a fresh clone, SIGNOFF PASS (29) and PASS with `--release` | runs 20261221-closure, 20261221-release, 20261222-make-signoff |
-| Sign-off verdict | `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record included; the same layout before its last ECO round gave SIGNOFF PASS (30 checks) and was recorded; from a fresh clone, SIGNOFF PASS (31) and PASS with `--release` (31) | runs 20261221-release, 20261222-make-signoff |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +2.4 ps, +8.4 ps, +6.3 ps (`fill_valid` into `u_fill`) | sign-off `slack` |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +2.8 ps, +6.3 ps, +11.8 ps in both modes | sign-off `slack` |
+| Sign-off verdict | `uoc_bank`, `uoc_fill`, `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS at every level: with `--record` (28, 28 and 30 checks) and with `--release` (29, 29 and 31 checks) | sign-off, run 20261223-release-1.1-make-signoff |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +12.6 ps (+2.4), +6.7 ps (+8.4), +25.9 ps (+6.3), the top's on `snoop_valid` into `u_fill` | sign-off `slack` |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +13.9 ps (+2.8), +3.7 ps (+6.3), +15.4 ps (+11.8), the same in both modes; no flavor swap on a capture clock | sign-off `slack` |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | sign-off `sdc` |
-| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 21.9 ps, passes, 17.4 ps | sign-off `clocks` |
-| Clock slew at TT | every level | at most 60 ps | 38.3 ps, passes, 23.5 ps | sign-off `clocks` |
-| Slew at SS | every level | at most 320 ps | no pin over; the top's worst 278 ps | sign-off `electrical` |
-| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34%, passes, 1.66% on VDD and 1.53% on VSS with the banks' and `u_fill`'s power counted (2.26% on VDD in the second build, before the extra M5 pair) | sign-off `ir` |
-| Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.29 mW, 10.08 mW, 149.7 mW in all (10.5 mW in the top's own cells, 1.84 mW of it clock; 139.2 mW in the partitions) | sign-off `power` |
-| Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, `u_bank0` and `u_bank1` +20 ps, the others 0 | `u_fill` +57.7 ps; `u_bank0` to `u_bank3` +2.8, +1.1, +4.0, +3.7 ps | `make check-clock-balance` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup +3.8 ps, hold +25.8 ps; func FF hold +3.9 ps; shift SS and FF pass (hold +22.7 and +3.9 ps, every register clocked; `make check-own` of the release and fresh-clone runs read +32.0 and +6.3 ps with 17,117 of 19,360 registers unclocked in OpenSTA, see Known weaknesses) | `make check-flat-timing`, run 20261222-make-signoff at commit 368cca9 |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 19.0 ps (21.9), 25.6 ps (passed), 28.5 ps (17.4) | sign-off `clocks` |
+| Clock slew at TT | every level | at most 60 ps | 22.3 ps, 21.5 ps, 20.8 ps (at most 38.3) | sign-off `clocks` |
+| Slew at SS | every level | at most 320 ps | no pin over; worst 312.8, 218.0 and 263.3 ps (the top's 278) | sign-off `electrical` |
+| Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34% (0.34%), 0.54% (passed), 1.60% on VDD and 1.46% on VSS (1.66% and 1.53%) with the partitions' power counted | sign-off `ir` |
+| Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.23 mW (32.29), 9.74 mW (10.08), 148.8 mW in all (149.7) | sign-off `power` |
+| Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, the banks 0 (at 1.0 also `u_bank0` and `u_bank1` +20 ps) | `u_fill` +67.3 ps; `u_bank0` to `u_bank3` -5.7, -7.3, +7.2, +7.5 ps: each partition within 7.5 ps of its aim (1.0: `u_fill` +57.7 ps, the banks +2.8, +1.1, +4.0, +3.7 ps against +20, +20, 0, 0) | `make check-clock-balance` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup +22.5 ps, hold +33.2 ps; func FF hold +10.6 ps; shift SS and FF pass (hold +33.2 and +10.6 ps), every register clocked (1.0: func SS +3.8 ps, func FF hold +3.9 ps) | `make check-flat-timing` |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals` |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
 | Plain channels between partitions | top | at most 12 um | band 10.78 um; beside `u_fill` 1.42 and 1.33 um | `make check-floorplan-klamath_uoc` |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
-| SLVT cells | each level | at most 25% | 0% at every level | `make check-vt-LEVEL` |
-| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival`; every partition port group has positive slack on the top (`make report-budgets`) | sign-off `sdc`, doc/budgets.rst |
+| SLVT cells | each level | at most 25% | 0.74%, 0%, 0.06% (0% at every level at 1.0) | `make check-vt-LEVEL` |
+| Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival` | sign-off `sdc`, doc/budgets.rst |
 | Cells at synthesis | `uoc_bank`, `uoc_fill`, top | at most 38,000, 36,000, 28,000 (the ceilings of the specification's limits) | 13,216, 8,215, 5,271 (59,839 at every level) | sign-off `size` |
-| DRC, LVS, routing | every level | clean | clean at every level; the top's router finished clean after its 4th or 5th iteration in all three builds of the run | sign-off `drc`, `lvs`, `routing` |
+| Cell area after routing | `uoc_bank`, `uoc_fill`, top | reported | 3,227.0 um2 (3,318.4), 1,583.1 um2 (1,641.8), 2,130.1 um2 for the top's own cells (2,095.1) | sign-off figures |
+| DRC, LVS, routing | every level | clean | clean at every level; every router ended at 0 markers | sign-off `drc`, `lvs`, `routing` |
 | Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | sign-off `coverage` |
-| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 28 (18), bank 29 (20), fill 29 (20) | sign-off `mutants` |
+| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18) (28 (18)), bank 29 (20), fill 29 (20) | sign-off `mutants` |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
+
+The release's own targets (release 1.1 against release 1.0):
+
+| Target of release 1.1 | Release 1.0 (run 20261222-make-signoff) | Release 1.1 (run 20261223-release-1.1-make-signoff) | Met |
+|---|---|---|---|
+| Partition budgets against the routed top: no negative margin at SS or FF in either mode | negative margin on most groups (budgets split by estimate) | 9 of 346 group rows below their setup budget (worst -14.2 ps, `u_fill/scan_out`) and 15 below their hold budget (worst -10.0 ps, `u_fill/bank_wr_valid`), on budgets derived from a top of run 20261222-budget-derivation (`make report-budgets`) | no, listed in `signoff/pending` |
+| Flat setup at SS across every boundary of `make report-flat-boundaries`: at least +20 ps | fill +3.8 ps, eviction +15.3 ps | snoop +23.6 ps, fill +39.2 ps, eviction +53.1 ps; every other boundary +118.2 ps or more | yes |
+| Hold at FF at every level's sign-off and in flat timing, both modes: at least +10 ps, no flavor swap on a capture clock | bank +2.8 ps, flat +3.9 ps | bank +13.9, `u_fill` +3.7, top +15.4 ps; flat +10.6 ps in both modes | no for `u_fill`, listed in `signoff/pending` |
+| Partition register means within 10 ps of their aims on the routed top at SS, no constant carried over | within about 25 ps, by a 30 ps constant | -7.3 to +7.5 ps from the aims, the tree timed with M7's and M5's RC and the ECO's flavor swaps measured on the extracted top (`make check-clock-balance`) | yes |
+| Hold buffers, placed cells and cell area per level; power at TT per level no higher than 1.0's | as released | bank 4,452 hold buffers in 19,589 cells, `u_fill` 2,166 in 10,832, the top 2,708 in 15,646 (`make report-hold-buffers`); power at every level below 1.0's, cell area below 1.0's in the partitions and 35.0 um2 above it at the top (the SLVT swaps and hold repair) | power: yes |
 
 ## Release 1.0
 
@@ -55,11 +64,11 @@ What was run for the release:
 - From a fresh clone at commit 3679733 (run 20261222-make-signoff): `make -j2 signoff SIGNOFF_JOBS=5`, then `signoff run --release` of every level into folders of their own, and `make picture-gds`. The flow's metrics at every step, sign-off's figures at every level and the layout picture equal those of run 20261221-release.
 - From a fresh clone at commit 368cca9 (same run): `make handoff`, `make check-handoff` and `make check-own`, with `FLOW_BUILD` (and `CHECK_SIGNOFF`) naming the first clone's flow and sign-off folders, and `signoff run --only rebuilt`.
 
-To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it is empty at this release.
+To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it was empty at release 1.0 and holds two missed targets of release 1.1 under the project's own keys.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 is to make each level's sign-off hold at the other. The work so far changes the flow's inputs, so the figures above belong to release 1.0 (commit 83761b0) and no longer to the head of the repository. The top was built on the new partitions and measured (run 20261223-release-1.1-eco), then twice on budget views bounded at one end (run 20261223-release-1.1-one-end-budgets), but not signed off. `make signoff` from a fresh clone has not run at the head.
+Release 1.1 makes each level's sign-off hold at the other. Every level is signed off at it (run 20261223-release-1.1-make-signoff): in a fresh clone with an empty build folder, `make -j2 signoff` built both partitions and a first top from the committed files; sign-off refuses `--release` together with `--record`, so the target's three sign-off runs stopped at once, and each level was then signed off by hand in the same clone, first with `--record` and then with `--release`. The first top failed `make check-own` (flat setup -0.6 ps on the snoop port, and the north banks 17.0 ps short of their aim), so the top was built again from its tree at commit 93dbfcb on the same partitions; its views were committed at 74ec0af and its record at 23d72ce. The partitions' figures equal those of run 20261223-release-1.1-one-end-budgets. `make check-own` passed on the release layouts (four-state reset, scan shift at every level, flat timing in both modes at SS and FF, clock balance, floorplan checks and SLVT share), and CI passed from a fresh clone with an empty HOME at commit 23d72ce, after which only notes changed. A single `make signoff` at the head from a fresh clone, which would rebuild the same layouts in one call, has not been run.
 
 What changed from release 1.0:
 
@@ -74,25 +83,20 @@ What changed from release 1.0:
 - The partitions' ECO takes every pin short of its hold margin (it took the first 100), and swaps the registers that launch those paths from LVT to RVT where setup and their own hold allow, before buffering what is still short.
 - Every level's `shift` SDC holds the scan flops' `SE` pins at 1 and leaves `scan_en` free; the hand-off writes it out unchanged, so the hand-off and sign-off read one file.
 - The partitions and the top share one repair script after the clock tree (`flow/scripts/post_cts_repair.tcl`). It repairs setup and hold in separate calls, hold twice, and stops at its buffer limit.
-- The top's micro-op ports on the south edge stand 1 um inside `u_fill`'s edges; from the banks' edges the first of them stood in the channel beside `u_fill`, and its wire left 22 router markers there.
+- The top's micro-op ports on the south edge stand 1 um inside `u_fill`'s edges, and each pin runs on its own M7 track across `u_fill` to 0.6 um above it (45.42 um). With 0.256 um pins the router stepped over to a pin on M6 inside `u_fill` wherever track assignment put the wire one track beside it: 22 markers on one net at the window of release 1.0's edges, 149 on 41 nets in a trial top with the window inside `u_fill` (design review C33).
+- The top loads SLVT from its ECO on, and the ECO's margin swaps take LVT cells on paths under `SETUP_ECO_MARGIN` (now 30 ps on the views) to SLVT as well, registers and clock cells aside, while hold at FF stays at 10 ps (C34).
+- The north banks are aimed with the other banks (`PARTITION_CLOCK_SKEW` = `u_fill 60`): they had landed 12.6 and 17.0 ps short of their +20 ps while the ports it served kept 119.6 ps or more in flat timing (C35). `u_fill` keeps +60 ps, which its snoop port needs.
+- `scripts/write_budgets.py` splits the slack of a path between two partitions between its two budgets, reading the top's own time between the pins from a new pin table of `make report-budgets`, and counts the other end's move to its aim (C32, `tests/test_write_budgets.py` in CI). The budgets that it derives have not been applied yet; the partitions of this release are built on those of run 20261222-budget-derivation.
 - A stage's hash no longer depends on the checkout's path or the build folder's, also where a database names the RTL's path of the checkout that built it (`tests/test_stage_digest.py`, in CI).
 
-State of the layouts (runs 20261223-release-1.1-eco and 20261223-release-1.1-one-end-budgets):
-
-| Level | Sign-off | Setup at SS | Hold at FF | Cell area | Power at TT | Hold buffers |
-|---|---|---|---|---|---|---|
-| `uoc_fill` | SIGNOFF PASS (29 checks, not recorded), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets | +6.7 ps (release 1.0: +8.4) | +3.7 ps (+6.3) | 1,583.1 um2 (1,641.8) | 9.74 mW (10.08) | 1,853 after the tree and 143 in the ECO, with 258 cells swapped for hold |
-| `uoc_bank` | SIGNOFF PASS (29 checks), flow of commit 3aa824e, run 20261223-release-1.1-one-end-budgets; recorded with `--record` | +12.6 ps (+2.4) | +13.9 ps in both modes (+2.8), no flavor swap on a capture clock | 3,227.0 um2 (3,318.4) | 32.23 mW (32.29) | 4,451 HB4xp67 and BUFx2 after the tree and 1 in the ECO (6,435 on the layout before) |
-| `klamath_uoc` | built to GDS by the flow of commit 3aa824e on budget views, ECO on the partitions' own views; not signed off; 22 router markers on one port net (moved at b221efd, not built) | +3.3 ps on the views (+6.3); flat: fill +22.8, eviction +18.6, snoop -0.4 ps (with the newer `u_fill`) | +5.1 ps on the views (+11.8); flat not run | 2,297.3 um2 for the top's own cells | 8.21 mW for the top's own cells at TT (flow's report) | 2,730 after the tree |
+Closed for 1.1: every level signed off and passed with `--release`; the bank's hold at FF (+13.9 ps, no flavor swap on a capture clock, its hold repaired at the tree with HB4xp67); the top's hold (+15.4 ps); power at every level below 1.0's; the release's flat setup of +20 ps across every boundary (snoop +23.6 ps); clock balance within 10 ps at SS with no carried constant; flat hold at FF +10.6 ps; the router clean at every level.
 
 Open for 1.1 (the release's own targets that are missed stand in `signoff/pending` under keys of the project's own, which sign-off does not judge):
 
-- `u_fill`'s hold at FF misses the +10 ps target after five attempts: +3.7 ps in `func` from `snoop_paddr[9]` on its latest layout (+6.5 ps on the one before). The pins that keep their miss have 22 to 40 ps of setup at SS, too little for a BUFx2, and their window is set by the derived budgets at both ends.
-- Budgets: on the last top, 13 of 346 group rows miss their setup budget (worst -30.1 ps, the banks' `wr_ready`) and 18 their hold budget (worst -24.5 ps, `u_fill/flush_req`). The budgets at the two ends of a path between partitions each grant that path's whole slack, and they were derived on a top whose partitions stood 12 to 23 ps late; a derivation on a balanced top that splits that slack is the next attempt (doc/budgets.rst).
-- Clock balance passes at SS on the last top (-8.5 to -1.0 ps from the aims, after the ECO's four flavor swaps), but only with the ECO's correction: against the tree's own estimate the top's registers landed 14 ps early and the trunk, routed on M4 and M5 rather than M7, 12 ps late to the south banks and `u_fill`.
-- Flat setup at SS on the last top: fill +22.8 ps, eviction +18.6 ps, snoop -0.4 ps, read with a newer `u_fill` than the top was built on. Flat timing in full (`make check-flat-timing`) has not run on it.
-- The top's detailed route left 22 router markers on `uop0_count[0]`; the port window moved at commit b221efd has not been built.
-- `make signoff` from a fresh clone, `--release`, `--record` at the head and `make check-own` have not run. CI passed from a fresh clone with an empty HOME at commit 50b9fbd (14 of 14 steps, the budget views' unit test among them).
+- `u_fill`'s hold at FF misses the +10 ps target after five attempts: +3.7 ps in both modes from `snoop_paddr[9]` into `u_engine.snoop_line[9]`, whose 22.3 ps of setup at SS cannot take a buffer.
+- Budgets: on the release top, 9 of 346 group rows miss their setup budget (worst -14.2 ps, `u_fill/scan_out`) and 15 their hold budget (worst -10.0 ps, `u_fill/bank_wr_valid`). Three attempts missed (derived budgets, budget views at both ends, at one end). The derivation that splits a path's slack between its ends has been written and run on the release top into a scratch copy (doc/budgets.rst), but the partitions have not been rebuilt on its budgets.
+- At FF the banks' registers stand 32 to 54 ps after the top's and `u_fill`'s 76 ps, since the balance aims at SS only; flat timing and sign-off pass there.
+- Before the ECO's balance swaps, the routed top put every partition 34.5 to 48.9 ps after its aim (`eco: ... from their aim`), so the tree's own estimate of the trunk and of the top's registers is still off; only the ECO's flavor swaps, measured on the extracted top, bring the partitions to within 7.5 ps.
 
 ## Known weaknesses
 
@@ -102,7 +106,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
-- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds (22 to 35 ps), and a delay buffer moves a partition by 35 to 55 ps, so the tree landed within about 25 ps of its aim and the ECO corrected the rest only by the flavor of the leaf and delay buffers. The head times the trunk with M7's RC instead. On the routed top of run 20261223-release-1.1-eco the banks still landed 12.9 to 16.1 ps after their aim at SS, and `make check-clock-balance` fails; the cause has not been read.
+- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds, and the tree landed within about 25 ps of its aim. The head times the trunk with M7's RC and has no constant, but the tree's estimate still stands 20 to 49 ps off the extracted top (the trunk is routed on M4 and M5, not M7), and only the ECO's flavor swaps of clock buffers, measured on the extracted top, bring the partitions within 10 ps of their aims at SS. At FF they stay 14 to 52 ps after the top's registers on the first 1.1 top, since the swaps aim at SS only.
 - At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). Up to commit b1c035d the ECO took at most 100 pins, one for each of the first 100 path groups; the head takes every short pin. With 698 pins in the bank, its route stopped on an `SE` pin without an access point (DRT-1231) and then left 201 markers; with the bank's hold repaired at the tree (commit 951210a) its ECO buffers one pin and routes clean.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
@@ -110,7 +114,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - At release 1.0 `u_fill`'s own hold repair put up to four hold buffers on each fill input against a minimum input delay of 0 ps. With the derived minimum budgets the buffers behind its inputs fell from 1,204 to 459 after the tree; most of its hold buffers (990) now sit on scan shift paths.
 - At release 1.0, a stage's hash included the checkout's absolute path, so run 20261222-make-signoff ran every stage. The head hashes paths relative to the repository, and relocates the path of another checkout that a database names.
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held at 1. Up to release 1.0 the `shift` SDC held the `scan_en` port, which left every register behind a clock gate untimed in OpenSTA, and the project's flat timing in `shift` had read only the ungated registers up to and including the release runs' `make check-own` (17,117 of 19,360 flat registers unclocked). The head's `shift` SDCs hold the scan flops' `SE` pins, and flat timing in `shift` on the top of run 20261223-release-1.1-eco clocked all 19,360 registers.
-- Up to release 1.0 the hand-off's `shift` SDC held the scan flops' `SE` pins in place of the `scan_en` port that sign-off's held, and so differed from it in form. At the head both are one file; sign-off has read it only on `u_fill` (timing checks, run 20261222-release-1.1).
+- Up to release 1.0 the hand-off's `shift` SDC held the scan flops' `SE` pins in place of the `scan_en` port that sign-off's held, and so differed from it in form. At release 1.1 both are one file, which sign-off read at every level.
 - The ECO stage's own variables are hashed for the partitions (`HOLD_ECO_MARGIN`, `HOLD_ECO_BUFFERS`) and the top (`HOLD_ECO_MARGIN`, `SETUP_ECO_MARGIN`); the top's ECO also reads `PARTITION_CLOCK_SKEW`, which only its tree stage hashes, so a change to it reruns the top from the tree anyway.
 - Up to commit c2a62c6 the bank's hold repair after the tree was taken to loop on one scan input; it did not. About 4,570 pins started short of the 20 ps margin at FF, BUFx2 gave about 12 ps each, and repair spent its 37% buffer limit with 2,503 pins still short, which the listing after RSZ-0060 (margin in the wrong unit) did not show. With HB4xp67 the bank's repair reaches the margin with 4,451 cells, its routed ECO needs 15 hold swaps and one buffer, and sign-off reads +13.9 ps of hold at FF (run 20261223-release-1.1-one-end-budgets).
 
@@ -122,7 +126,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 | `make test` | the checks that CI runs (`.ci/run` calls it) |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make finish` | every level through routing and its ECO stage to GDS |
-| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (137 minutes as `make -j2 signoff SIGNOFF_JOBS=5` on this machine's 15 cores, run 20261222-make-signoff; `-j2` builds the two partitions side by side) |
+| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (`make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` on this machine's 15 cores: 137 minutes at release 1.0, run 20261222-make-signoff, and 192 at release 1.1, whose partitions' hold repair takes longer; `-j2` builds the two partitions side by side). `SIGNOFF_FLAGS` passes flags to every run; sign-off refuses `--release` with `--record`, so a release records in one call and passes `--release` in another |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and each mode's SDC at SS, TT and FF into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
 | `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
