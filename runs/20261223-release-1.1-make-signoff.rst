@@ -290,5 +290,21 @@ Against release 1.0
      - 0, 0, 0%
      - 0.74, 0, 0.06%
 
-Not run: a single ``make signoff`` at the head from a fresh clone; the
-partitions rebuilt on split budgets.
+``make signoff`` again
+----------------------
+
+``make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12`` (no flags) at
+commit 4268b99 in the same clone: every flow stage was up to date, the
+hand-off was written again, and the target ended with status 0 after
+39 minutes (``real 38m36.339s``):
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults
+
+Its ``make check-own`` read the same figures as above.
+
+Not run: a single ``make signoff`` from an empty build folder at the head;
+the partitions rebuilt on split budgets.

@@ -68,7 +68,7 @@ To rebuild every view from a fresh clone: `make signoff` builds every level to G
 
 ## Release 1.1
 
-Release 1.1 makes each level's sign-off hold at the other. Every level is signed off at it (run 20261223-release-1.1-make-signoff): in a fresh clone with an empty build folder, `make -j2 signoff` built both partitions and a first top from the committed files; sign-off refuses `--release` together with `--record`, so the target's three sign-off runs stopped at once, and each level was then signed off by hand in the same clone, first with `--record` and then with `--release`. The first top failed `make check-own` (flat setup -0.6 ps on the snoop port, and the north banks 17.0 ps short of their aim), so the top was built again from its tree at commit 93dbfcb on the same partitions; its views were committed at 74ec0af and its record at 23d72ce. The partitions' figures equal those of run 20261223-release-1.1-one-end-budgets. `make check-own` passed on the release layouts (four-state reset, scan shift at every level, flat timing in both modes at SS and FF, clock balance, floorplan checks and SLVT share), and CI passed from a fresh clone with an empty HOME at commit 23d72ce, after which only notes changed. A single `make signoff` at the head from a fresh clone, which would rebuild the same layouts in one call, has not been run.
+Release 1.1 makes each level's sign-off hold at the other. Every level is signed off at it (run 20261223-release-1.1-make-signoff): in a fresh clone with an empty build folder, `make -j2 signoff` built both partitions and a first top from the committed files; sign-off refuses `--release` together with `--record`, so the target's three sign-off runs stopped at once, and each level was then signed off by hand in the same clone, first with `--record` and then with `--release`. The first top failed `make check-own` (flat setup -0.6 ps on the snoop port, and the north banks 17.0 ps short of their aim), so the top was built again from its tree at commit 93dbfcb on the same partitions; its views were committed at 74ec0af and its record at 23d72ce. The partitions' figures equal those of run 20261223-release-1.1-one-end-budgets. `make check-own` passed on the release layouts (four-state reset, scan shift at every level, flat timing in both modes at SS and FF, clock balance, floorplan checks and SLVT share), and CI passed from a fresh clone with an empty HOME at commit 23d72ce, after which only notes changed. Then `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` at commit 4268b99 in the same clone, whose build folder held those layouts from the same inputs so that it rebuilt no stage, gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31), the record compared, and `make check-own` passed; it ended with status 0 after 39 minutes. A single `make signoff` from an empty build folder at the head, which would rebuild the same layouts in one call, has not been run.
 
 What changed from release 1.0:
 
