@@ -35,7 +35,8 @@ test:
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 # Cores of one level's run, e.g. SIGNOFF_JOBS_klamath_uoc=12 for the top, which runs alone
-# Flags for every level's run, e.g. SIGNOFF_FLAGS="--release --record" for a release
+# Flags for every level's run. Sign-off refuses --release with --record, so a release records in one call
+# (SIGNOFF_FLAGS=--record) and passes SIGNOFF_FLAGS=--release in another
 SIGNOFF_FLAGS ?=
 
 signoff-%:

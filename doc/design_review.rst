@@ -181,8 +181,9 @@ means that nothing covers the row yet.
      - The interface specification counts each wait from the cycle in which
        the operation can issue, lets the longest wait go first, and bounds a
        walk at 64 x 18 + 4 cycles after the page kill.
-     - Every run of the testbench checks every walk against the bound, with
-       4 cycles of slack that the specification does not give. test=page
+     - Every run of the testbench checks that ``snoop_ready`` is sampled 1
+       again by edge t + 64 x 18 + 9 after a page invalidate accepted at
+       edge t, one edge later than the specification's bound. test=page
        times walks under a one-window loop and with full queues.
    * - M1
      - Line A at 0x05A is replaced by B while a snoop of A waits. A fill of B

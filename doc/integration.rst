@@ -503,9 +503,9 @@ netlists of run 20261221-release, the top's from its third build.
    ``evict_ready`` stay 0 up to edge 6. The interface specification (section
    "Clocks and resets") gives these edges.
 
-While ``rst_n`` is low, and while the ``clk`` domain is still leaving reset,
-the AHB-Lite slave keeps running and answers every access with a two-cycle
-ERROR response.
+The AHB-Lite slave keeps running through a reset of ``rst_n``. The interface
+specification (section "AHB-Lite registers") gives the accesses around it
+that complete with an ERROR response.
 
 ``ahb_hresetn`` resets the ``hclk`` domain as AHB-Lite requires:
 
@@ -577,11 +577,13 @@ The tester drives the control pins in this order:
    ``ahb_hresetn``, set ``test_mode`` to 0 while ``rst_n`` is still low, and
    then release both resets as above.
 
-``scan_en`` and ``test_mode`` are constants in both modes' constraints, so no
-change of either is timed. The tester must change them only while both clocks
-are stopped. Switching ``test_mode`` with ``rst_n`` high on the way in, and
-with ``rst_n`` low on the way out, keeps the reset tree's input from
-glitching.
+``test_mode`` is a constant in the constraints of both modes, and ``scan_en``
+in those of ``func``. In ``shift`` the ``scan_en`` port is free and the scan
+flops' ``SE`` pins are held at 1 (see "Hand-off views"). No mode times a
+change of ``test_mode``, or of ``scan_en`` at the scan flops, so the tester
+must change them only while both clocks are stopped. Switching ``test_mode``
+with ``rst_n`` high on the way in, and with ``rst_n`` low on the way out,
+keeps the reset tree's input from glitching.
 
 Shifting overwrites the valid bits, queues and pipelines, so a functional reset
 must follow every scan test. The SRAMs have no built-in self-test and are not
@@ -611,7 +613,7 @@ domain and back. The registers live in the ``clk`` domain and are reset by
      - CTRL
      - RW
      - 0x00000001
-     - [0] ENABLE (at 0 every served lookup misses), [1] FLUSH (write 1 to
+     - [0] ENABLE (at 0 every lookup misses), [1] FLUSH (write 1 to
        flush all, reads 0), [2] CLEAR (write 1 to clear every counter,
        reads 0)
    * - 0x004
@@ -628,7 +630,7 @@ domain and back. The registers live in the ``clk`` domain and are reset by
      - LOOKUPS
      - RO
      - 0x00000000
-     - served lookups, both slots
+     - results (``uopN_valid`` = 1), both slots
    * - 0x014
      - HITS
      - RO
@@ -684,7 +686,9 @@ inclusion bit for each rule that was left out.
 The front end keeps the rules of the section "Lookup and return". A result
 with ``conflict`` set is looked up again and never decoded or filled, and a
 window that continues in another way is looked up again at the offset returned
-in ``uopN_next``. Every valid/ready port holds its payload until the transfer.
+in ``uopN_next``. Every valid/ready port holds its payload until the transfer,
+and the senders on the fill, snoop and eviction ports hold ``valid`` at 0
+while ``rst_n`` is low (section "Conventions").
 
 Checks of the views
 -------------------

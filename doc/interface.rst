@@ -17,6 +17,8 @@ Conventions
 * A valid/ready port transfers at every edge at which both are 1. Once
   ``valid`` is 1, the payload and ``valid`` must stay unchanged until the
   transfer. Every ``ready`` output comes from a register.
+* The senders on the fill, snoop and eviction ports are reset with ``rst_n``
+  and hold ``valid`` at 0 while it is low.
 * A window address is ``laddr[47:5]`` and ``laddr[4:0]`` is the entry offset.
   Bank is ``laddr[6:5]``, set is ``laddr[12:7]``, the linear tag is
   ``laddr[47:13]``. The physical line of a window is ``{ppage, laddr[11:6]}``
@@ -129,8 +131,8 @@ bank has exactly this latency. Slot N carries window N.
   returns ``hit`` = 0, ``conflict`` = 1 even if the window is cached. The
   front end looks up again and does not decode the window. Lookups are never
   stalled.
-* ``CTRL.ENABLE`` = 0 makes every served lookup return a miss with
-  ``conflict`` = 0. Fills, snoops and evictions still work.
+* ``CTRL.ENABLE`` = 0 makes every result a miss with ``conflict`` = 0, bank
+  conflicts included. Fills, snoops and evictions still work.
 
 Fill
 ----
@@ -253,8 +255,9 @@ Line snoop or eviction of line L at ``icidx`` I, accepted at edge t:
    after acceptance in which no snoop kill is sent) a kill of L is sent. At
    the end of that cycle every queued write of L in the four banks, including
    one between its two SRAM writes, every fill of L in the fill pipeline and a
-   fill of L held on the fill port are dropped. A held fill that was killed is
-   accepted later and discarded.
+   fill of L that was already on the fill port at the start of that cycle are
+   dropped. A fill of L first presented during that cycle is kept. A held fill
+   that was killed is accepted later and discarded.
 #. The inclusion entry I is read. Its ways are invalidated in banks
    ``{paddr[6], 0}`` and ``{paddr[6], 1}`` at set ``{alias, paddr[11:7]}``,
    and the entry is cleared.
@@ -272,17 +275,22 @@ P drops every queued write and fill of P as above, and each bank then walks
 its 64 crosscheck rows, clearing every way whose page is P. Its
 ``snoop_icidx`` is ignored, and fills of other pages go on during the walk. ``snoop_ready``
 stays 0 until all four banks have finished. The wait of an SRAM operation (W1,
-W2 or walk step) is counted from the cycle in which it becomes ready to issue,
-and when several have waited 16 cycles the one that has waited longest goes
-first (W2, then W1, then the walk on a tie). A walk step therefore waits at
-most 18 cycles, and a walk ends within 64 x 18 + 4 cycles of the page kill. A
-lookup sampled after ``snoop_ready`` rises misses every way of P. The
-inclusion array is not changed.
+W2 or walk step) is counted from the cycle in which it becomes ready to issue
+(W1 from the cycle after its write enters the bank's queue or after the W2
+before it, W2 from the second cycle after its W1), and when several have
+waited 16 cycles the one that has waited longest goes first (W2, then W1,
+then the walk on a tie). Every W1, W2 and walk step therefore waits at most
+18 cycles, and a walk ends within 64 x 18 + 4 cycles of the page kill.
+``snoop_ready`` is sampled 1 again no later than edge t + 64 x 18 + 8. A
+lookup sampled after ``snoop_ready`` rises misses every way of P that was
+valid or queued at edge t. A fill of P accepted after edge t may or may not
+be cleared by the walk. The inclusion array is not changed.
 
 Flush-all (``CTRL.FLUSH``) clears every valid bit and kills every queued
 write, every fill in the fill pipeline and a fill held on the port, in one
-cycle. A lookup sampled 6 edges after the ``clk``-domain write of the register
-misses everything that was cached or queued before it.
+cycle. A lookup sampled 6 edges after the ``clk``-domain write of the register,
+which comes before the write's AHB-Lite response, misses everything that was
+cached or queued before it.
 
 AHB-Lite registers
 ------------------
@@ -322,7 +330,7 @@ with two-flop synchronizers.
      - LOOKUPS
      - RO
      - 0
-     - served lookups, both slots
+     - results (``uopN_valid`` = 1), both slots
    * - 0x014
      - HITS
      - RO
@@ -363,12 +371,16 @@ The write-queue depth WQ_DEPTH is 8 in this design, so CONFIG reads
 0x00040408. Counters are 32 bits and wrap. Writes to read-only or unmapped offsets are
 ignored; reads of unmapped offsets return 0. All these get OKAY.
 
-An access while ``rst_n`` is asserted, or while the ``clk`` domain is still
-leaving reset, completes with a two-cycle ERROR response and has no effect.
+An access whose address phase is sampled from the second ``hclk`` edge after
+``rst_n`` falls up to the second ``hclk`` edge after edge 6 completes with a
+two-cycle ERROR response and has no effect. One sampled from the fourth
+``hclk`` edge after edge 6 is served. In between, and for an access started
+earlier, either response can come.
 After ``ahb_hresetn`` rises, the first transfer is accepted and completes
 normally; it may wait until the handshake of an access that was cut short by
 the reset has returned to idle. A write whose handshake was started before
-``ahb_hresetn`` fell may or may not take effect.
+``ahb_hresetn`` fell may or may not take effect, and has done so before the
+first transfer after the release completes.
 
 Scan and test
 -------------
@@ -391,10 +403,18 @@ own number):
      - dir
      - width
      - meaning
-   * - ``clk``, ``rst_n``
+   * - ``clk``
      - in
      - 1
-     - clock; synchronous reset from the top's tree, registered once inside
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's tree, registered once inside.
+       ``wr_ready`` is sampled 0 from the second edge after ``rst_n`` is
+       first sampled low to the first edge after it is first sampled high,
+       and requests sampled from the edge before the first low sample up to
+       the first high sample return no result.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -411,7 +431,8 @@ own number):
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1
-     - write port handshake; ``wr_ready`` is 1 when the queue has room
+     - write port handshake. ``wr_ready`` is 1 when the queue has room.
+       ``wr_valid`` is never 1 in a cycle with ``kill_valid`` or ``flush``.
    * - ``wr_set``, ``wr_way``, ``wr_tag``, ``wr_offset``, ``wr_count``,
        ``wr_next``, ``wr_ppage``, ``wr_data``
      - in
@@ -448,7 +469,7 @@ own number):
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 
      - 1, 1, 1, 4, 4
-     - as for the bank
+     - clock, reset registered once inside, and scan, as for the bank
    * - ``fill_*``, ``snoop_*``, ``evict_*``
      -
      -

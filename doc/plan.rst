@@ -236,15 +236,17 @@ protocol, write-back and synchronization scheme do not apply.
   which costs only extra invalidates, so reset does not clear the array.
 * A snoop and an eviction can be accepted at the same edge. The cycle after
   a snoop is accepted, a kill of its line goes to the two banks of the line's
-  half, to F1 to F3 and to a fill held on the fill port. The other two banks
-  cannot hold the line, so every queued write of it in the four banks is
-  cancelled in that cycle. A held fill that was killed is accepted later and
-  dropped. An eviction sends the same kill in its first cycle without a
+  half, to F1 to F3 and to a fill that has waited on the fill port since the
+  start of that cycle. The other two banks cannot hold the line, so every
+  queued write of it in the four banks is cancelled in that cycle. A held
+  fill that was killed is accepted later and dropped. A fill of the line that
+  the decoders first present in the kill cycle is a fresh decode and is
+  kept. An eviction sends the same kill in its first cycle without a
   snoop kill, so after a snoop and an eviction of one edge it follows the
   snoop's by a cycle. The entry is then read, invalidates go to the two banks
   that it names, and the entry is cleared.
-* No write is offered to a bank in a cycle in which a kill is sent, so a
-  write never enters a queue at the edge of a kill.
+* No write is offered to a bank in a cycle in which a kill or a flush is
+  sent, so a write never enters a queue at the edge of either.
 * From acceptance of a snoop or eviction at ``icidx`` I until entry I is
   cleared, a fill with ``icidx`` I is held before F2. Together with the
   replacement rule of the fill interface, this keeps a late eviction from
@@ -277,8 +279,8 @@ Top (``klamath_uoc``)
   synchronized acknowledge low, and the acknowledge synchronizer is not reset
   by ``ahb_hresetn``. After an AHB-Lite reset alone, the first access
   therefore cannot complete on the acknowledge of the access before it.
-* An access while the ``clk`` domain is in reset, or still leaving it,
-  completes with an ERROR response.
+* Around a reset of the ``clk`` domain an access completes with an ERROR
+  response, in the window that the interface specification gives.
 
 Clocks, resets and modes
 ------------------------

@@ -101,7 +101,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 ## Known weaknesses
 
 - Mutant survivors that no test at the ports can catch (the bars are met). Equivalent in the design: two wait counters that count in another order but reach 16 at the same cycle (bank and top draws), and a lost round-robin reset at one index, since the fill partition is held in reset for two edges. Invisible at the ports: the control-register read-data sampling instant within one access, extra reads of inclusion SRAM 1, return data that loads while `uopN_valid` is 0, and a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends. Out of reach: bit 27 of the read-only HITS counter, 67 million cycles away.
-- The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, the walk bound is checked with 4 cycles of slack, and the order of outcomes around the edges of a reset is left free.
+- The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, and the order of outcomes around the edges of a reset is left free. It checks the return of `snoop_ready` after a page invalidate one edge later than the specification's bound.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
