@@ -165,6 +165,18 @@ means that nothing covers the row yet.
        synchronizer is not reset by ``ahb_hresetn``.
      - test=reset_ahb (``ahb_hresetn`` alone with an access outstanding, then
        a write in the first transfer after it rises).
+   * - S5
+     - A one-cycle ``ahb_hresetn`` cuts short a read whose request is still on
+       its way to the ``clk`` side. The slave loaded the crossing's address at
+       every address phase, so the late serve took the next transfer's
+       address, and a CTRL write was served twice, first with the stale
+       write data (a flush, a counter clear and ENABLE at 0 for 14 cycles).
+     - high
+     - The crossing's address, write flag and write data are loaded only as a
+       request rises, which waits for the synchronized acknowledge and the
+       settle window after a reset, and hold until the next request.
+     - ``make check-ahb-crossing`` (the slave and the registers with the
+       request route up to 1,200 ps late, over 25 ``clk`` phases, in CI).
    * - L1
      - East of the spine the band carries the 364 wires of the fill bus over
        129 um. On M4 and M6 that is 84%, and M6 straps would take another 17%

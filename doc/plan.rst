@@ -279,6 +279,12 @@ Top (``klamath_uoc``)
   synchronized acknowledge low, and the acknowledge synchronizer is not reset
   by ``ahb_hresetn``. After an AHB-Lite reset alone, the first access
   therefore cannot complete on the acknowledge of the access before it.
+* The address, write flag and write data that cross to the ``clk`` side are
+  loaded from the address and data phases only as the request rises. A
+  request cut short by ``ahb_hresetn`` can still be served after the reset,
+  and the next request waits out the settle window (seven ``hclk`` cycles)
+  and the acknowledge, so the copies never change while the ``clk`` side can
+  act on a request.
 * Around a reset of the ``clk`` domain an access completes with an ERROR
   response, in the window that the interface specification gives.
 

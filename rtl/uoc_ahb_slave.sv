@@ -52,6 +52,17 @@ module uoc_ahb_slave (
   assign abort    = pending & ~ready_sync & ~complete;
   assign raise    = pending & ~request & ~acknowledge_sync & ready_sync & (settle == 3'd0);
 
+  // Address phase, hclk side only
+  logic [9:0] phase_address;
+  logic       phase_write;
+
+  always_ff @(posedge hclk) begin
+    if (transfer) begin
+      phase_address <= ahb_haddr[11:2];
+      phase_write   <= ahb_hwrite;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       pending       <= 1'b0;
@@ -77,30 +88,25 @@ module uoc_ahb_slave (
       request       <= 1'b0;
       ahb_hresp     <= 1'b1;
     end else if (raise) begin
+      // The clk side samples the address and write data as it serves, and a request cut short by ahb_hresetn
+      // can still be served after the reset, so these copies change only here, as a request rises.
       request       <= 1'b1;
+      address       <= phase_address;
+      write         <= phase_write;
+      write_data    <= ahb_hwdata[2:0];
     end else if (!pending) begin
       ahb_hresp     <= 1'b0;
     end
   end
 
-  // A request cut short by a reset or an abort may still be acknowledged late.
-  // Keep request low for seven cycles after either, so that a late acknowledge is seen and waited out before the next request.
+  // A request cut short by a reset or an abort may still be served and acknowledged late.
+  // Keep request low for seven cycles after either, so that a late serve is over and a late acknowledge is seen
+  // and waited out before the next request.
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn || abort) begin
       settle <= 3'd7;
     end else if (settle != 3'd0) begin
       settle <= settle - 3'd1;
-    end
-  end
-
-  // ADDRESS AND DATA
-  always_ff @(posedge hclk) begin
-    if (transfer) begin
-      address <= ahb_haddr[11:2];
-      write   <= ahb_hwrite;
-    end
-    if (pending && !request) begin
-      write_data <= ahb_hwdata[2:0];
     end
   end
 

@@ -11,14 +11,17 @@ check_layout = $(firstword $(wildcard $(CHECK_SIGNOFF)/$(1)/layout/final.v \
 	$(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/6_final.odb \
 	$(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/3_place.odb))
 
-.PHONY: check-own check-xprop check-flat-timing
+.PHONY: check-own check-xprop check-ahb-crossing check-flat-timing
 
-check-own: check-xprop $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing check-clock-balance \
+check-own: check-xprop check-ahb-crossing $(addprefix check-scan-,$(CHECK_LEVELS)) check-flat-timing check-clock-balance \
 	$(addprefix check-floorplan-,$(CHECK_LEVELS)) \
 	$(addprefix check-vt-,$(CHECK_LEVELS))
 
 check-xprop:
 	scripts/xprop.sh
+
+check-ahb-crossing:
+	scripts/ahb_crossing.sh
 
 check-scan-%:
 	@test -n "$(call check_layout,$*)" || { echo "check-scan-$*: no placed or final layout of $*"; exit 1; }

@@ -43,6 +43,7 @@ make -j 2 place-uoc_bank place-uoc_fill >"$log_dir/place-partitions.log" 2>&1 &
 place_pid=$!
 
 # FUNCTION
+step "ahb-crossing" scripts/ahb_crossing.sh
 for level in uoc_bank uoc_fill klamath_uoc; do
   step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" \
     --only lock,design,bench,coverage,mutants --out "build/ci/signoff/$level-function"

@@ -117,7 +117,7 @@ reason = "the four-phase register handshake between hclk and clk, through two-fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.address*", "u_ahb.write*", "u_csr.read_data*"]
-reason = "address, write data and read data are held while the synchronized request or acknowledge is up"
+reason = "address, write flag and write data load only as the request rises, once the acknowledge and the settle window after a reset are idle, and hold until the next request; read data holds while the acknowledge is up"
 
 [power]
 # Flip-chip bumps on M9, each rail on a 43.2 x 50 um grid of 16 um pads, VSS a strap pitch east of VDD. Each

@@ -92,8 +92,9 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 }
 
 # clk and hclk are asynchronous. Every path between them is part of the register handshake: the request,
-# acknowledge and ready synchronizers' first stages, and the address, write data and read data, which are
-# held while the synchronized handshake qualifies them. Bound each to one clk period, with no hold check.
+# acknowledge and ready synchronizers' first stages, and the address, write data and read data. The address
+# and write data load only as the request rises and the read data only as the acknowledge does, so each
+# is settled two synchronizer stages before it is sampled. Bound each to one clk period, with no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

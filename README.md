@@ -39,6 +39,7 @@ Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, reco
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | sign-off `coverage` |
 | Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18) (28 (18)), bank 29 (20), fill 29 (20) | sign-off `mutants` |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
+| Register crossing with a late request route | `uoc_ahb_slave` and `uoc_csr` | a read cut short by a one-cycle `ahb_hresetn` has no effect, and address, write data and read data are still for 1,250 ps before each capture edge | pass in all 125 cases (request route 0 to 1,200 ps late, 25 `clk` phases); the slave of release 1.1 failed 66 of them | `make check-ahb-crossing` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
 | Coherence models | fill and coherence protocol | pass, and fail with each decision off | pass (670,092 and 998,634 states) | `make model` |
 
@@ -103,7 +104,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - Mutant survivors that no test at the ports can catch (the bars are met). Equivalent in the design: two wait counters that count in another order but reach 16 at the same cycle (bank and top draws), and a lost round-robin reset at one index, since the fill partition is held in reset for two edges. Invisible at the ports: the control-register read-data sampling instant within one access, extra reads of inclusion SRAM 1, return data that loads while `uopN_valid` is 0, and a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends. Out of reach: bit 27 of the read-only HITS counter, 67 million cycles away.
 - The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, and the order of outcomes around the edges of a reset is left free. It checks the return of `snoop_ready` after a page invalidate one edge later than the specification's bound.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
-- Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep still passed with either removed, so no test yet shows their hazard.
+- Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep and `make check-ahb-crossing` still pass with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
 - At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds, and the tree landed within about 25 ps of its aim. The head times the trunk with M7's RC and has no constant, but the tree's estimate still stands 20 to 49 ps off the extracted top (the trunk is routed on M4 and M5, not M7), and only the ECO's flavor swaps of clock buffers, measured on the extracted top, bring the partitions within 10 ps of their aims at SS. At FF they stay 14 to 52 ps after the top's registers on the first 1.1 top, since the swaps aim at SS only.
