@@ -11,20 +11,11 @@ mkdir -p "$work"
 # SOURCES
 # Each argument stands in for the design file of the same name, e.g. a copy under build/ with a fault.
 rtl=(rtl/uoc_sync.sv rtl/uoc_clock_gate.sv rtl/uoc_csr_counter.sv rtl/uoc_csr.sv rtl/uoc_ahb_slave.sv)
-for replacement in "$@"; do
-  found=0
-  for index in "${!rtl[@]}"; do
-    if [ "$(basename "${rtl[$index]}")" = "$(basename "$replacement")" ]; then
-      rtl[$index]="$replacement"
-      found=1
-    fi
-  done
-  if [ "$found" -eq 0 ]; then
-    echo "ahb crossing: $replacement replaces no design file"
-    echo "CROSSING FAIL"
-    exit 1
-  fi
-done
+source scripts/replace_sources.sh
+if ! replace_sources rtl "$@"; then
+  echo "CROSSING FAIL"
+  exit 1
+fi
 
 # The clock gate wrapper instantiates ICGx1_ASAP7_75t_R, whose kit model needs altos_latch from INVBUF.
 cells=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v")

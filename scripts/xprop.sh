@@ -15,20 +15,11 @@ if [ -f designs/klamath_uoc.json ]; then
 else
   rtl=(rtl/*.sv)
 fi
-for replacement in "$@"; do
-  found=0
-  for index in "${!rtl[@]}"; do
-    if [ "$(basename "${rtl[$index]}")" = "$(basename "$replacement")" ]; then
-      rtl[$index]="$replacement"
-      found=1
-    fi
-  done
-  if [ "$found" -eq 0 ]; then
-    echo "xprop: $replacement replaces no design file"
-    echo "XPROP FAIL"
-    exit 1
-  fi
-done
+source scripts/replace_sources.sh
+if ! replace_sources rtl "$@"; then
+  echo "XPROP FAIL"
+  exit 1
+fi
 for file in "${rtl[@]}"; do
   if [ ! -f "$file" ]; then
     echo "xprop: missing $file"
