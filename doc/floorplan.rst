@@ -812,9 +812,13 @@ Checks
 ------
 
 ``make check-floorplan-LEVEL`` holds the floorplan and placed databases and
-the flow settings to these targets: starting utilization, macro places and
-orientations, channel widths, the keep-out, port sides, windows and layers,
-routing and supply-pin layers, and the scan chains.
+the flow settings to these targets: starting utilization, the top's 5:4
+outline within the die area of its limits, macro places and orientations,
+channel widths, the keep-out, port sides, windows and layers, routing and
+supply-pin layers, and the scan chains. With ``CHECK_STAGE=floorplan`` it
+reads the floorplan database alone and leaves out the placed cells and the
+chains, which are stitched after global placement. CI checks the top that
+way, and the placed partitions in full.
 
 ``make report-floorplan`` writes the places of the pipeline edges, the gaps,
 the keep-out, the bench latencies and the utilization of a build to

@@ -801,9 +801,13 @@ Verification
 * Our own scripts cover the rest: the scan shift simulation, a four-state
   simulation in Icarus in which no control output is unknown after reset,
   flat timing across the levels with extracted parasitics, the SLVT share of
-  at most 25% of cells, and a CI check of the placed design against this
-  floorplan (utilization, keep-out, pin sides, macro orientation, chains,
-  routing layers).
+  at most 25% of cells, and a check of each level's floorplan and placement
+  against this plan (utilization, outline, keep-out, channels, pin sides and
+  layers, macro orientation, chains, routing layers).
+* CI runs that check on the placed partitions and on the top's floorplan,
+  which it builds on the partitions' placed views. The top is not placed in
+  CI, since that adds about four minutes to a run that aims at 20, so the
+  top's chains and placed cells are checked by ``make check-own`` only.
 * Each finding of the design review names the test or run that covers it.
 
 Coherence models

@@ -127,9 +127,11 @@ report-final-%:
 	  REPORT_STAGE=6_final RUN_LOG_NAME_STEM=report_final
 
 # CHECKS
-# The databases come from CHECK_FLOW, as for the other checks of check-own.
+# The databases come from CHECK_FLOW, as for the other checks of check-own. CHECK_STAGE=floorplan holds the
+# floorplan alone to what is set by then: outline, macros, channels, keep-out, ports, layers and the scan swap.
+CHECK_STAGE ?= place
 check-floorplan-%:
-	CHECK_LEVEL=$* CHECK_FLOORPLAN=$(CHECK_FLOW)/$*/results/asap7/$*/base/2_floorplan.odb \
+	CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) CHECK_FLOORPLAN=$(CHECK_FLOW)/$*/results/asap7/$*/base/2_floorplan.odb \
 	  CHECK_PLACED=$(CHECK_FLOW)/$*/results/asap7/$*/base/3_place.odb \
 	  openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
 

@@ -1,4 +1,8 @@
 set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan place}} {
+  error "check_floorplan: unknown stage $stage"
+}
 set passed 0
 set failed 0
 
@@ -23,9 +27,9 @@ proc near {a b {tolerance 0.01}} {
 
 # TARGETS
 set targets {
-  uoc_bank    {utilization 0.52 top_layer M6 supply_layer M6 chains {clk 4} first_port 0}
-  uoc_fill    {utilization 0.54 top_layer M6 supply_layer M6 chains {clk 4} first_port 0}
-  klamath_uoc {utilization {} top_layer M7 supply_layer M9 chains {clk 3 hclk 1} first_port 20}
+  uoc_bank    {utilization 0.52 aspect {} top_layer M6 supply_layer M6 chains {clk 4} first_port 0}
+  uoc_fill    {utilization 0.54 aspect {} top_layer M6 supply_layer M6 chains {clk 4} first_port 0}
+  klamath_uoc {utilization {} aspect 1.25 top_layer M7 supply_layer M9 chains {clk 3 hclk 1} first_port 20}
 }
 if {![dict exists $targets $level]} {
   error "check_floorplan: unknown level $level"
@@ -53,8 +57,14 @@ if {[dict get $target utilization] ne ""} {
     "OUTLINE_UTILIZATION is [dict get $settings OUTLINE_UTILIZATION], target [dict get $target utilization]"
 }
 
-# PLACED DATABASE
-read_db $::env(CHECK_PLACED)
+# DATABASE
+# At the floorplan stage the cells are not placed yet and the chains not stitched, so those checks wait for
+# the placed database.
+if {$stage eq "place"} {
+  read_db $::env(CHECK_PLACED)
+} else {
+  read_db $::env(CHECK_FLOORPLAN)
+}
 set block [ord::get_db_block]
 
 # STARTING UTILIZATION
@@ -81,16 +91,32 @@ if {[dict get $target utilization] ne ""} {
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-puts [format "check_floorplan: %s is %.3f x %.3f um, %.1f%% used after placement" $level $width $height \
+puts [format "check_floorplan: %s at %s is %.3f x %.3f um, %.1f%% used" $level $stage $width $height \
   [expr {100 * [utilization $block]}]]
 
-set unplaced {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    lappend unplaced [$inst getName]
+if {$stage eq "place"} {
+  set unplaced {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      lappend unplaced [$inst getName]
+    }
   }
+  result [expr {![llength $unplaced]}] placement/all "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
 }
-result [expr {![llength $unplaced]}] placement/all "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
+
+# OUTLINE
+# The die must be 5:4 with its long side east-west, within the die area of the locked limits.
+if {[dict get $target aspect] ne ""} {
+  set handle [open signoff/$level.limits.toml]
+  set limits [read $handle]
+  close $handle
+  set area_limit ""
+  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> area_limit
+  result [near [expr {$width / $height}] [dict get $target aspect] 0.001] outline/aspect \
+    [format "%.3f x %.3f um, %.4f to 1, target %s" $width $height [expr {$width / $height}] [dict get $target aspect]]
+  result [expr {$area_limit ne "" && $width * $height <= $area_limit}] outline/area \
+    [format "%.1f um2, limit %s" [expr {$width * $height}] [expr {$area_limit eq "" ? "not found" : $area_limit}]]
+}
 
 # MACROS
 proc macros_of {block master_name} {
@@ -302,102 +328,13 @@ set supply_layers [lsort -unique $supply_layers]
 result [expr {$supply_layers eq [list [dict get $target supply_layer]]}] layers/supply \
   "supply pins on $supply_layers, target [dict get $target supply_layer]"
 
-# SCAN CHAINS
-# Walks each chain from its scan_in port through buffers, SI pins and QN nets to its scan_out port.
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc next_link {net} {
-  # the scan flop whose SI this net reaches, through buffers and inverters, or else a scan_out port
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop $inst]
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list port $bterm]
-      }
-    }
-  }
-  return {none {}}
-}
-
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict set scan_flops [$inst getName] 0
-  }
-}
+# SCAN SWAP
 set plain {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFF[HL]QN} [[$inst getMaster] getName]]} {
     lappend plain [$inst getName]
   }
 }
-set chain_count [expr {[tcl::mathop::+ {*}[dict values [dict get $target chains]]]}]
-set first [dict get $target first_port]
-set lengths {}
-for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set length 0
-  set last ""
-  set ending "no scan_in port"
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    set link [next_link [$bterm getNet]]
-    set ending "a dead end"
-    while {[lindex $link 0] eq "flop"} {
-      set inst [lindex $link 1]
-      if {[dict get $scan_flops [$inst getName]]} {
-        set ending "a loop at [$inst getName]"
-        break
-      }
-      dict set scan_flops [$inst getName] 1
-      incr length
-      set last [$inst getName]
-      set qn [[$inst findITerm QN] getNet]
-      if {$qn eq "NULL"} {
-        break
-      }
-      set link [next_link $qn]
-    }
-    if {[lindex $link 0] eq "port"} {
-      set ending [[lindex $link 1] getName]
-    }
-  }
-  lappend lengths $length
-  result [expr {$ending eq "scan_out\[$chain\]" && $length > 0}] scan/chain$chain \
-    "$length flops, from scan_in\[$chain\] to $ending"
-  result [expr {![string match *first* $last]}] scan/end$chain "last flop $last is no synchronizer's first stage"
-}
-set orphans {}
-dict for {name seen} $scan_flops {
-  if {!$seen} {
-    lappend orphans $name
-  }
-}
-result [expr {![llength $orphans]}] scan/coverage \
-  "[dict size $scan_flops] scan flops, [llength $orphans] in no chain: [lrange $orphans 0 4]"
 set unscanned {}
 foreach name $plain {
   if {![string match *first* $name]} {
@@ -406,12 +343,106 @@ foreach name $plain {
 }
 result [expr {![llength $unscanned]}] scan/swap \
   "[llength $plain] plain flops, [llength $unscanned] of them no synchronizer stage: [lrange $unscanned 0 4]"
-set offset 0
-foreach {clock count} [dict get $target chains] {
-  set group [lrange $lengths $offset [expr {$offset + $count - 1}]]
-  incr offset $count
-  set spread [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
-  result [expr {$spread <= 1}] scan/balance/$clock "chain lengths $group"
+
+# SCAN CHAINS
+# The chains are stitched after global placement.
+if {$stage eq "place"} {
+  # Walks each chain from its scan_in port through buffers, SI pins and QN nets to its scan_out port.
+  proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+
+  proc next_link {net} {
+    # the scan flop whose SI this net reaches, through buffers and inverters, or else a scan_out port
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port $bterm]
+        }
+      }
+    }
+    return {none {}}
+  }
+
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set scan_flops [$inst getName] 0
+    }
+  }
+  set chain_count [expr {[tcl::mathop::+ {*}[dict values [dict get $target chains]]]}]
+  set first [dict get $target first_port]
+  set lengths {}
+  for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set length 0
+    set last ""
+    set ending "no scan_in port"
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      set link [next_link [$bterm getNet]]
+      set ending "a dead end"
+      while {[lindex $link 0] eq "flop"} {
+        set inst [lindex $link 1]
+        if {[dict get $scan_flops [$inst getName]]} {
+          set ending "a loop at [$inst getName]"
+          break
+        }
+        dict set scan_flops [$inst getName] 1
+        incr length
+        set last [$inst getName]
+        set qn [[$inst findITerm QN] getNet]
+        if {$qn eq "NULL"} {
+          break
+        }
+        set link [next_link $qn]
+      }
+      if {[lindex $link 0] eq "port"} {
+        set ending [[lindex $link 1] getName]
+      }
+    }
+    lappend lengths $length
+    result [expr {$ending eq "scan_out\[$chain\]" && $length > 0}] scan/chain$chain \
+      "$length flops, from scan_in\[$chain\] to $ending"
+    result [expr {![string match *first* $last]}] scan/end$chain "last flop $last is no synchronizer's first stage"
+  }
+  set orphans {}
+  dict for {name seen} $scan_flops {
+    if {!$seen} {
+      lappend orphans $name
+    }
+  }
+  result [expr {![llength $orphans]}] scan/coverage \
+    "[dict size $scan_flops] scan flops, [llength $orphans] in no chain: [lrange $orphans 0 4]"
+  set offset 0
+  foreach {clock count} [dict get $target chains] {
+    set group [lrange $lengths $offset [expr {$offset + $count - 1}]]
+    incr offset $count
+    set spread [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
+    result [expr {$spread <= 1}] scan/balance/$clock "chain lengths $group"
+  }
 }
 
 puts "check_floorplan: $level, $passed passed, $failed failed"

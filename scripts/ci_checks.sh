@@ -30,6 +30,21 @@ results() {
   echo "build/flow/$1/results/asap7/$1/base/$2"
 }
 
+# Waits for a step started in the background and counts it like the others.
+background_step() {
+  local name="$1" pid="$2" start="$3"
+  local log="$log_dir/$name.log"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
 # FLOW SCRIPTS
 step "stage-digest" python3 tests/test_stage_digest.py
 step "budget-views" python3 tests/test_budget_views.py
@@ -49,18 +64,17 @@ for level in uoc_bank uoc_fill klamath_uoc; do
     --only lock,design,bench,coverage,mutants --out "build/ci/signoff/$level-function"
 done
 
-if wait "$place_pid"; then
-  passed=$((passed + 1))
-  echo "PASS place-partitions ($((SECONDS - start_place)) s)"
-else
-  failed=$((failed + 1))
-  failures+=("place-partitions")
-  echo "FAIL place-partitions, last lines of $log_dir/place-partitions.log:"
-  tail -n 25 "$log_dir/place-partitions.log" | sed 's/^/    /'
-fi
+background_step "place-partitions" "$place_pid" "$start_place"
 step "gate-uoc_bank" scripts/place_gate.sh uoc_bank
 step "gate-uoc_fill" scripts/place_gate.sh uoc_fill
 step "synth-klamath_uoc" make synth-klamath_uoc
+
+# TOP FLOORPLAN, IN THE BACKGROUND
+# The top is floorplanned on the partitions' placed views beside the early runs. Its placement, about four
+# minutes more, would take CI past its 20 minutes, so the placed top is checked in check-own only.
+start_top=$SECONDS
+make floorplan-klamath_uoc >"$log_dir/build-floorplan-klamath_uoc.log" 2>&1 &
+top_pid=$!
 
 # CONSTRAINTS BEFORE ROUTING
 step "early-uoc_bank" signoff run signoff/uoc_bank.toml -j "$jobs" \
@@ -73,6 +87,8 @@ step "early-klamath_uoc" signoff run signoff/klamath_uoc.toml -j "$jobs" \
 # FLOORPLAN AND SCAN TARGETS
 step "floorplan-uoc_bank" make check-floorplan-uoc_bank
 step "floorplan-uoc_fill" make check-floorplan-uoc_fill
+background_step "build-floorplan-klamath_uoc" "$top_pid" "$start_top"
+step "floorplan-klamath_uoc" make check-floorplan-klamath_uoc CHECK_STAGE=floorplan
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -25,7 +25,7 @@ Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, reco
 | Flat timing across the levels | top with partitions | no negative slack | func SS setup +22.5 ps, hold +33.2 ps; func FF hold +10.6 ps; shift SS and FF pass (hold +33.2 and +10.6 ps), every register clocked (1.0: func SS +3.8 ps, func FF hold +3.9 ps) | `make check-flat-timing` |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
-| Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals` |
+| Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals`; the top's 5:4 and its area also `make check-floorplan-klamath_uoc` |
 | Starting utilization | `uoc_bank`, `uoc_fill` | 52%, 54% | 52.0%, 54.0% at the floorplan | `make check-floorplan-LEVEL` |
 | Plain channels between partitions | top | at most 12 um | band 10.78 um; beside `u_fill` 1.42 and 1.33 um | `make check-floorplan-klamath_uoc` |
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
@@ -137,11 +137,13 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 | `make report-hold-buffers` | each level's hold buffers after the tree and in the final layout, by what they feed, with its cells and their area |
 | `make report-floorplan` | where the pipeline edges stand, the gaps and channels, and the utilization of every level |
 | `make check-handoff` | reads the top's hand-off back in OpenSTA for each mode at SS and FF (netlist, SPEF, the mode's SDC of the corner, the kit's Liberty and the partitions' views), after `make handoff` |
-| `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets |
+| `make check-floorplan-LEVEL` | the placed level against its floorplan and scan targets; with `CHECK_STAGE=floorplan`, the level's floorplan alone, without its placed cells and chains |
 | `make signoff-LEVEL` | `signoff run` of one level |
 | `make picture-LEVEL` | the layout picture `doc/img/LEVEL.png` from the level's final database |
 
 Build output goes to `build/`, which is not committed. Every stage is redone when the content of its inputs changes, so a fresh clone rebuilds every result, and every committed view, from the committed files.
+
+CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only.
 
 ## Tools
 
