@@ -130,7 +130,8 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 | `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (`make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` on this machine's 15 cores: 137 minutes at release 1.0, run 20261222-make-signoff, and 192 at release 1.1, whose partitions' hold repair takes longer; `-j2` builds the two partitions side by side). `SIGNOFF_FLAGS` passes flags to every run; sign-off refuses `--release` with `--record`, so a release records in one call and passes `--release` in another |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and each mode's SDC at SS, TT and FF into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
-| `make check-own` | the project's own checks: four-state reset, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
+| `make check-own` | the project's own checks: four-state reset, the register crossing with a late request route, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
+| `make check-ahb-crossing` | `uoc_ahb_slave` and `uoc_csr` in Icarus with the request route 0 to 1,200 ps late over 25 `clk` phases, around a read cut short by a one-cycle `ahb_hresetn` (also in CI) |
 | `make check-clock-balance` | clock insertion delay to every level's registers and skew at the port registers across each boundary, at SS, FF and TT; fails where a partition's registers land more than 10 ps from their aim at SS |
 | `make report-budgets` | every partition port group's slack on the top against the partition's own budget |
 | `make report-flat-boundaries` | the worst flat path across each boundary at SS and FF |
@@ -143,7 +144,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 
 Build output goes to `build/`, which is not committed. Every stage is redone when the content of its inputs changes, so a fresh clone rebuilds every result, and every committed view, from the committed files.
 
-CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 28d0cb9 with an empty HOME and `CI_JOBS=4`, CI passed 17 of 17 steps in 1,069 s (1,072 s without the top's steps at 0b65fc4), since the top's floorplan (95 s) runs beside the early runs.
+CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts, `make check-ahb-crossing`, and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 70e023f with an empty HOME and `CI_JOBS=4`, CI passed 18 of 18 steps in about 20 minutes, while a partition's flow ran on four other cores. The top's floorplan (95 to 117 s) runs beside the early runs, so its steps add little (1,069 s at commit 28d0cb9 without the crossing check, 1,072 s without the top's steps at 0b65fc4, both on an otherwise idle machine).
 
 ## Tools
 
