@@ -77,7 +77,7 @@ puts [format "eco: %d clock buffers may change flavor for the balance" [llength 
 # Each move is timed once, alone, for what it does to each partition's offset. The moves are then chosen on
 # the sum of those effects, each time the one that leaves the smallest largest offset, and applied together.
 # Timing every move again after each choice took two minutes a round. Where setup at SS or hold at FF then
-# ends worse than before and negative, the chosen moves are undone from the last until it does not.
+# ends worse than before and negative, chosen moves are undone one at a time until it does not.
 set effects {}
 foreach move $balance_moves {
   lassign $move name target
@@ -114,12 +114,27 @@ set hold [sta::worst_slack -corner fast -min]
 foreach name [dict keys $chosen] {
   replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $effects $name] 0]] 0]
 }
-while {[dict size $chosen] && ([sta::worst_slack -corner slow -max] < min(0, $setup)
-                               || [sta::worst_slack -corner fast -min] < min(0, $hold))} {
-  set name [lindex [dict keys $chosen] end]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $effects $name] 1]] 0]
-  dict unset chosen $name
-  puts "eco: $name keeps its flavor, since the balance's swaps cost setup or hold"
+proc balance_excess {setup hold} {
+  return [expr {min([sta::worst_slack -corner slow -max] - min(0, $setup),
+                    [sta::worst_slack -corner fast -min] - min(0, $hold))}]
+}
+while {[dict size $chosen] && [balance_excess $setup $hold] < 0} {
+  # Undo the move whose own undo leaves setup and hold best. Undoing from the last chosen took back three of
+  # five moves and left u_bank2 15.6 ps from its aim (run 20261224-release-1.2).
+  set undo {}
+  foreach name [dict keys $chosen] {
+    lassign [dict get $effects $name] target master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    set excess [balance_excess $setup $hold]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    if {$undo eq "" || $excess > $best_excess} {
+      set undo $name
+      set best_excess $excess
+    }
+  }
+  replace_cell [get_cells $undo] [lindex [get_lib_cells */[lindex [dict get $effects $undo] 1]] 0]
+  dict unset chosen $undo
+  puts "eco: $undo keeps its flavor, since the balance's swaps cost setup or hold"
 }
 foreach name [dict keys $chosen] {
   lappend clock_swaps [list $name [lindex [dict get $effects $name] 0]]

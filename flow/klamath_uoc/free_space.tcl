@@ -361,9 +361,20 @@ proc buffer_band_crossings {master_name} {
       set output [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
+      set port_name ""
       foreach term $far {
+        if {[string match *dbBTerm* $term]} {
+          set port_name [$net getName]
+        }
         $term disconnect
         $term connect $output
+      }
+      # A port's net keeps the port's name. Left on the driver's side, that name went into the netlist as a
+      # wire beside the port of the same name, which read as a loop through the repeater and two drivers on
+      # the port (fill_ready, run 20261224-release-1.2).
+      if {$port_name ne ""} {
+        $net rename ${name}_in
+        $output rename $port_name
       }
       set x [expr {$x0 + $margin + ($placed / $rows) * $column}]
       set y [expr {$south_y + [ord::microns_to_dbu 2.0] + ($placed % $rows) * $row_height}]
