@@ -623,3 +623,30 @@ produce the figure.
      - not read
      - 0 (router); sign-off ``drc`` passes
      - 2,130.1 um2 (top's own cells)
+   * - 20261224-release-1.2
+     - ``uoc_fill`` and ``uoc_bank``, fresh clone
+     - GDS and sign-off (SIGNOFF PASS, record compared)
+     - +6.7 and +12.6 (sign-off)
+     - 0
+     - +3.7 and +13.9 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 1,583.1 and 3,227.0 um2
+   * - 20261224-release-1.2
+     - ``klamath_uoc``, crossing fix (9644300)
+     - GDS; sign-off fails ``structure``, ``equiv`` and ``rtl`` (``fill_ready``), stopped in ``drc``
+     - not read
+     - not read
+     - not read
+     - 9,018 (CUGR)
+     - 0 (router)
+     - not read
+   * - 20261224-release-1.2
+     - ``klamath_uoc``, port name kept on the band repeater's net (d99fb04)
+     - GDS and sign-off with ``--record`` (29 checks pass; ``levels`` fails on ``u_fill``'s run, which predates the RTL change); ``make check-own`` fails its clock balance
+     - +39.9 (sign-off)
+     - 0
+     - +10.8 (FF)
+     - 9,018 (CUGR)
+     - 0 (router); sign-off ``drc`` passes
+     - 2,099.9 um2 (top's own cells)

@@ -4,19 +4,19 @@ klamath_uoc,bench_latency_bank1,5
 klamath_uoc,bench_latency_bank2,5
 klamath_uoc,bench_latency_bank3,5
 klamath_uoc,bench_uops_per_cycle,8
-klamath_uoc,cell_area_um2,2130.07
+klamath_uoc,cell_area_um2,2099.94
 klamath_uoc,core_area_um2,121774
 klamath_uoc,die_area_um2,121774
 klamath_uoc,excepted_endpoints,287
 klamath_uoc,exceptions,15
-klamath_uoc,hold_slack_ns,0.015403
+klamath_uoc,hold_slack_ns,0.010774
 klamath_uoc,max_delays_ns,1.25
 klamath_uoc,period_ns,1.25
-klamath_uoc,power_mw,148.818
-klamath_uoc,setup_slack_ns,0.025864
-klamath_uoc,synth_cells,5271
-klamath_uoc,timed_endpoints,10730
-klamath_uoc,wire_length_um,523339
+klamath_uoc,power_mw,148.87
+klamath_uoc,setup_slack_ns,0.039888
+klamath_uoc,synth_cells,5447
+klamath_uoc,timed_endpoints,10792
+klamath_uoc,wire_length_um,528087
 uoc_bank,bench_latency_bank0,5
 uoc_bank,bench_latency_bank1,5
 uoc_bank,bench_latency_bank2,5

@@ -4,11 +4,11 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Merged layout of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The merged layout of the top at release 1.1 (run 20261223-release-1.1-make-signoff, the top's flow at commit 93dbfcb on the partitions of commit e261a32), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
+*The merged layout of the top at release 1.1, before the crossing fix of release 1.2 (run 20261223-release-1.1-make-signoff, the top's flow at commit 93dbfcb on the partitions of commit e261a32), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
 
 ## Targets and results
 
-Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, records in `runs/`), with release 1.0's figure (run 20261221-release, built again in run 20261222-make-signoff) in brackets where it changed. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, records in `runs/`); the partitions of release 1.2 equal them, and its top's figures are in the Release 1.2 section. The rest of this paragraph is about release 1.1, with release 1.0's figure (run 20261221-release, built again in run 20261222-make-signoff) in brackets where it changed. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
@@ -66,6 +66,24 @@ What was run for the release:
 - From a fresh clone at commit 368cca9 (same run): `make handoff`, `make check-handoff` and `make check-own`, with `FLOW_BUILD` (and `CHECK_SIGNOFF`) naming the first clone's flow and sign-off folders, and `signoff run --only rebuilt`.
 
 To rebuild every view from a fresh clone: `make signoff` builds every level to GDS, writes the hand-off views and signs off every level, and `make handoff` alone writes the views of the final databases into `build/handoff/`. Tools are listed below. `signoff/pending` lists any open item of a sign-off; it was empty at release 1.0 and holds two missed targets of release 1.1 under the project's own keys.
+
+## Release 1.2
+
+Release 1.2 mends the AHB-Lite crossing. The slave loaded the crossing's address at every address phase, so after a one-cycle `ahb_hresetn` a read cut short by it could be served late with the next transfer's address, and a CTRL write was then served twice, first with stale write data. The crossing's address, write flag and write data now load only as the request rises (design review S5), and `make check-ahb-crossing` (in CI and `make check-own`) fails 66 of its 125 cases on the slave of release 1.1 and passes all of them now. Only the top's RTL changed, so the partitions are those of release 1.1, and the top was built again (run 20261224-release-1.2).
+
+What was run: in a fresh clone with an empty build folder, both partitions from synthesis to GDS (their flow inputs equal release 1.1's), each signed off (`uoc_bank` and `uoc_fill` SIGNOFF PASS, 29 checks each, the record compared, figures equal to release 1.1's); the top at commit 9644300, whose sign-off failed `structure`, `equiv` and `rtl`, since a band repeater had taken over the `fill_ready` port and the netlist wrote a wire of the port's name on the driver's side; the top again at commit d99fb04, which keeps the port's name on the port's net, with its views committed at f797ef1 and its sign-off recorded with `--record`; and `make check-own` on those layouts.
+
+Also in this release: CI floorplans the top on the partitions' placed views and holds it to its floorplan targets (`make check-floorplan-klamath_uoc CHECK_STAGE=floorplan`), and the interface specification settles twelve open points (register counts, ENABLE with a bank conflict, the fill in the kill cycle, the page-invalidate bound, SRAM waits, the ERROR window around `rst_n`, the senders' reset, the bank's reset and write rules, the scan constraints).
+
+The release 1.2 top at sign-off (run 20261224-release-1.2, commit d99fb04): setup +39.9 ps (1.1: +25.9), hold at FF +10.8 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.87 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean, `structure`, `equiv` and `rtl` passed; flat timing func SS +22.5 ps, FF hold +10.6 ps in both modes. Its sign-off with `--record` passed 29 checks and failed `levels`, because `u_fill`'s run in that clone predates the RTL change (its design hash covers every RTL file); both are being run again. The target table above still gives release 1.1's top.
+
+Closed for 1.2: the crossing fault, with its check in CI; the top's floorplan checked in CI; the interface specification's open points.
+
+Open for 1.2:
+
+- `make check-own` fails its clock balance on the release 1.2 top: `u_bank2` stands +11.3 ps and `u_fill` +10.8 ps from their aims at SS (limit 10 ps). The ECO's balance took back three of five clock-buffer swaps because hold at FF went negative (2.1 ps before the swaps), and a changed undo order gave the same three. Every other check of `make check-own` passed. Listed in `signoff/pending`.
+- The top is not signed off at 1.2 yet: its sign-off failed `levels` only (above). A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been run for 1.2 (nor for 1.1).
+- The misses of release 1.1 stand: `u_fill` hold +3.7 ps against +10 ps, and the budgets' negative margins.
 
 ## Release 1.1
 
