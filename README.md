@@ -4,7 +4,7 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Merged layout of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The merged layout of the top at release 1.1, before the crossing fix of release 1.2 (run 20261223-release-1.1-make-signoff, the top's flow at commit 93dbfcb on the partitions of commit e261a32), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
+*The merged layout of the top at release 1.2 (run 20261224-release-1.2, the top's flow at commit d99fb04 on partitions equal to release 1.1's), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
 
 ## Targets and results
 
