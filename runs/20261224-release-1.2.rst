@@ -114,8 +114,15 @@ The top's sign-off with ``--record`` (commit d99fb04, views of f797ef1):
 
 ``u_fill``'s sign-off had run in the clone before it was brought to the
 head, and its design hash covers every RTL file, so ``levels`` takes it as
-stale. ``u_fill``'s sign-off is being run again at the head, to be followed
-by the top's. Against release 1.1 the top has 176 more cells at synthesis
+stale. ``u_fill``'s sign-off was run again at commit 8d82974, and then each
+level with ``--release`` (the top's against the record just written):
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults   (--release)
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release) Against release 1.1 the top has 176 more cells at synthesis
 (5,447 against 5,271; the address-phase registers and their load enables),
 setup +39.9 ps against +25.9, hold +10.8 ps against +15.4, 2,099.9 um2
 against 2,130.1 and 148.87 mW against 148.82.

@@ -643,7 +643,7 @@ produce the figure.
      - not read
    * - 20261224-release-1.2
      - ``klamath_uoc``, port name kept on the band repeater's net (d99fb04)
-     - GDS and sign-off with ``--record`` (29 checks pass; ``levels`` fails on ``u_fill``'s run, which predates the RTL change); ``make check-own`` fails its clock balance
+     - GDS and sign-off (``--record``: ``levels`` fails on ``u_fill``'s stale run; after it, SIGNOFF PASS with ``--release``); ``make check-own`` fails its clock balance
      - +39.9 (sign-off)
      - 0
      - +10.8 (FF)

@@ -75,14 +75,14 @@ What was run: in a fresh clone with an empty build folder, both partitions from 
 
 Also in this release: CI floorplans the top on the partitions' placed views and holds it to its floorplan targets (`make check-floorplan-klamath_uoc CHECK_STAGE=floorplan`), and the interface specification settles twelve open points (register counts, ENABLE with a bank conflict, the fill in the kill cycle, the page-invalidate bound, SRAM waits, the ERROR window around `rst_n`, the senders' reset, the bank's reset and write rules, the scan constraints).
 
-The release 1.2 top at sign-off (run 20261224-release-1.2, commit d99fb04): setup +39.9 ps (1.1: +25.9), hold at FF +10.8 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.87 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean, `structure`, `equiv` and `rtl` passed; flat timing func SS +22.5 ps, FF hold +10.6 ps in both modes. Its sign-off with `--record` passed 29 checks and failed `levels`, because `u_fill`'s run in that clone predates the RTL change (its design hash covers every RTL file); both are being run again. The target table above still gives release 1.1's top.
+The release 1.2 top at sign-off (run 20261224-release-1.2, commit d99fb04): setup +39.9 ps (1.1: +25.9), hold at FF +10.8 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.87 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean, `structure`, `equiv` and `rtl` passed; flat timing func SS +22.5 ps, FF hold +10.6 ps in both modes. Its sign-off with `--record` passed 29 checks and failed `levels`, because `u_fill`'s run in that clone predated the RTL change (its design hash covers every RTL file). After `u_fill`'s sign-off was run again at commit 8d82974 (SIGNOFF PASS, 29 checks), `signoff run --release` gave SIGNOFF PASS at `klamath_uoc` (31 checks, the record compared), `uoc_fill` (29) and `uoc_bank` (29). The target table above still gives release 1.1's top.
 
-Closed for 1.2: the crossing fault, with its check in CI; the top's floorplan checked in CI; the interface specification's open points.
+Closed for 1.2: the crossing fault, with its check in CI, and every level signed off with `--release`; the top's floorplan checked in CI; the interface specification's open points.
 
 Open for 1.2:
 
 - `make check-own` fails its clock balance on the release 1.2 top: `u_bank2` stands +11.3 ps and `u_fill` +10.8 ps from their aims at SS (limit 10 ps). The ECO's balance took back three of five clock-buffer swaps because hold at FF went negative (2.1 ps before the swaps), and a changed undo order gave the same three. Every other check of `make check-own` passed. Listed in `signoff/pending`.
-- The top is not signed off at 1.2 yet: its sign-off failed `levels` only (above). A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been run for 1.2 (nor for 1.1).
+- A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been run for 1.2 (nor for 1.1).
 - The misses of release 1.1 stand: `u_fill` hold +3.7 ps against +10 ps, and the budgets' negative margins.
 
 ## Release 1.1
