@@ -13,9 +13,8 @@ source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 # (::clock_arrival::at_vertex), the top's registers by mean_clock_arrival. The offsets were read before from
 # the late arrivals, which put u_fill 17 ps later than flat timing did, so that its swaps moved it away from
 # its aim. Clock buffers then change flavor while the largest offset from the aims shrinks and no setup or
-# hold miss appears or grows: the top's own tree buffers LVT to RVT, which delays the
-# top's registers and so brings every partition earlier against them, and a partition's leaf and delay
-# buffers either way. A partition's latency is the midway figure of its view at the slew at its pin
+# hold miss appears or grows: whole levels of the top's own tree LVT to RVT, which delays the top's registers
+# and so brings every partition earlier against them, and a partition's leaf and delay buffers either way. A partition's latency is the midway figure of its view at the slew at its pin
 # (flow/scripts/view_latency.tcl). This comes before the hold swaps, which then see the final clocks. Same
 # outline and pins, so the routing stays as it is.
 # The database's SDC is the flow's written copy, without the helpers that the level's SDC sources.
@@ -47,24 +46,92 @@ proc largest_offset {offsets} {
   return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 }
 
-# Clock buffers that may change flavor, with the flavor they go to: the top's own tree to RVT, and each
-# partition's leaf and delay buffers either way.
+# Moves of the balance, each a list of clock buffers with the flavor each goes to. The top's own tree goes to
+# RVT one level at a time, from its root buffer down, and only at a level that every one of its registers is
+# clocked through and whose buffers are all LVT, so that its registers keep their skew among themselves and
+# against the register that the port delays refer to. Buffers of one branch swapped alone clocked the lookup
+# registers 9 ps later than that register, and hold at FF on the lookup inputs went from +2.1 to -7.0 ps, so
+# that the balance took back three of its five swaps and left u_bank2 and u_fill 11.3 and 10.8 ps from their
+# aims in flat timing (run 20261224-release-1.2). A partition's leaf and delay buffers move one at a time,
+# either way.
 set block [ord::get_db_block]
+proc clock_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]
+}
+# Clock cells on the output net of a clock cell, and the number of other pins that the net clocks
+proc clock_fanout {inst} {
+  set cells {}
+  set sinks 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[clock_cell [$iterm getInst]]} {
+        lappend cells [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+  }
+  return [list $cells $sinks]
+}
+# Pins clocked below each cell of the top's tree, and the tree's cells by depth from the root buffer
+proc count_sinks {inst} {
+  lassign [clock_fanout $inst] cells sinks
+  foreach cell $cells {
+    incr sinks [count_sinks $cell]
+  }
+  set ::tree_sinks([$inst getName]) $sinks
+  return $sinks
+}
+array unset ::tree_sinks
+set root [$block findInst top_clock_root]
+if {$root eq "NULL"} {
+  error "eco: no top_clock_root"
+}
+set all_sinks [count_sinks $root]
+set depth_cells [dict create 0 [list $root]]
+for {set depth 0} {[dict exists $depth_cells $depth]} {incr depth} {
+  foreach inst [dict get $depth_cells $depth] {
+    foreach cell [lindex [clock_fanout $inst] 0] {
+      dict lappend depth_cells [expr {$depth + 1}] $cell
+    }
+  }
+}
 set balance_moves {}
+dict for {depth cells} $depth_cells {
+  set sinks 0
+  set move {}
+  foreach inst $cells {
+    incr sinks $::tree_sinks([$inst getName])
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)\S*_ASAP7_75t_L$} $master]} {
+      lappend move [list [$inst getName] [string range $master 0 end-1]R $master]
+    } else {
+      set move {}
+      break
+    }
+  }
+  if {[llength $move] && $sinks == $all_sinks} {
+    dict set balance_moves "top tree level $depth" $move
+  }
+}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|INV|CKINV)\S*_ASAP7_75t_([LR])$} $master -> kind flavor]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
   set name [$inst getName]
-  if {[regexp {^(u_bank[0-3]|u_fill)_clock_(leaf|delay_[0-9]+)$} $name]} {
-    lappend balance_moves [list $name [string range $master 0 end-1][expr {$flavor eq "L" ? "R" : "L"}]]
-  } elseif {![string match partition_clock_* $name] && $flavor eq "L"} {
-    lappend balance_moves [list $name [string range $master 0 end-1]R]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(u_bank[0-3]|u_fill)_clock_(leaf|delay_[0-9]+)$} $name]
+      && [regexp {^(BUF|INV|CKINV)\S*_ASAP7_75t_([LR])$} $master -> kind flavor]} {
+    dict set balance_moves $name [list [list $name [string range $master 0 end-1][expr {$flavor eq "L" ? "R" : "L"}] $master]]
+  }
+}
+set balance_cells [concat {*}[lmap move [dict values $balance_moves] {lmap swap $move {lindex $swap 0}}]]
+proc apply_move {move side} {
+  foreach swap $move {
+    replace_cell [get_cells [lindex $swap 0]] [lindex [get_lib_cells */[lindex $swap $side]] 0]
   }
 }
 
@@ -73,20 +140,18 @@ set offsets [partition_offsets]
 dict for {name offset} $offsets {
   puts [format "eco: %s registers %+.1f ps from their aim at SS" $name $offset]
 }
-puts [format "eco: %d clock buffers may change flavor for the balance" [llength $balance_moves]]
+puts [format "eco: %d moves of %d clock buffers may change flavor for the balance (%d pins under the top's tree): %s" \
+  [dict size $balance_moves] [llength $balance_cells] $all_sinks [join [dict keys $balance_moves] ", "]]
 # Each move is timed once, alone, for what it does to each partition's offset. The moves are then chosen on
 # the sum of those effects, each time the one that leaves the smallest largest offset, and applied together.
 # Timing every move again after each choice took two minutes a round. Where setup at SS or hold at FF then
 # ends worse than before and negative, chosen moves are undone one at a time until it does not.
 set effects {}
-foreach move $balance_moves {
-  lassign $move name target
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+dict for {name move} $balance_moves {
+  apply_move $move 1
   set moved [partition_offsets]
-  replace_cell $cell [lindex [get_lib_cells */$master] 0]
-  dict set effects $name [list $target $master [dict map {key value} $moved {expr {$value - [dict get $offsets $key]}}]]
+  apply_move $move 2
+  dict set effects $name [dict map {key value} $moved {expr {$value - [dict get $offsets $key]}}]
 }
 set model $offsets
 set chosen {}
@@ -97,7 +162,7 @@ while {[largest_offset $model] > 3.0} {
     if {[dict exists $chosen $name]} {
       continue
     }
-    set trial [dict map {key value} $model {expr {$value + [dict get [lindex $effect 2] $key]}}]
+    set trial [dict map {key value} $model {expr {$value + [dict get $effect $key]}}]
     if {[largest_offset $trial] < $best_largest} {
       set best $name
       set best_largest [largest_offset $trial]
@@ -107,12 +172,12 @@ while {[largest_offset $model] > 3.0} {
     break
   }
   dict set chosen $best 1
-  set model [dict map {key value} $model {expr {$value + [dict get [lindex [dict get $effects $best] 2] $key]}}]
+  set model [dict map {key value} $model {expr {$value + [dict get $effects $best $key]}}]
 }
 set setup [sta::worst_slack -corner slow -max]
 set hold [sta::worst_slack -corner fast -min]
 foreach name [dict keys $chosen] {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $effects $name] 0]] 0]
+  apply_move [dict get $balance_moves $name] 1
 }
 proc balance_excess {setup hold} {
   return [expr {min([sta::worst_slack -corner slow -max] - min(0, $setup),
@@ -123,25 +188,32 @@ while {[dict size $chosen] && [balance_excess $setup $hold] < 0} {
   # five moves and left u_bank2 15.6 ps from its aim (run 20261224-release-1.2).
   set undo {}
   foreach name [dict keys $chosen] {
-    lassign [dict get $effects $name] target master
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    apply_move [dict get $balance_moves $name] 2
     set excess [balance_excess $setup $hold]
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    apply_move [dict get $balance_moves $name] 1
     if {$undo eq "" || $excess > $best_excess} {
       set undo $name
       set best_excess $excess
     }
   }
-  replace_cell [get_cells $undo] [lindex [get_lib_cells */[lindex [dict get $effects $undo] 1]] 0]
+  apply_move [dict get $balance_moves $undo] 2
   dict unset chosen $undo
   puts "eco: $undo keeps its flavor, since the balance's swaps cost setup or hold"
 }
 foreach name [dict keys $chosen] {
-  lappend clock_swaps [list $name [lindex [dict get $effects $name] 0]]
+  foreach swap [dict get $balance_moves $name] {
+    lappend clock_swaps [lrange $swap 0 1]
+  }
 }
 set offsets [partition_offsets]
-puts [format "eco: %d clock buffers change flavor for the balance, largest offset %.1f ps: %s" [llength $clock_swaps] \
-  [largest_offset $offsets] [join [lmap {key value} $offsets {format "%s %+.1f" $key $value}] ", "]]
+puts [format "eco: %d clock buffers change flavor for the balance (%s), largest offset %.1f ps: %s" [llength $clock_swaps] \
+  [join [dict keys $chosen] ", "] [largest_offset $offsets] \
+  [join [lmap {key value} $offsets {format "%s %+.1f" $key $value}] ", "]]
+foreach corner $::env(CORNERS) {
+  puts [format "eco: after the balance, %s setup %.1f ps (tns %.1f), hold %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
 apply_swaps $swap_file $clock_swaps
 
 # SETUP MARGIN
@@ -168,7 +240,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
       # The clock buffers that the balance may swap keep the flavor it left them.
       if {[regexp {_ASAP7_75t_[RL]$} [get_property $cell ref_name]]
-          && [lsearch -exact -index 0 $balance_moves [get_full_name $cell]] < 0} {
+          && [lsearch -exact $balance_cells [get_full_name $cell]] < 0} {
         lappend candidates [get_full_name $cell]
       }
     }
