@@ -9,11 +9,11 @@ klamath_uoc,core_area_um2,121774
 klamath_uoc,die_area_um2,121774
 klamath_uoc,excepted_endpoints,287
 klamath_uoc,exceptions,15
-klamath_uoc,hold_slack_ns,0.010774
+klamath_uoc,hold_slack_ns,0.011122
 klamath_uoc,max_delays_ns,1.25
 klamath_uoc,period_ns,1.25
-klamath_uoc,power_mw,148.87
-klamath_uoc,setup_slack_ns,0.039888
+klamath_uoc,power_mw,148.861
+klamath_uoc,setup_slack_ns,0.029555
 klamath_uoc,synth_cells,5447
 klamath_uoc,timed_endpoints,10792
 klamath_uoc,wire_length_um,528087
