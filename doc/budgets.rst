@@ -10,7 +10,7 @@ The numbers live in the partitions' functional constraints
 specification's budgets at the top: against the mean clock arrival, with a
 ``BUFx2`` driver and a 10 fF load on every port and minimum delays of 0.
 
-How we split a path
+How a path is split
 -------------------
 
 A path from a register in level A to a register in level B has one clock
@@ -25,7 +25,7 @@ plus the wire. Where the top's logic sits in the path (the lookup steering and
 the crossbar), it counts with the wire. Where a top pin drives a partition pin
 directly, the specification's budget at the top pin takes A's place.
 
-We allow 0.6 ps per um of Manhattan distance for a repeated M6 or M7 wire at
+The split allows 0.6 ps per um of Manhattan distance for a repeated M6 or M7 wire at
 SS, port buffers included. Distances are measured on the top's floorplan
 (Klamath-UOC floorplan) from pin window to pin window. The allowance is an
 estimate until the top is placed, and the top's flat timing checks the sums.
@@ -216,7 +216,7 @@ fifth of the period (2,000 ps) each way, as the specification gives the top.
 Layout against the budgets
 --------------------------
 
-We measure the budgets on the top's layout timed with the partitions' views,
+The budgets are measured on the top's layout timed with the partitions' views,
 with the same netlist, extraction, views and constraints as sign-off's timing
 of the top. Each partition's budgets count from its registers' mean clock
 arrival. At the top that is the arrival at the partition's clock pin, midway
@@ -242,7 +242,7 @@ top's flow at commit de833c7), read with ``make report-budgets``. The last ECO
 round of that layout (flavor swaps on the same routing) changed only the fill
 port's row against the top's third build (commit 779a817). What they show:
 
-* The top's wires take far more than the 0.6 ps per um that we allowed. The
+* The top's wires take far more than the 0.6 ps per um that was allowed. The
   write bus from ``u_fill`` to ``u_bank0`` arrives 201 ps later than its
   550 ps budget, and the fill, lookup and kill buses miss theirs by 98 to
   193 ps. The result's control bits of ``u_bank3`` miss by up to 142 ps.

@@ -579,3 +579,17 @@ runs/.
        worst boundary 4.2 to 6.3 ps below the views.
      - 20261223-release-1.1-make-signoff: partitions within 7.5 ps of their
        aims at SS, flat setup at SS across every boundary +23.6 ps or more.
+   * - C36
+     - The top's ECO balanced the partitions by swapping single buffers of
+       its own tree to RVT. Three of them lay on the branch that clocks the
+       lookup registers, not on that of the register that the port delays
+       refer to, so hold at FF on the lookup inputs fell from +2.1 to
+       -7.0 ps, the balance took them back, and ``u_bank2`` and ``u_fill``
+       landed 11.3 and 10.8 ps from their aims in flat timing at SS.
+     - The top's tree moves only by whole levels that clock every one of its
+       registers and hold only LVT buffers, so the top's registers keep their
+       skew among themselves and against the reference register; a
+       partition's leaf and delay buffers move one at a time.
+     - 20261224-release-1.2-clock-balance: largest offset 6.1 ps in the ECO,
+       every partition within 9.3 ps of its aim at SS in flat timing, hold at
+       FF +11.1 ps at sign-off.

@@ -176,16 +176,20 @@ Top
   registers, since its first top put the north banks at +3.0 and +7.4 ps
   with those ports still 119.6 ps or more in flat timing (run
   20261223-release-1.1-make-signoff, design review C35). On the release 1.1
-  top the partitions land -7.3 to +7.5 ps from their aims at SS. The trunk's long wires cross the
+  top the partitions land -7.3 to +7.5 ps from their aims at SS, and on the release 1.2 top -9.3
+  to +1.7 ps (run 20261224-release-1.2-clock-balance). The trunk's long wires cross the
   partitions on M7, so a pin on the trunk is timed with M7's RC for the clock
   wires and the top's registers with M5's. Up to release 1.0 both were timed
   with M5's, which put the partitions' clocks 22 to 35 ps later than the
   extracted top did, and every target was moved 30 ps later by a constant
   taken from two builds; release 1.1 has no such constant. A partition's
-  registers are taken at its pin's arrival plus the mean register latency that
-  its view carries in its first line. The ECO stage measures each partition
-  against the top's registers on the extracted top and swaps the flavor of its
-  leaf and delay buffers where it is more than 10 ps off its aim. The arrivals
+  registers are taken at its pin's arrival plus the registers' mean latency,
+  midway between early and late, that its view carries in its second line.
+  The ECO stage measures each partition against the top's registers on the
+  extracted top and, while the largest offset from the aims shrinks, swaps
+  whole levels of the top's tree from LVT to RVT (a level only where every
+  register of the top is clocked through it) and a partition's leaf and delay
+  buffers either way (design review C36). The arrivals
   that flat timing measures are under Clock arrival.
 * Each clock gate of the top is split into one per 25 um group of its
   registers, and the tree is built without obstruction awareness. The tree

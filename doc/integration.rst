@@ -303,7 +303,7 @@ budget and is the chip's to carry.
 Static IR drop
 --------------
 
-The specification allows 3% of static drop per rail. We share it as 1.0%
+The specification allows 3% of static drop per rail. It is shared as 1.0%
 inside each partition and 2.0% at the top, because the drops add. Each
 partition is solved with ideal supplies on its M6 pins, and the top with the
 bump points above. The solver applies 0.70 V, and the percentages are of that
@@ -693,8 +693,8 @@ while ``rst_n`` is low (section "Conventions").
 Checks of the views
 -------------------
 
-We ran ``make handoff`` on the layouts of run 20261221-release, with the
-third build of the top (commit 779a817), and read the views back:
+``make handoff`` ran on the layouts of run 20261221-release, with the
+third build of the top (commit 779a817), and the views were read back:
 
 * The partitions' LEF and Liberty equal those of the flow's abstract stage,
   first comment line aside, at every corner.
@@ -768,8 +768,8 @@ fresh clone's layouts, with the hand-off of the final commit:
 
 The hand-off reads the same as sign-off in both modes at both corners.
 
-We did not compare the top's Liberty with flat timing of its layout, nor the
-LEF with the GDS.
+The top's Liberty has not been compared with flat timing of its layout, nor
+the LEF with the GDS.
 
 Release 1.1
 -----------
@@ -808,6 +808,44 @@ drop 1.60% on VDD and 1.46% on VSS with the partitions' power counted, and
 148.8 mW at TT on the workload run. Flat timing: func SS setup +22.5 ps, FF
 hold +10.6 ps in both modes.
 
+Release 1.2
+-----------
+
+From ``make check-clock-balance`` on the release 1.2 layouts (run
+20261224-release-1.2-clock-balance, flat, sign-off's netlists and
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to top registers, mean (min to max)
+     - ``clk`` to bank registers, means
+     - ``clk`` to ``u_fill`` registers, mean
+   * - SS
+     - 464.7 ps (447.1 to 485.1)
+     - 455.4 to 466.4 ps
+     - 525.9 ps
+   * - TT
+     - 344.7 ps (328.9 to 361.0)
+     - 357.9 to 373.5 ps
+     - 409.3 ps
+   * - FF
+     - 274.8 ps (261.1 to 288.7)
+     - 301.5 to 320.2 ps
+     - 342.4 ps
+
+At SS the banks stand -9.3 to +1.7 ps from the top's registers and
+``u_fill`` +61.2 ps, each within 9.3 ps of its aim; at FF the banks stand
+26.7 to 45.4 ps after them and ``u_fill`` 67.6 ps, since the balance aims at
+SS only. The chip's reference arrival is therefore 464.7 ps at SS and
+274.8 ps at FF after the ``clk`` pin, as sign-off's ``clock_arrival`` figures
+give it. Sign-off at the top: port registers within 20.5 ps of the mean on
+``clk`` at SS, clock slew 32.7 ps at TT, static drop 1.60% on VDD and 1.46%
+on VSS with the partitions' power counted, and 148.86 mW at TT on the
+workload run. Flat timing: func SS setup +22.5 ps, FF hold +10.6 ps in both
+modes.
+
 The micro-op pins on the south edge are drawn on M7 from the die's edge
 across ``u_fill`` to 0.6 um above it (45.42 um long, 0.032 um wide), one
 track each, so the chip's route reaches them at the south edge as before;
@@ -818,9 +856,9 @@ Open items
 
 The testbench measures 5 cycles from lookup to micro-op return at every bank
 and 8.0 micro-ops a cycle in the workload run, on the RTL and the netlists.
-The sign-off state of each level on the release layouts, with
-``signoff run --release`` in run 20261221-release and ``make signoff`` from a
-fresh clone at commit 3679733 in run 20261222-make-signoff, is:
+The sign-off state of each level on the release 1.2 layouts, with
+``signoff run --release`` in runs 20261224-release-1.2 (the partitions) and
+20261224-release-1.2-clock-balance (the top), is:
 
 .. list-table::
    :header-rows: 1
@@ -832,22 +870,22 @@ fresh clone at commit 3679733 in run 20261222-make-signoff, is:
      - Open
    * - ``uoc_fill``
      - SIGNOFF PASS, with and without ``--release``
-     - +8.4 ps
-     - +6.3 ps
-     - none
+     - +6.7 ps
+     - +3.7 ps
+     - none at sign-off; the release's own hold target of +10 ps is missed
    * - ``uoc_bank``
      - SIGNOFF PASS, with and without ``--release``
-     - +2.4 ps
-     - +2.8 ps
+     - +12.6 ps
+     - +13.9 ps
      - none
    * - ``klamath_uoc``
      - SIGNOFF PASS, with and without ``--release``
-     - +6.3 ps
-     - +11.8 ps
-     - none. Every check passes, static IR drop (1.66% on VDD), LVS, DRC,
+     - +29.6 ps
+     - +11.1 ps
+     - none. Every check passes, static IR drop (1.60% on VDD), LVS, DRC,
        routing, the committed views and the levels check included.
 
-The top's worst setup path on the views is ``fill_valid`` into ``u_fill``,
+At release 1.0, the top's worst setup path on the views is ``fill_valid`` into ``u_fill``,
 and its worst hold path at FF is ``scan_in[22]`` into ``u_lookup``. In the
 top's third build (commit 779a817), before its last ECO round, flat timing
 across the levels read setup -1.5 ps at SS in ``func`` on the fill port into

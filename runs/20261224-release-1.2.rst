@@ -122,7 +122,9 @@ level with ``--release`` (the top's against the record just written):
    SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults   (--release)
    SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
-   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release) Against release 1.1 the top has 176 more cells at synthesis
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Against release 1.1 the top has 176 more cells at synthesis
 (5,447 against 5,271; the address-phase registers and their load enables),
 setup +39.9 ps against +25.9, hold +10.8 ps against +15.4, 2,099.9 um2
 against 2,130.1 and 148.87 mW against 148.82.

@@ -650,3 +650,12 @@ produce the figure.
      - 9,018 (CUGR)
      - 0 (router); sign-off ``drc`` passes
      - 2,099.9 um2 (top's own cells)
+   * - 20261224-release-1.2-clock-balance
+     - ``klamath_uoc``, the ECO's balance by whole tree levels (d152fd5), from its ECO on the same routed database
+     - GDS and sign-off (SIGNOFF PASS, ``--record``); ``make check-own`` passes, clock balance included
+     - +29.6 (sign-off)
+     - 0
+     - +11.1 (FF)
+     - 9,018 (CUGR)
+     - 0 (router); sign-off ``drc`` passes
+     - 2,099.9 um2 (top's own cells)

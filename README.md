@@ -4,25 +4,25 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ![Merged layout of Klamath-UOC](doc/img/klamath_uoc.png)
 
-*The merged layout of the top at release 1.2 (run 20261224-release-1.2, the top's flow at commit d99fb04 on partitions equal to release 1.1's), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
+*The merged layout of the top at release 1.2 (run 20261224-release-1.2-clock-balance, the top's flow at commit d152fd5 on partitions equal to release 1.1's; its ECO changed cell flavors only, and the picture drawn from its GDS equals that of run 20261224-release-1.2), partitions drawn, signal routing on M3 to M7 without the supply mesh. The band carries the lookups from the west and the fill bus from the strip through a repeater island in each plain stretch; the return crosses `u_fill` on M7, where each micro-op pin runs on its own track across `u_fill` to the south edge. Drawn by `make picture-gds` (`scripts/gds_picture.py`) from the top's merged GDS.*
 
 ## Targets and results
 
-Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, records in `runs/`); the partitions of release 1.2 equal them, and its top's figures are in the Release 1.2 section. The rest of this paragraph is about release 1.1, with release 1.0's figure (run 20261221-release, built again in run 20261222-make-signoff) in brackets where it changed. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure is that of release 1.2 (records in `runs/`). Its partitions were rebuilt from an empty build folder in run 20261224-release-1.2 and equal release 1.1's (run 20261223-release-1.1-make-signoff), so a partition's figure has release 1.0's (run 20261221-release, built again in run 20261222-make-signoff) in brackets where 1.1 changed it. The top's figures are those of run 20261224-release-1.2-clock-balance (the top's flow at commit d152fd5, its views and record at d152fd5 and f5d0021), with release 1.1's figure and then 1.0's in brackets where they differ. The rest of this paragraph is about release 1.1's build. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank`, `uoc_fill`, `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS at every level: with `--record` (28, 28 and 30 checks) and with `--release` (29, 29 and 31 checks) | sign-off, run 20261223-release-1.1-make-signoff |
-| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +12.6 ps (+2.4), +6.7 ps (+8.4), +25.9 ps (+6.3), the top's on `snoop_valid` into `u_fill` | sign-off `slack` |
-| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +13.9 ps (+2.8), +3.7 ps (+6.3), +15.4 ps (+11.8), the same in both modes; no flavor swap on a capture clock | sign-off `slack` |
+| Sign-off verdict | `uoc_bank`, `uoc_fill`, `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS at every level: the partitions with the record compared (29 checks each, run 20261224-release-1.2), the top with `--record` (30 checks); with `--release` 29, 29 and 31 checks | sign-off, runs 20261224-release-1.2 and 20261224-release-1.2-clock-balance |
+| Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +12.6 ps (+2.4), +6.7 ps (+8.4), +29.6 ps (1.1: +25.9, 1.0: +6.3) | sign-off `slack` |
+| Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +13.9 ps (+2.8), +3.7 ps (+6.3), +11.1 ps (1.1: +15.4, 1.0: +11.8), the same in both modes; no flavor swap on a capture clock | sign-off `slack` |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | sign-off `sdc` |
-| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 19.0 ps (21.9), 25.6 ps (passed), 28.5 ps (17.4) | sign-off `clocks` |
-| Clock slew at TT | every level | at most 60 ps | 22.3 ps, 21.5 ps, 20.8 ps (at most 38.3) | sign-off `clocks` |
-| Slew at SS | every level | at most 320 ps | no pin over; worst 312.8, 218.0 and 263.3 ps (the top's 278) | sign-off `electrical` |
+| Port registers' skew at SS | `uoc_bank`, `uoc_fill`, top | at most 62.5 ps | 19.0 ps (21.9), 25.6 ps (passed), 20.5 ps (1.1: 28.5, 1.0: 17.4) | sign-off `clocks` |
+| Clock slew at TT | every level | at most 60 ps | 22.3 ps, 21.5 ps (at most 38.3 at 1.0), 32.7 ps (1.1: 20.8) | sign-off `clocks` |
+| Slew at SS | every level | at most 320 ps | no pin over; worst 312.8, 218.0 and 258.5 ps (the top's 263.3 at 1.1, 278 at 1.0) | sign-off `electrical` |
 | Static IR drop | `uoc_bank`, `uoc_fill`, top | 1.0%, 1.0%, 2.0% per rail | 0.34% (0.34%), 0.54% (passed), 1.60% on VDD and 1.46% on VSS (1.66% and 1.53%) with the partitions' power counted | sign-off `ir` |
-| Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.23 mW (32.29), 9.74 mW (10.08), 148.8 mW in all (149.7) | sign-off `power` |
-| Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, the banks 0 (at 1.0 also `u_bank0` and `u_bank1` +20 ps) | `u_fill` +67.3 ps; `u_bank0` to `u_bank3` -5.7, -7.3, +7.2, +7.5 ps: each partition within 7.5 ps of its aim (1.0: `u_fill` +57.7 ps, the banks +2.8, +1.1, +4.0, +3.7 ps against +20, +20, 0, 0) | `make check-clock-balance` |
-| Flat timing across the levels | top with partitions | no negative slack | func SS setup +22.5 ps, hold +33.2 ps; func FF hold +10.6 ps; shift SS and FF pass (hold +33.2 and +10.6 ps), every register clocked (1.0: func SS +3.8 ps, func FF hold +3.9 ps) | `make check-flat-timing` |
+| Power at TT, workload run | `uoc_bank`, `uoc_fill`, top | reported, no limit | 32.23 mW (32.29), 9.74 mW (10.08), 148.86 mW in all (1.1: 148.8, 1.0: 149.7) | sign-off `power` |
+| Partition clocks against the top's registers, flat, SS | top | aimed: `u_fill` +60 ps, the banks 0 (at 1.0 also `u_bank0` and `u_bank1` +20 ps) | `u_fill` +61.2 ps; `u_bank0` to `u_bank3` -8.3, -9.3, +1.7, -0.3 ps: each partition within 9.3 ps of its aim (1.1: `u_fill` +67.3 ps, the banks -5.7, -7.3, +7.2, +7.5 ps; 1.0: `u_fill` +57.7 ps, the banks +2.8, +1.1, +4.0, +3.7 ps against +20, +20, 0, 0) | `make check-clock-balance` |
+| Flat timing across the levels | top with partitions | no negative slack | func SS setup +22.5 ps, hold +20.1 ps; func FF hold +10.6 ps; shift SS and FF pass (hold +20.1 and +10.6 ps), every register clocked (1.1: the same setup and FF hold, SS hold +33.2 ps; 1.0: func SS +3.8 ps, func FF hold +3.9 ps) | `make check-flat-timing` |
 | Latency, lookup to micro-op return | bank 0, 1, 2, 3 | at most 5 cycles each | 5, 5, 5, 5 | sign-off `goals`, workload run |
 | Throughput | top | 8 micro-ops per cycle | 8 | sign-off `goals`, workload run |
 | Outline | `uoc_bank`, `uoc_fill`, top | 22,740, 3,834, 121,774 um2 | 22,739, 3,834, 121,774 um2 | sign-off `goals`; the top's 5:4 and its area also `make check-floorplan-klamath_uoc` |
@@ -31,8 +31,8 @@ Every figure is that of release 1.1 (run 20261223-release-1.1-make-signoff, reco
 | Keep-out 24 x 24 um through M7 | top | northeast corner | placement blockage and M1 to M7 obstructions | `make check-floorplan-klamath_uoc` |
 | SLVT cells | each level | at most 25% | 0.74%, 0%, 0.06% (0% at every level at 1.0) | `make check-vt-LEVEL` |
 | Port budgets (specification's) | top | lookups 450 ps, fills 625 ps, snoops and evictions 675 ps, return 500 ps, AHB-Lite 1,000 ps | in the top's SDC with `at_mean_arrival` | sign-off `sdc`, doc/budgets.rst |
-| Cells at synthesis | `uoc_bank`, `uoc_fill`, top | at most 38,000, 36,000, 28,000 (the ceilings of the specification's limits) | 13,216, 8,215, 5,271 (59,839 at every level) | sign-off `size` |
-| Cell area after routing | `uoc_bank`, `uoc_fill`, top | reported | 3,227.0 um2 (3,318.4), 1,583.1 um2 (1,641.8), 2,130.1 um2 for the top's own cells (2,095.1) | sign-off figures |
+| Cells at synthesis | `uoc_bank`, `uoc_fill`, top | at most 38,000, 36,000, 28,000 (the ceilings of the specification's limits) | 13,216, 8,215, 5,447 (59,980 at every level; the top 5,271 at 1.1) | sign-off `size` |
+| Cell area after routing | `uoc_bank`, `uoc_fill`, top | reported | 3,227.0 um2 (3,318.4), 1,583.1 um2 (1,641.8), 2,099.9 um2 for the top's own cells (1.1: 2,130.1, 1.0: 2,095.1) | sign-off figures |
 | DRC, LVS, routing | every level | clean | clean at every level; every router ended at 0 markers | sign-off `drc`, `lvs`, `routing` |
 | Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
@@ -75,14 +75,16 @@ What was run: in a fresh clone with an empty build folder, both partitions from 
 
 Also in this release: CI floorplans the top on the partitions' placed views and holds it to its floorplan targets (`make check-floorplan-klamath_uoc CHECK_STAGE=floorplan`), and the interface specification settles twelve open points (register counts, ENABLE with a bank conflict, the fill in the kill cycle, the page-invalidate bound, SRAM waits, the ERROR window around `rst_n`, the senders' reset, the bank's reset and write rules, the scan constraints).
 
-The release 1.2 top at sign-off (run 20261224-release-1.2, commit d99fb04): setup +39.9 ps (1.1: +25.9), hold at FF +10.8 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.87 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean, `structure`, `equiv` and `rtl` passed; flat timing func SS +22.5 ps, FF hold +10.6 ps in both modes. Its sign-off with `--record` passed 29 checks and failed `levels`, because `u_fill`'s run in that clone predated the RTL change (its design hash covers every RTL file). After `u_fill`'s sign-off was run again at commit 8d82974 (SIGNOFF PASS, 29 checks), `signoff run --release` gave SIGNOFF PASS at `klamath_uoc` (31 checks, the record compared), `uoc_fill` (29) and `uoc_bank` (29). The target table above still gives release 1.1's top.
+The first release 1.2 top (run 20261224-release-1.2, commit d99fb04) signed off with `--release` at every level but failed `make check-own`'s clock balance: `u_bank2` and `u_fill` stood 11.3 and 10.8 ps from their aims at SS. The ECO's balance had swapped single buffers of the top's tree on the branch that clocks the lookup registers, not on that of the register that the port delays refer to, so hold at FF on the lookup inputs went negative and the balance took those swaps back. The balance now moves the top's tree only by whole levels that clock every one of its registers (commit d152fd5, design review C36), so the top's registers keep their skew among themselves and against that register. The top was run again from its ECO stage on the same routed database (run 20261224-release-1.2-clock-balance), its views committed with the change at d152fd5, and its sign-off recorded with `--record` at f5d0021.
 
-Closed for 1.2: the crossing fault, with its check in CI, and every level signed off with `--release`; the top's floorplan checked in CI; the interface specification's open points.
+The release 1.2 top at sign-off (run 20261224-release-1.2-clock-balance): SIGNOFF PASS, 30 checks with `--record`; setup +29.6 ps (1.1: +25.9), hold at FF +11.1 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.86 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean. `make check-own` on these layouts passed every check: four-state reset, crossing, scan shift at every level, flat timing (func SS setup +22.5 ps, FF hold +10.6 ps in both modes), clock balance (every partition within 9.3 ps of its aim at SS: `u_bank0` to `u_bank3` -8.3, -9.3, +1.7, -0.3 ps, `u_fill` +1.2 ps from its +60), floorplans and SLVT share. `signoff run --release` at commit f5d0021 then gave SIGNOFF PASS at `klamath_uoc` (31 checks, the record compared); the partitions' `--release` runs of run 20261224-release-1.2 (29 checks each) stand, as no partition input has changed.
+
+Closed for 1.2: the crossing fault, with its check in CI; every level signed off with `--release`; the clock balance within 10 ps at SS on the release top; the top's floorplan checked in CI; the interface specification's open points.
 
 Open for 1.2:
 
-- `make check-own` fails its clock balance on the release 1.2 top: `u_bank2` stands +11.3 ps and `u_fill` +10.8 ps from their aims at SS (limit 10 ps). The ECO's balance took back three of five clock-buffer swaps because hold at FF went negative (2.1 ps before the swaps), and a changed undo order gave the same three. Every other check of `make check-own` passed. Listed in `signoff/pending`.
-- A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been run for 1.2 (nor for 1.1).
+- A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been completed for 1.2 (nor for 1.1).
+- The clock balance passes with 0.7 ps to spare (`u_bank1` -9.3 ps): flat timing put the banks 3.7 to 4.7 ps earlier than the ECO's offsets, which take each partition's registers from its view.
 - The misses of release 1.1 stand: `u_fill` hold +3.7 ps against +10 ps, and the budgets' negative margins.
 
 ## Release 1.1
@@ -125,7 +127,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 - Two defences of the AHB-Lite crossing, the settle window after `ahb_hresetn` and the rule that the `clk` side serves a request only after seeing it low since its own reset, were shown necessary by reasoning only: the top's own phase sweep and `make check-ahb-crossing` still pass with either removed, so no test yet shows their hazard.
 - The scan shift check tests shift only, not capture. The top's check covers the top's own four chains, with the partitions as black boxes, and each partition's chains are checked at its own level.
 - A partition's Liberty view holds one clock-to-output arc per output, the latest path, so hold through a partition's outputs reads better on views than in flat timing at FF. Flat timing stays the reference for those paths.
-- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds, and the tree landed within about 25 ps of its aim. The head times the trunk with M7's RC and has no constant, but the tree's estimate still stands 20 to 49 ps off the extracted top (the trunk is routed on M4 and M5, not M7), and only the ECO's flavor swaps of clock buffers, measured on the extracted top, bring the partitions within 10 ps of their aims at SS. At FF they stay 14 to 52 ps after the top's registers on the first 1.1 top, since the swaps aim at SS only.
+- At release 1.0 the partitions' clock pins were balanced on the placement estimate with a fixed correction of 30 ps for their M7 clock wires, taken from two builds, and the tree landed within about 25 ps of its aim. The head times the trunk with M7's RC and has no constant, but the tree's estimate still stands 20 to 49 ps off the extracted top (the trunk is routed on M4 and M5, not M7), and only the ECO's flavor swaps of clock buffers, measured on the extracted top, bring the partitions within 10 ps of their aims at SS (on the release 1.2 top they stood 24.5 to 35.1 ps after their aims before the ECO, which then delayed three whole levels of the top's tree). At FF the banks stay 26.7 to 45.4 ps after the top's registers on the release 1.2 top, since the swaps aim at SS only.
 - At release 1.0 the bank's hold at FF rested on 2.8 ps after flavor swaps on the capture clock. The head has no such swap and buffers the data pins short of 12 ps in the ECO with an incremental route, which routed clean on the bank (100 buffers, 0 router markers) and on `u_fill` (97 buffers, 1 marker as after its own route). On `u_fill` the router leaves the untouched `scan_out_0` port net open (DRT-0206) in every such route; the script routes that net again, but the cause has not been found (no new buffer lies on the span of its wire; the nearest is 1.9 um off it). Up to commit b1c035d the ECO took at most 100 pins, one for each of the first 100 path groups; the head takes every short pin. With 698 pins in the bank, its route stopped on an `SE` pin without an access point (DRT-1231) and then left 201 markers; with the bank's hold repaired at the tree (commit 951210a) its ECO buffers one pin and routes clean.
 - The band's M4 and M6 carry 318 nets across the east stretch, at the capacity of its 10.8 um, and CUGR leaves M2 unused there. CUGR's overflow figure (8,600 to 10,200 in every build) comes from the repeater islands and the spines' crossing, where the nets drop to the cells; the detailed router has always cleared the band itself.
 - The common port placer (`flow/scripts/place_ports.tcl`) keeps ports off supply straps only where they touch the north or east die edge, the edges that the partitions' ports use. The top's port script adds its own test for straps that run toward any edge, which the micro-op ports on the south edge needed, and repeats the placer's track filter to do so.
