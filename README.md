@@ -37,7 +37,7 @@ Every figure is that of release 1.2 (records in `runs/`). Its partitions were re
 | Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | sign-off `coverage` |
-| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18) (28 (18)), bank 29 (20), fill 29 (20) | sign-off `mutants` |
+| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18) (1.0: 28 (18)), bank 29 (20), fill 29 (20) | sign-off `mutants` |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Register crossing with a late request route | `uoc_ahb_slave` and `uoc_csr` | a read cut short by a one-cycle `ahb_hresetn` has no effect, and address, write data and read data are still for 1,250 ps before each capture edge | pass in all 125 cases (request route 0 to 1,200 ps late, 25 `clk` phases); the slave of release 1.1 failed 66 of them | `make check-ahb-crossing` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
