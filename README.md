@@ -164,7 +164,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 
 Build output goes to `build/`, which is not committed. Every stage is redone when the content of its inputs changes, so a fresh clone rebuilds every result, and every committed view, from the committed files.
 
-CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts, `make check-ahb-crossing`, and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 226b833 with an empty HOME and `CI_JOBS=6`, CI passed 18 of 18 steps in about 20 minutes (also at 70e023f with `CI_JOBS=4`, beside a partition's flow). The top's floorplan (95 to 117 s) runs beside the early runs, so its steps add little (1,069 s at commit 28d0cb9 without the crossing check, 1,072 s without the top's steps at 0b65fc4, both on an otherwise idle machine).
+CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts, `make check-ahb-crossing`, and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 3c2a53c with an empty HOME and `CI_JOBS=6`, CI passed 18 of 18 steps in 14 minutes, beside two partitions' flows (also at 226b833 and 70e023f). The top's floorplan (95 to 117 s) runs beside the early runs, so its steps add little (1,069 s at commit 28d0cb9 without the crossing check, 1,072 s without the top's steps at 0b65fc4, both on an otherwise idle machine).
 
 ## Tools
 
