@@ -132,3 +132,39 @@ offsets, which take each partition's registers from its view. At FF the
 banks stand 26.7 to 45.4 ps after the top's registers and ``u_fill`` 7.6 ps
 after its aim, since the balance aims at SS only; flat hold at FF passes
 (+10.6 ps).
+
+``make signoff`` from an empty build folder
+-------------------------------------------
+
+A fresh clone at commit f5d0021 (the views and the record of the top above),
+with ``build/`` a link to an empty folder, ran ``make -j2 signoff
+SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12`` (23:03 to 02:56 UTC, 232.6
+minutes): both partitions from synthesis to GDS, their sign-offs beside the
+top's flow from synthesis to GDS, ``make handoff``, the top's sign-off and
+``make check-own``, in one call:
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   eco: 10 clock buffers change flavor for the balance (top tree level 1, top tree level 3, top tree level 2), largest offset 6.1 ps: u_bank0 -3.6, u_bank1 -4.6, u_bank2 +6.1, u_bank3 +4.1, u_fill +3.2
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults
+   CLOCK func SS u_bank1 registers -9.3 ps after the top's, aim +0.0, off by -9.3
+   FLAT func  FF setup WNS    234.8 TNS        0.0  hold WNS     10.6 TNS        0.0  (ps), 0 drivers unannotated
+   STATUS 0
+
+Every level's figures equal those above and those of run
+20261224-release-1.2 for the partitions (setup, hold, cell area, power and
+cells at synthesis, read from each ``report.json``); the top's ``rebuilt``
+check found the committed views equal to the fresh hand-off, and its
+``record`` check the figures equal to the record. Every check of ``make
+check-own`` passed with the same figures as above.
+
+Then ``signoff run --release`` of each level in the same clone, each into a
+folder of its own (03:00 to 03:43):
+
+.. code-block:: text
+
+   SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_fill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS klamath_uoc: 31 passed; not applicable: frozen, antenna, faults

@@ -659,3 +659,12 @@ produce the figure.
      - 9,018 (CUGR)
      - 0 (router); sign-off ``drc`` passes
      - 2,099.9 um2 (top's own cells)
+   * - 20261224-release-1.2-clock-balance
+     - every level, ``make signoff`` from an empty build folder (f5d0021)
+     - GDS, sign-off (SIGNOFF PASS at every level, then with ``--release``) and ``make check-own``, status 0
+     - +12.6, +6.7, +29.6 (sign-off)
+     - 0
+     - +13.9, +3.7, +11.1 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 3,227.0, 1,583.1 and 2,099.9 um2

@@ -79,17 +79,18 @@ The first release 1.2 top (run 20261224-release-1.2, commit d99fb04) signed off 
 
 The release 1.2 top at sign-off (run 20261224-release-1.2-clock-balance): SIGNOFF PASS, 30 checks with `--record`; setup +29.6 ps (1.1: +25.9), hold at FF +11.1 ps (+15.4), 2,099.9 um2 of the top's own cells (2,130.1), 148.86 mW at TT (148.82), 5,447 cells at synthesis (5,271), router and `drc` clean. `make check-own` on these layouts passed every check: four-state reset, crossing, scan shift at every level, flat timing (func SS setup +22.5 ps, FF hold +10.6 ps in both modes), clock balance (every partition within 9.3 ps of its aim at SS: `u_bank0` to `u_bank3` -8.3, -9.3, +1.7, -0.3 ps, `u_fill` +1.2 ps from its +60), floorplans and SLVT share. `signoff run --release` at commit f5d0021 then gave SIGNOFF PASS at `klamath_uoc` (31 checks, the record compared); the partitions' `--release` runs of run 20261224-release-1.2 (29 checks each) stand, as no partition input has changed.
 
-Closed for 1.2: the crossing fault, with its check in CI; every level signed off with `--release`; the clock balance within 10 ps at SS on the release top; the top's floorplan checked in CI; the interface specification's open points.
+From a fresh clone at commit f5d0021 with an empty build folder, a single `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` rebuilt every level from synthesis to GDS, wrote the hand-off views and gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31, the committed views equal to the fresh hand-off and the figures to the record), and `make check-own` passed; it ended with status 0 after 233 minutes, every figure equal to those above. `signoff run --release` on those layouts then gave SIGNOFF PASS at every level: `uoc_bank` (29), `uoc_fill` (29) and `klamath_uoc` (31, the record compared).
+
+Closed for 1.2: the crossing fault, with its check in CI; every level signed off with `--release`, also from one `make signoff` in a fresh clone; the clock balance within 10 ps at SS on the release top; the top's floorplan checked in CI; the interface specification's open points.
 
 Open for 1.2:
 
-- A single `make signoff` from an empty build folder at one commit, giving SIGNOFF PASS at every level, has not been completed for 1.2 (nor for 1.1).
 - The clock balance passes with 0.7 ps to spare (`u_bank1` -9.3 ps): flat timing put the banks 3.7 to 4.7 ps earlier than the ECO's offsets, which take each partition's registers from its view.
 - The misses of release 1.1 stand: `u_fill` hold +3.7 ps against +10 ps, and the budgets' negative margins.
 
 ## Release 1.1
 
-Release 1.1 makes each level's sign-off hold at the other. Every level is signed off at it (run 20261223-release-1.1-make-signoff): in a fresh clone with an empty build folder, `make -j2 signoff` built both partitions and a first top from the committed files; sign-off refuses `--release` together with `--record`, so the target's three sign-off runs stopped at once, and each level was then signed off by hand in the same clone, first with `--record` and then with `--release`. The first top failed `make check-own` (flat setup -0.6 ps on the snoop port, and the north banks 17.0 ps short of their aim), so the top was built again from its tree at commit 93dbfcb on the same partitions; its views were committed at 74ec0af and its record at 23d72ce. The partitions' figures equal those of run 20261223-release-1.1-one-end-budgets. `make check-own` passed on the release layouts (four-state reset, scan shift at every level, flat timing in both modes at SS and FF, clock balance, floorplan checks and SLVT share), and CI passed from a fresh clone with an empty HOME at commit 23d72ce, after which only notes changed. Then `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` at commit 4268b99 in the same clone, whose build folder held those layouts from the same inputs so that it rebuilt no stage, gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31), the record compared, and `make check-own` passed; it ended with status 0 after 39 minutes. A single `make signoff` from an empty build folder at the head, which would rebuild the same layouts in one call, has not been run.
+Release 1.1 makes each level's sign-off hold at the other. Every level is signed off at it (run 20261223-release-1.1-make-signoff): in a fresh clone with an empty build folder, `make -j2 signoff` built both partitions and a first top from the committed files; sign-off refuses `--release` together with `--record`, so the target's three sign-off runs stopped at once, and each level was then signed off by hand in the same clone, first with `--record` and then with `--release`. The first top failed `make check-own` (flat setup -0.6 ps on the snoop port, and the north banks 17.0 ps short of their aim), so the top was built again from its tree at commit 93dbfcb on the same partitions; its views were committed at 74ec0af and its record at 23d72ce. The partitions' figures equal those of run 20261223-release-1.1-one-end-budgets. `make check-own` passed on the release layouts (four-state reset, scan shift at every level, flat timing in both modes at SS and FF, clock balance, floorplan checks and SLVT share), and CI passed from a fresh clone with an empty HOME at commit 23d72ce, after which only notes changed. Then `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` at commit 4268b99 in the same clone, whose build folder held those layouts from the same inputs so that it rebuilt no stage, gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31), the record compared, and `make check-own` passed; it ended with status 0 after 39 minutes. A single `make signoff` from an empty build folder at release 1.1 was not run; release 1.2 had one (run 20261224-release-1.2-clock-balance).
 
 What changed from release 1.0:
 
