@@ -796,6 +796,10 @@ Verification
   ``FIGURE uops_per_cycle`` and ``FIGURE latency_bank0`` to
   ``latency_bank3``, and its activity gives the power. Each reset is tested
   alone in mid-traffic, with an access in the first cycle after it ends.
+  After a reset of ``rst_n`` no write or page-walk step is outstanding, so
+  the case ``reset_no_walk`` looks up two banks in every cycle across a
+  reset and for 120 cycles after it, twice to cover all four, and the
+  reference model fails any forced miss.
 * Sign-off runs the testbench on the RTL, the synthesized netlist and the
   final netlist, draws mutants, and measures line and branch coverage.
 * Our own scripts cover the rest: the scan shift simulation, a four-state
