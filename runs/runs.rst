@@ -668,3 +668,12 @@ produce the figure.
      - not read
      - 0 (router); sign-off ``drc`` passes
      - 3,227.0, 1,583.1 and 2,099.9 um2
+   * - 20261226-make-signoff
+     - every level, ``make signoff`` from an empty build folder with the bench case ``reset_no_walk`` (585e089)
+     - GDS, sign-off (SIGNOFF PASS at every level, then with ``--release``) and ``make check-own``, status 0
+     - +12.6, +6.7, +29.6 (sign-off)
+     - 0
+     - +13.9, +3.7, +11.1 (FF)
+     - not read
+     - 0 (router); sign-off ``drc`` passes
+     - 3,227.0, 1,583.1 and 2,099.9 um2

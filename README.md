@@ -8,11 +8,11 @@ Klamath-UOC is the micro-op cache of one core of an x86-class server chip, built
 
 ## Targets and results
 
-Every figure is that of release 1.2 (records in `runs/`). Its partitions were rebuilt from an empty build folder in run 20261224-release-1.2 and equal release 1.1's (run 20261223-release-1.1-make-signoff), so a partition's figure has release 1.0's (run 20261221-release, built again in run 20261222-make-signoff) in brackets where 1.1 changed it. The top's figures are those of run 20261224-release-1.2-clock-balance (the top's flow at commit d152fd5, its views and record at d152fd5 and f5d0021), with release 1.1's figure and then 1.0's in brackets where they differ. The rest of this paragraph is about release 1.1's build. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
+Every figure is that of release 1.2 (records in `runs/`), and run 20261226-make-signoff gave each of them again from an empty build folder at commit 585e089, which adds the bench case `reset_no_walk`, the top's mutant count aside (see its row). Its partitions were rebuilt from an empty build folder in run 20261224-release-1.2 and equal release 1.1's (run 20261223-release-1.1-make-signoff), so a partition's figure has release 1.0's (run 20261221-release, built again in run 20261222-make-signoff) in brackets where 1.1 changed it. The top's figures are those of run 20261224-release-1.2-clock-balance (the top's flow at commit d152fd5, its views and record at d152fd5 and f5d0021), with release 1.1's figure and then 1.0's in brackets where they differ. The rest of this paragraph is about release 1.1's build. The partitions were built by `make signoff` in a fresh clone at commit e261a32, whose partition inputs equal those of 5c23281 and of the head; the top was built in the same clone by the flow of commit 93dbfcb, its committed views are those of commit 74ec0af, and every level's sign-off ran on those layouts, recorded with `--record` and then passed with `--release`. The run record says which steps `make signoff` ran and which were run by hand. Figures through an SRAM rest on the kit's typical-only model and are estimates.
 
 | Target | Level | Specification | Measured | From |
 |---|---|---|---|---|
-| Sign-off verdict | `uoc_bank`, `uoc_fill`, `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS at every level: the partitions with the record compared (29 checks each, run 20261224-release-1.2), the top with `--record` (30 checks); with `--release` 29, 29 and 31 checks | sign-off, runs 20261224-release-1.2 and 20261224-release-1.2-clock-balance |
+| Sign-off verdict | `uoc_bank`, `uoc_fill`, `klamath_uoc` | SIGNOFF PASS | SIGNOFF PASS at every level: the partitions with the record compared (29 checks each, run 20261224-release-1.2), the top with `--record` (30 checks); with `--release` 29, 29 and 31 checks; again at commit 585e089 from one `make signoff` (29, 29, 31) and with `--release` | sign-off, runs 20261224-release-1.2, 20261224-release-1.2-clock-balance and 20261226-make-signoff |
 | Core clock `clk`, setup at SS | `uoc_bank`, `uoc_fill`, top | 1.25 ns, no negative slack | +12.6 ps (+2.4), +6.7 ps (+8.4), +29.6 ps (1.1: +25.9, 1.0: +6.3) | sign-off `slack` |
 | Hold at FF | `uoc_bank`, `uoc_fill`, top | no negative slack | +13.9 ps (+2.8), +3.7 ps (+6.3), +11.1 ps (1.1: +15.4, 1.0: +11.8), the same in both modes; no flavor swap on a capture clock | sign-off `slack` |
 | Clock uncertainty, derates | all | setup 40 ps, hold 10 ps, 5% OCV | in every SDC; the `sdc` check passes at every level | sign-off `sdc` |
@@ -37,7 +37,7 @@ Every figure is that of release 1.2 (records in `runs/`). Its partitions were re
 | Hand-off views | top | committed LEF and Liberty equal a fresh hand-off | equal (`rebuilt`, 4 of 4) | sign-off `rebuilt` |
 | Testbench, twelve runs, RTL and gates | each level | pass | pass on RTL and on the final netlists at every level | sign-off `bench`, `gatesim` |
 | Line and branch coverage | each level | at least 90% | top 99.5% and 99.0%, bank 100% and 100%, fill 98.3% and 97.5% | sign-off `coverage` |
-| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 26 (18) (1.0: 28 (18)), bank 29 (20), fill 29 (20) | sign-off `mutants` |
+| Mutants caught | each level | 26 of 30, 14 of 20 in control | top 27 (18) in the `make signoff` of run 20261226-make-signoff, 26 (18) in its `--release` and in run 20261224-release-1.2-clock-balance (1.0: 28 (18)), bank 29 (20), fill 29 (20); the top's count moves with mutant 12, set aside in some runs and a survivor in others (Known weaknesses) | sign-off `mutants` |
 | Four-state reset check | top | no unknown control output | pass | `make check-xprop` |
 | Register crossing with a late request route | `uoc_ahb_slave` and `uoc_csr` | a read cut short by a one-cycle `ahb_hresetn` has no effect, and address, write data and read data are still for 1,250 ps before each capture edge | pass in all 125 cases (request route 0 to 1,200 ps late, 25 `clk` phases); the slave of release 1.1 failed 66 of them | `make check-ahb-crossing` |
 | Scan shift through every chain | each level | pass | pass on the final netlists of every level | `make check-scan-LEVEL` |
@@ -81,6 +81,8 @@ The release 1.2 top at sign-off (run 20261224-release-1.2-clock-balance): SIGNOF
 
 From a fresh clone at commit f5d0021 with an empty build folder, a single `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` rebuilt every level from synthesis to GDS, wrote the hand-off views and gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31, the committed views equal to the fresh hand-off and the figures to the record), and `make check-own` passed; it ended with status 0 after 233 minutes, every figure equal to those above. `signoff run --release` on those layouts then gave SIGNOFF PASS at every level: `uoc_bank` (29), `uoc_fill` (29) and `klamath_uoc` (31, the record compared).
 
+At commit 585e089 the bench gained the case `reset_no_walk`: two banks looked up in every cycle across a reset of `rst_n` and for 120 cycles after it, in which any forced miss fails, since no write or page-walk step is outstanding after a reset. From a fresh clone at that commit with an empty build folder, `make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` gave SIGNOFF PASS at `uoc_bank` (29 checks), `uoc_fill` (29) and `klamath_uoc` (31), and `make check-own` passed; it ended with status 0 after 175 minutes, every figure equal to those above, the top's mutant count aside. `signoff run --release` on those layouts then gave SIGNOFF PASS at every level (29, 29, 31; run 20261226-make-signoff).
+
 Closed for 1.2: the crossing fault, with its check in CI; every level signed off with `--release`, also from one `make signoff` in a fresh clone; the clock balance within 10 ps at SS on the release top; the top's floorplan checked in CI; the interface specification's open points.
 
 Open for 1.2:
@@ -122,6 +124,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 
 ## Known weaknesses
 
+- The top's mutant draw holds mutant 12 (inclusion SRAM 1's chip enable stuck at 1), which no test catches. Sign-off set it aside as a change to a RAM's pins while idle in CI at commit 585e089 and in the `make signoff` of run 20261226-make-signoff (27 of 30 caught), and left it a survivor in run 20261224-release-1.2-clock-balance, in that run's `--release` of the top (beside the partitions' two) and in a rerun at c7bad5b on a busy machine (26 of 30). Sign-off's help says its analysis may not finish on a large design; that is taken as the cause, and was not shown.
 - Mutant survivors that no test at the ports can catch (the bars are met). Equivalent in the design: two wait counters that count in another order but reach 16 at the same cycle (bank and top draws), and a lost round-robin reset at one index, since the fill partition is held in reset for two edges. Invisible at the ports: the control-register read-data sampling instant within one access, extra reads of inclusion SRAM 1, return data that loads while `uopN_valid` is 0, and a kill of an incoming bank write in the same cycle, which `uoc_fill` never sends. Out of reach: bit 27 of the read-only HITS counter, 67 million cycles away.
 - The testbench reads the specification's loose bounds where it is silent: a fill is taken as visible after 100 idle cycles, and the order of outcomes around the edges of a reset is left free. It checks the return of `snoop_ready` after a page invalidate one edge later than the specification's bound.
 - The Murphi models cover one bank, one set of two ways and one window half, with small limits on the number of requests (see the coherence models note).
@@ -148,7 +151,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 | `make test` | the checks that CI runs (`.ci/run` calls it) |
 | `make place` | synthesis, floorplan and placement of every level |
 | `make finish` | every level through routing and its ECO stage to GDS |
-| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (`make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` on this machine's 15 cores: 137 minutes at release 1.0, run 20261222-make-signoff, and 192 at release 1.1, whose partitions' hold repair takes longer; `-j2` builds the two partitions side by side). `SIGNOFF_FLAGS` passes flags to every run; sign-off refuses `--release` with `--record`, so a release records in one call and passes `--release` in another |
+| `make signoff` | every level to GDS, the hand-off views, then `signoff` at every level and the project's own checks (`make -j2 signoff SIGNOFF_JOBS=5 SIGNOFF_JOBS_klamath_uoc=12` on this machine's 15 cores: 137 minutes at release 1.0, run 20261222-make-signoff, 192 at release 1.1, whose partitions' hold repair takes longer, and 175 at commit 585e089, run 20261226-make-signoff; `-j2` builds the two partitions side by side). `SIGNOFF_FLAGS` passes flags to every run; sign-off refuses `--release` with `--record`, so a release records in one call and passes `--release` in another |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and each mode's SDC at SS, TT and FF into `build/handoff/` |
 | `make views` | copies the top's LEF and Liberty from `build/handoff/` into `views/klamath_uoc/`, which sign-off compares with a fresh hand-off |
 | `make check-own` | the project's own checks: four-state reset, the register crossing with a late request route, scan shift, flat timing, clock balance, SLVT share and the floorplan checks |
@@ -165,7 +168,7 @@ Open for 1.1 (the release's own targets that are missed stand in `signoff/pendin
 
 Build output goes to `build/`, which is not committed. Every stage is redone when the content of its inputs changes, so a fresh clone rebuilds every result, and every committed view, from the committed files.
 
-CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts, `make check-ahb-crossing`, and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 3c2a53c with an empty HOME and `CI_JOBS=6`, CI passed 18 of 18 steps in 14 minutes, beside two partitions' flows (also at 226b833 and 70e023f). The top's floorplan (95 to 117 s) runs beside the early runs, so its steps add little (1,069 s at commit 28d0cb9 without the crossing check, 1,072 s without the top's steps at 0b65fc4, both on an otherwise idle machine).
+CI runs `make test` through `.ci/run`. It runs the unit tests of the flow scripts, `make check-ahb-crossing`, and sign-off's lock, design, bench, coverage and mutant checks at every level, while the two partitions are placed beside them. The placed partitions then pass the placement gate (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), and the top is synthesized and floorplanned on their placed views. `signoff run --early` runs at every level. Last, `make check-floorplan-LEVEL` holds each placed partition, and the top's floorplan with `CHECK_STAGE=floorplan`, to the floorplan targets. At the top these are the 5:4 outline within its die area, the places and orientations of the banks and `u_fill`, the band and the channels beside `u_fill` (at most 12 um), the keep-out's placement blockage and M1 to M7 obstructions, the port sides, windows and layers, the routing and supply-pin layers, and the scan swap. The top is not placed in CI (Klamath-UOC plan, section "Verification"), so its chains and placed cells are checked by `make check-own` only. From a fresh clone at commit 585e089 with an empty HOME and `CI_JOBS=6`, CI passed 18 of 18 steps in 13 minutes, beside two partitions' flows (also at 3c2a53c, 226b833 and 70e023f). The top's floorplan (95 to 117 s) runs beside the early runs, so its steps add little (1,069 s at commit 28d0cb9 without the crossing check, 1,072 s without the top's steps at 0b65fc4, both on an otherwise idle machine).
 
 ## Tools
 
@@ -181,7 +184,7 @@ CI runs `make test` through `.ci/run`. It runs the unit tests of the flow script
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, its reference model, the four-state reset bench and SRAM models |
+| `tb/` | top-level testbench, its reference model, the four-state reset bench and SRAM models, kept equal to the specification's copies; tests added since are case files under `tests/cases/` |
 | `model/` | Murphi models of the coherence protocol |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts, and constraints by mode |
 | `designs/` | design descriptions of each level |
